@@ -1,0 +1,596 @@
+Interface specification
+=======================
+
+Inesite-FAE counts traffic per flow in time bins. This page gives what is seen at the
+ports and registers of the engine ``fae_engine`` and of its slice partition
+``fae_slice``, with the outcome wherever two requests meet on one address or resource.
+The bench and the reference model are written from this page alone.
+
+Conventions
+-----------
+
+- Every interface of the core side is sampled on the rising edge of ``clk_core``
+  (1.0 GHz), and the AHB-Lite slave on the rising edge of ``clk_fab`` (400 MHz). The two
+  clocks are asynchronous.
+- A valid/ready transfer completes in a cycle in which both are high. A valid output
+  and its data stay unchanged until that transfer completes.
+- Cycle numbers count rising edges of ``clk_core``. "Cycle n" is the clock period that
+  ends with edge n.
+- ``BINS`` is the number of bins per record, 4 in this build (accepted range 3 to 5).
+
+Engine ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - AHB clock, 400 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - AHB reset, active low
+   * - ``upd0_valid``, ``upd1_valid``
+     - in
+     - 1
+     - clk_core
+     - Update lane valid
+   * - ``upd0_ready``, ``upd1_ready``
+     - out
+     - 1
+     - clk_core
+     - Update lane ready
+   * - ``upd0_data``, ``upd1_data``
+     - in
+     - 72
+     - clk_core
+     - Update word
+   * - ``epoch_tick``
+     - in
+     - 1
+     - clk_core
+     - Timebase pulse, one cycle wide
+   * - ``pass_in``
+     - in
+     - 544
+     - clk_core
+     - Parser bus from the west
+   * - ``pass_out``
+     - out
+     - 544
+     - clk_core
+     - Parser bus to the east
+   * - ``exp_valid``
+     - out
+     - 1
+     - clk_core
+     - Export record valid
+   * - ``exp_ready``
+     - in
+     - 1
+     - clk_core
+     - Export record ready
+   * - ``exp_data``
+     - out
+     - 256
+     - clk_core
+     - Export record
+   * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hready``
+     - in
+     - 
+     - clk_fab
+     - AHB-Lite address phase
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - clk_fab
+     - Byte address
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - clk_fab
+     - Write data
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - clk_fab
+     - Read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - clk_fab
+     - Transfer done
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - clk_fab
+     - Always OKAY (0)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode: reset synchronizers bypassed, static in a test
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40
+     - both
+     - Scan chains 0 to 31 are the slices' (eight each, slice 0 first), 32 to 38 are
+       ``clk_core`` chains of the top and 39 is the ``clk_fab`` chain
+
+With ``scan_en`` and ``scan_mode`` low the scan ports have no effect and ``scan_out``
+is undefined.
+
+Update lanes
+------------
+
+An update word has these fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [9:0]
+     - flow
+     - Flow index. Bits [1:0] select the slice and bits [9:2] the record in it
+   * - [25:10]
+     - bytes
+     - Bytes of the update
+   * - [31:26]
+     - packets
+     - Packets of the update
+   * - [55:32]
+     - latency
+     - Latency sum in ns
+   * - [71:56]
+     - depth
+     - Queue depth sample
+
+Each lane is a valid/ready interface. ``updN_ready`` is driven from registers and is
+high while every slice queue of the distributor has room for two more entries, so both
+lanes are either ready together or not ready. When both lanes transfer in one cycle,
+lane 0's update is ordered before lane 1's. The engine sustains two updates per cycle
+when flows are spread evenly over the slices.
+
+Epochs
+------
+
+The engine counts time in epochs numbered modulo 2^27. After a core reset the epoch
+number is 0, or the value last loaded by the ``EPOCH_NOW`` register before any update.
+An epoch ends in the cycle of the ``EPOCH_LEN``-th ``epoch_tick`` pulse counted since
+the previous end, while ``CTRL.tick_enable`` is set. Ticks are ignored while it is
+clear.
+
+An update belongs to the epoch that is current in the cycle its lane transfer
+completes. An update that transfers in the same cycle as the ending tick belongs to
+the epoch that ends. Epoch ends are never lost, however short the epochs, and every
+slice sees every epoch end in order with its updates.
+
+For each flow and epoch the engine keeps a bin with these sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Value
+   * - bytes
+     - 48
+     - Sum of ``bytes``, saturating at 2^48-1
+   * - packets
+     - 24
+     - Sum of ``packets``, saturating at 2^24-1
+   * - latency
+     - 40
+     - Sum of ``latency``, saturating at 2^40-1
+   * - depth maximum
+     - 16
+     - Largest ``depth`` seen
+
+A record holds the bins of its flow for the last ``BINS`` epochs. A bin whose epoch is
+``BINS`` or more behind the current one is gone, and its flow starts from zero when it
+next updates. A flow that receives no update in an epoch has no bin for that epoch.
+
+The minimum epoch length for lossless export is 2,048 ``clk_core`` cycles with all
+1,024 flows active. Shorter epochs are legal. When a slice has not finished reading
+the bins of epoch E by the time it processes the end of epoch E+BINS-1, the rest of
+epoch E's bins from that slice are lost, the end-of-epoch record carries the overrun
+flag, and ``OVR_STATUS`` and ``OVR_COUNT`` record it. Updates are never stalled for
+export.
+
+Export stream
+-------------
+
+After epoch E ends, the engine exports one record for every flow that has a bin in E,
+then an end-of-epoch record for E. Every record of epoch E leaves before any record of
+epoch E+1. Within one epoch the records of one slice leave in increasing record index,
+and the order between slices is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Flow record
+     - End-of-epoch record
+   * - [255:192]
+     - Key of the flow, as in the key table when the record was formed
+     - 0
+   * - [191:144]
+     - bytes
+     - 0
+   * - [143:120]
+     - packets
+     - 0
+   * - [119:80]
+     - latency
+     - 0
+   * - [79:64]
+     - depth maximum
+     - 0
+   * - [63:37]
+     - Epoch E
+     - Epoch E
+   * - [36:27]
+     - Flow
+     - 0
+   * - [26:25]
+     - 0
+     - 1
+   * - [24]
+     - 0
+     - Overrun: some slice lost records of E
+   * - [23:0]
+     - 0
+     - 0
+
+The export queue holds 64 records. While ``exp_ready`` is low the queue fills, and the
+slices' reads then wait, which can end in an overrun.
+
+Parser pass-through
+-------------------
+
+``pass_out`` equals ``pass_in`` of exactly two ``clk_core`` cycles earlier whenever
+``clk_core`` runs, through resets of either domain and in every mode. The bus is
+opaque to the engine.
+
+Registers
+---------
+
+The AHB-Lite slave answers with zero wait states outside reset, and ``ahb_hresp`` is
+always OKAY. Only 32-bit accesses are meaningful: ``ahb_hsize`` is ignored and every
+access reads or writes the whole word. Reads of unmapped addresses return 0 and writes
+to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x46414501
+     - Block identity and version
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] busy: a command is executing. [1] refused: a write to ``CMD``, ``ARG`` or
+       ``DATA0``/``DATA1`` came while busy and was ignored; cleared by the next accepted
+       ``CMD`` write. [2] bad opcode of the last command
+   * - 0x008
+     - ``CMD``
+     - WO
+     -
+     - [3:0] opcode. A write while not busy starts the command and sets busy
+   * - 0x00C
+     - ``ARG``
+     - RW
+     - 0
+     - [9:0] flow, or register index in [3:0]. [12:10] bin offset
+   * - 0x010
+     - ``DATA0``
+     - RW
+     - 0
+     - Write data, low word
+   * - 0x014
+     - ``DATA1``
+     - RW
+     - 0
+     - Write data, high word
+   * - 0x020 to 0x030
+     - ``RESP0`` to ``RESP4``
+     - RO
+     - none
+     - Response of the last command
+
+``ARG``, ``DATA0``, ``DATA1`` and the command are held unchanged while busy. The
+response registers have no reset and keep their value through a reset of either
+domain. They are valid once busy is clear after a read command.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Arguments
+     - Response
+   * - 1
+     - ``REG_WRITE``
+     - ``ARG[3:0]`` register index, ``DATA0`` value
+     - none
+   * - 2
+     - ``REG_READ``
+     - ``ARG[3:0]`` register index
+     - ``RESP0`` value
+   * - 3
+     - ``KEY_WRITE``
+     - ``ARG[9:0]`` flow, ``DATA1``:``DATA0`` key
+     - none
+   * - 4
+     - ``KEY_READ``
+     - ``ARG[9:0]`` flow
+     - ``RESP1``:``RESP0`` key
+   * - 5
+     - ``RECORD_READ``
+     - ``ARG[9:0]`` flow, ``ARG[12:10]`` epoch offset k
+     - ``RESP0`` to ``RESP3`` the bin of epoch (now - k) in the export record's bin
+       layout (``RESP3:RESP0`` = bits [191:64]), ``RESP4`` that epoch number
+
+Any other opcode sets ``STATUS`` bit 2 and does nothing. A ``RECORD_READ`` with k of
+``BINS`` or more returns zeros. Every command is idempotent, so running it twice
+gives the result of running it once.
+
+``RECORD_READ`` returns zeros for a flow that has no bin in epoch (now - k). It sees
+every update that had reached its slice's issue stage when the read was issued, and
+none after. Updates still queued in the distributor or in the slice's input buffer
+may or may not be seen, so the order between a record read and updates in flight is
+free. Each record read costs its slice one update slot.
+
+A ``KEY_WRITE`` applies to export records formed after it. Records that are formed
+while it executes may carry the old or the new key. Software rewrites a flow's key
+between epochs, after ``EXPORTED`` shows that the previous epoch has left.
+
+Core registers
+~~~~~~~~~~~~~~
+
+These are reached by ``REG_WRITE`` and ``REG_READ`` and live in the ``clk_core``
+domain, so a core reset returns them to their reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0
+     - ``CTRL``
+     - RW
+     - 1
+     - [0] tick_enable
+   * - 1
+     - ``EPOCH_LEN``
+     - RW
+     - 2048
+     - [23:0] ticks per epoch. A write of 0 is taken as 1. A new length applies from
+       the next epoch end counted after it
+   * - 2
+     - ``EPOCH_NOW``
+     - RW
+     - 0
+     - [26:0] current epoch number. A write loads it in the top and all slices. It is
+       only allowed after a core reset and before the first update, otherwise the
+       records' bin positions are undefined
+   * - 3
+     - ``EXPORTED``
+     - RO
+     - 0
+     - [26:0] last epoch whose end-of-epoch record has left the export port, [31]
+       valid
+   * - 4
+     - ``OVR_STATUS``
+     - RW1C
+     - 0
+     - [3:0] sticky overrun flag of each slice
+   * - 5
+     - ``OVR_COUNT``
+     - RO
+     - 0
+     - [15:0] overruns counted, saturating
+   * - 6
+     - ``UPD_COUNT``
+     - RO
+     - 0
+     - [31:0] updates accepted at the lanes, wrapping
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - Lane ready and ``exp_valid`` fall in the cycle the pin falls. Queues, epoch
+       state, the export queue, core registers and counters are cleared, and records in
+       flight are lost. The SRAM contents stay, but after the release every slice
+       marks all 256 records empty, so no old bin is ever exported or counted. Lane
+       ready rises again within 300 cycles of the release. A command in its crossing
+       waits, busy, and executes after the release. The pass-through is not affected.
+   * - ``rst_fab_n``
+     - 4 ``clk_fab`` cycles
+     - The AHB slave's registers return to their reset values, except the response
+       registers. A command already in its crossing executes whole or not at all,
+       and busy stays set until its acknowledge has returned to low. The core side
+       keeps counting and exporting.
+
+While ``rst_fab_n`` is low the slave drives ``ahb_hreadyout`` high and ignores every
+transfer. After ``rst_fab_n`` rises the slave needs two more ``clk_fab`` cycles to leave
+its internal reset. A transfer whose address phase comes in that time is held with
+``ahb_hreadyout`` low until the slave is ready, and then served normally. No update,
+export or AHB transfer completes while the logic behind its port is in reset.
+
+Scan mode holds both resets' synchronizers bypassed, so that resets follow the pins
+in a test.
+
+Slice partition
+---------------
+
+``fae_slice`` holds 256 records. The top drives its inputs from registers and
+registers its outputs, and both directions use credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Synchronous reset, active low, from the top's reset stages
+   * - ``in_valid``
+     - in
+     - 1
+     - An update entry
+   * - ``in_close``
+     - in
+     - 5
+     - Number of epoch ends that follow this entry, or that stand alone when
+       ``in_valid`` is low
+   * - ``in_record``
+     - in
+     - 8
+     - Record index (flow bits [9:2])
+   * - ``in_bytes``, ``in_packets``, ``in_latency``, ``in_depth``
+     - in
+     - 16, 6, 24, 16
+     - Update fields
+   * - ``in_credit``
+     - out
+     - 1
+     - One input entry freed. The top starts with four credits after reset
+   * - ``mgmt_valid``
+     - in
+     - 1
+     - One-cycle request for a record read
+   * - ``mgmt_record``, ``mgmt_offset``
+     - in
+     - 8, 3
+     - Record and epoch offset of the read
+   * - ``epoch_load``
+     - in
+     - 1
+     - One-cycle pulse that loads the epoch number
+   * - ``epoch_value``
+     - in
+     - 27
+     - Epoch number to load
+   * - ``rec_valid``
+     - out
+     - 1
+     - An output record
+   * - ``rec_kind``
+     - out
+     - 2
+     - 0 flow record, 1 end of scan, 2 record read response
+   * - ``rec_record``
+     - out
+     - 8
+     - Record index
+   * - ``rec_epoch``
+     - out
+     - 27
+     - Epoch of the bin, or of the scan that ended
+   * - ``rec_overrun``
+     - out
+     - 1
+     - With an end of scan: the scan was abandoned
+   * - ``rec_bin``
+     - out
+     - 128
+     - Bin in the export record's layout of bits [191:64]
+   * - ``rec_credit``
+     - in
+     - 1
+     - One output slot freed. The slice starts with four credits after reset
+   * - ``ready``
+     - out
+     - 1
+     - The post-reset sweep has ended
+   * - ``wr_done``
+     - out
+     - 1
+     - An update writes its record in this cycle
+   * - ``wr_record``
+     - out
+     - 8
+     - Record written
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - Scan chains
+
+An entry with ``in_valid`` high is an update. Its ``in_close`` count of epoch ends
+applies after the update. With ``in_valid`` low, a nonzero ``in_close`` is a lone
+count of epoch ends, which takes no credit and applies after every entry sent before
+it. The slice keeps a count of its own epoch number from these ends.
+
+From an update's cycle at the slice port to the cycle in which ``wr_done`` shows its
+write, the slice takes at most 6 cycles without contention, that is 5, or 6 when the
+update waits one cycle for a read slot. A record read request waits for the next read
+slot ahead of waiting updates and returns its response with ``rec_kind`` 2. It sees
+every update that entered the issue stage before it.
+
+After the end of epoch E, the slice sends a flow record for every record with a bin in
+E, in increasing record index, and then an end of scan for E. It reads bins only in
+slots that updates leave free. Back-to-back updates to one record give the same sums
+as if they were spaced.
+
+When ``rst_core_n`` is released the slice writes all 256 epoch words, one a cycle, and
+then raises ``ready``. While ``ready`` is low it takes no entry and sends no record.
