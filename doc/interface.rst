@@ -136,10 +136,10 @@ Engine ports
      - Test mode: reset synchronizers bypassed, static in a test
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 40
+     - 64
      - both
-     - Scan chains 0 to 31 are the slices' (eight each, slice 0 first), 32 to 38 are
-       ``clk_core`` chains of the top and 39 is the ``clk_fab`` chain
+     - Scan chains 0 to 31 are the slices' (eight each, slice 0 first), 32 to 62 are
+       ``clk_core`` chains of the top and 63 is the ``clk_fab`` chain
 
 With ``scan_en`` and ``scan_mode`` low the scan ports have no effect and ``scan_out``
 is undefined.
@@ -276,7 +276,8 @@ Parser pass-through
 
 ``pass_out`` equals ``pass_in`` of exactly two ``clk_core`` cycles earlier whenever
 ``clk_core`` runs, through resets of either domain and in every mode. The bus is
-opaque to the engine.
+opaque to the engine. Its two banks of flops are kept off the scan chains and are
+tested from these ports.
 
 Registers
 ---------
@@ -302,7 +303,7 @@ to them are ignored.
    * - 0x004
      - ``STATUS``
      - RO
-     - 0
+     - 0, or 1 while an acknowledge is still high
      - [0] busy: a command is executing. [1] refused: a write to ``CMD``, ``ARG`` or
        ``DATA0``/``DATA1`` came while busy and was ignored; cleared by the next accepted
        ``CMD`` write. [2] bad opcode of the last command
@@ -310,7 +311,8 @@ to them are ignored.
      - ``CMD``
      - WO
      -
-     - [3:0] opcode. A write while not busy starts the command and sets busy
+     - [3:0] opcode. A write of a valid opcode while not busy starts the command,
+       sets busy and clears bit 2 of ``STATUS``. Reads return 0
    * - 0x00C
      - ``ARG``
      - RW
@@ -368,8 +370,9 @@ Commands
      - ``RESP0`` to ``RESP3`` the bin of epoch (now - k) in the export record's bin
        layout (``RESP3:RESP0`` = bits [191:64]), ``RESP4`` that epoch number
 
-Any other opcode sets ``STATUS`` bit 2 and does nothing. A ``RECORD_READ`` with k of
-``BINS`` or more returns zeros. Every command is idempotent, so running it twice
+Any other opcode sets ``STATUS`` bit 2, does not set busy and does nothing else. A
+``RECORD_READ`` with k of ``BINS`` or more returns zeros in all five response words.
+Response words that a command does not define read as 0. Every command is idempotent, so running it twice
 gives the result of running it once.
 
 ``RECORD_READ`` returns zeros for a flow that has no bin in epoch (now - k). It sees
@@ -405,8 +408,8 @@ domain, so a core reset returns them to their reset values.
      - ``EPOCH_LEN``
      - RW
      - 2048
-     - [23:0] ticks per epoch. A write of 0 is taken as 1. A new length applies from
-       the next epoch end counted after it
+     - [23:0] ticks per epoch. A write of 0 is taken as 1. A written length is taken
+       at the next epoch end and sets the length of the epochs that follow it
    * - 2
      - ``EPOCH_NOW``
      - RW
@@ -429,7 +432,7 @@ domain, so a core reset returns them to their reset values.
      - ``OVR_COUNT``
      - RO
      - 0
-     - [15:0] overruns counted, saturating
+     - [15:0] slice scans abandoned, saturating. One epoch can count up to four
    * - 6
      - ``UPD_COUNT``
      - RO
@@ -460,11 +463,14 @@ Resets
        and busy stays set until its acknowledge has returned to low. The core side
        keeps counting and exporting.
 
-While ``rst_fab_n`` is low the slave drives ``ahb_hreadyout`` high and ignores every
-transfer. After ``rst_fab_n`` rises the slave needs two more ``clk_fab`` cycles to leave
+While ``rst_fab_n`` is low the slave drives ``ahb_hreadyout`` high and takes no
+transfer, because the bus master is held in reset by the same signal. After ``rst_fab_n`` rises the slave needs two more ``clk_fab`` cycles to leave
 its internal reset. A transfer whose address phase comes in that time is held with
 ``ahb_hreadyout`` low until the slave is ready, and then served normally. No update,
 export or AHB transfer completes while the logic behind its port is in reset.
+
+At power-up both resets must be asserted together, within one ``clk_fab`` cycle of
+each other, for their minimum lengths.
 
 Scan mode holds both resets' synchronizers bypassed, so that resets follow the pins
 in a test.

@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone. Concrete
+cases were worked through it, in ordinary operation, at limits, resets and mode changes,
+and against its budgets. That review gave findings 1 to 16, and
+a second reading of the plan gave 17 to 20. Each fix is now in the Design plan and,
+where it shows at the ports, in the Interface specification.
+
+Every case follows from the plan itself. None comes from a simulation or a layout.
+A case counts as covered once the test or run named beside it passes, and the run table
+in ``runs/`` records that.
+
+A serious fault gives wrong or lost data, or misses a target. A minor one is a wrong
+claim, a cost or a risk that a later step would have found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Both lanes send to slice 0 in the cycle an epoch ends. An end-of-epoch entry makes
+       three writes into a queue built for two, one is lost, and the slice stays an
+       epoch behind. With room, each marker still costs a slot, and the rate falls to
+       2 - 4/L updates a cycle (1.996 at 1,000-cycle epochs).
+     - Serious
+     - The epoch end is a count on the newest queue entry, or travels alone when the
+       queue is empty, and takes no entry or slot.
+     - ``fae_engine_tb +test=workload``, ``+test=short_epochs``
+   * - 2
+     - The kit's ``fakeram`` models OR each write into the old word. A bin holding 1
+       byte gets 1 more, the merge writes 2 and the model keeps 3. A stale clear changes
+       nothing.
+     - Serious
+     - Our own overwrite models of the three masters, with the LEF's pins, named in both
+       sign-off configurations.
+     - ``fae_slice_tb +test=back_to_back``, ``+test=stale``,
+       ``fae_engine_tb +test=keys``, ``+test=record_read``
+   * - 3
+     - At epoch 9 flow 5 holds 4,000 bytes and the core is reset. The epoch count
+       restarts while the SRAM keeps the word, so at the new epoch 9 the next update adds
+       onto the old bytes. At power-up the epoch words are unknown.
+     - Serious
+     - After each core reset every slice writes its 256 epoch words with no bin live
+       before lane ready rises.
+     - ``fae_engine_tb +test=core_reset``, four-state reset simulation
+   * - 4
+     - With all flows active, each record's first update of an epoch writes its epoch
+       word, so the scanner gets no epoch-macro slot for 512 cycles. At 1,200-cycle
+       epochs records are lost, though the plan claimed none above about 1,024.
+     - Serious
+     - The conflict is stated, and the minimum epoch for lossless export at full load is
+       2,048 cycles.
+     - ``fae_engine_tb +test=workload``, ``+test=short_epochs``,
+       ``fae_slice_tb +test=overrun``
+   * - 5
+     - At ``BINS`` = 3 the ring position taken from the 27-bit epoch number repeats
+       across the wrap, and an update adds into a bin still being scanned. At ``BINS`` =
+       4 a record idle for 2^27 epochs looks current and its old bin is exported.
+     - Serious
+     - A ring pointer modulo ``BINS`` in each slice, and the scanner clears the live
+       bits of records ``BINS`` or more epochs behind.
+     - ``fae_engine_tb +test=epoch_wrap``
+   * - 6
+     - ``rst_core_n`` falls in cycle n and the staged reset clears the queues only at the
+       end of cycle n+2, while lane ready is still high, so updates accepted then are
+       lost. A gated export stage with ``exp_ready`` low keeps ``exp_valid`` through the
+       reset.
+     - Serious
+     - Lane ready and ``exp_valid`` are gated by the synchronizer's output, which asserts
+       with the pin, and every clock gate's enable includes the reset.
+     - ``fae_engine_tb +test=core_reset``
+   * - 7
+     - ``rst_fab_n`` falls while a command crosses, and the core samples part old and
+       part cleared bits, which may run as a key or epoch-length write. A core reset
+       after the acknowledge clears the response, and software reads zeros with busy
+       clear.
+     - Serious
+     - The held command and response registers have no reset, and busy stays set while
+       the synchronized acknowledge is high.
+     - ``fae_engine_tb +test=reset_crossing``
+   * - 8
+     - A core reset of L cycles while the parser streams makes ``pass_out`` zero for
+       about L cycles and drops the parser's words.
+     - Serious
+     - The two 544-flop banks have no reset and run whenever ``clk_core`` runs.
+     - ``fae_engine_tb +test=core_reset``, ``+test=workload``
+   * - 9
+     - An update waits at the slice input for a read slot, and a record read of the same
+       record takes that slot first and misses it.
+     - Minor
+     - A record read sees the updates that reached the issue stage before it, and costs
+       one update slot. The specification says so.
+     - ``fae_engine_tb +test=record_read``
+   * - 10
+     - A key rewritten early in epoch E+1 labels epoch E's record, which leaves later.
+     - Minor
+     - A key write applies to records formed after it, and ``EXPORTED`` gives the last
+       fully exported epoch.
+     - ``fae_engine_tb +test=keys``
+   * - 11
+     - The register file was to get a Liberty view written from its LEF, though the kit
+       ships one, which would replace its timing with made-up figures.
+     - Minor
+     - We use the kit's view with the 10% derate and write only the model.
+     - Sign-off macros check
+   * - 12
+     - The register files have all their pins on one edge, so they need facing pairs,
+       and a row of four takes 53 of the spine's 56 um.
+     - Minor
+     - Two facing pairs stacked along the south edge, with the AHB logic beside them.
+     - Top floorplan and placement run (``runs/``)
+   * - 13
+     - ``BINS`` = 5 needs about 217 um of macro row in a 182 um slice.
+     - Minor
+     - A ``BINS`` of 3 or 5 reopens the slice outline and the die before RTL freeze.
+     - First synthesis record (``runs/``)
+   * - 14
+     - M7 is vertical in this kit, so M6 is the only horizontal layer for the bus above
+       the slices. The 544 wires need about 35 um of it, and the top's via stacks block it
+       under every M8 strap.
+     - Minor
+     - A 48 um band at mid-height is kept free of via stacks over the slices, and the bus
+       uses M7 only for its drops.
+     - Top global route (``runs/``), with the band's congestion map
+   * - 15
+     - The locked cell limits are twice each estimate, so with the check's factor of 1.5
+       a netlist three times the estimate would pass.
+     - Minor
+     - None. The limit is a ceiling, because synthesis settings alone move the count by
+       half, and the documents state the size that the design reaches.
+     - First synthesis record (``runs/``), sign-off size check
+   * - 16
+     - Clock to output at SS is about 105 ps, not the 70 ps in the merge-cycle budget.
+     - Minor
+     - The budget is restated with 105 ps and comes to 440 ps of the 1,000.
+     - Slice placement timing at SS (``runs/``)
+   * - 17
+     - The scanner finds record r dormant and queues a live-bit clear. An update to r
+       writes a new epoch word before the clear's slot, and the clear overwrites it, so
+       the update's bin is never exported.
+     - Serious
+     - A pending clear is cancelled while an update to the same record is in the issue,
+       read or merge stage, or when one has written the epoch word since the scanner's
+       read.
+     - ``fae_slice_tb +test=scan_race``
+   * - 18
+     - Two epoch ends come while a queue's newest entry stays the same (short epochs, no
+       new update for that slice). A one-bit flag marks the entry once, and the slice
+       stays an epoch behind.
+     - Serious
+     - Each entry carries a count of the ends after it, sent to the slice as the 5-bit
+       ``in_close``. Ends beyond 31 on one entry, and ends while a queue is empty, go
+       alone and in order.
+     - ``fae_engine_tb +test=short_epochs``
+   * - 19
+     - After ``rst_fab_n`` rises the slave stays in reset for two more ``clk_fab``
+       cycles. A write in that time completes with ``ahb_hreadyout`` high and is
+       dropped.
+     - Serious
+     - The slave holds such a transfer with ``ahb_hreadyout`` low until it leaves reset,
+       and then serves it.
+     - ``fae_engine_tb +test=fab_reset``
+   * - 20
+     - One flow updated every two cycles with the largest fields passes 2^24 packets in
+       about 0.53 ms and 2^40 ns of latency in about 0.13 ms, inside a legal epoch, and
+       the sums had no defined result.
+     - Serious
+     - Every sum saturates at all ones.
+     - ``fae_slice_tb +test=saturate``
+   * - 21
+     - Epochs of a few cycles abandon every scan early, so the scanner never reaches the
+       high record indices and never clears their live bits. After 2^27 such epochs
+       (about 0.27 s at two-cycle epochs) a dormant record there can look current.
+     - Minor
+     - None yet. The case needs epochs far below the 2,048-cycle minimum for lossless
+       export for a quarter of a second. It stays open.
+     - Not covered
