@@ -1,0 +1,42 @@
+# CLOCK
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# MODE
+# The scan chains shift in this mode, so every scan mux passes the chain.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+# Timing views are written with without_driving_cells set to 1, because a view
+# would count the clock port's driver into every one of its arcs.
+if {![info exists ::without_driving_cells] || !$::without_driving_cells} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# PORTS
+# Every port has 30% of the shift period outside the slice, counted from the
+# mean clock arrival at the slice's registers. The reset comes from the top's
+# reset stages and is timed as data.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -max 3000 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max 3000 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so their own delays get 10% either way.
+foreach master {fakeram_256x64 fakeram7_256x32} {
+    set sram [get_lib_cells -quiet */$master]
+    if {[llength $sram]} {
+        set_timing_derate -early -cell_delay 0.90 $sram
+        set_timing_derate -late -cell_delay 1.10 $sram
+    }
+}

@@ -1,0 +1,148 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_physical
+read_libraries
+read_verilog $netlist
+link_design fae_engine
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+# DIE, ROWS AND TRACKS
+# The core holds the slices and starts on a whole row and site, so the rails meet the M2
+# track pattern.
+set die_width 430.0
+set die_height 196.0
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area {1.944 1.89 428.058 194.13}
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SCAN FLOPS
+source $flow_dir/../common/scan_swap.tcl
+
+# SLICES
+# Every orientation puts the slice's ports on the spine and its macro row on a die edge.
+set block [ord::get_db_block]
+foreach {name x y orient} {
+  u_slice0   2 104 R0
+  u_slice1   2   2 MX
+  u_slice2 246 104 MY
+  u_slice3 246   2 R180
+} {
+  if {[$block findInst $name] eq "NULL"} {
+    error "floorplan: no slice instance $name"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+}
+
+# SPINE MACROS
+# Found by master and placed in name order. Each pair faces its pins across a channel.
+proc macros_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set key_macros [macros_of fakeram_256x64]
+set queue_macros [macros_of fakeregfile_64x64]
+if {[llength $key_macros] != 4 || [llength $queue_macros] != 4} {
+  error "floorplan: expected 4 key and 4 queue macros, found [llength $key_macros] and [llength $queue_macros]"
+}
+
+# key table, two facing columns with the merge between them
+foreach name $key_macros {x y orient} {
+  187.00 103.50 MY
+  187.00  60.50 MY
+  226.28 103.50 R0
+  226.28  60.50 R0
+} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+}
+
+# export queue, two facing pairs stacked on the south edge
+foreach name $queue_macros {x y orient} {
+  187.00  2.16 MY
+  205.64  2.16 R0
+  187.00 30.66 MY
+  205.64 30.66 R0
+} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# PASS-THROUGH REGIONS
+# The stage flops are found by their connection to the bus ports, whatever synthesis named them.
+# The regions are inclusive, so the clock tree and repair may place buffers beside them.
+proc stage_flops {cells} {
+  set insts {}
+  foreach cell $cells {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set channel_bottom 92.04
+set channel_top 104.016
+foreach {name cells x0 x1} [list \
+  pass_west [stage_flops [get_fanout -from [get_ports pass_in*] -endpoints_only -only_cells]] 1.944 184.0 \
+  pass_east [stage_flops [get_fanin -to [get_ports pass_out*] -startpoints_only -only_cells]] 246.0 428.058] {
+  if {[llength $cells] != 544} {
+    error "floorplan: $name holds [llength $cells] flops, not 544"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($channel_bottom * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($channel_top * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $region addInst $inst
+    $group addInst $inst
+  }
+  puts "floorplan: [llength $cells] flops in $name"
+}
+
+# PINS
+# The parser bus keeps its bit order on M6 tracks at mid-height, one track a bit, at both
+# ends of the die.
+set bus_width 544
+set bus_pitch 0.064
+set bus_first_track [expr {round(($die_height / 2 - 0.016 - ($bus_width - 1) * $bus_pitch / 2) / $bus_pitch)}]
+for {set bit 0} {$bit < $bus_width} {incr bit} {
+  set y [expr {0.016 + ($bus_first_track + $bit) * $bus_pitch}]
+  place_pin -pin_name "pass_in\[$bit\]" -layer M6 -pin_size {0.08 0.032} \
+    -location [list 0.04 $y]
+  place_pin -pin_name "pass_out\[$bit\]" -layer M6 -pin_size {0.08 0.032} \
+    -location [list [expr {$die_width - 0.04}] $y]
+}
+
+# lanes, timebase and core clock over the distributor
+set_io_pin_constraint -region top:188-242 -pin_names \
+  [concat [get_ports {upd0_* upd1_*}] [get_ports {epoch_tick clk_core rst_core_n}]]
+
+# export, bus slave, scan and fabric clock over the south of the spine
+set_io_pin_constraint -region bottom:188-242 -pin_names \
+  [get_ports {exp_* ahb_* scan_* clk_fab rst_fab_n}]
+
+place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2
+
+# TAPS
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x 2 -halo_width_y 2
+
+# POWER GRID
+source $flow_dir/power_grid.tcl
+
+save_stage 1_floorplan

@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] .. common platform.tcl]
+
+read_db $result_dir/1_floorplan.odb
+set sdc_file [flow_setting SDC_FILE constraints/fae_slice.func.sdc]
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+# GLOBAL PLACEMENT
+# A low target spreads the logic along the whole band, so each merge unit stays
+# under its own macro pair. At 0.62 the logic gathered in the east half.
+set density [flow_setting PLACE_DENSITY 0.30]
+global_placement -timing_driven -density $density
+
+# SCAN CHAINS
+set scan_clock clk_core
+set scan_chain_count 8
+set scan_chain_limit 400
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# REPAIR AND LEGALIZATION
+# The stitched chains and scan_en move few cells, so placement goes on from where it is.
+global_placement -timing_driven -incremental -density $density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+check_routability -report_file $result_dir/2_place_congestion.rpt
+
+write_db $result_dir/2_place.odb
+write_def $result_dir/2_place.def
