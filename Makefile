@@ -9,6 +9,8 @@ BUILD_REAL := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 PLATFORM_DIR := $(BUILD_REAL)/platform/asap7
 SLICE_SYNTH := $(BUILD_REAL)/fae_slice/synth
 ENGINE_SYNTH := $(BUILD_REAL)/fae_engine/synth
+SLICE_PNR := $(BUILD_REAL)/fae_slice/pnr
+ENGINE_PNR := $(BUILD_REAL)/fae_engine/pnr
 EQ_DIR := $(BUILD_REAL)/eqcheck
 
 # SOURCES
@@ -42,6 +44,7 @@ synth-slice: $(SLICE_SYNTH)/synth.v
 synth-engine: $(ENGINE_SYNTH)/synth.v
 eqcheck: eqcheck-slice eqcheck-engine
 eqcheck-slice: $(EQ_DIR)/fae_slice/proved
+eqcheck-slice-placed: $(EQ_DIR)/fae_slice_placed/proved
 eqcheck-engine: $(EQ_DIR)/fae_engine/proved
 
 clean-synth:
@@ -71,6 +74,9 @@ $(ENGINE_SYNTH)/slice_view.sha256: FORCE
 $(EQ_DIR)/fae_slice.sha256: $(SLICE_SYNTH)/synth.v FORCE
 	$(call content_sum,$< $(SLICE_RTL) tools/drop_ports.py,$(EQCHECK_SETTINGS))
 
+$(EQ_DIR)/fae_slice_placed.sha256: $(SLICE_PNR)/2_place.v FORCE
+	$(call content_sum,$< $(SLICE_RTL) tools/drop_ports.py,$(EQCHECK_SETTINGS))
+
 $(EQ_DIR)/fae_engine.sha256: $(ENGINE_SYNTH)/synth.v FORCE
 	$(call content_sum,$< $(ENGINE_RTL) $(ENGINE_SYNTH)/fae_slice.budget.lib tools/drop_ports.py,$(EQCHECK_SETTINGS))
 
@@ -89,7 +95,6 @@ CELL_GDS_ALL = $(foreach flavour,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28
 # SLICE LAYOUT
 # Each stage's sum takes the sum of the stage before it, so a change anywhere
 # upstream redoes every later stage, and nothing else does.
-SLICE_PNR := $(BUILD_REAL)/fae_slice/pnr
 SLICE_STAGES := 1_floorplan 2_place 3_cts 5_route
 SLICE_CORNERS := SS TT FF
 SLICE_VIEWS := $(SLICE_PNR)/fae_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_PNR)/fae_slice_$(corner).lib)
@@ -105,7 +110,7 @@ gds-slice: $(SLICE_PNR)/5_route.gds
 $(SLICE_PNR)/1_floorplan.sha256: $(SLICE_SYNTH)/synth.v FORCE
 	$(call content_sum,$< constraints/fae_slice.func.sdc flow/common/platform.tcl flow/common/scan_swap.tcl flow/fae_slice/floorplan.tcl,$(THREADS))
 $(SLICE_PNR)/2_place.sha256: $(SLICE_PNR)/1_floorplan.sha256 FORCE
-	$(call content_sum,$< flow/common/scan_stitch.tcl flow/fae_slice/place.tcl,)
+	$(call content_sum,$< flow/common/scan_stitch.tcl flow/common/gate_checks.tcl flow/fae_slice/place.tcl,)
 $(SLICE_PNR)/3_cts.sha256: $(SLICE_PNR)/2_place.sha256 FORCE
 	$(call content_sum,$< flow/fae_slice/cts.tcl,)
 $(SLICE_PNR)/5_route.sha256: $(SLICE_PNR)/3_cts.sha256 FORCE
@@ -115,8 +120,9 @@ $(SLICE_PNR)/views.sha256: $(SLICE_PNR)/5_route.sha256 FORCE
 
 $(SLICE_PNR)/1_floorplan.odb: $(SLICE_PNR)/1_floorplan.sha256 $(PLATFORM_DIR).done
 	$(call layout_stage,fae_slice,floorplan)
-$(SLICE_PNR)/2_place.odb: $(SLICE_PNR)/2_place.sha256 $(SLICE_PNR)/1_floorplan.odb
+$(SLICE_PNR)/2_place.odb $(SLICE_PNR)/2_place.def $(SLICE_PNR)/2_place.v &: $(SLICE_PNR)/2_place.sha256 $(SLICE_PNR)/1_floorplan.odb
 	$(call layout_stage,fae_slice,place)
+	$(call no_unmatched_constraints,$(SLICE_PNR)/floorplan.out $(SLICE_PNR)/place.out)
 $(SLICE_PNR)/3_cts.odb: $(SLICE_PNR)/3_cts.sha256 $(SLICE_PNR)/2_place.odb
 	$(call layout_stage,fae_slice,cts)
 $(SLICE_PNR)/5_route.odb $(SLICE_PNR)/5_route.def $(SLICE_PNR)/fae_slice.lef &: $(SLICE_PNR)/5_route.sha256 $(SLICE_PNR)/3_cts.odb
@@ -136,3 +142,48 @@ $(SLICE_PNR)/fae_slice_%.lib: $(SLICE_PNR)/views.sha256 $(SLICE_PNR)/5_route.odb
 	$(call layout_stage,fae_slice,finish,CORNERS=$*,finish_$*)
 
 export THREADS PLATFORM_DIR
+
+# ENGINE LAYOUT
+# The top reads the slice's abstract and its timing view of each corner.
+ENGINE_SLICE_VIEWS = SLICE_LEF=$(SLICE_PNR)/fae_slice.lef SLICE_LIB_SS=$(SLICE_PNR)/fae_slice_SS.lib \
+    SLICE_LIB_TT=$(SLICE_PNR)/fae_slice_TT.lib SLICE_LIB_FF=$(SLICE_PNR)/fae_slice_FF.lib
+ENGINE_SETUP := flow/fae_engine/setup.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+
+.PHONY: floorplan-engine place-engine cts-engine route-engine final-engine gds-engine
+floorplan-engine: $(ENGINE_PNR)/1_floorplan.odb
+place-engine: $(ENGINE_PNR)/2_place.odb
+cts-engine: $(ENGINE_PNR)/3_cts.odb
+route-engine: $(ENGINE_PNR)/4_route.odb
+final-engine: $(ENGINE_PNR)/final.odb
+gds-engine: $(ENGINE_PNR)/final.gds
+
+$(ENGINE_PNR)/1_floorplan.sha256: $(ENGINE_SYNTH)/synth.v $(SLICE_VIEWS) FORCE
+	$(call content_sum,$< $(SLICE_VIEWS) constraints/fae_engine.func.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS))
+$(ENGINE_PNR)/2_place.sha256: $(ENGINE_PNR)/1_floorplan.sha256 FORCE
+	$(call content_sum,$< flow/common/gate_checks.tcl flow/fae_engine/place.tcl,)
+$(ENGINE_PNR)/3_cts.sha256: $(ENGINE_PNR)/2_place.sha256 FORCE
+	$(call content_sum,$< flow/fae_engine/cts.tcl,)
+$(ENGINE_PNR)/4_route.sha256: $(ENGINE_PNR)/3_cts.sha256 FORCE
+	$(call content_sum,$< flow/fae_engine/route.tcl,)
+$(ENGINE_PNR)/final.sha256: $(ENGINE_PNR)/4_route.sha256 FORCE
+	$(call content_sum,$< flow/fae_engine/finish.tcl,)
+
+$(ENGINE_PNR)/1_floorplan.odb: $(ENGINE_PNR)/1_floorplan.sha256 $(PLATFORM_DIR).done
+	$(call layout_stage,fae_engine,floorplan,$(ENGINE_SLICE_VIEWS))
+$(ENGINE_PNR)/2_place.odb $(ENGINE_PNR)/2_place.def $(ENGINE_PNR)/2_place.v &: $(ENGINE_PNR)/2_place.sha256 $(ENGINE_PNR)/1_floorplan.odb
+	$(call layout_stage,fae_engine,place,$(ENGINE_SLICE_VIEWS))
+	$(call no_unmatched_constraints,$(ENGINE_PNR)/floorplan.out $(ENGINE_PNR)/place.out)
+$(ENGINE_PNR)/3_cts.odb: $(ENGINE_PNR)/3_cts.sha256 $(ENGINE_PNR)/2_place.odb
+	$(call layout_stage,fae_engine,cts,$(ENGINE_SLICE_VIEWS))
+$(ENGINE_PNR)/4_route.odb: $(ENGINE_PNR)/4_route.sha256 $(ENGINE_PNR)/3_cts.odb
+	$(call layout_stage,fae_engine,route,$(ENGINE_SLICE_VIEWS))
+$(ENGINE_PNR)/final.odb $(ENGINE_PNR)/final.def &: $(ENGINE_PNR)/final.sha256 $(ENGINE_PNR)/4_route.odb
+	$(call layout_stage,fae_engine,finish,$(ENGINE_SLICE_VIEWS))
+
+# GDS of the engine, with the routed slices and the cells merged in.
+ENGINE_STREAM_LEFS = $(CELL_LEFS_ALL) $(call macro_lefs,$(ENGINE_MACROS)) $(SLICE_PNR)/fae_slice.lef
+$(ENGINE_PNR)/final.gds: $(ENGINE_PNR)/final.def $(SLICE_PNR)/5_route.gds flow/common/stream_gds.py
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(ENGINE_STREAM_LEFS) --gds $(CELL_GDS_ALL) $(SLICE_PNR)/5_route.gds --out $@ > $(ENGINE_PNR)/stream.log 2>&1 \
+	    || { tail -n 5 $(ENGINE_PNR)/stream.log; exit 1; }
+	@tail -n 1 $(ENGINE_PNR)/stream.log

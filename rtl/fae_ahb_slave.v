@@ -131,6 +131,24 @@ module fae_ahb_slave (
     held_data <= {data1, data0};
   end
 
+  // RESPONSE COPY
+  // The core holds its response stable while its acknowledge is high, so the copy
+  // is taken when the synchronized acknowledge is first seen. Like the core's
+  // bank it has no reset.
+  wire        copy_clk;
+  reg [159:0] response_copy;
+
+  fae_clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (req & ack_seen),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  always @(posedge copy_clk) begin
+    response_copy <= response;
+  end
+
   // READ DATA
   always @(*) begin
     case (phase_addr)
@@ -139,11 +157,11 @@ module fae_ahb_slave (
       ADDR_ARG: hrdata = {19'd0, arg};
       ADDR_DATA0: hrdata = data0;
       ADDR_DATA1: hrdata = data1;
-      ADDR_RESP0: hrdata = response[31:0];
-      ADDR_RESP1: hrdata = response[63:32];
-      ADDR_RESP2: hrdata = response[95:64];
-      ADDR_RESP3: hrdata = response[127:96];
-      ADDR_RESP4: hrdata = response[159:128];
+      ADDR_RESP0: hrdata = response_copy[31:0];
+      ADDR_RESP1: hrdata = response_copy[63:32];
+      ADDR_RESP2: hrdata = response_copy[95:64];
+      ADDR_RESP3: hrdata = response_copy[127:96];
+      ADDR_RESP4: hrdata = response_copy[159:128];
       default: hrdata = 32'd0;
     endcase
   end

@@ -20,6 +20,8 @@ CELL_LIB_NAMES := INVBUF_%_SS_nldm_220122.lib.gz AO_%_SS_nldm_211120.lib.gz \
 CELL_LIBS = $(foreach flavour,$(SYNTH_VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(flavour)VT,$(CELL_LIB_NAMES))))
 CELL_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach flavour,$(SYNTH_VT),$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 macro_libs = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(1)))
+# Layout repair may use every flavour, so the equivalence jobs read all three.
+EQ_CELL_LIBS = $(foreach flavour,L R SL,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(flavour)VT,$(CELL_LIB_NAMES))))
 macro_lefs = $(addprefix $(LEF_DIR)/,$(addsuffix .lef,$(1)))
 
 # SYNTHESIS
@@ -66,24 +68,25 @@ EQCHECK_WALL_S := 3600
 EQCHECK_SETTINGS = $(EQCHECK) $(EQCHECK_WALL_S)
 
 # $(1) top, $(2) sources, $(3) libraries after the cells, $(4) clocks (a YAML
-# list), $(5) extra job lines, $(6) netlist
+# list), $(5) extra job lines, $(6) netlist, $(7) synthesis stages for hints
+# (default: beside the netlist)
 define check_equivalence
 	@rm -f $@
 	@rm -rf $(@D)/in $(@D)/job.yaml $(@D)/report.json $(@D)/eqcheck.log
 	@mkdir -p $(@D)/in
 	@echo "equivalence of $(1)"
-	@$(GATESYN) ref --top $(1) --lib "$(CELL_LIBS) $(3)" --remove-port scan_out \
+	@$(GATESYN) ref --top $(1) --lib "$(EQ_CELL_LIBS) $(3)" --remove-port scan_out \
 	    --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(2) 2> $(@D)/ref.log \
 	    || { tail -n 20 $(@D)/ref.log; exit 1; }
 	@python3 tools/drop_ports.py --top $(1) --port scan_out $(6) $(@D)/in/synth.v
-	@cp -r $(dir $(6))stages $(@D)/in/stages
+	@cp -r $(or $(7),$(dir $(6))stages) $(@D)/in/stages
 	@printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/synth.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$(1)'" \
 	    "verilog_design2_top: '$(1)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(3)))]" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQ_CELL_LIBS) $(3)))]" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
@@ -105,6 +108,10 @@ space := $(subst ,, )
 
 $(EQ_DIR)/fae_slice/proved: $(EQ_DIR)/fae_slice.sha256
 	$(call check_equivalence,fae_slice,$(SLICE_RTL),$(call macro_libs,$(SLICE_MACROS)),['clk_core'],,$(SLICE_SYNTH)/synth.v)
+
+# The placed slice, with its scan flops, chains and buffers, against the RTL.
+$(EQ_DIR)/fae_slice_placed/proved: $(EQ_DIR)/fae_slice_placed.sha256
+	$(call check_equivalence,fae_slice,$(SLICE_RTL),$(call macro_libs,$(SLICE_MACROS)),['clk_core'],,$(SLICE_PNR)/2_place.v,$(SLICE_SYNTH)/stages)
 
 # The two clocks are asynchronous, so the checker's rule on pulses at crossings
 # is turned off and the crossings are left to the sign-off check.
@@ -138,4 +145,13 @@ define layout_stage
 	$(LAYPNR) -log $(BUILD_REAL)/$(1)/pnr/$(or $(4),$(2)).log flow/$(1)/$(2).tcl \
 	    > $(BUILD_REAL)/$(1)/pnr/$(or $(4),$(2)).out 2>&1 \
 	    || { tail -n 30 $(BUILD_REAL)/$(1)/pnr/$(or $(4),$(2)).out; exit 1; }
+endef
+
+# A constraint that matches nothing shows in a stage's log as the timer's
+# warning that a port, pin, cell, net or clock was not found.
+UNMATCHED_PATTERN := \[WARNING STA-0(36[0-9]|138)\]
+define no_unmatched_constraints
+	@if grep -E '$(UNMATCHED_PATTERN)' $(1); then \
+	    echo "constraints match nothing in $(1)"; exit 1; fi
+	@echo "constraints: every object named in $(1) was found"
 endef

@@ -18,6 +18,9 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # SCAN FLOPS
+# The pass-through banks keep their two-cycle rule in every mode and are tested from
+# their own ports. Synchronizer stages stay off the chains, so none can end one.
+set scan_exclude {u_pass_through.* *reset_sync.* *u_req_sync.* *u_ack_sync.*}
 source $flow_dir/../common/scan_swap.tcl
 
 # SLICES

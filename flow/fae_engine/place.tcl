@@ -8,12 +8,12 @@ set_dont_use $dont_use_cells
 global_placement -timing_driven -routability_driven -density 0.65
 
 # SCAN CHAINS
-# The slices own chains 0 to 31. The top's clk_core flops take 32 to 38 and its clk_fab
-# flops 39.
+# The slices own chains 0 to 31. The top's clk_core flops take 32 to 62 and its clk_fab
+# flops 63.
 set scan_chain_limit 400
 foreach {scan_clock scan_chain_first scan_chain_count} {
-  clk_core 32 7
-  clk_fab  39 1
+  clk_core 32 31
+  clk_fab  63 1
 } {
   source $flow_dir/../common/scan_stitch.tcl
 }
@@ -31,7 +31,7 @@ proc pins_on {net direction} {
 
 set block [ord::get_db_block]
 set chain_faults {}
-for {set chain 0} {$chain < 40} {incr chain} {
+for {set chain 0} {$chain < 64} {incr chain} {
   set loads [pins_on [[$block findBTerm "scan_in\[$chain\]"] getNet] INPUT]
   set drivers [pins_on [[$block findBTerm "scan_out\[$chain\]"] getNet] OUTPUT]
   if {$chain < 32} {
@@ -51,6 +51,10 @@ if {[llength $chain_faults] > 0} {
   error "place: [llength $chain_faults] scan chains wrongly stitched: [join [lrange $chain_faults 0 3] {, }]"
 }
 
+# PORT BUFFERS
+# Every port meets a buffer, so the chip sees one known driver and load at each pin.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
@@ -60,4 +64,9 @@ check_placement -verbose
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
+
+# GATE
+source $flow_dir/../common/gate_checks.tcl
+
 save_stage 2_place
+write_verilog $result_dir/2_place.v

@@ -19,6 +19,10 @@ set scan_chain_count 8
 set scan_chain_limit 400
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
+# PORT BUFFERS
+# Every port meets a buffer, so the top sees one known driver and load at each pin.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 # The stitched chains and scan_en move few cells, so placement goes on from where it is.
 global_placement -timing_driven -incremental -density $density
@@ -36,5 +40,9 @@ report_tns -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
 check_routability -report_file $result_dir/2_place_congestion.rpt
 
+# GATE
+source [file join [file dirname [info script]] .. common gate_checks.tcl]
+
 write_db $result_dir/2_place.odb
 write_def $result_dir/2_place.def
+write_verilog $result_dir/2_place.v
