@@ -141,7 +141,7 @@ module fae_command_unit #(
     if (!rst_n) begin
       mgmt_valid <= 4'd0;
     end else begin
-      mgmt_valid <= {3'd0, start_record} << held_arg[1:0];
+      mgmt_valid <= {4{start_record}} & (4'd1 << held_arg[1:0]);
     end
   end
 
@@ -165,10 +165,29 @@ module fae_command_unit #(
   assign epoch_load = start_reg_write & (reg_index == 4'd2);
   assign epoch_value = held_data[26:0];
 
-  wire [2:0]  ovr_events = {2'd0, ovr_valid & ovr_flags[0]} + {2'd0, ovr_valid & ovr_flags[1]} +
-                           {2'd0, ovr_valid & ovr_flags[2]} + {2'd0, ovr_valid & ovr_flags[3]};
-  wire [16:0] ovr_sum = {1'b0, ovr_count} + {14'd0, ovr_events};
+  wire [2:0]  ovr_events = {2'd0, ovr_flags[0]} + {2'd0, ovr_flags[1]} +
+                           {2'd0, ovr_flags[2]} + {2'd0, ovr_flags[3]};
   wire [3:0]  ovr_cleared = write_ovr ? (ovr_status & ~held_data[3:0]) : ovr_status;
+
+  // Both counters are kept in parts that carry by a compare on the register,
+  // so no carry ripples through the whole width. The update count keeps its
+  // middle parts' all-ones flags in registers, because synthesis otherwise
+  // merges the parts back into one long chain.
+  wire [3:1] upd_carry;
+  reg  [2:1] upd_full;
+  wire [3:0] ovr_carry;
+  wire [2:0] ovr_full = {&ovr_count[15:12], &ovr_count[11:8], &ovr_count[7:4]};
+  wire [4:0] ovr_low = {1'b0, ovr_count[3:0]} + {2'd0, ovr_events};
+
+  assign upd_carry[1] = ((upd_count[7:0] == 8'hff) & (accepted != 2'd0)) |
+                        ((upd_count[7:0] == 8'hfe) & accepted[1]);
+  assign upd_carry[2] = upd_carry[1] & upd_full[1];
+  assign upd_carry[3] = upd_carry[2] & upd_full[2];
+
+  assign ovr_carry[0] = ovr_low[4];
+  assign ovr_carry[1] = ovr_carry[0] & ovr_full[0];
+  assign ovr_carry[2] = ovr_carry[0] & ovr_full[0] & ovr_full[1];
+  assign ovr_carry[3] = ovr_carry[0] & ovr_full[0] & ovr_full[1] & ovr_full[2];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -178,6 +197,7 @@ module fae_command_unit #(
       ovr_status <= 4'd0;
       ovr_count <= 16'd0;
       upd_count <= 32'd0;
+      upd_full <= 2'd0;
     end else begin
       if (write_ctrl) begin
         tick_enable <= held_data[0];
@@ -189,8 +209,34 @@ module fae_command_unit #(
         exported <= {1'b1, eoe_epoch};
       end
       ovr_status <= ovr_cleared | (ovr_valid ? ovr_flags : 4'd0);
-      ovr_count <= ovr_sum[16] ? 16'hffff : ovr_sum[15:0];
-      upd_count <= upd_count + {30'd0, accepted};
+      if (ovr_valid) begin
+        if (ovr_carry[3]) begin
+          ovr_count <= 16'hffff;
+        end else begin
+          ovr_count[3:0] <= ovr_low[3:0];
+          if (ovr_carry[0]) begin
+            ovr_count[7:4] <= ovr_count[7:4] + 4'd1;
+          end
+          if (ovr_carry[1]) begin
+            ovr_count[11:8] <= ovr_count[11:8] + 4'd1;
+          end
+          if (ovr_carry[2]) begin
+            ovr_count[15:12] <= ovr_count[15:12] + 4'd1;
+          end
+        end
+      end
+      upd_count[7:0] <= upd_count[7:0] + {6'd0, accepted};
+      upd_full[1] <= upd_carry[1] ? (upd_count[15:8] == 8'hfe) : (upd_count[15:8] == 8'hff);
+      upd_full[2] <= upd_carry[2] ? (upd_count[23:16] == 8'hfe) : (upd_count[23:16] == 8'hff);
+      if (upd_carry[1]) begin
+        upd_count[15:8] <= upd_count[15:8] + 8'd1;
+      end
+      if (upd_carry[2]) begin
+        upd_count[23:16] <= upd_count[23:16] + 8'd1;
+      end
+      if (upd_carry[3]) begin
+        upd_count[31:24] <= upd_count[31:24] + 8'd1;
+      end
     end
   end
 
@@ -217,14 +263,16 @@ module fae_command_unit #(
   wire load_record = wait_record & record_done;
   wire load_response = rst_n & (load_reg | load_key | load_record | start_zero);
 
+  // The bank loads in one cycle of a known state, so the state selects its data
+  // and the done pulses only open the clock gate.
   reg [159:0] response_next;
 
   always @(*) begin
-    if (load_record) begin
+    if (wait_record) begin
       response_next = {5'd0, record_epoch, record_bin};
-    end else if (load_key) begin
+    end else if (wait_key_data) begin
       response_next = {96'd0, key_read_data};
-    end else if (load_reg) begin
+    end else if (held_opcode == OP_REG_READ) begin
       response_next = {128'd0, reg_value};
     end else begin
       response_next = 160'd0;

@@ -94,7 +94,7 @@ module fae_engine #(
   // DISTRIBUTOR AND EPOCH TIMER
   wire        upd_ready;
   wire [1:0]  accepted;
-  wire        epoch_end;
+  wire [3:0]  epoch_end;
   wire        tick_enable;
   wire [23:0] epoch_len;
   wire        epoch_load;
@@ -138,10 +138,8 @@ module fae_engine #(
   );
 
   // SLICES
-
-  fae_slice #(
-    .BINS (BINS)
-  ) u_slice0 (
+  // The slices are hardened with their own default BINS, which must equal this one.
+  fae_slice u_slice0 (
     .clk_core    (clk_core),
     .rst_core_n  (slice_rst_n[0]),
     .in_valid    (slice_in_valid[0]),
@@ -172,9 +170,7 @@ module fae_engine #(
     .scan_out    (scan_out[7:0])
   );
 
-  fae_slice #(
-    .BINS (BINS)
-  ) u_slice1 (
+  fae_slice u_slice1 (
     .clk_core    (clk_core),
     .rst_core_n  (slice_rst_n[1]),
     .in_valid    (slice_in_valid[1]),
@@ -205,9 +201,7 @@ module fae_engine #(
     .scan_out    (scan_out[15:8])
   );
 
-  fae_slice #(
-    .BINS (BINS)
-  ) u_slice2 (
+  fae_slice u_slice2 (
     .clk_core    (clk_core),
     .rst_core_n  (slice_rst_n[2]),
     .in_valid    (slice_in_valid[2]),
@@ -238,9 +232,7 @@ module fae_engine #(
     .scan_out    (scan_out[23:16])
   );
 
-  fae_slice #(
-    .BINS (BINS)
-  ) u_slice3 (
+  fae_slice u_slice3 (
     .clk_core    (clk_core),
     .rst_core_n  (slice_rst_n[3]),
     .in_valid    (slice_in_valid[3]),
@@ -296,6 +288,7 @@ module fae_engine #(
     .rec_overrun  (rec_overrun),
     .rec_bin      (rec_bin),
     .rec_credit   (rec_credit),
+    .mgmt_valid   (mgmt_valid),
     .export_room  (export_room),
     .key_read     (merge_key_read),
     .key_slice    (merge_key_slice),

@@ -17,6 +17,7 @@ module fae_export_queue (
   // QUEUE STATE
   reg [5:0] write_ptr;
   reg [5:0] read_ptr;
+  reg [5:0] read_step;      // read_ptr plus one, so the late read only selects
   reg [6:0] used;           // written and not yet read
   reg       read_held;      // the macros' read register holds a record
   reg       out_valid;
@@ -31,9 +32,21 @@ module fae_export_queue (
   wire move = read_held & out_free;
   wire read = (used != 7'd0) & (~read_held | move);
 
-  wire [6:0] used_next = used + {6'd0, write} - {6'd0, read};
-
   assign exp_valid = out_valid & rst_sync_n;
+
+  // exp_ready arrives late, so every register's next value is formed for both
+  // of its values and exp_ready selects last.
+  wire       stalled = read_held & out_valid;
+  wire       read_ready = (used != 7'd0) & (~stalled | rst_sync_n);
+  wire       read_stalled = (used != 7'd0) & ~stalled;
+  wire [6:0] used_kept = used + {6'd0, write};
+  wire [6:0] used_less = used_kept - 7'd1;
+  wire       room_kept = (used_kept <= 7'd62);
+  wire       room_less = (used_kept <= 7'd63);
+  wire       held_ready = read_ready | (read_held & out_valid & ~rst_sync_n);
+  wire       held_stalled = read_stalled | stalled;
+  wire       valid_ready = read_held | (out_valid & ~rst_sync_n);
+  wire       valid_stalled = read_held | out_valid;
 
   // MACROS
   genvar b;
@@ -55,17 +68,32 @@ module fae_export_queue (
     if (!rst_n) begin
       write_ptr <= 6'd0;
       read_ptr <= 6'd0;
+      read_step <= 6'd1;
       used <= 7'd0;
       read_held <= 1'b0;
       out_valid <= 1'b0;
       room <= 1'b0;
     end else begin
       write_ptr <= write_ptr + {5'd0, write};
-      read_ptr <= read_ptr + {5'd0, read};
-      used <= used_next;
-      read_held <= read | (read_held & ~move);
-      out_valid <= move | (out_valid & ~accept);
-      room <= (used_next <= 7'd62);
+      if (exp_ready) begin
+        if (read_ready) begin
+          read_ptr <= read_step;
+          read_step <= read_step + 6'd1;
+        end
+        used <= read_ready ? used_less : used_kept;
+        room <= read_ready ? room_less : room_kept;
+        read_held <= held_ready;
+        out_valid <= valid_ready;
+      end else begin
+        if (read_stalled) begin
+          read_ptr <= read_step;
+          read_step <= read_step + 6'd1;
+        end
+        used <= read_stalled ? used_less : used_kept;
+        room <= read_stalled ? room_less : room_kept;
+        read_held <= held_stalled;
+        out_valid <= valid_stalled;
+      end
     end
   end
 

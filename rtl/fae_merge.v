@@ -10,6 +10,7 @@ module fae_merge (
   input  [3:0]   rec_overrun,
   input  [511:0] rec_bin,
   output reg [3:0]   rec_credit,
+  input  [3:0]   mgmt_valid,      // record read request, by slice
   input          export_room,
   output         key_read,
   output [1:0]   key_slice,
@@ -27,12 +28,11 @@ module fae_merge (
   localparam ENTRY = 165;
 
   // RECEIVE BUFFERS
-  wire [3:0]         head_valid;
-  wire [3:0]         head_eos;
-  wire [3:0]         head_overrun;
-  wire [4*27-1:0]    head_epoch;
+  wire [3:0]         head_flow_ready;
+  wire [3:0]         head_end_ready;
   wire [4*8-1:0]     head_record;
-  wire [4*128-1:0]   head_bin;
+  wire [3:0]         head_overrun;
+  wire [4*ENTRY-1:0] last_entry;
   wire [3:0]         pop;
   wire [3:0]         response;
 
@@ -43,11 +43,16 @@ module fae_merge (
       wire [4*ENTRY-1:0] entry;
       reg [1:0]       write_ptr;
       reg [1:0]       read_ptr;
-      reg [2:0]       count;
-      reg [2:0]       owed;
+      reg [3:0]       read_select;     // one-hot copy of read_ptr for the head flags
+      reg [3:0]       entry_eos;
+      reg             head_flow;       // head entry is a flow record
+      reg             head_end;        // head entry is an end of scan
+      reg [3:0]       filled;          // entries held, as a thermometer code
+      reg [3:0]       owed;            // credits owed, as a thermometer code
 
       wire push = rec_valid[s] & ~rec_kind[2*s+1];
-      wire [ENTRY-1:0] incoming = {rec_kind[2*s], rec_overrun[s], rec_epoch[27*s+26:27*s],
+      wire push_eos = rec_kind[2*s];
+      wire [ENTRY-1:0] incoming = {push_eos, rec_overrun[s], rec_epoch[27*s+26:27*s],
                                    rec_record[8*s+7:8*s], rec_bin[128*s+127:128*s]};
 
       assign response[s] = rec_valid[s] & rec_kind[2*s+1];
@@ -68,34 +73,66 @@ module fae_merge (
           stored <= incoming;
         end
 
+        always @(posedge clk) begin
+          if (push & (write_ptr == k)) begin
+            entry_eos[k] <= push_eos;
+          end
+        end
+
         assign entry[ENTRY*k+ENTRY-1:ENTRY*k] = stored;
       end
 
-      wire [ENTRY-1:0] head = entry[ENTRY*read_ptr +: ENTRY];
+      // A popped entry stays in place for the record stage, because its slot
+      // cannot be written again before the credit it frees has reached the slice.
+      wire [1:0] last_ptr = read_ptr - 2'd1;
 
-      assign head_valid[s] = (count != 3'd0);
-      assign head_eos[s] = head[164];
-      assign head_overrun[s] = head[163];
-      assign head_epoch[27*s+26:27*s] = head[162:136];
-      assign head_record[8*s+7:8*s] = head[135:128];
-      assign head_bin[128*s+127:128*s] = head[127:0];
+      assign head_flow_ready[s] = head_flow;
+      assign head_end_ready[s] = head_end;
+      assign head_record[8*s+7:8*s] = entry[ENTRY*read_ptr+128 +: 8];
+      assign head_overrun[s] = entry[ENTRY*read_ptr+163];
+      assign last_entry[ENTRY*s+ENTRY-1:ENTRY*s] = entry[ENTRY*last_ptr +: ENTRY];
+
+      // Head flags for the next cycle, with the late pop selecting between the
+      // entry behind the head and the head itself. An empty queue takes the push.
+      wire [3:0] select_step = {read_select[2:0], read_select[3]};
+      wire       stay_eos = |(read_select & entry_eos);
+      wire       step_eos = |(select_step & entry_eos);
+      wire       stay_held = filled[0];
+      wire       step_held = filled[1];
+      wire       next_held = pop[s] ? step_held : stay_held;
+      wire       next_eos = pop[s] ? step_eos : stay_eos;
 
       // One credit a cycle goes back, so a pop and a response together leave one owed.
-      wire [2:0] owed_sum = owed + {2'b00, pop[s]} + {2'b00, response[s]};
-      wire       credit_send = (owed_sum != 3'd0);
+      wire credit_send = pop[s] | response[s] | owed[0];
 
       always @(posedge clk) begin
         if (!rst_n) begin
           write_ptr <= 2'd0;
           read_ptr <= 2'd0;
-          count <= 3'd0;
-          owed <= 3'd0;
+          read_select <= 4'd1;
+          head_flow <= 1'b0;
+          head_end <= 1'b0;
+          filled <= 4'd0;
+          owed <= 4'd0;
           rec_credit[s] <= 1'b0;
         end else begin
           write_ptr <= write_ptr + {1'b0, push};
-          read_ptr <= read_ptr + {1'b0, pop[s]};
-          count <= count + {2'b00, push} - {2'b00, pop[s]};
-          owed <= owed_sum - {2'b00, credit_send};
+          if (pop[s]) begin
+            read_ptr <= read_ptr + 2'd1;
+            read_select <= select_step;
+          end
+          head_flow <= next_held ? ~next_eos : (push & ~push_eos);
+          head_end <= next_held ? next_eos : (push & push_eos);
+          if (push & ~pop[s]) begin
+            filled <= {filled[2:0], 1'b1};
+          end else if (pop[s] & ~push) begin
+            filled <= {1'b0, filled[3:1]};
+          end
+          if (pop[s] & response[s]) begin
+            owed <= {owed[2:0], 1'b1};
+          end else if (~pop[s] & ~response[s]) begin
+            owed <= {1'b0, owed[3:1]};
+          end
           rec_credit[s] <= credit_send;
         end
       end
@@ -103,61 +140,51 @@ module fae_merge (
   endgenerate
 
   // ARBITRATION
-  wire [3:0] flow_ready = head_valid & ~head_eos;
-  wire       all_eos = &(head_valid & head_eos);
+  // Round robin from the slice after the last one served, as a one-hot grant.
+  wire [3:0] flow_ready = head_flow_ready;
+  wire       any_flow = |flow_ready;
+  wire       all_eos = &head_end_ready;
 
-  reg [1:0] last_slice;
-  reg       pick_found;
-  reg [1:0] pick_slice;
-  reg [1:0] candidate;
-  integer   i;
+  reg  [3:0] last_grant;
+  wire [3:0] grant;
 
-  always @(*) begin
-    pick_found = 1'b0;
-    pick_slice = 2'd0;
-    for (i = 1; i <= 4; i = i + 1) begin
-      candidate = last_slice + i[1:0];
-      if (!pick_found && flow_ready[candidate]) begin
-        pick_found = 1'b1;
-        pick_slice = candidate;
-      end
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_grant
+      // ahead[n] is the slice n places ahead of this one in the rotation
+      wire [3:1] ahead = {flow_ready[(g+1)%4], flow_ready[(g+2)%4], flow_ready[(g+3)%4]};
+
+      assign grant[g] = flow_ready[g] & (last_grant[(g+3)%4] |
+                                         (last_grant[(g+2)%4] & ~ahead[1]) |
+                                         (last_grant[(g+1)%4] & ~ahead[1] & ~ahead[2]) |
+                                         (last_grant[g] & ~ahead[1] & ~ahead[2] & ~ahead[3]));
     end
-  end
+  endgenerate
 
-  wire issue_flow = export_room & pick_found;
-  wire issue_eoe = export_room & ~pick_found & all_eos;
+  wire [1:0] pick_slice = {grant[3] | grant[2], grant[3] | grant[1]};
+  wire       issue_flow = export_room & any_flow;
+  wire       issue_eoe = export_room & ~any_flow & all_eos;
 
-  assign pop = ({3'b000, issue_flow} << pick_slice) | {4{issue_eoe}};
+  assign pop = ({4{export_room}} & grant) | {4{issue_eoe}};
 
   assign key_read = issue_flow;
   assign key_slice = pick_slice;
-  assign key_record = head_record[8*pick_slice +: 8];
+  assign key_record = ({8{grant[0]}} & head_record[7:0]) | ({8{grant[1]}} & head_record[15:8]) |
+                      ({8{grant[2]}} & head_record[23:16]) | ({8{grant[3]}} & head_record[31:24]);
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      last_slice <= 2'd3;
+      last_grant <= 4'b1000;
     end else if (issue_flow) begin
-      last_slice <= pick_slice;
+      last_grant <= grant;
     end
   end
 
   // RECORD STAGE
-  reg         stage_flow;
-  reg         stage_eoe;
-  reg [1:0]   stage_slice;
-  reg [7:0]   stage_record;
-  reg [26:0]  stage_epoch;
-  reg [127:0] stage_bin;
-  reg [3:0]   stage_flags;
-
-  wire stage_clk;
-
-  fae_clock_gate u_stage_gate (
-    .clk       (clk),
-    .enable    (issue_flow | issue_eoe),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clk)
-  );
+  // The record is read from the popped entries in the cycle after the issue.
+  reg       stage_flow;
+  reg       stage_eoe;
+  reg [1:0] stage_slice;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -169,37 +196,49 @@ module fae_merge (
     end
   end
 
-  // An end-of-epoch record takes its epoch from slice 0, since all four ended the same one.
-  always @(posedge stage_clk) begin
-    stage_slice <= pick_slice;
-    stage_record <= head_record[8*pick_slice +: 8];
-    stage_epoch <= issue_flow ? head_epoch[27*pick_slice +: 27] : head_epoch[26:0];
-    stage_bin <= head_bin[128*pick_slice +: 128];
-    stage_flags <= head_overrun;
+  reg [3:0] stage_flags;
+
+  always @(posedge clk) begin
+    if (issue_flow) begin
+      stage_slice <= pick_slice;
+    end
+    if (issue_eoe) begin
+      stage_flags <= head_overrun;
+    end
   end
 
+  wire [ENTRY-1:0] stage_entry = last_entry[ENTRY*stage_slice +: ENTRY];
+
+  // An end-of-epoch record takes its epoch from slice 0, since all four ended the same one.
   assign export_write = stage_flow | stage_eoe;
   assign export_data = stage_eoe ?
-                       {192'd0, stage_epoch, 10'd0, 2'b01, |stage_flags, 24'd0} :
-                       {key_data, stage_bin, stage_epoch, stage_record, stage_slice, 27'd0};
+                       {192'd0, last_entry[162:136], 10'd0, 2'b01, |stage_flags, 24'd0} :
+                       {key_data, stage_entry[127:0], stage_entry[162:136], stage_entry[135:128],
+                        stage_slice, 27'd0};
   assign ovr_valid = stage_eoe;
   assign ovr_flags = stage_flags;
 
   // RECORD READ RESPONSES
-  reg [127:0] response_bin;
-  reg [26:0]  response_epoch;
-  integer     j;
+  // Only one record read is out at a time, so the slice it went to selects the
+  // response data, and the late response flags only open the clock gate.
+  reg [3:0] resp_select;
 
-  always @(*) begin
-    response_bin = 128'd0;
-    response_epoch = 27'd0;
-    for (j = 0; j < 4; j = j + 1) begin
-      if (response[j]) begin
-        response_bin = rec_bin[128*j +: 128];
-        response_epoch = rec_epoch[27*j +: 27];
-      end
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      resp_select <= 4'd0;
+    end else if (|mgmt_valid) begin
+      resp_select <= mgmt_valid;
     end
   end
+
+  wire [127:0] response_bin = ({128{resp_select[0]}} & rec_bin[127:0]) |
+                              ({128{resp_select[1]}} & rec_bin[255:128]) |
+                              ({128{resp_select[2]}} & rec_bin[383:256]) |
+                              ({128{resp_select[3]}} & rec_bin[511:384]);
+  wire [26:0]  response_epoch = ({27{resp_select[0]}} & rec_epoch[26:0]) |
+                                ({27{resp_select[1]}} & rec_epoch[53:27]) |
+                                ({27{resp_select[2]}} & rec_epoch[80:54]) |
+                                ({27{resp_select[3]}} & rec_epoch[107:81]);
 
   wire resp_clk;
 
