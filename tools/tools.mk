@@ -155,3 +155,10 @@ define no_unmatched_constraints
 	    echo "constraints match nothing in $(1)"; exit 1; fi
 	@echo "constraints: every object named in $(1) was found"
 endef
+# FOUR-STATE BENCHES OF THE OWN CHECKS
+# $(1) bench top, $(2) sources and options, $(3) log. The clock gate's cell model is
+# read as a library from the kit in place. Passes on exit 0 with BENCH PASS last.
+ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+simulate_bench = mkdir -p $(dir $(3)) && { $(POPPY) sim --threads $(THREADS) --seed 1 --top $(1) -v $(ICG_MODEL) $(2) \
+    > $(3) 2>&1; status=$$?; grep -E '^(XCHECK|SCAN) (PASS|FAIL)' $(3) | tail -n 1; \
+    [ $$status -eq 0 ] && tail -n 1 $(3) | grep -qx 'BENCH PASS'; }
