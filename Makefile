@@ -187,3 +187,125 @@ $(ENGINE_PNR)/final.gds: $(ENGINE_PNR)/final.def $(SLICE_PNR)/5_route.gds flow/c
 	    --lef $(ENGINE_STREAM_LEFS) --gds $(CELL_GDS_ALL) $(SLICE_PNR)/5_route.gds --out $@ > $(ENGINE_PNR)/stream.log 2>&1 \
 	    || { tail -n 5 $(ENGINE_PNR)/stream.log; exit 1; }
 	@tail -n 1 $(ENGINE_PNR)/stream.log
+
+# OWN CHECKS
+# Each check prints one PASS or FAIL line and exits non-zero on a failure or when it
+# cannot run. Sign-off folders are build/signoff/NAME.
+SIGNOFF_DIR := $(BUILD)/signoff
+export PYTHONDONTWRITEBYTECODE = 1
+OWN_LEFS = $(sort $(wildcard $(PLATFORM_DIR)/lef/*.lef))
+SLICE_LAYOUT := $(BUILD)/fae_slice/pnr/5_route.def
+ENGINE_LAYOUT := $(BUILD)/fae_engine/pnr/final.def
+OWN_MODES := func shift
+OWN_CORNERS := SS TT FF
+own_libs = $(wildcard $(foreach group,INVBUF AO OA SIMPLE SEQ,$(LIB_DIR)/asap7sc7p5t_$(group)_*VT_$(1)_nldm_*.lib*)) \
+           $(addprefix $(LIB_DIR)/,fakeram_256x64.lib fakeram7_256x32.lib fakeregfile_64x64.lib)
+export CLOCK_SLEW_LIBS_SS = $(call own_libs,SS)
+export CLOCK_SLEW_LIBS_TT = $(call own_libs,TT)
+export CLOCK_SLEW_LIBS_FF = $(call own_libs,FF)
+export FLAT_LIBS_SS = $(call own_libs,SS)
+export FLAT_LIBS_FF = $(call own_libs,FF)
+
+.PHONY: check-own check-floorplan-placed check-withdrawn check-slvt check-floorplan check-ir-sum check-clock-slew \
+        check-flat-timing check-xcheck check-scan-shift check-own-selftest
+
+check-own: check-withdrawn check-slvt check-floorplan check-ir-sum check-clock-slew check-flat-timing \
+           check-xcheck check-scan-shift
+
+check-withdrawn: $(PLATFORM_DIR).done
+	python3 checks/withdrawn_master.py $(SLICE_SYNTH)/synth.v $(ENGINE_SYNTH)/synth.v $(SLICE_LAYOUT) $(ENGINE_LAYOUT) \
+	    $(SIGNOFF_DIR)/fae_slice/layout/final.odb $(SIGNOFF_DIR)/fae_engine/layout/final.odb \
+	    $(SIGNOFF_DIR)/fae_slice/layout/final.v $(SIGNOFF_DIR)/fae_engine/layout/final.v $(OWN_LEFS)
+
+check-slvt:
+	python3 checks/slvt_share.py $(SIGNOFF_DIR)/fae_slice/layout/final.v $(SIGNOFF_DIR)/fae_engine/layout/final.v
+
+check-floorplan: $(PLATFORM_DIR).done
+	python3 checks/floorplan_targets.py slice $(SLICE_LAYOUT) --lef $(OWN_LEFS) \
+	    --settings flow/fae_slice/floorplan.tcl flow/fae_slice/route.tcl
+	python3 checks/floorplan_targets.py engine $(ENGINE_LAYOUT) --lef $(OWN_LEFS) $(BUILD)/fae_slice/pnr/fae_slice.lef \
+	    --settings flow/fae_engine/floorplan.tcl flow/fae_engine/route.tcl
+
+# The placed slice against the starting utilization and every other target.
+check-floorplan-placed: $(PLATFORM_DIR).done $(SLICE_PNR)/2_place.def
+	python3 checks/floorplan_targets.py slice $(SLICE_PNR)/2_place.def --start --lef $(OWN_LEFS) \
+	    --settings flow/fae_slice/floorplan.tcl flow/fae_slice/place.tcl
+
+check-ir-sum:
+	python3 checks/ir_sum.py --slice $(SIGNOFF_DIR)/fae_slice/report.json --top $(SIGNOFF_DIR)/fae_engine/report.json
+
+# The timer reads the final netlists and the sign-off parasitics, one mode a run.
+check-clock-slew:
+	@for level in fae_slice fae_engine; do for mode in $(OWN_MODES); do \
+	    CLOCK_SLEW_MODE=$$level.$$mode CLOCK_SLEW_SDC=constraints/$$level.$$mode.sdc CLOCK_SLEW_CORNERS="$(OWN_CORNERS)" \
+	    CLOCK_SLEW_TOP=$$level CLOCK_SLEW_NETLIST="$$( [ $$level = fae_engine ] && echo $(SIGNOFF_DIR)/fae_slice/layout/final.v) $(SIGNOFF_DIR)/$$level/layout/final.v" \
+	    CLOCK_SLEW_SPEF_SS=$(SIGNOFF_DIR)/$$level/parasitics/SS.spef CLOCK_SLEW_SPEF_TT=$(SIGNOFF_DIR)/$$level/parasitics/TT.spef \
+	    CLOCK_SLEW_SPEF_FF=$(SIGNOFF_DIR)/$$level/parasitics/FF.spef \
+	    sta -no_splash -threads $(THREADS) -exit checks/clock_slew.tcl > $(BUILD)/checks/clock_slew.$$level.$$mode.log 2>&1; \
+	    status=$$?; grep "clock_slew" $(BUILD)/checks/clock_slew.$$level.$$mode.log | tail -n 1; \
+	    [ $$status -eq 0 ] || exit 1; done; done
+
+check-flat-timing:
+	@mkdir -p $(BUILD)/checks
+	@for mode in $(OWN_MODES); do \
+	    FLAT_MODE=$$mode FLAT_SDC=constraints/fae_engine.$$mode.sdc \
+	    sta -no_splash -threads $(THREADS) -exit checks/flat_timing.tcl > $(BUILD)/checks/flat_timing.$$mode.log 2>&1; \
+	    status=$$?; grep "flat_timing" $(BUILD)/checks/flat_timing.$$mode.log | tail -n 1; \
+	    [ $$status -eq 0 ] || exit 1; done
+
+check-scan-shift: $(PLATFORM_DIR).done
+	@for level in fae_slice fae_engine; do \
+	    python3 checks/scan_shift.py --netlist $(SIGNOFF_DIR)/$$level/layout/final.v $(MACRO_MODELS) \
+	        $$( [ $$level = fae_engine ] && echo $(SIGNOFF_DIR)/fae_slice/layout/final.v) \
+	        --top $$level --lef $(OWN_LEFS) --out $(BUILD)/checks/scan_shift/$$level || exit 1; \
+	    $(call simulate_bench,scan_shift_tb,-nospecify -f $(BUILD)/checks/scan_shift/$$level/scan_shift.f,$(BUILD)/checks/scan_shift/$$level/run.log) \
+	    || exit 1; done
+
+check-xcheck:
+	@$(call simulate_bench,fae_engine_xcheck_tb,$(MACRO_MODELS) $(SIM_RTL_engine) tb/fae_engine_xcheck_tb.sv,$(BUILD)/checks/xcheck.log)
+
+# SELF-TESTS
+# Every check runs on its bad input in tests/cases and must fail with its own verdict.
+CASES := tests/cases
+EXPECT_FAIL := sh checks/expect_fail.sh
+# $(1) verdict pattern, $(2) bench top, $(3) sources, $(4) log
+expect_bench_fail = if ( $(call simulate_bench,$(2),$(3),$(4)) ) > /dev/null; then \
+    echo "FAIL selftest: $(2) passed on its bad input"; exit 1; \
+    elif grep -q -e '$(1)' $(4); then echo "PASS selftest: $$(grep -e '$(1)' $(4) | tail -n 1)"; \
+    else tail -n 5 $(4); echo "FAIL selftest: $(2) ended without '$(1)'"; exit 1; fi
+CASE_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_*.lib* $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_*.lib*)
+
+check-own-selftest: $(PLATFORM_DIR).done
+	@mkdir -p $(BUILD)/checks
+	@$(EXPECT_FAIL) '^FAIL withdrawn_master: fakeram_256x128 in' \
+	    python3 checks/withdrawn_master.py $(CASES)/withdrawn_master_bad.def $(CASES)/withdrawn_master_bad.v
+	@$(EXPECT_FAIL) '^FAIL withdrawn_master: cannot run' python3 checks/withdrawn_master.py $(BUILD)/checks/missing.def
+	@$(EXPECT_FAIL) '^FAIL slvt_share: worst' python3 checks/slvt_share.py $(CASES)/slvt_share_bad.v
+	@$(EXPECT_FAIL) '^FAIL floorplan_targets slice: .*halos, pins, macros/pairs, layers/nets, layers/pins, scan/count, scan/domain, scan/ends' \
+	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --lef $(OWN_LEFS)
+	@$(EXPECT_FAIL) '^FAIL ir_sum: worst VDD' \
+	    python3 checks/ir_sum.py --slice $(CASES)/ir_sum_slice.json --top $(CASES)/ir_sum_top_bad.json
+	@$(EXPECT_FAIL) '^FAIL ir_sum: cannot run.*ir check' \
+	    python3 checks/ir_sum.py --slice $(CASES)/ir_sum_slice.json --top $(CASES)/ir_sum_top_no_figure.json
+	@$(EXPECT_FAIL) '^FAIL clock_slew tight: [0-9]* of [0-9]* clock pin slews over' env CLOCK_SLEW_MODE=tight \
+	    CLOCK_SLEW_SDC=$(CASES)/clock_slew_tight.sdc CLOCK_SLEW_CORNERS="SS FF" CLOCK_SLEW_DEF=$(CASES)/clock_slew_tiny.def \
+	    CLOCK_SLEW_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef" \
+	    CLOCK_SLEW_LIBS_SS="$(call CASE_LIBS,SS)" CLOCK_SLEW_LIBS_FF="$(call CASE_LIBS,FF)" \
+	    openroad -no_splash -threads 1 -exit checks/clock_slew.tcl
+	@$(EXPECT_FAIL) '^FAIL flat_timing tight: negative slack in setup SS' env FLAT_MODE=tight \
+	    FLAT_SDC=$(CASES)/flat_timing_tight.sdc FLAT_TOP=flat_timing_top FLAT_TOP_RUN=$(CASES)/flat_timing_top_run \
+	    FLAT_PART_RUN=$(CASES)/flat_timing_part_run FLAT_PART_INSTANCES="u_slice0 u_slice1" \
+	    FLAT_LIBS_SS="$(call CASE_LIBS,SS)" FLAT_LIBS_FF="$(call CASE_LIBS,FF)" \
+	    sta -no_splash -threads 1 -exit checks/flat_timing.tcl
+	@$(EXPECT_FAIL) '^FAIL flat_timing func: cannot run, .* is missing' env FLAT_TOP_RUN=$(BUILD)/checks/missing \
+	    FLAT_SDC=constraints/fae_engine.func.sdc sta -no_splash -threads 1 -exit checks/flat_timing.tcl
+	@python3 checks/scan_shift.py --netlist $(CASES)/scan_shift_stuck_enable.v --top scan_shift_stuck_enable \
+	    --lef $(OWN_LEFS) --out $(BUILD)/checks/selftest/scan_shift > /dev/null
+	@$(call expect_bench_fail,^SCAN FAIL,scan_shift_tb,-nospecify -f $(BUILD)/checks/selftest/scan_shift/scan_shift.f,$(BUILD)/checks/selftest/scan_shift.log)
+	@$(call expect_bench_fail,^XCHECK FAIL,fae_engine_xcheck_tb,$(MACRO_MODELS) \
+	    $(filter-out $(RTL_DIR)/fae_reset_sync.v,$(SIM_RTL_engine)) $(CASES)/xcheck_fae_reset_sync.v tb/fae_engine_xcheck_tb.sv,$(BUILD)/checks/selftest/xcheck.log)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash tests/ci.sh

@@ -96,12 +96,18 @@ proc stage_flops {cells} {
   return $insts
 }
 
+# Each stage sits at the die edge of its own port, so the 450 ps port budgets keep
+# short wires, and the cycle between the stages takes the crossing of the die. A
+# 40 um piece of the 12 um channel holds the 544 flops at about a third of its area.
 set dbu [$block getDbUnitsPerMicron]
 set channel_bottom 92.04
 set channel_top 104.016
+set stage_length 40.0
 foreach {name cells x0 x1} [list \
-  pass_west [stage_flops [get_fanout -from [get_ports pass_in*] -endpoints_only -only_cells]] 1.944 184.0 \
-  pass_east [stage_flops [get_fanin -to [get_ports pass_out*] -startpoints_only -only_cells]] 246.0 428.058] {
+  pass_west [stage_flops [get_fanout -from [get_ports pass_in*] -endpoints_only -only_cells]] \
+    1.944 [expr {1.944 + $stage_length}] \
+  pass_east [stage_flops [get_fanin -to [get_ports pass_out*] -startpoints_only -only_cells]] \
+    [expr {428.058 - $stage_length}] 428.058] {
   if {[llength $cells] != 544} {
     error "floorplan: $name holds [llength $cells] flops, not 544"
   }

@@ -19,11 +19,21 @@ foreach {scan_clock scan_chain_first scan_chain_count} {
 }
 
 # Each top chain must run from its own port pair, and every slice chain keep its ports.
+# Placement may have put buffers on these nets, so they are followed through buffers.
 proc pins_on {net direction} {
   set names {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq $direction} {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[$iterm getIoType] ne $direction} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$direction eq "INPUT" && [string match BUF* $master]} {
+      set names [concat $names [pins_on [[$inst findITerm Y] getNet] INPUT]]
+    } elseif {$direction eq "OUTPUT" && [string match BUF* $master]} {
+      set names [concat $names [pins_on [[$inst findITerm A] getNet] OUTPUT]]
+    } else {
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]
     }
   }
   return $names

@@ -1,0 +1,5 @@
+create_clock -name clk -period 150 [get_ports clk]
+set_input_delay -max 0 -clock clk [get_ports din]
+set_input_delay -min 100 -clock clk [get_ports din]
+set_output_delay -max 0 -clock clk [get_ports dout]
+set_output_delay -min 0 -clock clk [get_ports dout]

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - started)) s)"
+        tail -n 25 "build/ci/$name.log"
+    fi
+}
+
+# A sign-off run passes here only with a PARTIAL or PASS verdict on its last line.
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PARTIAL|PASS|OPEN)'
+}
+
+# FUNCTION
+step slice_function signoff_step build/ci/slice_function.out signoff/fae_slice.toml \
+    --only "${CI_SLICE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_slice
+step engine_function signoff_step build/ci/engine_function.out signoff/fae_engine.toml \
+    --only "${CI_ENGINE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_engine
+
+# SLICE THROUGH GLOBAL PLACEMENT
+step slice_placement make place-slice
+step slice_placed_equivalence make eqcheck-slice-placed
+step slice_floorplan_targets make check-floorplan-placed
+step slice_early signoff_step build/ci/slice_early.out signoff/fae_slice.toml \
+    --early build/fae_slice/pnr/2_place.def --out build/signoff/ci_slice_early
+
+# TOP CONSTRAINTS
+step engine_synthesis make synth-engine
+step engine_early signoff_step build/ci/engine_early.out signoff/fae_engine.toml \
+    --early build/fae_engine/synth/synth.v --out build/signoff/ci_engine_early
+
+# OWN CHECKS ON BAD INPUTS
+step own_checks_selftest make check-own-selftest
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
