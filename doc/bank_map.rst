@@ -41,8 +41,9 @@ Slice macros
 Positions are the lower-left corners in the slice's R0 frame (182 x 90 um), west to east.
 The bin macros (16.72 x 42 um) form one row along the north edge in facing pairs around
 10 um pin channels. Their pins are on the west edge in R0, so each low half is mirrored
-(MY) to face its high half across the channel. The floorplan script snaps these figures
-to the site grid. In ``u_slice2`` and ``u_slice3`` (MY and R180) the row runs east to
+(MY) to face its high half across the channel. The epoch macro stands at the west end of
+the logic band, mirrored so that its pins face the logic. These are the placed
+positions, on the row and M4 track grid. In ``u_slice2`` and ``u_slice3`` (MY and R180) the row runs east to
 west on the die.
 
 .. list-table::
@@ -57,47 +58,47 @@ west on the die.
      - ``fakeram_256x64``
      - bin 0, bits [63:0]
      - MY
-     - 4.1, 48.0
+     - 0.54, 47.52
    * - ``gen_bin[0].u_high``
      - ``fakeram_256x64``
      - bin 0, bits [127:64]
      - R0
-     - 30.8, 48.0
+     - 27.26, 47.52
    * - ``gen_bin[1].u_low``
      - ``fakeram_256x64``
      - bin 1, bits [63:0]
      - MY
-     - 47.6, 48.0
+     - 43.98, 47.52
    * - ``gen_bin[1].u_high``
      - ``fakeram_256x64``
      - bin 1, bits [127:64]
      - R0
-     - 74.3, 48.0
+     - 70.70, 47.52
    * - ``gen_bin[2].u_low``
      - ``fakeram_256x64``
      - bin 2, bits [63:0]
      - MY
-     - 91.0, 48.0
+     - 87.42, 47.52
    * - ``gen_bin[2].u_high``
      - ``fakeram_256x64``
      - bin 2, bits [127:64]
      - R0
-     - 117.7, 48.0
+     - 114.14, 47.52
    * - ``gen_bin[3].u_low``
      - ``fakeram_256x64``
      - bin 3, bits [63:0]
      - MY
-     - 134.4, 48.0
+     - 130.86, 47.52
    * - ``gen_bin[3].u_high``
      - ``fakeram_256x64``
      - bin 3, bits [127:64]
      - R0
-     - 161.2, 48.0
+     - 157.58, 47.52
    * - ``u_epoch``
      - ``fakeram7_256x32``
      - epoch words
-     - R0
-     - 150.0, 3.0
+     - MY
+     - 0.54, 2.16
 
 The Instance column names the wrapper instances (``fae_bin_ram`` and ``fae_epoch_ram``)
 in the slice RTL, each holding one macro as ``u_ram``. If the RTL renames them, this
@@ -142,42 +143,42 @@ the south edge.
      - ``fakeram_256x64``
      - keys of slice 0 (flows 4r)
      - MY
-     - 188.0, 104.0
+     - 187.00, 103.50
    * - ``u_key_table.g_ram[1].u_ram``
      - ``fakeram_256x64``
      - keys of slice 1 (flows 4r+1)
      - MY
-     - 188.0, 62.0
+     - 187.00, 60.50
    * - ``u_key_table.g_ram[2].u_ram``
      - ``fakeram_256x64``
      - keys of slice 2 (flows 4r+2)
      - R0
-     - 225.3, 104.0
+     - 226.28, 103.50
    * - ``u_key_table.g_ram[3].u_ram``
      - ``fakeram_256x64``
      - keys of slice 3 (flows 4r+3)
      - R0
-     - 225.3, 62.0
+     - 226.28, 60.50
    * - ``u_export_queue.g_ram[0].u_ram``
      - ``fakeregfile_64x64``
      - export record bits [63:0]
      - MY
-     - 187.5, 2.0
+     - 187.00, 2.16
    * - ``u_export_queue.g_ram[1].u_ram``
      - ``fakeregfile_64x64``
      - export record bits [127:64]
      - R0
-     - 205.9, 2.0
+     - 205.64, 2.16
    * - ``u_export_queue.g_ram[2].u_ram``
      - ``fakeregfile_64x64``
      - export record bits [191:128]
      - MY
-     - 187.5, 30.0
+     - 187.00, 30.66
    * - ``u_export_queue.g_ram[3].u_ram``
      - ``fakeregfile_64x64``
      - export record bits [255:192]
      - R0
-     - 205.9, 30.0
+     - 205.64, 30.66
 
 Key macros are addressed by record index r, and each export file by queue entry. The
 instances are ``fae_key_ram`` and ``fae_export_ram`` wrappers in the top RTL, each

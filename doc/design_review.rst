@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before any design work, against the requirements alone. Concrete
 cases were worked through it, in ordinary operation, at limits, resets and mode changes,
-and against its budgets. That review gave findings 1 to 16, and
-a second reading of the plan gave 17 to 20. Each fix is now in the Design plan and,
-where it shows at the ports, in the Interface specification.
+and against its budgets. That review gave findings 1 to 16, and a second reading of the
+plan gave 17 to 20, and 21 to 23 came from the design and its first layouts. Each fix is
+now in the Design plan and, where it shows at the ports, in the Interface specification.
 
 Every case follows from the plan itself. None comes from a simulation or a layout.
 A case counts as covered once the test or run named beside it passes, and the run table
@@ -181,3 +181,19 @@ claim, a cost or a risk that a later step would have found.
      - None yet. The case needs epochs far below the 2,048-cycle minimum for lossless
        export for a quarter of a second. It stays open.
      - Not covered
+   * - 22
+     - The epoch macro at the east end of the slice's logic band fills all but 2 um of the
+       band's height, and M1 to M4 cannot cross it, so the 314 port nets on the east edge
+       would have to pass over it on M5 to reach the logic.
+     - Minor
+     - The epoch macro stands at the west end, pins east. The read cycle still meets,
+       because the macro's read goes to the bin units along the band.
+     - Slice placement run (``runs/``), sign-off ``slack`` of ``fae_slice``
+   * - 23
+     - Pass-through stages spread over their whole 182 um channels leave up to 180 um of
+       wire inside the 450 ps port budgets, and the placed engine missed ``pass_out`` by
+       189 ps.
+     - Serious
+     - Each stage is held within 40 um of its own pins by a placement region, and the
+       cycle between the stages carries the crossing of the die, with repeaters.
+     - Engine placement run (``runs/``)

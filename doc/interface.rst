@@ -585,16 +585,25 @@ registers its outputs, and both directions use credits.
 An entry with ``in_valid`` high is an update. Its ``in_close`` count of epoch ends
 applies after the update. With ``in_valid`` low, a nonzero ``in_close`` is a lone
 count of epoch ends, which takes no credit and applies after every entry sent before
-it. The slice keeps a count of its own epoch number from these ends.
+it. The slice counts an epoch end in the cycle it arrives at its port, and keeps its
+own epoch number from these ends. Ends that arrive while ``ready`` is low are counted
+too. Ends in the same cycle as ``epoch_load`` count from the loaded value, and a load
+drops every scan still pending.
 
 From an update's cycle at the slice port to the cycle in which ``wr_done`` shows its
 write, the slice takes at most 6 cycles without contention, that is 5, or 6 when the
 update waits one cycle for a read slot. A record read request waits for the next read
 slot ahead of waiting updates and returns its response with ``rec_kind`` 2. It sees
-every update that entered the issue stage before it.
+every update that entered the issue stage before it, and "now" is the slice's epoch
+number in the cycle ``mgmt_valid`` is high. The top sends a record read only after the
+response to the previous one, and a response may go ahead of queued flow and
+end-of-scan records. ``rec_valid`` is high for one cycle for each record. With an end
+of scan, ``rec_record`` and ``rec_bin`` are 0.
 
 After the end of epoch E, the slice sends a flow record for every record with a bin in
-E, in increasing record index, and then an end of scan for E. It reads bins only in
+E, in increasing record index, and then an end of scan for E. When it has not finished
+reading the bins of epoch E by the cycle after the end of epoch E+BINS-1 arrives, the
+rest of epoch E's bins are lost and the end of scan carries ``rec_overrun``. It reads bins only in
 slots that updates leave free. Back-to-back updates to one record give the same sums
 as if they were spaced.
 
