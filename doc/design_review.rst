@@ -7,7 +7,8 @@ and against its budgets. That review gave findings 1 to 16, and a second reading
 plan gave 17 to 20, and 21 to 23 came from the design and its first layouts. Each fix is
 now in the Design plan and, where it shows at the ports, in the Interface specification.
 
-Every case follows from the plan itself. None comes from a simulation or a layout.
+Cases 1 to 21 follow from the plan itself, and none of them comes from a simulation or
+a layout. Cases 22 and 23 come from the first placements.
 A case counts as covered once the test or run named beside it passes, and the run table
 in ``runs/`` records that.
 
