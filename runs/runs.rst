@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at SS for setup and at FF for
+hold, in ps, as the stage's own timer gives it (estimated parasitics before routing).
+Overflow is the global router's, and DRC the router's violation count, or the sign-off
+deck's where the row says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R01 first synthesis
+     - d382062
+     - both
+     - synthesis
+     - slice -38, top -166
+     - top -5,002
+     -
+     -
+     -
+     - slice 10,252 cells, top 20,091 cells
+   * - R02 slice first layout
+     - 2fd2bd9
+     - ``fae_slice``
+     - GDS
+     - +18
+     - 0
+     - -0.9
+     - 0
+     - 0
+     - 8,169 of 16,118 (51%)
+   * - R03 slice sign-off, layout and decks
+     - f3aeb6d
+     - ``fae_slice``
+     - sign-off
+     - +18
+     - 0
+     -
+     - 0
+     - 0 (deck, 36 windows)
+     - 8,169
+   * - R04 engine first placement
+     - 7f0b672
+     - ``fae_engine``
+     - placement
+     - -189, then -69
+     - 
+     - -4.5
+     - 0.094
+     -
+     - 74,216 of 81,900 (90%, slices included)
+   * - R05 top synthesis after path fixes
+     - 125a50f
+     - ``fae_engine``
+     - synthesis
+     - +15
+     - 0
+     -
+     -
+     -
+     - 20,091 cells
