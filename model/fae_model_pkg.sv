@@ -325,14 +325,14 @@ package fae_model_pkg;
     function bit key_ok(int flow, logic [63:0] key, longint t_end, longint t_now);
       bit known = 0;
       bit [63:0] base = '0;
-      foreach (key_log[flow][i])
+      for (int i = 0; i < key_log[flow].size(); i++)
         if (key_log[flow][i].t_done <= t_end) begin
           known = 1;
           base  = key_log[flow][i].key;
         end
       if (!known) return 1;
       if (key === base) return 1;
-      foreach (key_log[flow][i])
+      for (int i = 0; i < key_log[flow].size(); i++)
         if (key_log[flow][i].t_start < t_now && key_log[flow][i].t_done > t_end && key === key_log[flow][i].key)
           return 1;
       return 0;
@@ -346,7 +346,8 @@ package fae_model_pkg;
       int s;
       string msg;
 
-      if ($isunknown(r)) return $sformatf("record with unknown bits %h", r);
+      // the key field may be unknown for a flow whose key was never written
+      if ($isunknown(r[191:0])) return $sformatf("record with unknown bits %h", r);
       if (pending.size() == 0) return $sformatf("record %h with no ended epoch waiting", r);
       e = pending[0];
       if (r[63:37] != e.epoch)
@@ -356,16 +357,17 @@ package fae_model_pkg;
       case (r[26:25])
         2'b01: begin
           bit [3:0] missing = '0;
-          if (r[255:64] != 0 || r[36:27] != 0 || r[23:0] != 0)
+          if (r[255:64] !== 0 || r[36:27] != 0 || r[23:0] != 0)
             return $sformatf("end record of epoch %0d with nonzero fields %h", e.epoch, r);
           for (int i = 0; i < SLICES; i++) missing[i] = e.recs[i].size() != 0;
           if (r[24]) begin
             ovr_eoe++;
             lost_mask |= missing;
           end
+          // A scan may be abandoned with nothing left to read, so the flag alone is no error
           msg = "";
-          if (r[24] && !allow_overrun)
-            msg = $sformatf("end record of epoch %0d carries the overrun flag (%0d records missing)",
+          if (r[24] && !allow_overrun && missing != 0)
+            msg = $sformatf("end record of epoch %0d carries the overrun flag, %0d records lost",
                             e.epoch, e.remaining());
           else if (!r[24] && missing != 0) begin
             for (int i = 0; i < SLICES; i++)
@@ -390,7 +392,7 @@ package fae_model_pkg;
           if (e.recs[s][0].flow != flow) begin
             msg = $sformatf("flow record for flow %0d of epoch %0d out of order, expected flow %0d next",
                             flow, e.epoch, e.recs[s][0].flow);
-            foreach (e.recs[s][i])
+            for (int i = 0; i < e.recs[s].size(); i++)
               if (e.recs[s][i].flow == flow) begin
                 e.recs[s].delete(i);
                 break;

@@ -1,0 +1,1787 @@
+`timescale 1ps/1ps
+
+module fae_engine_tb;
+  import fae_model_pkg::*;
+
+  localparam int FAB_HALF_PS = 1250;
+  localparam int MAX_ERRORS  = 25;
+
+  // DUT PORTS
+  logic          clk_core;
+  logic          clk_fab;
+  logic          rst_core_n;
+  logic          rst_fab_n;
+  logic          upd0_valid, upd1_valid;
+  wire           upd0_ready, upd1_ready;
+  logic [71:0]   upd0_data, upd1_data;
+  logic          epoch_tick;
+  logic [543:0]  pass_in;
+  wire  [543:0]  pass_out;
+  wire           exp_valid;
+  logic          exp_ready;
+  wire  [255:0]  exp_data;
+  logic          ahb_hsel;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic [11:0]   ahb_haddr;
+  logic [31:0]   ahb_hwdata;
+  wire  [31:0]   ahb_hrdata;
+  wire           ahb_hreadyout;
+  wire           ahb_hresp;
+  logic          scan_en;
+  logic          scan_mode;
+  logic [39:0]   scan_in;
+  wire  [39:0]   scan_out;
+
+  fae_engine dut (
+    .clk_core      (clk_core),
+    .clk_fab       (clk_fab),
+    .rst_core_n    (rst_core_n),
+    .rst_fab_n     (rst_fab_n),
+    .upd0_valid    (upd0_valid),
+    .upd0_ready    (upd0_ready),
+    .upd0_data     (upd0_data),
+    .upd1_valid    (upd1_valid),
+    .upd1_ready    (upd1_ready),
+    .upd1_data     (upd1_data),
+    .epoch_tick    (epoch_tick),
+    .pass_in       (pass_in),
+    .pass_out      (pass_out),
+    .exp_valid     (exp_valid),
+    .exp_ready     (exp_ready),
+    .exp_data      (exp_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN STATE
+  string    test_name;
+  int       seed;
+  real      period_ns;
+  int       core_half_ps;
+  fae_model m;
+  fae_rng   rng;
+  fae_rng   bus_rng;
+  int       errors;
+  bit       finished;
+  bit       test_started;
+  bit       test_finished;
+  bit       verbose;
+  longint   cycle;
+  longint   fab_cycle;
+
+  // core domain status seen by the bench
+  bit       core_reset_seen;
+  bit       core_armed;
+  bit       core_up;
+  bit       core_late_reported;
+  longint   core_release_cycle;
+  time      core_fall_time;
+  int       fab_phase_ps;
+  int       core_resets;
+  int       worst_ready_latency;
+
+  // fab domain status
+  bit       fab_armed;
+  longint   fab_release_cycle;
+
+  // stimulus controls
+  typedef enum int {TR_IDLE, TR_SPREAD, TR_SET, TR_SLICE} traffic_t;
+  typedef enum int {TK_NONE, TK_EVERY, TK_PCT, TK_FULL} tick_mode_t;
+  traffic_t   traffic;
+  int         valid_pct;
+  int         spread_next;
+  int         spread_flows;
+  int         flow_set[$];
+  int         target_slice;
+  bit         same_flow;
+  bit         big_values;
+  tick_mode_t tick_mode;
+  int         tick_pct;
+  int         tick_req;
+  bit         tick_hold;
+  int         full_ticks_left;
+  int         full_ticks_done;
+  int         exp_ready_pct;
+
+  // monitor results
+  bit         fire0, fire1;
+  bit [2:0]   ready_hist;
+  longint     handshakes;
+  longint     exports_seen;
+  int         trace_flow;
+  longint     end_cycle[$];
+  longint     end_handshakes[$];
+  bit         keys_done;
+  update_t    trace_q[$];
+
+  // parser bus history, index 0 is the value sampled at the latest edge
+  logic [543:0] pass_hist [0:4];
+  int           pass_latency;
+  longint       pass_checked;
+  int           pass_errors;
+
+  // AHB master
+  bit          ahb_lock;
+  bit          xfer_req;
+  bit          xfer_write;
+  bit [11:0]   xfer_addr;
+  bit [31:0]   xfer_wdata;
+  bit [2:0]    xfer_size;
+  bit          xfer_at_release;
+  logic [31:0] xfer_rdata;
+  typedef enum int {SV_XFER, SV_START, SV_WAIT, SV_RUN} service_t;
+  service_t    sv_kind;
+  bit [3:0]    sv_op;
+  bit [31:0]   sv_arg, sv_d0, sv_d1;
+  bit          sv_set_data;
+  int          sv_resp_n;
+  logic [31:0] sv_resp [5];
+  longint      sv_t_start, sv_t_done;
+  logic [31:0] last_status;
+  int          wait_states;
+
+  // REPORTING
+  function automatic void fail(string msg);
+    errors++;
+    $display("ERROR [%s] cycle %0d (%0t ps): %s", test_name, cycle, $time, msg);
+    if (errors >= MAX_ERRORS) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+  endfunction
+
+  function automatic void note(string msg);
+    $display("[%s] cycle %0d: %s", test_name, cycle, msg);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1;
+    note($sformatf("updates %0d, records checked %0d, end records %0d, core resets %0d, wait states %0d",
+                   handshakes, m.records_checked, m.ends_checked, core_resets, wait_states));
+    if (pass_latency == 2 && pass_errors == 0 && pass_checked > 0)
+      $display("FIGURE pass_cycles 2");
+    else
+      fail($sformatf("parser bus latency measured %0d, %0d mismatches in %0d cycles",
+                     pass_latency, pass_errors, pass_checked));
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  // CLOCKS
+  task automatic run_core_clock();
+    clk_core = 1'b0;
+    forever #(core_half_ps) clk_core = ~clk_core;
+  endtask
+
+  task automatic run_fab_clock(int phase_ps);
+    clk_fab = 1'b0;
+    #(phase_ps);
+    forever #(FAB_HALF_PS) clk_fab = ~clk_fab;
+  endtask
+
+  // UPDATE STIMULUS
+  function automatic update_t make_update(int flow);
+    update_t u;
+    bit [63:0] r = rng.next();
+    u.flow = flow[9:0];
+    if (big_values) begin
+      u.bytes   = '1;
+      u.packets = '1;
+      u.latency = '1;
+      u.depth   = r[15:0];
+    end else begin
+      u.bytes   = r[15:0];
+      u.packets = r[21:16];
+      u.latency = r[45:22];
+      u.depth   = r[63:48];
+    end
+    return u;
+  endfunction
+
+  function automatic int pick_flow();
+    case (traffic)
+      TR_SET:   return flow_set[rng.below(flow_set.size())];
+      TR_SLICE: return rng.below(RECORDS) * SLICES + target_slice;
+      default:  return rng.below(FLOWS);
+    endcase
+  endfunction
+
+  function automatic void new_lane_words();
+    int  f0, f1;
+    bit  v;
+    v = traffic != TR_IDLE && rng.chance(valid_pct);
+    if (traffic == TR_SPREAD) begin
+      f0 = spread_next;
+      f1 = (spread_next + 1) % spread_flows;
+    end else begin
+      f0 = pick_flow();
+      f1 = same_flow ? f0 : pick_flow();
+    end
+    upd0_valid = v;
+    upd1_valid = v;
+    upd0_data  = make_update(f0);
+    upd1_data  = make_update(f1);
+    if (v && traffic == TR_SPREAD) spread_next = (spread_next + 2) % spread_flows;
+  endfunction
+
+  function automatic bit pick_tick();
+    if (tick_hold) return 0;
+    if (rst_core_n === 1'b1 && !core_up) return 0;
+    if (tick_req > 0) begin
+      tick_req--;
+      return 1;
+    end
+    case (tick_mode)
+      TK_EVERY: return 1;
+      TK_PCT:   return rng.chance(tick_pct);
+      // End the epoch in a cycle where both lanes load one slice whose queue has just had room again
+      TK_FULL:  if (full_ticks_left > 0 && upd0_ready === 1'b1 && ready_hist[1:0] != 2'b11 &&
+                    upd0_valid && upd1_valid && upd0_data[1:0] == upd1_data[1:0]) begin
+                  full_ticks_left--;
+                  full_ticks_done++;
+                  return 1;
+                end
+      default: ;
+    endcase
+    return 0;
+  endfunction
+
+  // Inputs change at the falling edge, half a cycle from every sampling edge
+  always @(negedge clk_core) begin
+    for (int i = 0; i < 17; i++) pass_in[i*32 +: 32] = bus_rng.next();
+    if (!(upd0_valid && !fire0) && !(upd1_valid && !fire1)) new_lane_words();
+    epoch_tick = pick_tick();
+    exp_ready  = rng.chance(exp_ready_pct);
+  end
+
+  // CORE DOMAIN MONITOR
+  always @(posedge clk_core) begin
+    logic [255:0] rec;
+    string msg;
+    cycle++;
+
+    // parser bus
+    for (int i = 4; i > 0; i--) pass_hist[i] = pass_hist[i-1];
+    pass_hist[0] = pass_in;
+    if (cycle == 6) begin
+      pass_latency = -1;
+      for (int d = 4; d >= 0; d--) if (pass_out === pass_hist[d]) pass_latency = d;
+    end
+    if (cycle >= 6) begin
+      pass_checked++;
+      if (pass_out !== pass_hist[2]) begin
+        pass_errors++;
+        if (pass_errors <= 3) fail("pass_out is not pass_in of two cycles earlier");
+      end
+    end
+
+    fire0 = 1'b0;
+    fire1 = 1'b0;
+    if (rst_core_n !== 1'b1) begin
+      if (core_armed || core_reset_seen) begin
+        if (upd0_ready !== 1'b0 || upd1_ready !== 1'b0)
+          fail($sformatf("lane ready %b%b while rst_core_n is low (fell %0t ps ago)", upd0_ready, upd1_ready,
+                         $time - core_fall_time));
+        if (exp_valid !== 1'b0)
+          fail($sformatf("exp_valid %b while rst_core_n is low (fell %0t ps ago)", exp_valid, $time - core_fall_time));
+      end
+    end else if (core_armed) begin
+      if (upd0_ready !== upd1_ready || $isunknown(upd0_ready))
+        fail($sformatf("lane ready differ or unknown: %b %b", upd0_ready, upd1_ready));
+      fire0 = upd0_valid && upd0_ready === 1'b1;
+      fire1 = upd1_valid && upd1_ready === 1'b1;
+
+      if (!core_up) begin
+        if (upd0_ready === 1'b1) begin
+          core_up = 1'b1;
+          if (cycle - core_release_cycle > worst_ready_latency) worst_ready_latency = cycle - core_release_cycle;
+          if (cycle - core_release_cycle > 301)
+            fail($sformatf("lane ready rose %0d cycles after the core reset release", cycle - core_release_cycle));
+        end else if (!core_late_reported && cycle - core_release_cycle > 301) begin
+          core_late_reported = 1'b1;
+          fail("lane ready still low 300 cycles after the core reset release");
+        end
+      end
+
+      if (fire0) begin
+        m.update(update_t'(upd0_data));
+        handshakes++;
+        if (upd0_data[9:0] == trace_flow) trace_q.push_back(update_t'(upd0_data));
+      end
+      if (fire1) begin
+        m.update(update_t'(upd1_data));
+        handshakes++;
+        if (upd1_data[9:0] == trace_flow) trace_q.push_back(update_t'(upd1_data));
+      end
+      if (epoch_tick === 1'b1 && core_up && m.tick(cycle)) begin
+        if (verbose) note($sformatf("epoch %0d ends", m.epoch_now - 1'b1));
+        end_cycle.push_back(cycle);
+        end_handshakes.push_back(handshakes);
+      end
+
+      if (exp_valid === 1'b1 && exp_ready) begin
+        rec = exp_data;
+        exports_seen++;
+        msg = m.check_export(rec, cycle);
+        if (verbose && rec[26:25] == 2'b01)
+          note($sformatf("end record of epoch %0d, overrun %b", rec[63:37], rec[24]));
+        if (msg != "") fail(msg);
+      end else if ($isunknown(exp_valid)) fail("exp_valid unknown");
+    end
+    ready_hist = {ready_hist[1:0], upd0_ready === 1'b1};
+  end
+
+  // FAB DOMAIN MONITOR
+  always @(posedge clk_fab) begin
+    fab_cycle++;
+    if (fab_armed) begin
+      if (ahb_hresp !== 1'b0) fail("ahb_hresp not OKAY");
+      if (rst_fab_n === 1'b0 && ahb_hreadyout !== 1'b1) fail("ahb_hreadyout not high while rst_fab_n is low");
+    end
+  end
+
+  // RESETS
+  task automatic core_reset_pulse(int edges);
+    @(posedge clk_core);
+    #(rng.range(core_half_ps / 5, core_half_ps * 9 / 5));
+    core_reset_assert();
+    repeat (edges) @(posedge clk_core);
+    #(rng.range(core_half_ps / 5, core_half_ps * 9 / 5));
+    core_reset_release();
+  endtask
+
+  function automatic void core_reset_assert();
+    rst_core_n      = 1'b0;
+    core_fall_time  = $time;
+    core_reset_seen = 1'b1;
+    core_up         = 1'b0;
+    core_resets++;
+    m.core_reset();
+  endfunction
+
+  function automatic void core_reset_release();
+    rst_core_n         = 1'b1;
+    core_release_cycle = cycle;
+    core_late_reported = 1'b0;
+    core_armed         = 1'b1;
+  endfunction
+
+  task automatic fab_reset_pulse(int edges);
+    @(posedge clk_fab);
+    #(rng.range(100, 2400));
+    rst_fab_n = 1'b0;
+    fab_armed = 1'b1;
+    repeat (edges) @(posedge clk_fab);
+    #(rng.range(100, 2400));
+    rst_fab_n = 1'b1;
+    fab_release_cycle = fab_cycle;
+  endtask
+
+  // A reset pin moved on a clock edge would race the sampling of that edge
+  task automatic avoid_edges();
+    int core_phase, fab_phase;
+    do begin
+      core_phase = int'(($time - core_half_ps) % (2 * core_half_ps));
+      fab_phase  = int'(($time - fab_phase_ps - FAB_HALF_PS) % (2 * FAB_HALF_PS));
+      if (core_phase < 60 || core_phase > 2 * core_half_ps - 60 || fab_phase < 60 || fab_phase > 2 * FAB_HALF_PS - 60)
+        #(60);
+      else break;
+    end while (1);
+  endtask
+
+  task automatic wait_core(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_core_up();
+    int n = 0;
+    while (!core_up && n < 2000) begin
+      @(posedge clk_core);
+      n++;
+    end
+    if (!core_up) fail("lanes never came up after the core reset");
+  endtask
+
+  // AHB MASTER
+  task automatic ahb_acquire();
+    while (ahb_lock) @(posedge clk_fab);
+    ahb_lock = 1'b1;
+  endtask
+
+  task automatic ahb_release();
+    ahb_lock = 1'b0;
+  endtask
+
+  // The master process below runs every bus sequence, so that the tasks calling it stay small
+  task automatic ahb_service(service_t kind);
+    sv_kind = kind;
+    xfer_req = 1'b1;
+    wait (!xfer_req);
+  endtask
+
+  task automatic ahb_xfer(bit write, bit [11:0] addr, bit [31:0] wdata, output logic [31:0] rdata,
+                          input bit [2:0] size = 3'b010, input bit at_release = 1'b0);
+    xfer_write      = write;
+    xfer_addr       = addr;
+    xfer_wdata      = wdata;
+    xfer_size       = size;
+    xfer_at_release = at_release;
+    ahb_service(SV_XFER);
+    rdata = xfer_rdata;
+  endtask
+
+  // One transfer, address phase then data phase. Wait states are counted, and refused
+  // outside the cycles that follow an AHB reset.
+  task automatic bus_xfer(bit write, bit [11:0] addr, bit [31:0] wdata, output logic [31:0] rdata,
+                          input bit [2:0] size, input bit at_release);
+    int edges;
+    @(negedge clk_fab);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_haddr  = addr;
+    ahb_hsize  = size;
+    if (at_release) begin
+      #(rng.range(50, FAB_HALF_PS - 150));
+      rst_fab_n = 1'b1;
+      fab_release_cycle = fab_cycle;
+    end
+    edges = 0;
+    do begin
+      @(posedge clk_fab);
+      edges++;
+    end while (ahb_hreadyout !== 1'b1 && edges < 200);
+    @(negedge clk_fab);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = wdata;
+    do begin
+      @(posedge clk_fab);
+      edges++;
+    end while (ahb_hreadyout !== 1'b1 && edges < 400);
+    rdata = ahb_hrdata;
+    if (edges >= 200) fail($sformatf("AHB transfer to %h stuck", addr));
+    else if (edges > 2) begin
+      wait_states += edges - 2;
+      if (rst_fab_n === 1'b1 && fab_cycle - fab_release_cycle > edges + 3)
+        fail($sformatf("AHB transfer to %h took %0d wait states outside reset", addr, edges - 2));
+    end
+  endtask
+
+  initial begin
+    logic [31:0] rd;
+    int n;
+    xfer_req = 1'b0;
+    forever begin
+      wait (xfer_req);
+      if (sv_kind == SV_XFER)
+        bus_xfer(xfer_write, xfer_addr, xfer_wdata, xfer_rdata, xfer_size, xfer_at_release);
+      if (sv_kind == SV_START || sv_kind == SV_RUN) begin
+        bus_xfer(1'b1, ADDR_ARG, sv_arg, rd, 3'b010, 1'b0);
+        if (sv_set_data) begin
+          bus_xfer(1'b1, ADDR_DATA0, sv_d0, rd, 3'b010, 1'b0);
+          bus_xfer(1'b1, ADDR_DATA1, sv_d1, rd, 3'b010, 1'b0);
+        end
+        sv_t_start = cycle;
+        bus_xfer(1'b1, ADDR_CMD, {28'h0, sv_op}, rd, 3'b010, 1'b0);
+      end
+      if (sv_kind == SV_WAIT || sv_kind == SV_RUN) begin
+        n = 0;
+        do begin
+          bus_xfer(1'b0, ADDR_STATUS, 32'h0, rd, 3'b010, 1'b0);
+          n++;
+        end while (rd[0] !== 1'b0 && n < 3000);
+        sv_t_done = cycle;
+        last_status = rd;
+        if (n >= 3000) fail("command still busy after polling limit");
+        else if ($isunknown(rd[2:0])) fail($sformatf("STATUS unknown %b", rd[2:0]));
+        else if (sv_kind == SV_RUN && rd[2:1] !== 2'b00)
+          fail($sformatf("STATUS %b after opcode %0d", rd[2:0], sv_op));
+      end
+      if (sv_kind == SV_RUN)
+        for (int i = 0; i < 5; i++)
+          if (i < sv_resp_n) bus_xfer(1'b0, ADDR_RESP0 + 12'(4 * i), 32'h0, sv_resp[i], 3'b010, 1'b0);
+          else sv_resp[i] = 'x;
+      xfer_req = 1'b0;
+    end
+  end
+
+  task automatic ahb_write(bit [11:0] addr, bit [31:0] data, input bit [2:0] size = 3'b010);
+    logic [31:0] unused;
+    ahb_xfer(1'b1, addr, data, unused, size);
+  endtask
+
+  task automatic ahb_read(bit [11:0] addr, output logic [31:0] data);
+    ahb_xfer(1'b0, addr, 32'h0, data);
+  endtask
+
+  task automatic ahb_expect(bit [11:0] addr, logic [31:0] value, string what);
+    logic [31:0] got;
+    ahb_read(addr, got);
+    if (got !== value) fail($sformatf("%s: register %h read %h, expected %h", what, addr, got, value));
+  endtask
+
+  // COMMANDS
+  task automatic cmd_start(bit [3:0] op, bit [31:0] arg, bit [31:0] d0, bit [31:0] d1, bit set_data,
+                           output longint t_start);
+    sv_op = op;
+    sv_arg = arg;
+    sv_d0 = d0;
+    sv_d1 = d1;
+    sv_set_data = set_data;
+    ahb_service(SV_START);
+    t_start = sv_t_start;
+  endtask
+
+  task automatic cmd_wait(output longint t_done);
+    ahb_service(SV_WAIT);
+    t_done = sv_t_done;
+  endtask
+
+  // Whole command with its response registers; the response is left in sv_resp
+  task automatic cmd_run(bit [3:0] op, bit [31:0] arg, bit [31:0] d0, bit [31:0] d1, bit set_data,
+                         output longint t_start, output longint t_done, input int resp_n = 0);
+    sv_op = op;
+    sv_arg = arg;
+    sv_d0 = d0;
+    sv_d1 = d1;
+    sv_set_data = set_data;
+    sv_resp_n = resp_n;
+    ahb_service(SV_RUN);
+    t_start = sv_t_start;
+    t_done = sv_t_done;
+  endtask
+
+  task automatic read_resp(int n, output logic [31:0] resp [5]);
+    for (int i = 0; i < 5; i++) resp[i] = 'x;
+    for (int i = 0; i < n; i++) ahb_read(ADDR_RESP0 + 12'(4 * i), resp[i]);
+  endtask
+
+  // Ticks are held while a core register changes, so that its effect falls between ticks
+  task automatic reg_write(bit [3:0] index, bit [31:0] value);
+    longint t0, t1;
+    bit hold = tick_hold;
+    tick_hold = 1'b1;
+    wait_core(2);
+    ahb_acquire();
+    cmd_run(OP_REG_WRITE, {28'h0, index}, value, 32'h0, 1'b1, t0, t1);
+    ahb_release();
+    m.reg_write(index, value);
+    tick_hold = hold;
+  endtask
+
+  task automatic reg_read(bit [3:0] index, output logic [31:0] value);
+    longint t0, t1;
+    logic [31:0] resp [5];
+    ahb_acquire();
+    cmd_run(OP_REG_READ, {28'h0, index}, 32'h0, 32'h0, 1'b0, t0, t1, 1);
+    value = sv_resp[0];
+    ahb_release();
+  endtask
+
+  // Compares with the model, holding ticks so that the epoch state is settled
+  task automatic reg_check(bit [3:0] index, string what);
+    logic [31:0] got;
+    bit [31:0] value, mask;
+    bit hold = tick_hold;
+    tick_hold = 1'b1;
+    wait_core(2);
+    reg_read(index, got);
+    m.reg_expect(index, value, mask);
+    tick_hold = hold;
+    if (index == REG_EPOCH_LEN && value == 0 && (got & mask) === 32'h1) return;
+    if ((got & mask) !== (value & mask))
+      fail($sformatf("%s: core register %0d read %h, expected %h (mask %h)", what, index, got, value, mask));
+  endtask
+
+  task automatic key_write(int flow, bit [63:0] key);
+    longint t0, t1;
+    ahb_acquire();
+    m.key_write_begin(flow, key, cycle);
+    cmd_run(OP_KEY_WRITE, flow, key[31:0], key[63:32], 1'b1, t0, t1);
+    ahb_release();
+    m.key_write_end(flow, t1);
+  endtask
+
+  task automatic key_read(int flow, output logic [63:0] key);
+    longint t0, t1;
+    logic [31:0] resp [5];
+    ahb_acquire();
+    cmd_run(OP_KEY_READ, flow, 32'h0, 32'h0, 1'b0, t0, t1, 2);
+    key = {sv_resp[1], sv_resp[0]};
+    ahb_release();
+  endtask
+
+  task automatic key_check(int flow, string what);
+    logic [63:0] got;
+    bit [63:0] want;
+    key_read(flow, got);
+    if (m.key_known(flow, want) && got !== want)
+      fail($sformatf("%s: KEY_READ of flow %0d gave %h, expected %h", what, flow, got, want));
+  endtask
+
+  task automatic record_read(int flow, int k, output logic [31:0] resp [5], output longint t0, output longint t1);
+    ahb_acquire();
+    cmd_run(OP_RECORD_READ, {19'h0, k[2:0], flow[9:0]}, 32'h0, 32'h0, 1'b0, t0, t1, 5);
+    resp = sv_resp;
+    ahb_release();
+  endtask
+
+  // Exact check, for a flow with no update in flight
+  task automatic record_check(int flow, int k, string what);
+    logic [31:0] got [5];
+    bit [31:0] want [5];
+    longint t0, t1;
+    record_read(flow, k, got, t0, t1);
+    m.record_read(flow, k, want);
+    if (k >= BINS && got[4] === 32'h0) want[4] = 0;
+    for (int i = 0; i < 5; i++)
+      if (got[i] !== want[i]) begin
+        fail($sformatf("%s: RECORD_READ flow %0d k %0d RESP%0d %h, expected %h", what, flow, k, i, got[i], want[i]));
+        break;
+      end
+  endtask
+
+  // TEST HELPERS
+  task automatic set_traffic(traffic_t kind, int pct = 100);
+    traffic   = kind;
+    valid_pct = pct;
+  endtask
+
+  // Stops the lanes and waits for the last accepted updates to reach their slices
+  task automatic quiet(int settle = 60);
+    traffic = TR_IDLE;
+    wait_core(settle);
+  endtask
+
+  // With spaced set, each epoch has left the port before the next one ends, so no scan can overrun
+  task automatic end_epochs(int n, bit spaced = 1'b1);
+    for (int i = 0; i < n; i++) begin
+      longint target = m.epochs_ended + 1;
+      int guard = 0;
+      while (m.epochs_ended < target && guard < 100000) begin
+        if (tick_req == 0) tick_req = m.ticks_to_end();
+        @(posedge clk_core);
+        guard++;
+      end
+      tick_req = 0;
+      if (guard >= 100000) fail("epoch did not end in the model");
+      if (spaced) drain();
+    end
+  endtask
+
+  task automatic run_until_epoch_count(longint ended);
+    while (m.epochs_ended < ended) @(posedge clk_core);
+  endtask
+
+  task automatic drain(int limit = 200000);
+    int n = 0;
+    int old = exp_ready_pct;
+    if (exp_ready_pct == 0) exp_ready_pct = 100;
+    while (m.pending_epochs() != 0 && n < limit) begin
+      @(posedge clk_core);
+      n++;
+    end
+    exp_ready_pct = old;
+    if (m.pending_epochs() != 0)
+      fail($sformatf("export not drained: %0d ended epochs still expected, oldest %0d with %0d records",
+                     m.pending_epochs(), m.pending[0].epoch, m.pending[0].remaining()));
+  endtask
+
+  task automatic write_keys(int first, int count, int step);
+    for (int i = 0; i < count; i++) begin
+      int f = (first + i * step) % FLOWS;
+      key_write(f, {rng.next()});
+    end
+  endtask
+
+  // Every core register against the model, with the overrun pair against what the exports showed
+  task automatic core_regs_check(string what);
+    logic [31:0] st, cnt;
+    reg_check(REG_CTRL, what);
+    reg_check(REG_EPOCH_LEN, what);
+    reg_check(REG_EPOCH_NOW, what);
+    reg_check(REG_EXPORTED, what);
+    reg_check(REG_UPD_COUNT, what);
+    reg_read(REG_OVR_STATUS, st);
+    reg_read(REG_OVR_COUNT, cnt);
+    if ((st[3:0] & m.lost_mask) !== m.lost_mask)
+      fail($sformatf("%s: OVR_STATUS %b misses slices %b that lost records", what, st[3:0], m.lost_mask));
+    if ((st[3:0] != 0) !== (m.ovr_eoe != 0))
+      fail($sformatf("%s: OVR_STATUS %b with %0d overrun end records", what, st[3:0], m.ovr_eoe));
+    if (cnt[15:0] < m.ovr_eoe || cnt[15:0] > SLICES * m.ovr_eoe)
+      fail($sformatf("%s: OVR_COUNT %0d with %0d overrun end records", what, cnt[15:0], m.ovr_eoe));
+  endtask
+
+  task automatic fab_regs_check(string what);
+    ahb_expect(ADDR_ID, ID_VALUE, what);
+    ahb_expect(ADDR_STATUS, 32'h0, what);
+    ahb_expect(ADDR_ARG, 32'h0, what);
+    ahb_expect(ADDR_DATA0, 32'h0, what);
+    ahb_expect(ADDR_DATA1, 32'h0, what);
+  endtask
+
+  task automatic bring_up(bit both = 1'b1);
+    tick_hold = 1'b1;
+    if (both) fork
+      core_reset_pulse(16);
+      fab_reset_pulse(6);
+    join
+    wait_core_up();
+    tick_hold = 1'b0;
+  endtask
+
+  // Traffic over all flows with a checked drain, after any reset
+  task automatic smoke(string what, bit regs_fresh);
+    bit [63:0] key = rng.next();
+    int f = rng.below(FLOWS);
+    if (regs_fresh) begin
+      core_regs_check({what, " reset values"});
+    end
+    key_write(f, key);
+    key_check(f, what);
+    set_traffic(TR_SPREAD, 70);
+    wait_core(400);
+    quiet();
+    end_epochs(1);
+    drain();
+    core_regs_check(what);
+  endtask
+
+  // TESTS
+
+  // Full rate over all flows, 2048-cycle epochs, throughput over several epoch ends
+  task automatic test_workload();
+    longint cycles, updates;
+    int first;
+    real rate;
+    bring_up();
+    spread_flows = FLOWS;
+    spread_next  = 0;
+    set_traffic(TR_SPREAD, 100);
+    tick_mode = TK_EVERY;
+    end_cycle.delete();
+    end_handshakes.delete();
+    keys_done = 0;
+    fork
+      begin
+        write_keys(rng.below(FLOWS), 160, 7);
+        keys_done = 1;
+      end
+    join_none
+    run_until_epoch_count(8);
+    first = end_cycle.size() - 6;
+    cycles  = end_cycle[first + 5] - end_cycle[first];
+    updates = end_handshakes[first + 5] - end_handshakes[first];
+    rate = real'(updates) / real'(cycles);
+    $display("FIGURE updates_per_cycle %.3f", rate);
+    note($sformatf("window of %0d cycles over 5 epoch ends, %0d updates, %0d short of two a cycle",
+                   cycles, updates, 2 * cycles - updates));
+    if (rate < 1.9995) fail($sformatf("throughput %.4f updates per cycle, expected 2.000", rate));
+    traffic = TR_IDLE;
+    wait (keys_done);
+    run_until_epoch_count(9);
+    tick_mode = TK_NONE;
+    drain();
+    if (m.ovr_eoe != 0) fail("overrun at 2048-cycle epochs");
+    core_regs_check("workload end");
+  endtask
+
+  // Epoch ends against a full slice queue, then very short epochs
+  task automatic test_epoch_close();
+    bring_up();
+    write_keys(0, 32, 33);
+    reg_write(REG_EPOCH_LEN, 1);
+    end_epochs(1);
+
+    // one end per burst, on a cycle where both lanes load a slice with room for two
+    for (int burst = 0; burst < 16; burst++) begin
+      target_slice = rng.below(SLICES);
+      same_flow = rng.chance(30);
+      set_traffic(TR_SLICE, 100);
+      wait_core(rng.range(8, 30));
+      tick_mode = TK_FULL;
+      full_ticks_left = rng.range(1, 3);
+      wait_core(rng.range(20, 40));
+      tick_mode = TK_NONE;
+      quiet(10);
+      drain();
+      wait_core(100);
+    end
+    same_flow = 0;
+    drain();
+    note($sformatf("%0d epoch ends placed on a two-short slice queue", full_ticks_done));
+    if (full_ticks_done < 8) fail("too few epoch ends against a full slice queue");
+
+    // up to three ends while the newest entry is still queued
+    for (int burst = 0; burst < 16; burst++) begin
+      target_slice = rng.below(SLICES);
+      set_traffic(TR_SLICE, 100);
+      wait_core(rng.range(10, 40));
+      tick_req = rng.range(2, 3);
+      wait_core(rng.range(1, 6));
+      quiet(10);
+      drain();
+      wait_core(100);
+    end
+
+    // many ends while backed up: records may be lost, end records never
+    m.allow_overrun = 1;
+    for (int burst = 0; burst < 12; burst++) begin
+      set_traffic(rng.chance(50) ? TR_SLICE : TR_SPREAD, 100);
+      target_slice = rng.below(SLICES);
+      tick_mode = TK_PCT;
+      tick_pct = rng.range(30, 100);
+      wait_core(rng.range(30, 120));
+      tick_mode = TK_NONE;
+      quiet(10);
+      wait_core(300);
+    end
+
+    // epochs of four ticks with a tick every cycle
+    reg_write(REG_EPOCH_LEN, 4);
+    end_epochs(1, 1'b0);
+    spread_flows = FLOWS;
+    set_traffic(TR_SPREAD, 100);
+    tick_mode = TK_EVERY;
+    wait_core(1500);
+    set_traffic(TR_SLICE, 100);
+    wait_core(500);
+    traffic = TR_IDLE;
+    tick_mode = TK_NONE;
+    end_epochs(1);
+    drain();
+    core_regs_check("short epochs end");
+  endtask
+
+  // Overrun from a stalled export port, and from short epochs at full load
+  task automatic test_overrun();
+    logic [31:0] st, cnt, st2, cnt2;
+    bring_up();
+    write_keys(5, 24, 41);
+    m.allow_overrun = 1;
+
+    reg_write(REG_EPOCH_LEN, 64);
+    end_epochs(1);
+    spread_flows = FLOWS;
+    set_traffic(TR_SPREAD, 100);
+    tick_mode = TK_EVERY;
+    exp_ready_pct = 0;
+    wait_core(1500);
+    exp_ready_pct = 100;
+    wait_core(600);
+    traffic = TR_IDLE;
+    wait_core(200);
+    tick_mode = TK_NONE;
+    end_epochs(1);
+    drain();
+    note($sformatf("stalled port: %0d overrun end records, slices that lost records %b", m.ovr_eoe, m.lost_mask));
+    if (m.ovr_eoe == 0) fail("no overrun flagged with the export port stalled over many epochs");
+    core_regs_check("after stalled port");
+
+    // RW1C: a zero write changes nothing, a one clears
+    reg_read(REG_OVR_STATUS, st);
+    reg_read(REG_OVR_COUNT, cnt);
+    reg_write(REG_OVR_STATUS, 0);
+    reg_read(REG_OVR_STATUS, st2);
+    if (st2[3:0] !== st[3:0]) fail($sformatf("OVR_STATUS changed by a zero write: %b to %b", st[3:0], st2[3:0]));
+    reg_write(REG_OVR_STATUS, {28'h0, st[3:0]});
+    reg_read(REG_OVR_STATUS, st2);
+    if (st2[3:0] !== 4'b0) fail($sformatf("OVR_STATUS %b after writing ones", st2[3:0]));
+    reg_write(REG_OVR_COUNT, 0);
+    reg_read(REG_OVR_COUNT, cnt2);
+    if (cnt2 !== cnt) fail($sformatf("OVR_COUNT changed by a write: %0d to %0d", cnt, cnt2));
+    m.lost_mask = 0;
+    m.ovr_eoe = 0;
+
+    // epochs of 512 cycles with every flow active
+    reg_write(REG_EPOCH_LEN, 512);
+    end_epochs(1);
+    set_traffic(TR_SPREAD, 100);
+    tick_mode = TK_EVERY;
+    wait_core(512 * 8);
+    traffic = TR_IDLE;
+    tick_mode = TK_NONE;
+    end_epochs(1);
+    drain();
+    note($sformatf("512-cycle epochs: %0d overrun end records, slices %b", m.ovr_eoe, m.lost_mask));
+    if (m.ovr_eoe == 0) fail("no overrun flagged at 512-cycle epochs with all flows active");
+    reg_read(REG_OVR_STATUS, st);
+    if ((st[3:0] & m.lost_mask) !== m.lost_mask)
+      fail($sformatf("OVR_STATUS %b misses slices %b", st[3:0], m.lost_mask));
+    reg_read(REG_OVR_COUNT, cnt2);
+    if (cnt2[15:0] < cnt[15:0] + m.ovr_eoe || cnt2[15:0] > cnt[15:0] + SLICES * m.ovr_eoe)
+      fail($sformatf("OVR_COUNT went from %0d to %0d over %0d overrun end records", cnt[15:0], cnt2[15:0], m.ovr_eoe));
+  endtask
+
+  // Large values, latency saturation, key rewrite between epochs
+  task automatic test_values();
+    logic [31:0] got;
+    int flows_a[$];
+    epoch_t target;
+    bin_t b;
+    bring_up();
+    for (int i = 0; i < 12; i++) flows_a.push_back(i * 85 + 3);
+    foreach (flows_a[i]) key_write(flows_a[i], rng.next());
+
+    // maximum fields into few flows, back to back on one record
+    big_values = 1;
+    flow_set = flows_a;
+    same_flow = 1;
+    set_traffic(TR_SET, 100);
+    wait_core(3000);
+    same_flow = 0;
+    wait_core(3000);
+    quiet();
+    foreach (flows_a[i]) record_check(flows_a[i], 0, "large sums");
+    end_epochs(1);
+
+    // rewrite the keys once EXPORTED shows the epoch left
+    target = m.epoch_now - 1;
+    got = 0;
+    for (int n = 0; n < 400 && got !== {1'b1, 4'b0, target}; n++) reg_read(REG_EXPORTED, got);
+    if (got !== {1'b1, 4'b0, target}) fail($sformatf("EXPORTED %h, expected epoch %0d to leave", got, target));
+    if (m.pending_epochs() != 0) fail("EXPORTED showed the epoch before all its records left");
+    foreach (flows_a[i]) begin
+      key_write(flows_a[i], rng.next());
+      key_check(flows_a[i], "rewritten key");
+    end
+    big_values = 0;
+    set_traffic(TR_SET, 100);
+    wait_core(500);
+    quiet();
+    end_epochs(1);
+    drain();
+
+    // latency reaches its limit after 65,536 updates of the largest value
+    big_values = 1;
+    flow_set.delete();
+    flow_set.push_back(flows_a[0]);
+    flow_set.push_back(flows_a[1]);
+    same_flow = 0;
+    set_traffic(TR_SET, 100);
+    for (int n = 0; n < 400; n++) begin
+      bin_t b0 = m.bin_of(flows_a[0], m.abs_now);
+      bin_t b1 = m.bin_of(flows_a[1], m.abs_now);
+      if (b0.latency == '1 && b1.latency == '1) break;
+      wait_core(1000);
+    end
+    quiet();
+    big_values = 0;
+    for (int i = 0; i < 2; i++) begin
+      b = m.bin_of(flows_a[i], m.abs_now);
+      if (b.latency != '1)
+        fail($sformatf("latency of flow %0d has not saturated in the model (%0d updates)", flows_a[i], handshakes));
+    end
+    record_check(flows_a[0], 0, "saturated latency");
+    record_check(flows_a[1], 0, "saturated latency");
+    set_traffic(TR_SET, 100);
+    wait_core(50);
+    quiet();
+    end_epochs(1);
+    drain();
+    core_regs_check("values end");
+  endtask
+
+  // Slave registers, status bits and core registers
+  task automatic test_registers();
+    logic [31:0] got, st;
+    logic [31:0] resp [5];
+    longint t0, t1;
+    int f;
+    bit [11:0] unmapped [7] = '{12'h018, 12'h01C, 12'h034, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    bit [3:0] bad_ops [4] = '{4'd0, 4'd6, 4'd9, 4'd15};
+    bring_up();
+    fab_regs_check("after reset");
+    core_regs_check("after reset");
+
+    // plain registers and unmapped space
+    ahb_write(ADDR_ARG, 32'h0000_1ABC);
+    ahb_write(ADDR_DATA0, 32'hDEAD_BEEF);
+    ahb_write(ADDR_DATA1, 32'h1234_5678);
+    ahb_expect(ADDR_DATA0, 32'hDEAD_BEEF, "DATA0");
+    ahb_expect(ADDR_DATA1, 32'h1234_5678, "DATA1");
+    ahb_write(ADDR_ARG, 32'h0000_0155, 3'b000);
+    ahb_expect(ADDR_ARG, 32'h0000_0155, "ARG written with a byte size");
+    ahb_read(ADDR_ARG, got);
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], 32'hFFFF_FFFF);
+      ahb_expect(unmapped[i], 32'h0, "unmapped address");
+    end
+    ahb_expect(ADDR_ARG, 32'h0000_0155, "ARG after unmapped writes");
+    ahb_expect(ADDR_DATA0, 32'hDEAD_BEEF, "DATA0 after unmapped writes");
+    ahb_write(ADDR_ID, 32'h0);
+    ahb_expect(ADDR_ID, ID_VALUE, "ID after a write");
+
+    // response registers hold and ignore writes
+    f = 77;
+    key_write(f, 64'h0123_4567_89AB_CDEF);
+    key_check(f, "key");
+    ahb_write(ADDR_RESP0, 32'h0);
+    ahb_expect(ADDR_RESP0, 32'h89AB_CDEF, "RESP0 after a write");
+    ahb_expect(ADDR_RESP0 + 4, 32'h0123_4567, "RESP1");
+
+    // bad opcodes
+    foreach (bad_ops[i]) begin
+      ahb_acquire();
+      cmd_start(bad_ops[i], 32'h0, 32'h0, 32'h0, 1'b0, t0);
+      cmd_wait(t1);
+      ahb_release();
+      if (last_status[2:1] !== 2'b10) fail($sformatf("STATUS %b after opcode %0d", last_status[2:0], bad_ops[i]));
+    end
+    key_check(f, "key after bad opcodes");
+    ahb_expect(ADDR_STATUS, 32'h0, "STATUS after a good command");
+
+    // writes while busy are refused and leave the registers unchanged
+    ahb_acquire();
+    cmd_start(OP_KEY_READ, f, 0, 0, 1'b0, t0);
+    ahb_read(ADDR_STATUS, st);
+    if (st[0] !== 1'b1) fail($sformatf("STATUS %b right after a command", st[2:0]));
+    cmd_wait(t1);
+    cmd_start(OP_KEY_READ, f, 0, 0, 1'b0, t0);
+    ahb_write(ADDR_ARG, 32'h3FF);
+    ahb_read(ADDR_STATUS, st);
+    if (st[1] !== 1'b1) fail($sformatf("STATUS %b after an ARG write right after a command, expected refused", st[2:0]));
+    cmd_wait(t1);
+    if (last_status[2:0] !== 3'b010) fail($sformatf("STATUS %b after a write while busy, expected refused", last_status[2:0]));
+    ahb_expect(ADDR_ARG, f, "ARG after a refused write");
+    read_resp(2, resp);
+    if ({resp[1], resp[0]} !== 64'h0123_4567_89AB_CDEF) fail("KEY_READ response wrong after a refused write");
+    ahb_write(ADDR_DATA0, 32'h1111_2222);
+    ahb_expect(ADDR_STATUS, 32'h2, "refused stays until the next command");
+    ahb_write(ADDR_CMD, {28'h0, OP_KEY_READ});
+    ahb_write(ADDR_CMD, 32'h0);
+    cmd_wait(t1);
+    if (last_status[2:0] !== 3'b010) fail($sformatf("STATUS %b after a CMD write while busy", last_status[2:0]));
+    ahb_write(ADDR_CMD, {28'h0, OP_KEY_READ});
+    ahb_write(ADDR_DATA0, 32'h5555_5555);
+    cmd_wait(t1);
+    if (last_status[2:0] !== 3'b010) fail($sformatf("STATUS %b after a DATA0 write while busy", last_status[2:0]));
+    ahb_expect(ADDR_DATA0, 32'h1111_2222, "DATA0 after a refused write");
+    ahb_write(ADDR_CMD, {28'h0, OP_KEY_READ});
+    cmd_wait(t1);
+    ahb_release();
+    if (last_status[2:0] !== 3'b000) fail($sformatf("STATUS %b after an accepted command", last_status[2:0]));
+    key_check(f, "key after refused writes");
+
+    // idempotent commands
+    key_write(f, 64'hFEDC_BA98_7654_3210);
+    key_write(f, 64'hFEDC_BA98_7654_3210);
+    key_check(f, "key written twice");
+
+    // read-only core registers
+    set_traffic(TR_SET, 100);
+    flow_set = '{f, f + 1, f + 2};
+    wait_core(100);
+    quiet();
+    reg_write(REG_EXPORTED, 32'h8000_1234);
+    reg_write(REG_UPD_COUNT, 32'h0);
+    reg_write(REG_OVR_COUNT, 32'hFFFF);
+    core_regs_check("after writes to read-only registers");
+
+    // tick_enable clear ignores ticks
+    reg_write(REG_CTRL, 0);
+    tick_req = 3000;
+    wait_core(3100);
+    reg_check(REG_EPOCH_NOW, "ticks while disabled");
+    reg_write(REG_CTRL, 1);
+    reg_check(REG_CTRL, "CTRL");
+
+    // a new length applies after the next end; zero is taken as one
+    tick_req = 700;
+    wait_core(710);
+    reg_write(REG_EPOCH_LEN, 5);
+    reg_check(REG_EPOCH_LEN, "EPOCH_LEN");
+    end_epochs(1);
+    drain();
+    reg_check(REG_EPOCH_NOW, "after the first end");
+    tick_req = 4;
+    wait_core(10);
+    reg_check(REG_EPOCH_NOW, "four ticks into a five-tick epoch");
+    tick_req = 1;
+    wait_core(10);
+    reg_check(REG_EPOCH_NOW, "five ticks");
+    reg_write(REG_EPOCH_LEN, 0);
+    reg_check(REG_EPOCH_LEN, "EPOCH_LEN zero");
+    end_epochs(1);
+    for (int i = 0; i < 6; i++) begin
+      tick_req = 1;
+      wait_core(4);
+      reg_check(REG_EPOCH_NOW, "one-tick epochs");
+    end
+    reg_write(REG_EPOCH_LEN, 32'hFF00_0010);
+    reg_check(REG_EPOCH_LEN, "EPOCH_LEN upper bits");
+    drain();
+
+    // EPOCH_NOW write after a core reset
+    ahb_write(ADDR_ARG, 32'h2BC);
+    tick_hold = 1;
+    core_reset_pulse(8);
+    wait_core_up();
+    tick_hold = 0;
+    ahb_expect(ADDR_ARG, 32'h2BC, "ARG across a core reset");
+    core_regs_check("after core reset");
+    reg_write(REG_EPOCH_NOW, 32'h0123_4567);
+    reg_check(REG_EPOCH_NOW, "EPOCH_NOW loaded");
+    set_traffic(TR_SPREAD, 50);
+    wait_core(300);
+    quiet();
+    end_epochs(2);
+    drain();
+    core_regs_check("registers end");
+  endtask
+
+  // RECORD_READ exact at rest, and against updates in flight
+  task automatic test_record_read();
+    logic [31:0] got [5];
+    bit [31:0] want [5];
+    longint t0, t1;
+    int flows_a[$];
+    bring_up();
+    for (int i = 0; i < 16; i++) flows_a.push_back(rng.below(FLOWS));
+    foreach (flows_a[i]) key_write(flows_a[i], rng.next());
+
+    // at rest over several epochs and every offset
+    flow_set = flows_a;
+    for (int e = 0; e < 6; e++) begin
+      set_traffic(TR_SET, 60);
+      wait_core(rng.range(50, 200));
+      quiet();
+      for (int i = 0; i < 4; i++)
+        for (int k = 0; k < 8; k++) record_check(flows_a[rng.below(16)], k, "at rest");
+      record_check(rng.below(FLOWS), rng.below(BINS), "idle flow");
+      end_epochs(1);
+    end
+    drain();
+
+    // in flight: the read sees a prefix of the flow's updates
+    for (int rep = 0; rep < 16; rep++) begin
+      int f = rng.below(FLOWS);
+      int other_same = (f + 4 * rng.range(1, 255)) % FLOWS;
+      int n_seen = -1;
+      bin_t base, sum;
+      base = m.bin_of(f, m.abs_now);
+      trace_q.delete();
+      trace_flow = f;
+      flow_set = '{f};
+      same_flow = 1;
+      set_traffic(TR_SET, rng.chance(50) ? 100 : 40);
+      wait_core(rng.range(0, 60));
+      record_read(f, 0, got, t0, t1);
+      if (rng.chance(50)) begin
+        record_check(other_same, 0, "same slice while flooded");
+        record_check(other_same, 1, "same slice while flooded");
+      end
+      quiet();
+      trace_flow = -1;
+      m.record_read(f, 0, want);
+      sum = base;
+      for (int n = 0; n <= trace_q.size(); n++) begin
+        if ({got[3], got[2], got[1], got[0]} === sum) n_seen = n;
+        if (n < trace_q.size()) sum = bin_add(sum, trace_q[n]);
+      end
+      if (got[4] !== want[4]) fail($sformatf("RECORD_READ in flight: RESP4 %h, expected %h", got[4], want[4]));
+      if (n_seen < 0)
+        fail($sformatf("RECORD_READ in flight of flow %0d matches no prefix of its %0d updates", f, trace_q.size()));
+      else
+        note($sformatf("in flight: read of flow %0d saw %0d of %0d updates", f, n_seen, trace_q.size()));
+      record_check(f, 0, "after the flood");
+      if (rng.chance(30)) end_epochs(1);
+    end
+    same_flow = 0;
+    end_epochs(1);
+    drain();
+    core_regs_check("record read end");
+  endtask
+
+  // Core reset in mid-traffic and with the export port stalled
+  task automatic test_core_reset();
+    longint t0, t1;
+    bit [63:0] key;
+    int reached;
+    bring_up();
+    write_keys(0, 64, 16);
+    spread_flows = 512;
+    set_traffic(TR_SPREAD, 80);
+    exp_ready_pct = 85;
+    reg_write(REG_EPOCH_LEN, 2100);
+    tick_mode = TK_EVERY;
+    run_until_epoch_count(5);
+    wait_core(rng.range(10, 200));
+    reached = m.epoch_now;
+
+    // reset while traffic runs, a command waiting through it
+    fork
+      core_reset_pulse(rng.range(8, 40));
+      begin
+        wait_core(3);
+        key = rng.next();
+        key_write(700, key);
+      end
+    join
+    key_check(700, "key written across a core reset");
+    wait_core_up();
+    tick_mode = TK_NONE;
+    quiet();
+    core_regs_check("core reset values");
+    reg_write(REG_EPOCH_LEN, 2100);
+    set_traffic(TR_SPREAD, 80);
+    tick_mode = TK_EVERY;
+    while (m.epoch_now <= reached) @(posedge clk_core);
+    wait_core(100);
+    traffic = TR_IDLE;
+    tick_mode = TK_NONE;
+    end_epochs(1);
+    drain();
+    core_regs_check("traffic after core reset");
+
+    // reset with the export port stalled and records waiting
+    set_traffic(TR_SPREAD, 80);
+    tick_mode = TK_EVERY;
+    exp_ready_pct = 0;
+    for (int n = 0; n < 6000 && exp_valid !== 1'b1; n++) wait_core(1);
+    wait_core(rng.range(20, 200));
+    if (exp_valid !== 1'b1) fail("no record waiting before the stalled reset");
+    @(posedge clk_core);
+    #(rng.range(core_half_ps / 5, core_half_ps * 9 / 5));
+    core_reset_assert();
+    #1;
+    if (exp_valid !== 1'b0) note("exp_valid still high 1 ps after rst_core_n fell");
+    wait_core(8);
+    #(rng.range(core_half_ps / 5, core_half_ps * 9 / 5));
+    // an AHB command right at the release
+    fork
+      core_reset_release();
+      key_check(700, "command at core release");
+    join
+    wait_core_up();
+    exp_ready_pct = 100;
+    wait_core(2000);
+    traffic = TR_IDLE;
+    tick_mode = TK_NONE;
+    end_epochs(1);
+    drain();
+    core_regs_check("core reset end");
+  endtask
+
+  // Epoch numbers started just below the wrap, with records idle across it
+  task automatic test_epoch_wrap();
+    localparam int WRAP = 1 << EPOCH_BITS;
+    int group_a[$], group_b[$], group_c[$], group_d[$];
+    bring_up();
+    for (int i = 0; i < 12; i++) begin
+      group_a.push_back(8 + i);
+      group_b.push_back(100 + 3 * i);
+      group_c.push_back(512 + i);
+      group_d.push_back(1000 + 2 * i);
+    end
+    reg_write(REG_EPOCH_NOW, WRAP - 3);
+    reg_check(REG_EPOCH_NOW, "loaded epoch");
+    reg_write(REG_EPOCH_LEN, 32);
+    foreach (group_a[i]) key_write(group_a[i], rng.next());
+    foreach (group_c[i]) key_write(group_c[i], rng.next());
+
+    // epoch 2^27-3
+    flow_set = {group_a, group_c};
+    set_traffic(TR_SET, 100);
+    wait_core(200);
+    quiet();
+    end_epochs(1);
+    // 2^27-2
+    flow_set = group_b;
+    set_traffic(TR_SET, 100);
+    wait_core(100);
+    quiet();
+    end_epochs(1);
+    // 2^27-1
+    flow_set = group_d;
+    set_traffic(TR_SET, 100);
+    wait_core(100);
+    quiet();
+    record_check(group_a[0], 2, "two epochs back before the wrap");
+    end_epochs(1);
+    // 0
+    flow_set = group_b;
+    set_traffic(TR_SET, 100);
+    wait_core(100);
+    quiet();
+    record_check(group_a[1], 3, "three epochs back across the wrap");
+    record_check(group_c[1], 3, "three epochs back across the wrap");
+    record_check(group_d[1], 1, "one epoch back across the wrap");
+    reg_check(REG_EPOCH_NOW, "epoch after the wrap");
+    end_epochs(1);
+    // 1: group A's bin of 2^27-3 is now gone
+    record_check(group_a[2], 3, "four epochs back");
+    record_check(group_a[2], 0, "slot of an epoch four back, before any update");
+    record_check(group_c[3], 0, "slot of an epoch four back, before any update");
+    flow_set = group_a;
+    set_traffic(TR_SET, 100);
+    wait_core(100);
+    quiet();
+    record_check(group_a[3], 0, "fresh bin after the wrap");
+    end_epochs(1);
+    // 2
+    flow_set = {group_c, group_d};
+    set_traffic(TR_SET, 100);
+    wait_core(100);
+    quiet();
+    end_epochs(4);
+    // 6
+    flow_set = {group_a, group_b, group_c, group_d};
+    set_traffic(TR_SET, 100);
+    wait_core(200);
+    quiet();
+    end_epochs(1);
+    drain();
+
+    // traffic with a tick every cycle, faster than the scans
+    m.allow_overrun = 1;
+    spread_flows = FLOWS;
+    set_traffic(TR_SPREAD, 20);
+    tick_mode = TK_EVERY;
+    wait_core(32 * 20);
+    traffic = TR_IDLE;
+    tick_mode = TK_NONE;
+    end_epochs(1, 1'b0);
+    drain();
+    core_regs_check("epoch wrap end");
+  endtask
+
+  // AHB reset alone in mid-traffic, with a write in the first cycle after release
+  task automatic test_fab_reset();
+    logic [31:0] unused;
+    bring_up();
+    write_keys(1, 40, 25);
+    spread_flows = FLOWS;
+    set_traffic(TR_SPREAD, 70);
+    tick_mode = TK_PCT;
+    tick_pct = 100;
+    exp_ready_pct = 90;
+    for (int rep = 0; rep < 8; rep++) begin
+      bit [31:0] value = rng.next() & 32'h1FFF;
+      int f = rng.below(FLOWS);
+      ahb_acquire();
+      ahb_write(ADDR_ARG, 32'h155);
+      ahb_write(ADDR_DATA0, 32'hAAAA_5555);
+      ahb_write(ADDR_DATA1, 32'h5555_AAAA);
+      @(posedge clk_fab);
+      #(rng.range(100, 2400));
+      rst_fab_n = 1'b0;
+      fab_armed = 1'b1;
+      repeat (rep < 4 ? 2 : rng.range(2, 6)) @(posedge clk_fab);
+      // a transfer inside the reset is ignored
+      ahb_xfer(1'b1, ADDR_DATA1, 32'h7777_7777, unused);
+      ahb_xfer(1'b1, ADDR_ARG, value, unused, 3'b010, 1'b1);
+      ahb_expect(ADDR_ARG, value, "write in the first cycle after the AHB reset");
+      ahb_expect(ADDR_DATA0, 32'h0, "DATA0 after the AHB reset");
+      ahb_expect(ADDR_DATA1, 32'h0, "DATA1 after the AHB reset");
+      ahb_expect(ADDR_STATUS, 32'h0, "STATUS after the AHB reset");
+      ahb_expect(ADDR_ID, ID_VALUE, "ID after the AHB reset");
+      ahb_release();
+      key_write(f, rng.next());
+      key_check(f, "key after the AHB reset");
+      wait_core(rng.range(100, 600));
+    end
+    traffic = TR_IDLE;
+    tick_mode = TK_NONE;
+    end_epochs(1);
+    drain();
+    core_regs_check("AHB reset end");
+  endtask
+
+  // Crossing sweeps: the flow, its subsets and the registers a corrupted command could reach
+  localparam int SWEEP_FLOW = 10'h2A1;
+  localparam bit [31:0] SWEEP_LEN = 32'h777;
+  bit [63:0] sweep_keys [16];
+
+  function automatic int submask_flow(int j);
+    int f = 0, b = 0;
+    for (int bit_index = 0; bit_index < 10; bit_index++)
+      if (SWEEP_FLOW[bit_index]) begin
+        if (j[b]) f |= 1 << bit_index;
+        b++;
+      end
+    return f;
+  endfunction
+
+  task automatic sweep_prepare();
+    for (int j = 0; j < 16; j++) begin
+      sweep_keys[j] = {rng.next()} & ~64'h1;
+      key_write(submask_flow(j), sweep_keys[j]);
+    end
+  endtask
+
+  // Keys of every subset of the command's flow, and the core registers
+  task automatic sweep_verify(bit [63:0] old_key, bit [63:0] new_key, bit core_side, string what);
+    logic [63:0] got;
+    logic [31:0] value;
+    for (int j = 0; j < 16; j++) begin
+      key_read(submask_flow(j), got);
+      if (j == 15) begin
+        if (got !== new_key && (core_side || got !== old_key))
+          fail($sformatf("%s: key of flow %0d is %h, expected %h%s", what, SWEEP_FLOW, got, new_key,
+                         core_side ? "" : $sformatf(" or %h", old_key)));
+        sweep_keys[15] = got;
+      end else if (got !== sweep_keys[j])
+        fail($sformatf("%s: key of flow %0d changed to %h", what, submask_flow(j), got));
+    end
+    reg_read(REG_EPOCH_LEN, value);
+    if (value[23:0] !== (core_side ? 24'd2048 : SWEEP_LEN[23:0]))
+      fail($sformatf("%s: EPOCH_LEN %h after the sweep point", what, value));
+    reg_read(REG_CTRL, value);
+    if (value[0] !== 1'b1) fail($sformatf("%s: CTRL %h after the sweep point", what, value));
+  endtask
+
+  task automatic test_sweep(bit core_side);
+    longint t0, t1, crossing;
+    logic [31:0] resp [5];
+    logic [63:0] preset;
+    int points, step_ps, edges;
+    string what;
+    bring_up();
+    sweep_prepare();
+    if (!core_side) reg_write(REG_EPOCH_LEN, SWEEP_LEN);
+
+    // length of a crossing
+    ahb_acquire();
+    cmd_run(OP_KEY_READ, SWEEP_FLOW, 0, 0, 1'b0, t0, t1);
+    ahb_release();
+    crossing = t1 - t0;
+    step_ps = core_side ? 2 * core_half_ps : FAB_HALF_PS;
+    points = int'((crossing + 12) * 2 * core_half_ps / step_ps);
+    note($sformatf("command crossing about %0d cycles, %0d reset points per command", crossing, points));
+
+    for (int op = 0; op < 2; op++)
+      for (int p = 0; p < points; p++) begin
+        bit [63:0] key = ({rng.next()} & ~64'h1) | 64'h0000_0100_0000_0100;
+        bit [63:0] old_key = sweep_keys[15];
+        int j = rng.below(15);
+        what = $sformatf("%s reset at %0d ps into %s", core_side ? "core" : "AHB", p * step_ps,
+                         op == 0 ? "KEY_WRITE" : "KEY_READ");
+        // preset the response with another flow's key
+        key_read(submask_flow(j), preset);
+        ahb_acquire();
+        if (op == 0) begin
+          ahb_write(ADDR_ARG, SWEEP_FLOW);
+          ahb_write(ADDR_DATA0, key[31:0]);
+          ahb_write(ADDR_DATA1, key[63:32]);
+          ahb_write(ADDR_CMD, {28'h0, OP_KEY_WRITE});
+        end else begin
+          ahb_write(ADDR_ARG, SWEEP_FLOW);
+          ahb_write(ADDR_CMD, {28'h0, OP_KEY_READ});
+        end
+        #(p * step_ps + rng.below(step_ps));
+        avoid_edges();
+        if (core_side) begin
+          edges = rng.chance(50) ? 8 : rng.range(8, 20);
+          fork
+            begin
+              core_reset_assert();
+              repeat (edges) @(posedge clk_core);
+              #(rng.range(core_half_ps / 5, core_half_ps * 9 / 5));
+              core_reset_release();
+            end
+            cmd_wait(t1);
+          join
+        end else begin
+          rst_fab_n = 1'b0;
+          fab_armed = 1'b1;
+          repeat (rng.chance(50) ? 4 : rng.range(4, 8)) @(posedge clk_fab);
+          #(rng.range(100, 2400));
+          rst_fab_n = 1'b1;
+          fab_release_cycle = fab_cycle;
+          cmd_wait(t1);
+        end
+        if (last_status[2] !== 1'b0) fail($sformatf("%s: bad opcode flagged", what));
+        if (op == 1) begin
+          read_resp(2, resp);
+          if ({resp[1], resp[0]} !== old_key && (core_side || {resp[1], resp[0]} !== preset))
+            fail($sformatf("%s: response %h, expected %h%s", what, {resp[1], resp[0]}, old_key,
+                           core_side ? "" : $sformatf(" or %h", preset)));
+        end
+        ahb_release();
+        if (core_side) wait_core_up();
+        m.key_write_begin(SWEEP_FLOW, op == 0 ? key : old_key, cycle);
+        sweep_verify(old_key, op == 0 ? key : old_key, core_side, what);
+        m.key_write_end(SWEEP_FLOW, cycle);
+        if (!core_side) ahb_expect(ADDR_STATUS, 32'h0, what);
+      end
+
+    // the engine still counts and exports
+    smoke("after sweep", 1'b0);
+  endtask
+
+  // Minimum reset lengths from an unknown start, alone and together
+  task automatic test_min_resets();
+    longint t0;
+    // run from the power-up state with both pins high
+    m.allow_overrun = 1;
+    spread_flows = FLOWS;
+    set_traffic(TR_SPREAD, 50);
+    tick_mode = TK_PCT;
+    tick_pct = 30;
+    exp_ready_pct = 50;
+    wait_core(40);
+    fork
+      core_reset_pulse(8);
+      begin
+        wait_core(rng.below(10));
+        fab_reset_pulse(4);
+      end
+    join
+    tick_mode = TK_NONE;
+    traffic = TR_IDLE;
+    wait_core_up();
+    fab_regs_check("from the power-up state");
+    smoke("from the power-up state", 1'b1);
+
+    for (int round = 0; round < 3; round++) begin
+      // busy state: traffic, ticks, a stalled port and a command in flight
+      write_keys(rng.below(FLOWS), 4, 1);
+      reg_write(REG_EPOCH_LEN, 48);
+      set_traffic(TR_SPREAD, 80);
+      tick_mode = TK_EVERY;
+      exp_ready_pct = 30;
+      wait_core(rng.range(200, 900));
+
+      // core alone
+      fork
+        core_reset_pulse(8);
+        begin
+          wait_core(rng.below(6));
+          key_check(rng.below(FLOWS), "command beside a minimum core reset");
+        end
+      join
+      tick_mode = TK_NONE;
+      traffic = TR_IDLE;
+      exp_ready_pct = 100;
+      wait_core_up();
+      smoke($sformatf("round %0d minimum core reset", round), 1'b1);
+
+      // AHB alone, in the middle of a command
+      set_traffic(TR_SPREAD, 80);
+      tick_mode = TK_EVERY;
+      ahb_acquire();
+      cmd_start(OP_KEY_READ, rng.below(FLOWS), 0, 0, 1'b0, t0);
+      fab_reset_pulse(4);
+      cmd_wait(t0);
+      ahb_release();
+      fab_regs_check($sformatf("round %0d minimum AHB reset", round));
+      traffic = TR_IDLE;
+      tick_mode = TK_NONE;
+      smoke($sformatf("round %0d minimum AHB reset", round), 1'b0);
+
+      // both together
+      set_traffic(TR_SPREAD, 80);
+      tick_mode = TK_PCT;
+      exp_ready_pct = 60;
+      reg_write(REG_EPOCH_LEN, 20);
+      wait_core(rng.range(100, 400));
+      fork
+        core_reset_pulse(8);
+        begin
+          wait_core(rng.below(12));
+          fab_reset_pulse(4);
+        end
+      join
+      tick_mode = TK_NONE;
+      traffic = TR_IDLE;
+      exp_ready_pct = 100;
+      wait_core_up();
+      fab_regs_check($sformatf("round %0d both resets", round));
+      smoke($sformatf("round %0d both resets", round), 1'b1);
+    end
+  endtask
+
+  // One process a test keeps each sequence in a routine of its own
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "epoch_close") begin
+      test_epoch_close();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "overrun") begin
+      test_overrun();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "values") begin
+      test_values();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "record_read") begin
+      test_record_read();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "epoch_wrap") begin
+      test_epoch_wrap();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "fab_reset") begin
+      test_fab_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "sweep_core") begin
+      test_sweep(1'b1);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "sweep_fab") begin
+      test_sweep(1'b0);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "min_resets") begin
+      test_min_resets();
+      test_finished = 1'b1;
+    end
+  end
+
+  // MAIN
+  initial begin
+    int phase;
+    int watchdog_ns;
+    m = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_half_ps = int'(period_ns * 500.0);
+    rng     = new(64'(seed));
+    bus_rng = new(64'(seed) ^ 64'h5A5A_0000_1234_0000);
+    phase   = int'(rng.below(2 * FAB_HALF_PS)) + 1;
+    fab_phase_ps = phase;
+
+    // pins
+    rst_core_n = test_name == "min_resets";
+    rst_fab_n  = test_name == "min_resets";
+    if (test_name != "min_resets") begin
+      core_reset_seen = 1'b1;
+      fab_armed = 1'b1;
+    end
+    upd0_valid = 0;
+    upd1_valid = 0;
+    upd0_data  = '0;
+    upd1_data  = '0;
+    epoch_tick = 0;
+    exp_ready  = 1;
+    pass_in    = '0;
+    ahb_hsel   = 0;
+    ahb_htrans = 0;
+    ahb_hwrite = 0;
+    ahb_hsize  = 3'b010;
+    ahb_haddr  = 0;
+    ahb_hwdata = 0;
+    scan_en    = 0;
+    scan_mode  = 0;
+    scan_in    = '0;
+    traffic       = TR_IDLE;
+    valid_pct     = 100;
+    spread_flows  = FLOWS;
+    tick_mode     = TK_NONE;
+    exp_ready_pct = 100;
+    trace_flow    = -1;
+    pass_latency  = -1;
+    fab_release_cycle = 0;
+
+    fork
+      run_core_clock();
+      run_fab_clock(phase);
+    join_none
+
+    watchdog_ns = 3_000_000;
+    fork
+      begin
+        #(64'(watchdog_ns) * 1000);
+        fail("watchdog expired");
+        finish_run();
+      end
+    join_none
+
+    note($sformatf("seed %0d, clk_core period %0.3f ns", seed, period_ns));
+    if (!(test_name inside {"workload", "epoch_close", "overrun", "values", "registers", "record_read",
+                            "core_reset", "epoch_wrap", "fab_reset", "sweep_core", "sweep_fab", "min_resets"}))
+      fail({"unknown test ", test_name});
+    else begin
+      test_started = 1'b1;
+      wait (test_finished);
+    end
+    wait_core(20);
+    finish_run();
+  end
+
+endmodule
