@@ -162,3 +162,10 @@ ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_
 simulate_bench = mkdir -p $(dir $(3)) && { $(POPPY) sim --threads $(THREADS) --seed 1 --top $(1) -v $(ICG_MODEL) $(2) \
     > $(3) 2>&1; status=$$?; grep -E '^(XCHECK|SCAN) (PASS|FAIL)' $(3) | tail -n 1; \
     [ $$status -eq 0 ] && tail -n 1 $(3) | grep -qx 'BENCH PASS'; }
+
+# A run stops at once where a tool of this layer is missing.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(firstword $(GATESYN)) $(firstword $(EQCHECK)) $(firstword $(POPPY)) $(firstword $(LAYPNR)); do \
+	    command -v $$tool > /dev/null || { echo "tool $$tool is not installed"; exit 1; }; done
+	@echo "tools: synthesis, equivalence, simulation and layout tools found"
