@@ -305,7 +305,10 @@ check-own-selftest: $(PLATFORM_DIR).done
 	@$(call expect_bench_fail,^XCHECK FAIL,fae_engine_xcheck_tb,$(MACRO_MODELS) \
 	    $(filter-out $(RTL_DIR)/fae_reset_sync.v,$(SIM_RTL_engine)) $(CASES)/xcheck_fae_reset_sync.v tb/fae_engine_xcheck_tb.sv,$(BUILD)/checks/selftest/xcheck.log)
 
-# CONTINUOUS INTEGRATION
-.PHONY: ci
+# CONTINUOUS INTEGRATION AND SIGN-OFF
+.PHONY: ci signoff
 ci:
 	bash tests/ci.sh
+
+signoff:
+	bash tests/signoff.sh

@@ -30,11 +30,14 @@ signoff_step() {
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PARTIAL|PASS|OPEN)'
 }
 
+# TOOLS
+step tools make tools-check
+
 # FUNCTION
 step slice_function signoff_step build/ci/slice_function.out signoff/fae_slice.toml \
-    --only "${CI_SLICE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_slice
+    --only "${CI_SLICE_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_slice
 step engine_function signoff_step build/ci/engine_function.out signoff/fae_engine.toml \
-    --only "${CI_ENGINE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_engine
+    --only "${CI_ENGINE_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_engine
 
 # SLICE THROUGH GLOBAL PLACEMENT
 step slice_placement make place-slice

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+mkdir -p build/signoff_logs
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "build/signoff_logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - started)) s)"
+    fi
+    grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures)' "build/signoff_logs/$name.log" | tail -n 40
+}
+
+# LAYOUTS
+step slice_layout make views-slice gds-slice
+step engine_layout make final-engine gds-engine
+
+# SIGN-OFF RUNS
+# The slice runs first, since the top's levels check reads its report.
+step slice_signoff signoff run signoff/fae_slice.toml
+step engine_signoff signoff run signoff/fae_engine.toml
+
+# OWN CHECKS
+step own_checks make -k check-own
+
+echo "signoff: $passed passed, $failed failed"
+[ $failed -eq 0 ]
