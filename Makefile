@@ -158,7 +158,7 @@ final-engine: $(ENGINE_PNR)/final.odb
 gds-engine: $(ENGINE_PNR)/final.gds
 
 $(ENGINE_PNR)/1_floorplan.sha256: $(ENGINE_SYNTH)/synth.v $(SLICE_VIEWS) FORCE
-	$(call content_sum,$< $(SLICE_VIEWS) constraints/fae_engine.func.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS))
+	$(call content_sum,$< $(SLICE_VIEWS) constraints/fae_engine.func.sdc constraints/fae_engine.shift.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS))
 $(ENGINE_PNR)/2_place.sha256: $(ENGINE_PNR)/1_floorplan.sha256 FORCE
 	$(call content_sum,$< flow/common/gate_checks.tcl flow/fae_engine/place.tcl,)
 $(ENGINE_PNR)/3_cts.sha256: $(ENGINE_PNR)/2_place.sha256 FORCE
@@ -304,6 +304,18 @@ check-own-selftest: $(PLATFORM_DIR).done
 	@$(call expect_bench_fail,^SCAN FAIL,scan_shift_tb,-nospecify -f $(BUILD)/checks/selftest/scan_shift/scan_shift.f,$(BUILD)/checks/selftest/scan_shift.log)
 	@$(call expect_bench_fail,^XCHECK FAIL,fae_engine_xcheck_tb,$(MACRO_MODELS) \
 	    $(filter-out $(RTL_DIR)/fae_reset_sync.v,$(SIM_RTL_engine)) $(CASES)/xcheck_fae_reset_sync.v tb/fae_engine_xcheck_tb.sv,$(BUILD)/checks/selftest/xcheck.log)
+
+# PICTURES
+# The layout pictures under runs/ are drawn from the routed DEFs.
+.PHONY: pictures
+pictures: runs/slice_layout.png runs/engine_layout.png
+runs/slice_layout.png: $(SLICE_PNR)/5_route.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 \
+	    openroad -no_init -no_splash -gui flow/common/picture.tcl > $(BUILD)/picture_slice.log 2>&1
+runs/engine_layout.png: $(ENGINE_PNR)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 \
+	    EXTRA_LEFS=$(SLICE_PNR)/fae_slice.lef openroad -no_init -no_splash -gui flow/common/picture.tcl \
+	    > $(BUILD)/picture_engine.log 2>&1
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 .PHONY: ci signoff

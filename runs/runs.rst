@@ -69,3 +69,16 @@ deck's where the row says so.
      -
      -
      - 20,091 cells
+   * - R06 slice sign-off
+     - bb56aca
+     - ``fae_slice``
+     - sign-off, SIGNOFF PASS
+     - +73.5
+     - 0
+     - +3.3
+     - 0
+     - 0 (deck, 36 windows)
+     - 2,188 of cells, 16,380 die
+
+The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
+routed DEFs by ``make pictures``.

@@ -155,14 +155,20 @@ module fae_engine_tb;
   int          wait_states;
 
   // REPORTING
-  function automatic void fail(string msg);
+  // A message is passed by a variable, not an argument, since the simulator's
+  // coverage build cannot compile a string argument of this function.
+  string fail_text;
+
+  function automatic void fail_now();
     errors++;
-    $display("ERROR [%s] cycle %0d (%0t ps): %s", test_name, cycle, $time, msg);
+    $display("ERROR [%s] cycle %0d (%0t ps): %s", test_name, cycle, $time, fail_text);
     if (errors >= MAX_ERRORS) begin
       $display("too many errors, stopping");
       finish_run();
     end
   endfunction
+
+  `define FAIL(text) begin fail_text = text; fail_now(); end
 
   function automatic void note(string msg);
     $display("[%s] cycle %0d: %s", test_name, cycle, msg);
@@ -176,8 +182,8 @@ module fae_engine_tb;
     if (pass_latency == 2 && pass_errors == 0 && pass_checked > 0)
       $display("FIGURE pass_cycles 2");
     else
-      fail($sformatf("parser bus latency measured %0d, %0d mismatches in %0d cycles",
-                     pass_latency, pass_errors, pass_checked));
+      `FAIL($sformatf("parser bus latency measured %0d, %0d mismatches in %0d cycles",
+                     pass_latency, pass_errors, pass_checked))
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL");
@@ -290,7 +296,7 @@ module fae_engine_tb;
       pass_checked++;
       if (pass_out !== pass_hist[2]) begin
         pass_errors++;
-        if (pass_errors <= 3) fail("pass_out is not pass_in of two cycles earlier");
+        if (pass_errors <= 3) `FAIL("pass_out is not pass_in of two cycles earlier")
       end
     end
 
@@ -299,14 +305,14 @@ module fae_engine_tb;
     if (rst_core_n !== 1'b1) begin
       if (core_armed || core_reset_seen) begin
         if (upd0_ready !== 1'b0 || upd1_ready !== 1'b0)
-          fail($sformatf("lane ready %b%b while rst_core_n is low (fell %0t ps ago)", upd0_ready, upd1_ready,
-                         $time - core_fall_time));
+          `FAIL($sformatf("lane ready %b%b while rst_core_n is low (fell %0t ps ago)", upd0_ready, upd1_ready,
+                         $time - core_fall_time))
         if (exp_valid !== 1'b0)
-          fail($sformatf("exp_valid %b while rst_core_n is low (fell %0t ps ago)", exp_valid, $time - core_fall_time));
+          `FAIL($sformatf("exp_valid %b while rst_core_n is low (fell %0t ps ago)", exp_valid, $time - core_fall_time))
       end
     end else if (core_armed) begin
       if (upd0_ready !== upd1_ready || $isunknown(upd0_ready))
-        fail($sformatf("lane ready differ or unknown: %b %b", upd0_ready, upd1_ready));
+        `FAIL($sformatf("lane ready differ or unknown: %b %b", upd0_ready, upd1_ready))
       fire0 = upd0_valid && upd0_ready === 1'b1;
       fire1 = upd1_valid && upd1_ready === 1'b1;
 
@@ -315,10 +321,10 @@ module fae_engine_tb;
           core_up = 1'b1;
           if (cycle - core_release_cycle > worst_ready_latency) worst_ready_latency = cycle - core_release_cycle;
           if (cycle - core_release_cycle > 301)
-            fail($sformatf("lane ready rose %0d cycles after the core reset release", cycle - core_release_cycle));
+            `FAIL($sformatf("lane ready rose %0d cycles after the core reset release", cycle - core_release_cycle))
         end else if (!core_late_reported && cycle - core_release_cycle > 301) begin
           core_late_reported = 1'b1;
-          fail("lane ready still low 300 cycles after the core reset release");
+          `FAIL("lane ready still low 300 cycles after the core reset release")
         end
       end
 
@@ -344,8 +350,8 @@ module fae_engine_tb;
         msg = m.check_export(rec, cycle);
         if (verbose && rec[26:25] == 2'b01)
           note($sformatf("end record of epoch %0d, overrun %b", rec[63:37], rec[24]));
-        if (msg != "") fail(msg);
-      end else if ($isunknown(exp_valid)) fail("exp_valid unknown");
+        if (msg != "") `FAIL(msg)
+      end else if ($isunknown(exp_valid)) `FAIL("exp_valid unknown")
     end
     ready_hist = {ready_hist[1:0], upd0_ready === 1'b1};
   end
@@ -354,8 +360,8 @@ module fae_engine_tb;
   always @(posedge clk_fab) begin
     fab_cycle++;
     if (fab_armed) begin
-      if (ahb_hresp !== 1'b0) fail("ahb_hresp not OKAY");
-      if (rst_fab_n === 1'b0 && ahb_hreadyout !== 1'b1) fail("ahb_hreadyout not high while rst_fab_n is low");
+      if (ahb_hresp !== 1'b0) `FAIL("ahb_hresp not OKAY")
+      if (rst_fab_n === 1'b0 && ahb_hreadyout !== 1'b1) `FAIL("ahb_hreadyout not high while rst_fab_n is low")
     end
   end
 
@@ -418,7 +424,7 @@ module fae_engine_tb;
       @(posedge clk_core);
       n++;
     end
-    if (!core_up) fail("lanes never came up after the core reset");
+    if (!core_up) `FAIL("lanes never came up after the core reset")
   endtask
 
   // AHB MASTER
@@ -480,11 +486,11 @@ module fae_engine_tb;
       edges++;
     end while (ahb_hreadyout !== 1'b1 && edges < 400);
     rdata = ahb_hrdata;
-    if (edges >= 200) fail($sformatf("AHB transfer to %h stuck", addr));
+    if (edges >= 200) `FAIL($sformatf("AHB transfer to %h stuck", addr))
     else if (edges > 2) begin
       wait_states += edges - 2;
       if (rst_fab_n === 1'b1 && fab_cycle - fab_release_cycle > edges + 3)
-        fail($sformatf("AHB transfer to %h took %0d wait states outside reset", addr, edges - 2));
+        `FAIL($sformatf("AHB transfer to %h took %0d wait states outside reset", addr, edges - 2))
     end
   endtask
 
@@ -513,10 +519,10 @@ module fae_engine_tb;
         end while (rd[0] !== 1'b0 && n < 3000);
         sv_t_done = cycle;
         last_status = rd;
-        if (n >= 3000) fail("command still busy after polling limit");
-        else if ($isunknown(rd[2:0])) fail($sformatf("STATUS unknown %b", rd[2:0]));
+        if (n >= 3000) `FAIL("command still busy after polling limit")
+        else if ($isunknown(rd[2:0])) `FAIL($sformatf("STATUS unknown %b", rd[2:0]))
         else if (sv_kind == SV_RUN && rd[2:1] !== 2'b00)
-          fail($sformatf("STATUS %b after opcode %0d", rd[2:0], sv_op));
+          `FAIL($sformatf("STATUS %b after opcode %0d", rd[2:0], sv_op))
       end
       if (sv_kind == SV_RUN)
         for (int i = 0; i < 5; i++)
@@ -538,7 +544,7 @@ module fae_engine_tb;
   task automatic ahb_expect(bit [11:0] addr, logic [31:0] value, string what);
     logic [31:0] got;
     ahb_read(addr, got);
-    if (got !== value) fail($sformatf("%s: register %h read %h, expected %h", what, addr, got, value));
+    if (got !== value) `FAIL($sformatf("%s: register %h read %h, expected %h", what, addr, got, value))
   endtask
 
   // COMMANDS
@@ -611,7 +617,7 @@ module fae_engine_tb;
     tick_hold = hold;
     if (index == REG_EPOCH_LEN && value == 0 && (got & mask) === 32'h1) return;
     if ((got & mask) !== (value & mask))
-      fail($sformatf("%s: core register %0d read %h, expected %h (mask %h)", what, index, got, value, mask));
+      `FAIL($sformatf("%s: core register %0d read %h, expected %h (mask %h)", what, index, got, value, mask))
   endtask
 
   task automatic key_write(int flow, bit [63:0] key);
@@ -637,7 +643,7 @@ module fae_engine_tb;
     bit [63:0] want;
     key_read(flow, got);
     if (m.key_known(flow, want) && got !== want)
-      fail($sformatf("%s: KEY_READ of flow %0d gave %h, expected %h", what, flow, got, want));
+      `FAIL($sformatf("%s: KEY_READ of flow %0d gave %h, expected %h", what, flow, got, want))
   endtask
 
   task automatic record_read(int flow, int k, output logic [31:0] resp [5], output longint t0, output longint t1);
@@ -657,7 +663,7 @@ module fae_engine_tb;
     if (k >= BINS && got[4] === 32'h0) want[4] = 0;
     for (int i = 0; i < 5; i++)
       if (got[i] !== want[i]) begin
-        fail($sformatf("%s: RECORD_READ flow %0d k %0d RESP%0d %h, expected %h", what, flow, k, i, got[i], want[i]));
+        `FAIL($sformatf("%s: RECORD_READ flow %0d k %0d RESP%0d %h, expected %h", what, flow, k, i, got[i], want[i]))
         break;
       end
   endtask
@@ -685,7 +691,7 @@ module fae_engine_tb;
         guard++;
       end
       tick_req = 0;
-      if (guard >= 100000) fail("epoch did not end in the model");
+      if (guard >= 100000) `FAIL("epoch did not end in the model")
       if (spaced) drain();
     end
   endtask
@@ -704,8 +710,8 @@ module fae_engine_tb;
     end
     exp_ready_pct = old;
     if (m.pending_epochs() != 0)
-      fail($sformatf("export not drained: %0d ended epochs still expected, oldest %0d with %0d records",
-                     m.pending_epochs(), m.pending[0].epoch, m.pending[0].remaining()));
+      `FAIL($sformatf("export not drained: %0d ended epochs still expected, oldest %0d with %0d records",
+                     m.pending_epochs(), m.pending[0].epoch, m.pending[0].remaining()))
   endtask
 
   task automatic write_keys(int first, int count, int step);
@@ -726,11 +732,11 @@ module fae_engine_tb;
     reg_read(REG_OVR_STATUS, st);
     reg_read(REG_OVR_COUNT, cnt);
     if ((st[3:0] & m.lost_mask) !== m.lost_mask)
-      fail($sformatf("%s: OVR_STATUS %b misses slices %b that lost records", what, st[3:0], m.lost_mask));
+      `FAIL($sformatf("%s: OVR_STATUS %b misses slices %b that lost records", what, st[3:0], m.lost_mask))
     if ((st[3:0] != 0) !== (m.ovr_eoe != 0))
-      fail($sformatf("%s: OVR_STATUS %b with %0d overrun end records", what, st[3:0], m.ovr_eoe));
+      `FAIL($sformatf("%s: OVR_STATUS %b with %0d overrun end records", what, st[3:0], m.ovr_eoe))
     if (cnt[15:0] < m.ovr_eoe || cnt[15:0] > SLICES * m.ovr_eoe)
-      fail($sformatf("%s: OVR_COUNT %0d with %0d overrun end records", what, cnt[15:0], m.ovr_eoe));
+      `FAIL($sformatf("%s: OVR_COUNT %0d with %0d overrun end records", what, cnt[15:0], m.ovr_eoe))
   endtask
 
   task automatic fab_regs_check(string what);
@@ -797,13 +803,13 @@ module fae_engine_tb;
     $display("FIGURE updates_per_cycle %.3f", rate);
     note($sformatf("window of %0d cycles over 5 epoch ends, %0d updates, %0d short of two a cycle",
                    cycles, updates, 2 * cycles - updates));
-    if (rate < 1.9995) fail($sformatf("throughput %.4f updates per cycle, expected 2.000", rate));
+    if (rate < 1.9995) `FAIL($sformatf("throughput %.4f updates per cycle, expected 2.000", rate))
     traffic = TR_IDLE;
     wait (keys_done);
     run_until_epoch_count(9);
     tick_mode = TK_NONE;
     drain();
-    if (m.ovr_eoe != 0) fail("overrun at 2048-cycle epochs");
+    if (m.ovr_eoe != 0) `FAIL("overrun at 2048-cycle epochs")
     core_regs_check("workload end");
   endtask
 
@@ -831,7 +837,7 @@ module fae_engine_tb;
     same_flow = 0;
     drain();
     note($sformatf("%0d epoch ends placed on a two-short slice queue", full_ticks_done));
-    if (full_ticks_done < 8) fail("too few epoch ends against a full slice queue");
+    if (full_ticks_done < 8) `FAIL("too few epoch ends against a full slice queue")
 
     // up to three ends while the newest entry is still queued
     for (int burst = 0; burst < 16; burst++) begin
@@ -896,7 +902,7 @@ module fae_engine_tb;
     end_epochs(1);
     drain();
     note($sformatf("stalled port: %0d overrun end records, slices that lost records %b", m.ovr_eoe, m.lost_mask));
-    if (m.ovr_eoe == 0) fail("no overrun flagged with the export port stalled over many epochs");
+    if (m.ovr_eoe == 0) `FAIL("no overrun flagged with the export port stalled over many epochs")
     core_regs_check("after stalled port");
 
     // RW1C: a zero write changes nothing, a one clears
@@ -904,13 +910,13 @@ module fae_engine_tb;
     reg_read(REG_OVR_COUNT, cnt);
     reg_write(REG_OVR_STATUS, 0);
     reg_read(REG_OVR_STATUS, st2);
-    if (st2[3:0] !== st[3:0]) fail($sformatf("OVR_STATUS changed by a zero write: %b to %b", st[3:0], st2[3:0]));
+    if (st2[3:0] !== st[3:0]) `FAIL($sformatf("OVR_STATUS changed by a zero write: %b to %b", st[3:0], st2[3:0]))
     reg_write(REG_OVR_STATUS, {28'h0, st[3:0]});
     reg_read(REG_OVR_STATUS, st2);
-    if (st2[3:0] !== 4'b0) fail($sformatf("OVR_STATUS %b after writing ones", st2[3:0]));
+    if (st2[3:0] !== 4'b0) `FAIL($sformatf("OVR_STATUS %b after writing ones", st2[3:0]))
     reg_write(REG_OVR_COUNT, 0);
     reg_read(REG_OVR_COUNT, cnt2);
-    if (cnt2 !== cnt) fail($sformatf("OVR_COUNT changed by a write: %0d to %0d", cnt, cnt2));
+    if (cnt2 !== cnt) `FAIL($sformatf("OVR_COUNT changed by a write: %0d to %0d", cnt, cnt2))
     m.lost_mask = 0;
     m.ovr_eoe = 0;
 
@@ -925,13 +931,13 @@ module fae_engine_tb;
     end_epochs(1);
     drain();
     note($sformatf("512-cycle epochs: %0d overrun end records, slices %b", m.ovr_eoe, m.lost_mask));
-    if (m.ovr_eoe == 0) fail("no overrun flagged at 512-cycle epochs with all flows active");
+    if (m.ovr_eoe == 0) `FAIL("no overrun flagged at 512-cycle epochs with all flows active")
     reg_read(REG_OVR_STATUS, st);
     if ((st[3:0] & m.lost_mask) !== m.lost_mask)
-      fail($sformatf("OVR_STATUS %b misses slices %b", st[3:0], m.lost_mask));
+      `FAIL($sformatf("OVR_STATUS %b misses slices %b", st[3:0], m.lost_mask))
     reg_read(REG_OVR_COUNT, cnt2);
     if (cnt2[15:0] < cnt[15:0] + m.ovr_eoe || cnt2[15:0] > cnt[15:0] + SLICES * m.ovr_eoe)
-      fail($sformatf("OVR_COUNT went from %0d to %0d over %0d overrun end records", cnt[15:0], cnt2[15:0], m.ovr_eoe));
+      `FAIL($sformatf("OVR_COUNT went from %0d to %0d over %0d overrun end records", cnt[15:0], cnt2[15:0], m.ovr_eoe))
   endtask
 
   // Large values, latency saturation, key rewrite between epochs
@@ -960,8 +966,8 @@ module fae_engine_tb;
     target = m.epoch_now - 1;
     got = 0;
     for (int n = 0; n < 400 && got !== {1'b1, 4'b0, target}; n++) reg_read(REG_EXPORTED, got);
-    if (got !== {1'b1, 4'b0, target}) fail($sformatf("EXPORTED %h, expected epoch %0d to leave", got, target));
-    if (m.pending_epochs() != 0) fail("EXPORTED showed the epoch before all its records left");
+    if (got !== {1'b1, 4'b0, target}) `FAIL($sformatf("EXPORTED %h, expected epoch %0d to leave", got, target))
+    if (m.pending_epochs() != 0) `FAIL("EXPORTED showed the epoch before all its records left")
     foreach (flows_a[i]) begin
       key_write(flows_a[i], rng.next());
       key_check(flows_a[i], "rewritten key");
@@ -991,7 +997,7 @@ module fae_engine_tb;
     for (int i = 0; i < 2; i++) begin
       b = m.bin_of(flows_a[i], m.abs_now);
       if (b.latency != '1)
-        fail($sformatf("latency of flow %0d has not saturated in the model (%0d updates)", flows_a[i], handshakes));
+        `FAIL($sformatf("latency of flow %0d has not saturated in the model (%0d updates)", flows_a[i], handshakes))
     end
     record_check(flows_a[0], 0, "saturated latency");
     record_check(flows_a[1], 0, "saturated latency");
@@ -1047,7 +1053,7 @@ module fae_engine_tb;
       cmd_start(bad_ops[i], 32'h0, 32'h0, 32'h0, 1'b0, t0);
       cmd_wait(t1);
       ahb_release();
-      if (last_status[2:1] !== 2'b10) fail($sformatf("STATUS %b after opcode %0d", last_status[2:0], bad_ops[i]));
+      if (last_status[2:1] !== 2'b10) `FAIL($sformatf("STATUS %b after opcode %0d", last_status[2:0], bad_ops[i]))
     end
     key_check(f, "key after bad opcodes");
     ahb_expect(ADDR_STATUS, 32'h0, "STATUS after a good command");
@@ -1056,32 +1062,32 @@ module fae_engine_tb;
     ahb_acquire();
     cmd_start(OP_KEY_READ, f, 0, 0, 1'b0, t0);
     ahb_read(ADDR_STATUS, st);
-    if (st[0] !== 1'b1) fail($sformatf("STATUS %b right after a command", st[2:0]));
+    if (st[0] !== 1'b1) `FAIL($sformatf("STATUS %b right after a command", st[2:0]))
     cmd_wait(t1);
     cmd_start(OP_KEY_READ, f, 0, 0, 1'b0, t0);
     ahb_write(ADDR_ARG, 32'h3FF);
     ahb_read(ADDR_STATUS, st);
-    if (st[1] !== 1'b1) fail($sformatf("STATUS %b after an ARG write right after a command, expected refused", st[2:0]));
+    if (st[1] !== 1'b1) `FAIL($sformatf("STATUS %b after an ARG write right after a command, expected refused", st[2:0]))
     cmd_wait(t1);
-    if (last_status[2:0] !== 3'b010) fail($sformatf("STATUS %b after a write while busy, expected refused", last_status[2:0]));
+    if (last_status[2:0] !== 3'b010) `FAIL($sformatf("STATUS %b after a write while busy, expected refused", last_status[2:0]))
     ahb_expect(ADDR_ARG, f, "ARG after a refused write");
     read_resp(2, resp);
-    if ({resp[1], resp[0]} !== 64'h0123_4567_89AB_CDEF) fail("KEY_READ response wrong after a refused write");
+    if ({resp[1], resp[0]} !== 64'h0123_4567_89AB_CDEF) `FAIL("KEY_READ response wrong after a refused write")
     ahb_write(ADDR_DATA0, 32'h1111_2222);
     ahb_expect(ADDR_STATUS, 32'h2, "refused stays until the next command");
     ahb_write(ADDR_CMD, {28'h0, OP_KEY_READ});
     ahb_write(ADDR_CMD, 32'h0);
     cmd_wait(t1);
-    if (last_status[2:0] !== 3'b010) fail($sformatf("STATUS %b after a CMD write while busy", last_status[2:0]));
+    if (last_status[2:0] !== 3'b010) `FAIL($sformatf("STATUS %b after a CMD write while busy", last_status[2:0]))
     ahb_write(ADDR_CMD, {28'h0, OP_KEY_READ});
     ahb_write(ADDR_DATA0, 32'h5555_5555);
     cmd_wait(t1);
-    if (last_status[2:0] !== 3'b010) fail($sformatf("STATUS %b after a DATA0 write while busy", last_status[2:0]));
+    if (last_status[2:0] !== 3'b010) `FAIL($sformatf("STATUS %b after a DATA0 write while busy", last_status[2:0]))
     ahb_expect(ADDR_DATA0, 32'h1111_2222, "DATA0 after a refused write");
     ahb_write(ADDR_CMD, {28'h0, OP_KEY_READ});
     cmd_wait(t1);
     ahb_release();
-    if (last_status[2:0] !== 3'b000) fail($sformatf("STATUS %b after an accepted command", last_status[2:0]));
+    if (last_status[2:0] !== 3'b000) `FAIL($sformatf("STATUS %b after an accepted command", last_status[2:0]))
     key_check(f, "key after refused writes");
 
     // idempotent commands
@@ -1200,9 +1206,9 @@ module fae_engine_tb;
         if ({got[3], got[2], got[1], got[0]} === sum) n_seen = n;
         if (n < trace_q.size()) sum = bin_add(sum, trace_q[n]);
       end
-      if (got[4] !== want[4]) fail($sformatf("RECORD_READ in flight: RESP4 %h, expected %h", got[4], want[4]));
+      if (got[4] !== want[4]) `FAIL($sformatf("RECORD_READ in flight: RESP4 %h, expected %h", got[4], want[4]))
       if (n_seen < 0)
-        fail($sformatf("RECORD_READ in flight of flow %0d matches no prefix of its %0d updates", f, trace_q.size()));
+        `FAIL($sformatf("RECORD_READ in flight of flow %0d matches no prefix of its %0d updates", f, trace_q.size()))
       else
         note($sformatf("in flight: read of flow %0d saw %0d of %0d updates", f, n_seen, trace_q.size()));
       record_check(f, 0, "after the flood");
@@ -1261,7 +1267,7 @@ module fae_engine_tb;
     exp_ready_pct = 0;
     for (int n = 0; n < 6000 && exp_valid !== 1'b1; n++) wait_core(1);
     wait_core(rng.range(20, 200));
-    if (exp_valid !== 1'b1) fail("no record waiting before the stalled reset");
+    if (exp_valid !== 1'b1) `FAIL("no record waiting before the stalled reset")
     @(posedge clk_core);
     #(rng.range(core_half_ps / 5, core_half_ps * 9 / 5));
     core_reset_assert();
@@ -1439,17 +1445,17 @@ module fae_engine_tb;
       key_read(submask_flow(j), got);
       if (j == 15) begin
         if (got !== new_key && (core_side || got !== old_key))
-          fail($sformatf("%s: key of flow %0d is %h, expected %h%s", what, SWEEP_FLOW, got, new_key,
-                         core_side ? "" : $sformatf(" or %h", old_key)));
+          `FAIL($sformatf("%s: key of flow %0d is %h, expected %h%s", what, SWEEP_FLOW, got, new_key,
+                         core_side ? "" : $sformatf(" or %h", old_key)))
         sweep_keys[15] = got;
       end else if (got !== sweep_keys[j])
-        fail($sformatf("%s: key of flow %0d changed to %h", what, submask_flow(j), got));
+        `FAIL($sformatf("%s: key of flow %0d changed to %h", what, submask_flow(j), got))
     end
     reg_read(REG_EPOCH_LEN, value);
     if (value[23:0] !== (core_side ? 24'd2048 : SWEEP_LEN[23:0]))
-      fail($sformatf("%s: EPOCH_LEN %h after the sweep point", what, value));
+      `FAIL($sformatf("%s: EPOCH_LEN %h after the sweep point", what, value))
     reg_read(REG_CTRL, value);
-    if (value[0] !== 1'b1) fail($sformatf("%s: CTRL %h after the sweep point", what, value));
+    if (value[0] !== 1'b1) `FAIL($sformatf("%s: CTRL %h after the sweep point", what, value))
   endtask
 
   task automatic test_sweep(bit core_side);
@@ -1512,12 +1518,12 @@ module fae_engine_tb;
           fab_release_cycle = fab_cycle;
           cmd_wait(t1);
         end
-        if (last_status[2] !== 1'b0) fail($sformatf("%s: bad opcode flagged", what));
+        if (last_status[2] !== 1'b0) `FAIL($sformatf("%s: bad opcode flagged", what))
         if (op == 1) begin
           read_resp(2, resp);
           if ({resp[1], resp[0]} !== old_key && (core_side || {resp[1], resp[0]} !== preset))
-            fail($sformatf("%s: response %h, expected %h%s", what, {resp[1], resp[0]}, old_key,
-                           core_side ? "" : $sformatf(" or %h", preset)));
+            `FAIL($sformatf("%s: response %h, expected %h%s", what, {resp[1], resp[0]}, old_key,
+                           core_side ? "" : $sformatf(" or %h", preset)))
         end
         ahb_release();
         if (core_side) wait_core_up();
@@ -1767,7 +1773,7 @@ module fae_engine_tb;
     fork
       begin
         #(64'(watchdog_ns) * 1000);
-        fail("watchdog expired");
+        `FAIL("watchdog expired")
         finish_run();
       end
     join_none
@@ -1775,7 +1781,7 @@ module fae_engine_tb;
     note($sformatf("seed %0d, clk_core period %0.3f ns", seed, period_ns));
     if (!(test_name inside {"workload", "epoch_close", "overrun", "values", "registers", "record_read",
                             "core_reset", "epoch_wrap", "fab_reset", "sweep_core", "sweep_fab", "min_resets"}))
-      fail({"unknown test ", test_name});
+      `FAIL({"unknown test ", test_name})
     else begin
       test_started = 1'b1;
       wait (test_finished);

@@ -28,6 +28,7 @@ gui::set_display_controls "Instances/Physical/*" visible true
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-save_image -width 2000 -area [list 0 0 [expr {[$die xMax] / double($dbu)}] \
+set image_width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2000}]
+save_image -width $image_width -area [list 0 0 [expr {[$die xMax] / double($dbu)}] \
   [expr {[$die yMax] / double($dbu)}]] $image_file
 exit
