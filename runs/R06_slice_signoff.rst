@@ -3,8 +3,7 @@ R06 Slice sign-off
 
 The whole sign-off run of ``fae_slice`` passed on the layout of R02 with the fixes of
 R03 (placement with port buffers, GDS streamed from the kit's drawn cells), at commit
-bb56aca with the slice testbench of commit 8176851's parent. The figures went to
-``runs/signoff.csv`` with ``--record``.
+bb56aca. The figures went to ``runs/signoff.csv`` with ``--record``.
 
 .. code-block:: text
 
