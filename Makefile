@@ -305,6 +305,28 @@ check-own-selftest: $(PLATFORM_DIR).done
 	@$(call expect_bench_fail,^XCHECK FAIL,fae_engine_xcheck_tb,$(MACRO_MODELS) \
 	    $(filter-out $(RTL_DIR)/fae_reset_sync.v,$(SIM_RTL_engine)) $(CASES)/xcheck_fae_reset_sync.v tb/fae_engine_xcheck_tb.sv,$(BUILD)/checks/selftest/xcheck.log)
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of each
+# level go to build/handoff/LEVEL.
+HANDOFF := $(BUILD_REAL)/handoff
+.PHONY: handoff handoff-slice handoff-engine
+handoff: handoff-slice handoff-engine
+handoff-slice: $(SLICE_VIEWS) $(SLICE_PNR)/5_route.gds $(SLICE_PNR)/3_cts.odb
+	@mkdir -p $(HANDOFF)/fae_slice
+	cp $(SLICE_VIEWS) $(HANDOFF)/fae_slice/
+	cp $(SLICE_PNR)/5_route.gds $(HANDOFF)/fae_slice/fae_slice.gds
+	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(SLICE_PNR)/5_route.odb SDC_FILE=$(SLICE_PNR)/3_cts.sdc \
+	    HANDOFF_DIR=$(HANDOFF)/fae_slice TOP=fae_slice \
+	    $(LAYPNR) flow/common/handoff.tcl > $(HANDOFF)/fae_slice.log 2>&1
+ENGINE_VIEWS := $(ENGINE_PNR)/fae_engine.lef $(foreach corner,SS TT FF,$(ENGINE_PNR)/fae_engine_$(corner).lib)
+handoff-engine: $(ENGINE_PNR)/final.gds $(ENGINE_PNR)/final.odb $(ENGINE_VIEWS)
+	@mkdir -p $(HANDOFF)/fae_engine
+	cp $(ENGINE_PNR)/final.gds $(HANDOFF)/fae_engine/fae_engine.gds
+	cp $(ENGINE_VIEWS) $(HANDOFF)/fae_engine/
+	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(ENGINE_PNR)/final.odb SDC_FILE=$(ENGINE_PNR)/final.sdc \
+	    HANDOFF_DIR=$(HANDOFF)/fae_engine TOP=fae_engine \
+	    $(LAYPNR) flow/common/handoff.tcl > $(HANDOFF)/fae_engine.log 2>&1
+
 # PICTURES
 # The layout pictures under runs/ are drawn from the routed DEFs.
 .PHONY: pictures
