@@ -163,8 +163,8 @@ is tested from its own ports.
 Hand-off views
 --------------
 
-The Makefile's hand-off target writes the views of each level into
-``build/handoff/fae_slice/`` and ``build/handoff/fae_engine/``. The slice's views are the
+``make handoff`` writes the views of each level into ``build/handoff/fae_slice/`` and
+``build/handoff/fae_engine/``. The slice's views are the
 timing abstract that the top is closed against. The engine's are what the chip uses. The
 Record bank map gives the macro instances of both levels.
 
@@ -174,7 +174,8 @@ Record bank map gives the macro instances of both levels.
    * - View
      - Contents
    * - GDS
-     - Routed layout, with the kit's macro layouts merged
+     - Routed layout with the kit's cell layouts merged. The kit draws no SRAM, so each
+       SRAM stands as its LEF pins, and the engine's GDS holds the slices' own
    * - LEF
      - Abstract with pins, obstructions and supply straps
    * - Liberty
@@ -184,7 +185,9 @@ Record bank map gives the macro instances of both levels.
    * - SPEF
      - Extracted parasitics of the routed layout
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+     - Constraints of the ``func`` mode as the layout wrote them after its clock tree,
+       with every port budget resolved to a number. The sources of both modes are in
+       ``constraints/``
 
 Figures in the Liberty views that rest on the macros are estimates, because the kit's
 macro models have a typical corner only and are used with a 10% derate.
