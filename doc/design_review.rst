@@ -32,7 +32,7 @@ claim, a cost or a risk that a later step would have found.
      - Serious
      - The epoch end is a count on the newest queue entry, or travels alone when the
        queue is empty, and takes no entry or slot.
-     - ``fae_engine_tb +test=workload``, ``+test=short_epochs``
+     - ``fae_engine_tb +test=workload``, ``+test=epoch_close``
    * - 2
      - The kit's ``fakeram`` models OR each write into the old word. A bin holding 1
        byte gets 1 more, the merge writes 2 and the model keeps 3. A stale clear changes
@@ -41,7 +41,7 @@ claim, a cost or a risk that a later step would have found.
      - Our own overwrite models of the three masters, with the LEF's pins, named in both
        sign-off configurations.
      - ``fae_slice_tb +test=back_to_back``, ``+test=stale``,
-       ``fae_engine_tb +test=keys``, ``+test=record_read``
+       ``fae_engine_tb +test=values``, ``+test=record_read``
    * - 3
      - At epoch 9 flow 5 holds 4,000 bytes and the core is reset. The epoch count
        restarts while the SRAM keeps the word, so at the new epoch 9 the next update adds
@@ -57,8 +57,8 @@ claim, a cost or a risk that a later step would have found.
      - Serious
      - The conflict is stated, and the minimum epoch for lossless export at full load is
        2,048 cycles.
-     - ``fae_engine_tb +test=workload``, ``+test=short_epochs``,
-       ``fae_slice_tb +test=overrun``
+     - ``fae_engine_tb +test=workload``, ``+test=overrun``,
+       ``fae_slice_tb +test=scan_full``, ``+test=scan_short``
    * - 5
      - At ``BINS`` = 3 the ring position taken from the 27-bit epoch number repeats
        across the wrap, and an update adds into a bin still being scanned. At ``BINS`` =
@@ -84,7 +84,7 @@ claim, a cost or a risk that a later step would have found.
      - Serious
      - The held command and response registers have no reset, and busy stays set while
        the synchronized acknowledge is high.
-     - ``fae_engine_tb +test=reset_crossing``
+     - ``fae_engine_tb +test=sweep_core``, ``+test=sweep_fab``
    * - 8
      - A core reset of L cycles while the parser streams makes ``pass_out`` zero for
        about L cycles and drops the parser's words.
@@ -103,7 +103,7 @@ claim, a cost or a risk that a later step would have found.
      - Minor
      - A key write applies to records formed after it, and ``EXPORTED`` gives the last
        fully exported epoch.
-     - ``fae_engine_tb +test=keys``
+     - ``fae_engine_tb +test=values``
    * - 11
      - The register file was to get a Liberty view written from its LEF, though the kit
        ships one, which would replace its timing with made-up figures.
@@ -149,7 +149,7 @@ claim, a cost or a risk that a later step would have found.
      - A pending clear is cancelled while an update to the same record is in the issue,
        read or merge stage, or when one has written the epoch word since the scanner's
        read.
-     - ``fae_slice_tb +test=scan_race``
+     - ``fae_slice_tb +test=race``
    * - 18
      - Two epoch ends come while a queue's newest entry stays the same (short epochs, no
        new update for that slice). A one-bit flag marks the entry once, and the slice
@@ -158,7 +158,7 @@ claim, a cost or a risk that a later step would have found.
      - Each entry carries a count of the ends after it, sent to the slice as the 5-bit
        ``in_close``. Ends beyond 31 on one entry, and ends while a queue is empty, go
        alone and in order.
-     - ``fae_engine_tb +test=short_epochs``
+     - ``fae_engine_tb +test=epoch_close``
    * - 19
      - After ``rst_fab_n`` rises the slave stays in reset for two more ``clk_fab``
        cycles. A write in that time completes with ``ahb_hreadyout`` high and is
@@ -166,14 +166,14 @@ claim, a cost or a risk that a later step would have found.
      - Serious
      - The slave holds such a transfer with ``ahb_hreadyout`` low until it leaves reset,
        and then serves it.
-     - ``fae_engine_tb +test=fab_reset``
+     - ``fae_engine_tb +test=fab_reset``, ``+test=min_resets``
    * - 20
      - One flow updated every two cycles with the largest fields passes 2^24 packets in
        about 0.53 ms and 2^40 ns of latency in about 0.13 ms, inside a legal epoch, and
        the sums had no defined result.
      - Serious
      - Every sum saturates at all ones.
-     - ``fae_slice_tb +test=saturate``
+     - ``fae_slice_tb +test=saturate``, ``fae_engine_tb +test=values``
    * - 21
      - Epochs of a few cycles abandon every scan early, so the scanner never reaches the
        high record indices and never clears their live bits. After 2^27 such epochs
