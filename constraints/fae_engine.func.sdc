@@ -84,9 +84,12 @@ set_input_delay {*}$fab -min 0 $scan_control -add_delay
 
 # RESETS
 # Each reset has an input delay of 0 on its own clock, so that the timer sees
-# it as timed, and a bound in place of a budget.
-set_input_delay {*}$core 0 [get_ports rst_core_n]
-set_input_delay {*}$fab 0 [get_ports rst_fab_n]
+# it as timed, and a bound in place of a budget. The delay counts from the
+# clock's edge, not from the mean arrival at the registers, because the bound
+# below runs from the pin and ignores clock latency: taken from the mean
+# arrival, the reset's 1000 ps would lose the tree's 580 ps before it starts.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_fab 0 [get_ports rst_fab_n]
 
 # rst_core_n is asserted asynchronously and released through a two-flop
 # synchronizer, so it has no budget at the port. Its assertion is bounded to
