@@ -99,12 +99,14 @@ module fae_engine_tb;
   longint   fab_release_cycle;
 
   // stimulus controls
-  typedef enum int {TR_IDLE, TR_SPREAD, TR_SET, TR_SLICE} traffic_t;
+  typedef enum int {TR_IDLE, TR_SPREAD, TR_SET, TR_SLICE, TR_BLOCK} traffic_t;
   typedef enum int {TK_NONE, TK_EVERY, TK_PCT, TK_FULL} tick_mode_t;
   traffic_t   traffic;
   int         valid_pct;
   int         spread_next;
   int         spread_flows;
+  int         block_length;      // lane cycles in a row to one slice
+  int         block_count;
   int         flow_set[$];
   int         target_slice;
   bit         same_flow;
@@ -155,20 +157,10 @@ module fae_engine_tb;
   int          wait_states;
 
   // REPORTING
-  // A message is passed by a variable, not an argument, since the simulator's
-  // coverage build cannot compile a string argument of this function.
-  string fail_text;
-
-  function automatic void fail_now();
-    errors++;
-    $display("ERROR [%s] cycle %0d (%0t ps): %s", test_name, cycle, $time, fail_text);
-    if (errors >= MAX_ERRORS) begin
-      $display("too many errors, stopping");
-      finish_run();
-    end
-  endfunction
-
-  `define FAIL(text) begin fail_text = text; fail_now(); end
+  // Failures are reported by a macro rather than a function, because the
+  // simulator's builds cannot compile a function called from this many places.
+  // The core monitor stops the run at the error limit.
+  `define FAIL(text) begin errors++; $display("ERROR [%s] cycle %0d (%0t ps): %s", test_name, cycle, $time, text); end
 
   function automatic void note(string msg);
     $display("[%s] cycle %0d: %s", test_name, cycle, msg);
@@ -227,6 +219,7 @@ module fae_engine_tb;
     case (traffic)
       TR_SET:   return flow_set[rng.below(flow_set.size())];
       TR_SLICE: return rng.below(RECORDS) * SLICES + target_slice;
+      TR_BLOCK: return rng.below(RECORDS) * SLICES + (block_count / block_length) % SLICES;
       default:  return rng.below(FLOWS);
     endcase
   endfunction
@@ -247,6 +240,7 @@ module fae_engine_tb;
     upd0_data  = make_update(f0);
     upd1_data  = make_update(f1);
     if (v && traffic == TR_SPREAD) spread_next = (spread_next + 2) % spread_flows;
+    if (v && traffic == TR_BLOCK) block_count++;
   endfunction
 
   function automatic bit pick_tick();
@@ -284,6 +278,11 @@ module fae_engine_tb;
     logic [255:0] rec;
     string msg;
     cycle++;
+
+    if (errors >= MAX_ERRORS) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
 
     // parser bus
     for (int i = 4; i > 0; i--) pass_hist[i] = pass_hist[i-1];
@@ -804,6 +803,24 @@ module fae_engine_tb;
     note($sformatf("window of %0d cycles over 5 epoch ends, %0d updates, %0d short of two a cycle",
                    cycles, updates, 2 * cycles - updates));
     if (rate < 1.9995) `FAIL($sformatf("throughput %.4f updates per cycle, expected 2.000", rate))
+
+    // both lanes to one slice for one to three cycles, the slices in turn
+    // Each slice still gets a quarter of the updates, so the rate must hold.
+    for (int length = 1; length <= 3; length++) begin
+      longint start_cycle, start_count;
+      block_length = length;
+      block_count = 0;
+      set_traffic(TR_BLOCK, 100);
+      wait_core(300);
+      start_cycle = cycle;
+      start_count = handshakes;
+      wait_core(2000);
+      rate = real'(handshakes - start_count) / real'(cycle - start_cycle);
+      note($sformatf("runs of %0d cycles to one slice: %.4f updates per cycle", length, rate));
+      if (rate < 1.9995)
+        `FAIL($sformatf("throughput %.4f updates per cycle with runs of %0d cycles to one slice, expected 2.000",
+                        rate, length))
+    end
     traffic = TR_IDLE;
     wait (keys_done);
     run_until_epoch_count(9);
@@ -978,6 +995,23 @@ module fae_engine_tb;
     quiet();
     end_epochs(1);
     drain();
+
+    // byte sums beyond 24 bits in the third bin of slices 1 and 2
+    // The latency run below covers that bin of slices 0 and 3.
+    big_values = 1;
+    flow_set.delete();
+    flow_set.push_back(flows_a[2]);
+    flow_set.push_back(flows_a[3]);
+    set_traffic(TR_SET, 100);
+    for (int n = 0; n < 40; n++) begin
+      bin_t b2 = m.bin_of(flows_a[2], m.abs_now);
+      bin_t b3 = m.bin_of(flows_a[3], m.abs_now);
+      if (b2.bytes > 48'h200_0000 && b3.bytes > 48'h200_0000) break;
+      wait_core(100);
+    end
+    quiet();
+    record_check(flows_a[2], 0, "byte sums beyond 24 bits");
+    record_check(flows_a[3], 0, "byte sums beyond 24 bits");
 
     // latency reaches its limit after 65,536 updates of the largest value
     big_values = 1;

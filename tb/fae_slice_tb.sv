@@ -453,6 +453,8 @@ module fae_slice_tb;
     scan = scans[0];
     if (rec_epoch != model.number(scan.epoch))
       fail($sformatf("end of scan has epoch %0d, expected %0d", rec_epoch, model.number(scan.epoch)));
+    if (rec_record !== 8'd0 || rec_bin !== 128'd0)
+      fail($sformatf("end of scan of epoch %0d carries record %0d, %s", rec_epoch, rec_record, bin_text(rec_bin)));
     if (rec_overrun === 1'b1) begin
       overruns++;
       if (lossless)
@@ -502,6 +504,8 @@ module fae_slice_tb;
     if (out_credits == 0) fail("record sent without an output credit");
     else out_credits--;
     credits_owed++;
+    if (rec_kind != 2'd1 && rec_overrun !== 1'b0)
+      fail($sformatf("record of kind %0d carries overrun, which only an end of scan may", rec_kind));
     case (rec_kind)
       2'd0: take_flow();
       2'd1: take_end();
@@ -1156,9 +1160,10 @@ module fae_slice_tb;
   // TEST: SCANNER AND UPDATE RACE
   // Record `record` was last updated BINS epochs ago, so the scanner clears
   // its bins while the update of the new epoch lands on the same bin. The
-  // neighbours' flow records show when the scanner passes.
-  task automatic test_race();
-    int record = 40;
+  // neighbours' flow records show when the scanner passes. The test runs
+  // on two records that differ in bits 2 and 3, so that a clear must match
+  // its whole record index to be dropped.
+  task automatic test_race(int record);
     int first = 0;
     int last = 0;
     int rounds = 0;
@@ -1303,7 +1308,10 @@ module fae_slice_tb;
       "mgmt":        test_mgmt();
       "wrap":        test_wrap();
       "reset":       test_reset();
-      "race":        test_race();
+      "race": begin
+        test_race(40);
+        test_race(36);
+      end
       "random":      test_random(150_000);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
