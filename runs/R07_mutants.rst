@@ -1,0 +1,44 @@
+R07 Mutants and their survivors
+===============================
+
+The sign-off command's mutant check passed on both levels (slice 86.7% of all and 85%
+in control logic, at commit bb56aca), but left seven survivors in the slice and nine in
+the engine. Every survivor got a better test or a reason why no port can show it. The
+draw is the same from run to run, so the same mutants were run again after commit
+fa8b6b1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mutant
+     - Change
+     - Outcome
+   * - slice 22
+     - one bit of the scanner's clear-cancel compare stuck
+     - caught by ``race``, now on two records that differ in that bit
+   * - slice 103
+     - overrun flag set on a record read response
+     - caught by every run: only an end of scan may carry the flag
+   * - engine 6
+     - bit 24 of a byte sum's input stuck, in bin 2
+     - caught by ``values``, which now passes 2^25 bytes in bin 2 of two more slices
+   * - engine 27, 110
+     - a queue's room limit or its close-count clear wrong
+     - caught by ``workload``, whose bursts send both lanes to one slice for up to three
+       cycles at 2.000 updates a cycle
+   * - slice 6, 15; engine 99
+     - scanner guards that no reachable state exercises
+     - not caught: a clear meets an update only on a dormant record, whose epoch word
+       the update rewrites whole, and a scan is never ``BINS`` epochs behind its read
+   * - slice 20; engine 18, 28, 91
+     - a lost reset on a register that is rewritten before use
+     - not caught: every reset lasts at least two edges, which clear it through a
+       register that does reset
+   * - slice 105, 109; engine 92, 105
+     - the clearing of dormant records dropped or skipped
+     - not caught: such a record differs from a cleared one only after the epoch number
+       wraps, 2^27 epoch ends after a reset, which no bench run reaches
+
+The workload's bursts hold the design to its measured margin. Bursts of four cycles to
+one slice already lower the rate to 1.78, so the engine's two updates a cycle hold for
+flows spread evenly over any window of four cycles or more, and no shorter.
