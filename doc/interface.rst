@@ -175,7 +175,8 @@ Each lane is a valid/ready interface. ``updN_ready`` is driven from registers an
 high while every slice queue of the distributor has room for two more entries, so both
 lanes are either ready together or not ready. When both lanes transfer in one cycle,
 lane 0's update is ordered before lane 1's. The engine sustains two updates per cycle
-when flows are spread evenly over the slices.
+when flows are spread evenly over the slices, and also when both lanes send to one
+slice for at most three cycles in a row between even stretches.
 
 Epochs
 ------

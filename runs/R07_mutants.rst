@@ -39,6 +39,6 @@ fa8b6b1.
      - not caught: such a record differs from a cleared one only after the epoch number
        wraps, 2^27 epoch ends after a reset, which no bench run reaches
 
-The workload's bursts hold the design to its measured margin. Bursts of four cycles to
-one slice already lower the rate to 1.78, so the engine's two updates a cycle hold for
-flows spread evenly over any window of four cycles or more, and no shorter.
+The workload's bursts hold the design to its measured margin. The engine keeps two
+updates a cycle while both lanes send to one slice for at most three cycles in a row,
+and four cycles in a row lower the rate to 1.78.
