@@ -2,7 +2,7 @@
 GATESYN := gatesyn
 EQCHECK := eqcheck
 POPPY := poppy
-LAYPNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
+LAYPNR = laypnr -no_init -no_splash -exit
 
 # SYNTHESIS SETTINGS
 # Cells come from the slow corner of each flavour named (L, R, SL). SL is
@@ -140,7 +140,7 @@ sim-slice sim-engine: sim-%: $(PLATFORM_DIR).done
 define layout_stage
 	@mkdir -p $(BUILD_REAL)/$(1)/pnr
 	@echo "layout stage $(2) of $(1)"
-	@THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD_REAL)/$(1)/pnr \
+	@THREADS=$(or $(THREADS_$(1)),$(THREADS)) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD_REAL)/$(1)/pnr \
 	NETLIST=$(BUILD_REAL)/$(1)/synth/synth.v SDC_FILE=constraints/$(1).func.sdc $(3) \
 	$(LAYPNR) -log $(BUILD_REAL)/$(1)/pnr/$(or $(4),$(2)).log flow/$(1)/$(2).tcl \
 	    > $(BUILD_REAL)/$(1)/pnr/$(or $(4),$(2)).out 2>&1 \
