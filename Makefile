@@ -1,6 +1,8 @@
 # SETTINGS
 BUILD := build
 THREADS := 4
+# The top is the largest run, so its layout stages take twice the threads.
+THREADS_fae_engine := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_SOURCE := $(FLOW_HOME)/platforms/asap7
 
@@ -158,7 +160,7 @@ final-engine: $(ENGINE_PNR)/final.odb
 gds-engine: $(ENGINE_PNR)/final.gds
 
 $(ENGINE_PNR)/1_floorplan.sha256: $(ENGINE_SYNTH)/synth.v $(SLICE_VIEWS) FORCE
-	$(call content_sum,$< $(SLICE_VIEWS) constraints/fae_engine.func.sdc constraints/fae_engine.shift.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS))
+	$(call content_sum,$< $(SLICE_VIEWS) constraints/fae_engine.func.sdc constraints/fae_engine.shift.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS_fae_engine))
 $(ENGINE_PNR)/2_place.sha256: $(ENGINE_PNR)/1_floorplan.sha256 FORCE
 	$(call content_sum,$< flow/common/gate_checks.tcl flow/fae_engine/place.tcl,)
 $(ENGINE_PNR)/3_cts.sha256: $(ENGINE_PNR)/2_place.sha256 FORCE

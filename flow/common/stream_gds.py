@@ -45,6 +45,10 @@ def main():
             target.clear()
             target.copy_tree(source)
             drawn.add(source.name)
+            # A block's drawing brings the cells that it places, some renamed
+            # NAME$1 beside the layout's own, and those are drawn too.
+            for index in target.called_cells():
+                drawn.add(layout.cell(index).name)
 
     # CHECKS
     # Every placed standard cell must have come with a drawn layout.

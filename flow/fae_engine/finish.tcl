@@ -1,12 +1,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+set ::clock_tree_built 1
 open_stage 4_route
-set_propagated_clock [all_clocks]
 
 # FILL AND SUPPLIES
+# Repair may have used every flavour, so each needs its own fill and decap cells.
 set fill_masters {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_masters ${name}_ASAP7_75t_[lindex $vt_tags 0]
+foreach vt $vt_tags {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_masters
 global_connect
@@ -28,5 +31,9 @@ write_sdc $result_dir/final.sdc
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 write_spef $result_dir/final.spef
-report_worst_slack -max
-report_worst_slack -min
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew
+report_check_types -max_slew -max_capacitance -violators

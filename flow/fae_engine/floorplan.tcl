@@ -4,7 +4,7 @@ read_physical
 read_libraries
 read_verilog $netlist
 link_design fae_engine
-read_sdc $sdc_file
+read_constraints
 source $platform_dir/setRC.tcl
 
 # DIE, ROWS AND TRACKS
@@ -97,12 +97,15 @@ proc stage_flops {cells} {
 }
 
 # Each stage sits at the die edge of its own port, so the 450 ps port budgets keep
-# short wires, and the cycle between the stages takes the crossing of the die. A
-# 40 um piece of the 12 um channel holds the 544 flops at about a third of its area.
+# short wires, and the cycle between the stages takes the crossing of the die. An
+# 80 um piece of the 12 um channel holds the 544 flops at a sixth of its area. The
+# rest is for the input buffers and the hold cells of the first stage (one to two
+# delay cells a bit at the fast corner), which otherwise stand outside and route
+# each bit three times through the region's edge.
 set dbu [$block getDbUnitsPerMicron]
 set channel_bottom 92.04
 set channel_top 104.016
-set stage_length 40.0
+set stage_length 80.0
 foreach {name cells x0 x1} [list \
   pass_west [stage_flops [get_fanout -from [get_ports pass_in*] -endpoints_only -only_cells]] \
     1.944 [expr {1.944 + $stage_length}] \

@@ -4,10 +4,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SLICE STRAP PATTERN
-# The channels lie in the bus band, where no via stack may land, so their rows are fed
-# through the slices' own M5 straps: the top's M5 straps continue those across each channel
-# and meet them end to end. The pattern is read from the slice abstract, once for the west
-# pair and once for the mirrored east pair.
+# The top's M5 straps follow the slices' own, so the spine and channel rows get the slices'
+# pattern. It is read from the slice abstract, once for the west pair and once for the
+# mirrored east pair.
 proc strap_centres {inst net_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -60,7 +59,8 @@ foreach slice {u_slice0 u_slice2} {
 }
 
 # mesh over the die
-# No M8 strap lies in the bus band at mid-height, so no via stack takes M6 from the bus there.
+# No M8 strap of the mesh lies in the bus band at mid-height, so no via stack takes M6 from the
+# bus over the slices or the spine.
 set band_bottom 74.0
 set band_top 122.0
 set south_sets [expr {int(($band_bottom - $core_bottom - 1.0 - 5.4 - 0.8) / 10.8) + 1}]
@@ -68,7 +68,9 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 \
   -offset 1.0 -number_of_straps $south_sets
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 \
   -offset [expr {$band_top + 1.0 - $core_bottom}] -number_of_straps 6
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M9 carries no signal, so its straps are twice as wide as M8's: each bump feeds one or two
+# straps of its rail, and the spreading on 1.6 um straps was most of the drop.
+add_pdn_stripe -grid top -layer M9 -width 3.2 -spacing 2.2 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
@@ -84,61 +86,32 @@ define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_64x64} 
   -voltage_domains CORE -halo 2
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# pdngen repairs the unfed channels with M8 straps and via stacks in the band, unless M8 is
-# blocked there while it runs. It then warns of the channels (PDN-0178), which are joined to
-# the slices' straps below.
-set tech [[ord::get_db] getTech]
-set band_block [odb::dbObstruction_create $block [$tech findLayer M8] \
-  [[$block getDieArea] xMin] [expr {round($band_bottom * $dbu)}] \
-  [[$block getDieArea] xMax] [expr {round($band_top * $dbu)}]]
-pdngen
-odb::dbObstruction_destroy $band_block
-
 # CHANNEL STRAPS
-# pdngen keeps its straps clear of the slices, so each channel strap that lines up with a
-# slice strap is carried on across the channel, overlapping both slices' pins by a little.
-proc join_channel {south north} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set overlap [expr {round(0.06 * $dbu)}]
-  set bottom [[[$block findInst $south] getBBox] yMax]
-  set top [[[$block findInst $north] getBBox] yMin]
-  set joined 0
-  set misses 0
-  foreach net_name {VDD VSS} {
-    set centres {}
-    foreach slice [list $south $north] {
-      foreach centre [strap_centres [$block findInst $slice] $net_name] {
-        lappend centres [expr {round($centre * $dbu)}]
-      }
-    }
-    set spans {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"
-            || [$wire yMax] < $bottom || [$wire yMin] > $top} {
-          continue
-        }
-        set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
-        if {[lsearch -exact $centres $centre] >= 0 && [lsearch -exact $spans $centre] < 0} {
-          odb::dbSBox_create $swire [$wire getTechLayer] [$wire xMin] [expr {$bottom - $overlap}] \
-            [$wire xMax] [expr {$top + $overlap}] STRIPE
-          lappend spans $centre
-          incr joined
-        }
-      }
-    }
-    foreach centre $centres {
-      if {[lsearch -exact $spans $centre] < 0} {
-        incr misses
-      }
-    }
-  }
-  puts "power grid: $joined straps across the channel between $south and $north"
-  if {$misses > 0} {
-    error "power grid: $misses straps of $south and $north find no top strap across their channel"
-  }
-}
+# The slices' M5 pins stop 0.53 um inside their outline, so the channels' M5 straps cannot meet
+# them end to end. One narrow M8 pair runs along the channels' centre line instead, with stacks
+# onto their M5 straps, and on across the spine, whose rows in the band it feeds from the middle.
+# It costs the bus about 1.2 um of M6 at mid-height.
+set channel_middle [expr {([[[$block findInst u_slice1] getBBox] yMax] \
+  + [[[$block findInst u_slice0] getBBox] yMin]) / 2.0 / $dbu}]
+set channel_strap_width 0.4
+set channel_strap_spacing 0.8
+set window_bottom [expr {$channel_middle - $channel_strap_width - $channel_strap_spacing / 2 - 0.4}]
+set window_top [expr {$channel_middle + $channel_strap_width + $channel_strap_spacing / 2 + 0.4}]
+add_pdn_stripe -grid top -layer M8 -width $channel_strap_width -spacing $channel_strap_spacing \
+  -pitch 10.8 -offset [expr {$channel_middle - $channel_strap_width - $channel_strap_spacing / 2 - $core_bottom}] \
+  -number_of_straps 1
 
-join_channel u_slice1 u_slice0
-join_channel u_slice3 u_slice2
+# Elsewhere M8 is blocked in the band while pdngen runs, so no stack lands over the slices
+# there. pdngen then warns of nothing.
+set tech [[ord::get_db] getTech]
+set m8 [$tech findLayer M8]
+set die [$block getDieArea]
+set band_blocks {}
+foreach {y0 y1} [list $band_bottom $window_bottom $window_top $band_top] {
+  lappend band_blocks [odb::dbObstruction_create $block $m8 [$die xMin] [expr {round($y0 * $dbu)}] \
+    [$die xMax] [expr {round($y1 * $dbu)}]]
+}
+pdngen
+foreach band_block $band_blocks {
+  odb::dbObstruction_destroy $band_block
+}

@@ -1,22 +1,35 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+set ::clock_tree_built 1
 open_stage 3_cts
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_delay_cells]
 
 # GLOBAL ROUTE
-# M7 is the top signal layer. The bus band keeps M6 for the pass-through.
+# M7 is the top signal layer, and M8 and M9 carry only power. The bus band keeps M6 for the
+# pass-through.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $result_dir/congestion.rpt
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# TIMING REPAIR
+set hold_margin [flow_setting HOLD_SLACK_MARGIN 10]
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.01
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $result_dir/route_drc.rpt
+  -output_drc $result_dir/route_drc.rpt -verbose 0
 save_stage 4_route
