@@ -27,7 +27,10 @@ module fae_export_queue (
   // OUTPUT HANDSHAKE
   // The macros keep their read data until the next read, so they act as a skid
   // register in front of the output stage and the queue runs at one record a cycle.
-  wire accept = out_valid & rst_sync_n & exp_ready;
+  // The synchronizer's output closes only the port. Inside, the queue may move on
+  // in the two cycles before the staged reset clears it, and the reset then reaches
+  // no macro pin or clock gate.
+  wire accept = out_valid & exp_ready;
   wire out_free = ~out_valid | accept;
   wire move = read_held & out_free;
   wire read = (used != 7'd0) & (~read_held | move);
@@ -37,15 +40,15 @@ module fae_export_queue (
   // exp_ready arrives late, so every register's next value is formed for both
   // of its values and exp_ready selects last.
   wire       stalled = read_held & out_valid;
-  wire       read_ready = (used != 7'd0) & (~stalled | rst_sync_n);
+  wire       read_ready = (used != 7'd0);
   wire       read_stalled = (used != 7'd0) & ~stalled;
   wire [6:0] used_kept = used + {6'd0, write};
   wire [6:0] used_less = used_kept - 7'd1;
   wire       room_kept = (used_kept <= 7'd62);
   wire       room_less = (used_kept <= 7'd63);
-  wire       held_ready = read_ready | (read_held & out_valid & ~rst_sync_n);
+  wire       held_ready = read_ready;
   wire       held_stalled = read_stalled | stalled;
-  wire       valid_ready = read_held | (out_valid & ~rst_sync_n);
+  wire       valid_ready = read_held;
   wire       valid_stalled = read_held | out_valid;
 
   // MACROS
