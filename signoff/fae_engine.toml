@@ -122,6 +122,17 @@ model = ["macros/fakeram7_256x32.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# PORTS
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave always answers OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every access is a word access to a word address, and nonsequential and sequential transfers are served alike"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -130,6 +141,22 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's chains are stitched after global placement"
 
 # CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req", "u_command_unit.ack"]
+reason = "the command's four-phase request and acknowledge, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.held_arg", "u_ahb_slave.held_data", "u_ahb_slave.held_opcode"]
+reason = "the held command is loaded before the request rises and stays unchanged until the acknowledge has fallen; the core reads it only behind its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_unit.response"]
+to = ["u_ahb_slave.response_copy"]
+reason = "the core holds its response while the acknowledge is high, and the copy's clock gate opens on the synchronized acknowledge"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]

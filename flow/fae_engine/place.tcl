@@ -66,6 +66,9 @@ if {[llength $chain_faults] > 0} {
 buffer_ports -inputs -outputs
 
 # REPAIR AND LEGALIZATION
+# The scan enable and test mode are constants in the functional constraints, and
+# repair would leave their nets, some 8,000 loads, without a buffer tree.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
 detailed_placement
