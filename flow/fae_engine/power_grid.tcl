@@ -61,25 +61,36 @@ foreach slice {u_slice0 u_slice2} {
 # mesh over the die
 # No M8 strap of the mesh lies in the bus band at mid-height, so no via stack takes M6 from the
 # bus over the slices or the spine.
+# M8 carries no signal either, so its pairs stand at half the M9 pitch, 1.0 um apart as
+# the layer's wide-metal spacing asks, because the spreading from the bump straps over M8
+# made most of the drop at the spine's register files (21.5 mV with pairs at 10.8 um).
 set band_bottom 74.0
 set band_top 122.0
-set south_sets [expr {int(($band_bottom - $core_bottom - 1.0 - 5.4 - 0.8) / 10.8) + 1}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 \
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_pitch 5.4
+set m8_pair [expr {2 * $m8_width + $m8_spacing}]
+set south_sets [expr {int(($band_bottom - $core_bottom - 1.0 - $m8_pair) / $m8_pitch) + 1}]
+set north_sets [expr {int(($core_top - $band_top - 1.0 - $m8_pair) / $m8_pitch) + 1}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset 1.0 -number_of_straps $south_sets
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 \
-  -offset [expr {$band_top + 1.0 - $core_bottom}] -number_of_straps 6
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {$band_top + 1.0 - $core_bottom}] -number_of_straps $north_sets
 # M9 carries no signal, so its straps are twice as wide as M8's: each bump feeds one or two
 # straps of its rail, and the spreading on 1.6 um straps was most of the drop.
 add_pdn_stripe -grid top -layer M9 -width 3.2 -spacing 2.2 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+# A stack sized to the whole M8 strap leaves M6 landings over 1.5 um tall, above M6's
+# maximum width of 0.64 um. Eight rows of cuts keep them at 0.61 um.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices: via stacks from M8 down to their M5 straps
 define_pdn_grid -name slices -macro -cells fae_slice -voltage_domains CORE -grid_over_boundary \
   -halo 0
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.08 -max_rows 8
 
 # memories: M5 straps over their M4 pins
 define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_64x64} \
