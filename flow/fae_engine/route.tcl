@@ -16,19 +16,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING REPAIR
-# The scan enable and test mode are constants in both modes, so their nets, which the
-# routes have lengthened since placement, are repaired with the case analysis lifted and
-# set again before timing repair.
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-}
 set hold_margin [flow_setting HOLD_SLACK_MARGIN 10]
 repair_design
-set_mode shift
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
-set_mode func
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
