@@ -28,11 +28,9 @@ module fae_distributor (
   reg [71:0] lane0_data;
   reg [71:0] lane1_data;
 
-  // The synchronizer's output closes only the ports. Inside, an update seen in the
-  // two cycles before the staged reset clears the queues is dropped with them.
   wire lane_open = lane_ready & rst_sync_n;
-  wire take0 = upd0_valid & lane_ready;
-  wire take1 = upd1_valid & lane_ready;
+  wire take0 = upd0_valid & lane_open;
+  wire take1 = upd1_valid & lane_open;
 
   // The slice is decoded ahead of the lane registers.
   always @(posedge clk) begin
