@@ -5,25 +5,35 @@ Two 72-bit update lanes feed a distributor that steers each update to one of fou
 hardened slices, which keep byte, packet, latency and queue-depth bins for 256 flows
 each in SRAM. When an epoch ends, the slices scan their completed bins and the top
 merges them in epoch order, appends each flow's key and queues 256-bit export records.
-A 544-bit parser bus passes through in exactly two cycles. The block is closed in
-ASAP7 at 1.0 GHz, on a memory release without `fakeram_256x128`.
+A 544-bit parser bus passes through in exactly two cycles. The block is closed in ASAP7
+at 1.0 GHz on a memory release without `fakeram_256x128`, which the design replaces by
+two `fakeram_256x64` macros for each bin.
 
-![Placed engine](runs/engine_layout.png)
+![Routed engine](runs/engine_layout.png)
 
-The design is **not signed off**. The open items stand in `signoff/pending` with their
-figures, and the table below gives each target with its latest measured result.
+The slice `fae_slice` is signed off (SIGNOFF PASS, run R10). The engine `fae_engine`
+is **not signed off**: its static IR drop, one reset crossing and the scan enable's slew
+stand open in `signoff/pending` with their figures and causes.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained updates per cycle | at least 2.0 | 2.000 | `fae_engine_tb +test=workload`, commit of the engine bench |
-| Pass-through latency | exactly 2 cycles | 2 | `fae_engine_tb`, every run |
-| Slice port to record write | at most 6 cycles | 6 (5 without a wait for a slot) | `fae_slice_tb +test=latency` |
-| Setup and hold, SS and FF with OCV | no negative slack | see the run table | `runs/runs.rst` |
-| SLVT share of cells | at most 28% at each level | slice 4.0% | R03 |
-| Static IR drop | 2.5% per rail in all | not yet measured | |
-| Cells | 22,000 per slice, 13,000 top (estimates) | 10,252 per slice, 20,091 top | R01, R05 |
+| Sustained updates per cycle | at least 2.0 | 2.000 | R09, `fae_engine_tb +test=workload` |
+| Pass-through latency | exactly 2 cycles | 2 | R09, every engine bench run |
+| Slice port to record write | at most 6 cycles | 6 (5 without a wait for a slot) | R10, `fae_slice_tb +test=latency` |
+| Setup at SS with OCV | no negative slack | slice +73.5 ps, top +24.7 ps | R10, R09 |
+| Hold at SS and FF | no negative slack | slice +3.3 ps, top +4.2 ps | R10, R09 |
+| SLVT share of cells | at most 28% at each level | see R11 | R11 |
+| Static IR drop | 2.5% per rail, both levels added | slice 0.14%, top 2.28% (VDD), 2.08% (VSS); top over its 1.8% share | R10, R09 |
+| Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,252 per slice, 20,091 at the top | R01, R05 |
+| Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | R01 |
+| Withdrawn master | in no sign-off database | see R11 | R11 |
+
+Figures that pass through an SRAM rest on the kit's typical-only views with a 10%
+derate, so they are estimates. The run records under `runs/` name each run's commit.
+RTL freeze is at commit 125a50f; the changes since then each name the report line that
+asked for them.
 
 ## Layout of the repository
 
@@ -36,9 +46,9 @@ figures, and the table below gives each target with its latest measured result.
 | `flow/` | Platform copy without the withdrawn SRAM, and the layout stages of each level |
 | `tools/` | Everything that names the team's tools, with their versions |
 | `signoff/`, `designs/` | Sign-off configurations with the locked limits, and the open items |
-| `checks/`, `tests/` | The project's own checks, their bad inputs, and the CI steps |
+| `checks/`, `tests/` | The project's own checks, their bad inputs, and the CI and sign-off steps |
 | `doc/` | Design plan, interface specification, review, bank map and integration notes |
-| `runs/` | Run table, run records, report excerpts and layout pictures |
+| `runs/` | Run table, run records, recorded sign-off figures and layout pictures |
 
 ## Building and testing
 
@@ -48,11 +58,14 @@ mutants), synthesizes and places the slice, proves the placed netlist equal to t
 holds the placement to the floorplan and scan targets, runs the sign-off command's
 early constraint checks on both levels and runs every own check on its bad input.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off
-command and the own checks. `make` alone synthesizes both levels and proves them equal
-to the RTL.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off
+command on the slice and then on the engine, and runs the own checks (`make check-own`).
+`make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each level under
+`build/handoff/`. `make` alone synthesizes both levels and proves them equal to the RTL.
 
-The project needs the ASAP7 kit and its flow platform (`$FLOW_HOME`), OpenROAD, Yosys,
-KLayout with its Python module (`$PYTHON_EXE`), Verilator, the sign-off command
-`signoff`, and the team's synthesis, layout, simulation and equivalence tools, which
-`tools/README.rst` lists with the step that each one runs.
+The project needs the ASAP7 kit and its flow platform (`$FLOW_HOME`), OpenROAD and
+OpenSTA, Yosys, KLayout with its Python module (`$PYTHON_EXE`), Verilator, the sign-off
+command `signoff`, and the team's synthesis, layout, simulation and equivalence tools,
+which `tools/README.rst` lists with the step that each one runs. The sign-off command
+is the project's sign-off; the project writes no copy or wrapper of its checks, and
+its own scripts in `checks/` cover only what that command does not measure.
