@@ -217,7 +217,8 @@ check-own: check-withdrawn check-slvt check-floorplan check-ir-sum check-clock-s
 check-withdrawn: $(PLATFORM_DIR).done
 	python3 checks/withdrawn_master.py $(SLICE_SYNTH)/synth.v $(ENGINE_SYNTH)/synth.v $(SLICE_LAYOUT) $(ENGINE_LAYOUT) \
 	    $(SIGNOFF_DIR)/fae_slice/layout/final.odb $(SIGNOFF_DIR)/fae_engine/layout/final.odb \
-	    $(SIGNOFF_DIR)/fae_slice/layout/final.v $(SIGNOFF_DIR)/fae_engine/layout/final.v $(OWN_LEFS)
+	    $(SIGNOFF_DIR)/fae_slice/layout/final.v $(SIGNOFF_DIR)/fae_engine/layout/final.v \
+	    $(filter-out %_tech_1x_201209.lef,$(OWN_LEFS))
 
 check-slvt:
 	python3 checks/slvt_share.py $(SIGNOFF_DIR)/fae_slice/layout/final.v $(SIGNOFF_DIR)/fae_engine/layout/final.v

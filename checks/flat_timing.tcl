@@ -82,8 +82,12 @@ foreach corner $corners {
 }
 
 # SLACK
+# Only paths between registers and macros are judged here, across the levels. Port
+# budgets are the sign-off run's, which counts them from the mean clock arrival at the
+# top's own registers; read flat, the slices' registers would move that mean.
 proc worst {delay corner} {
-  sta::with_output_to_variable report [list report_checks -path_delay $delay -scenes $corner -format slack_only]
+  sta::with_output_to_variable report [list report_checks -path_delay $delay -scenes $corner \
+    -from [all_registers] -to [all_registers] -format slack_only]
   set slacks [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)\s*$} $report]
   if {[llength $slacks] == 0} {
     verdict FAIL "cannot run, no $delay path timed at $corner: [string trim $report]"
@@ -116,10 +120,12 @@ foreach corner $hold_corners {
 
 if {[llength $failed] > 0} {
   foreach corner $setup_corners {
-    report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+    report_checks -path_delay max -scenes $corner -from [all_registers] -to [all_registers] \
+      -format end -group_path_count 5
   }
   foreach corner $hold_corners {
-    report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+    report_checks -path_delay min -scenes $corner -from [all_registers] -to [all_registers] \
+      -format end -group_path_count 5
   }
   verdict FAIL "negative slack in [join $failed {, }]: [join $results {, }] ps"
 }

@@ -868,6 +868,22 @@ module fae_engine_tb;
       wait_core(100);
     end
 
+    // one transfer with an end at each cycle of a slice queue's drain
+    // Between two credits the queue holds its last entry without a pop, and
+    // the end must then follow the new entry only.
+    target_slice = 3;
+    for (int gap = 0; gap < 20; gap++) begin
+      set_traffic(TR_SLICE, 100);
+      wait_core(12);
+      traffic = TR_IDLE;
+      wait_core(gap);
+      traffic = TR_SLICE;
+      tick_req = m.ticks_to_end();
+      wait_core(1);
+      quiet(10);
+      drain();
+    end
+
     // many ends while backed up: records may be lost, end records never
     m.allow_overrun = 1;
     for (int burst = 0; burst < 12; burst++) begin
