@@ -79,6 +79,36 @@ deck's where the row says so.
      - 0
      - 0 (deck, 36 windows)
      - 2,188 of cells, 16,380 die
+   * - R08 engine first whole sign-off
+     - 314327c
+     - ``fae_engine``
+     - sign-off, SIGNOFF FAIL
+     - +12.0
+     - 0
+     - +9.1
+     - 0
+     - 908 (deck)
+     - 5,838 of cells, 84,280 die
+   * - R09 engine sign-off
+     - fb45101
+     - ``fae_engine``
+     - sign-off, SIGNOFF OPEN
+     - +24.7
+     - 0
+     - +4.2
+     - 0
+     - 0 (deck, 172 windows)
+     - 5,803 of cells, 84,280 die
+   * - R10 slice sign-off on its final GDS
+     - 558b197
+     - ``fae_slice``
+     - sign-off, SIGNOFF PASS
+     - +73.5
+     - 0
+     - +3.3
+     - 0
+     - 0 (deck, 36 windows)
+     - 2,188 of cells, 16,380 die
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``.

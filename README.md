@@ -12,8 +12,10 @@ two `fakeram_256x64` macros for each bin.
 ![Routed engine](runs/engine_layout.png)
 
 The slice `fae_slice` is signed off (SIGNOFF PASS, run R10). The engine `fae_engine`
-is **not signed off**: its static IR drop, one reset crossing and the scan enable's slew
-stand open in `signoff/pending` with their figures and causes.
+is **not signed off**: its sign-off run ends SIGNOFF OPEN (run R09) on its static IR
+drop, one reset crossing and the scan enable's slew, and the project's flat timing
+check finds hold misses of up to 30 ps across the levels (run R11). Each stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -22,13 +24,13 @@ stand open in `signoff/pending` with their figures and causes.
 | Sustained updates per cycle | at least 2.0 | 2.000 | R09, `fae_engine_tb +test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 | R09, every engine bench run |
 | Slice port to record write | at most 6 cycles | 6 (5 without a wait for a slot) | R10, `fae_slice_tb +test=latency` |
-| Setup at SS with OCV | no negative slack | slice +73.5 ps, top +24.7 ps | R10, R09 |
-| Hold at SS and FF | no negative slack | slice +3.3 ps, top +4.2 ps | R10, R09 |
-| SLVT share of cells | at most 28% at each level | see R11 | R11 |
-| Static IR drop | 2.5% per rail, both levels added | slice 0.14%, top 2.28% (VDD), 2.08% (VSS); top over its 1.8% share | R10, R09 |
+| Setup at SS with OCV | no negative slack | slice +73.5 ps, top +24.7 ps, flat +86.0 ps | R10, R09, R11 |
+| Hold at SS and FF | no negative slack | slice +3.3 ps, top +4.2 ps, flat -29.7 ps (open) | R10, R09, R11 |
+| SLVT share of cells | at most 28% at each level | slice 7.2%, top 8.8% | R11 |
+| Static IR drop | 2.5% per rail, both levels added | 2.42% (VDD), 2.22% (VSS); the top alone is over its 1.8% share (open) | R09, R10, R11 |
 | Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,252 per slice, 20,091 at the top | R01, R05 |
 | Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | R01 |
-| Withdrawn master | in no sign-off database | see R11 | R11 |
+| Withdrawn master | in no sign-off database | in none of 33 netlists, DEFs, databases and LEFs | R11 |
 
 Figures that pass through an SRAM rest on the kit's typical-only views with a 10%
 derate, so they are estimates. The run records under `runs/` name each run's commit.
