@@ -42,3 +42,10 @@ fa8b6b1.
 The workload's bursts hold the design to its measured margin. The engine keeps two
 updates a cycle while both lanes send to one slice for at most three cycles in a row,
 and four cycles in a row lower the rate to 1.78.
+
+The RTL change to the export queue after R08 moved the draw, and R09's run left one new
+survivor: ``fae_update_queue.v`` line 91, ``~any_write`` stuck at 1 in ``stay_close``,
+which counts an epoch end twice when it meets a write to a queue that holds one entry
+and does not pop. ``epoch_close`` now sweeps an epoch end over that cycle on slice 3;
+on a mutated copy of the RTL it fails with the update counted one epoch late, and on
+the RTL it passes. The sign-off command's mutant run has not been repeated since.
