@@ -128,7 +128,7 @@ claim, a cost or a risk that a later step would have found.
      - Minor
      - A 48 um band at mid-height is kept free of via stacks over the slices, and the bus
        uses M7 only for its drops.
-     - Top global route (``runs/``), with the band's congestion map
+     - Top global route, with the band's congestion (``runs/``, engine sign-off record R09)
    * - 15
      - The locked cell limits are twice each estimate, so with the check's factor of 1.5
        a netlist three times the estimate would pass.

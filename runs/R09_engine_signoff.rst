@@ -64,5 +64,14 @@ band, and at the register files 25 um from the nearest ground bump. Power on the
 workload is 311.9 mW in all, of which the four slices draw 227 mW through their M5
 straps.
 
+The bus band's congestion, from the global router's report of this run: of 5,608
+tiles over their capacity at the first global route, 4,662 lie in the band between
+74 and 122 um (2,762 over the east slices and channel, 1,264 in the spine and 636 in the
+west), by at most 10 tracks a tile, against at most 4 outside it. The incremental
+routes after repair cleared them, and detailed routing ended with no violation. In the
+picture the bus's M7 drops spread well beyond the band over the slices, so the band
+alone does not hold the 544 wires and their drops to the stage flops, which sit at the
+die's ends.
+
 .. image:: engine_layout.png
    :width: 600
