@@ -221,3 +221,18 @@ specification.
   long stall makes the slices' scans overrun.
 - After a reset of the AHB side, poll busy before the first command, because a command
   that was crossing may still be finishing.
+
+Open items at hand-off
+----------------------
+
+The slice is signed off. The engine is not, and these items stand open, with their
+figures in ``signoff/pending`` and the runs in ``runs/``.
+
+- The engine's own static drop is 2.28% on VDD and 2.08% on VSS at its 50 um bump
+  grid, above its 1.8% share, although the two levels added stay within 2.5%.
+- Read flat, the engine misses hold by up to 30 ps at FF at one key RAM's address pins,
+  which the top's repair did not see through the slices' timing views.
+- The lane registers are gated by the core reset synchronizer's output, which the
+  sign-off crossing check does not accept.
+- 58 scan-enable pins exceed the 320 ps slew limit at SS, which matters only in scan
+  shift at 100 MHz.
