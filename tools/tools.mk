@@ -3,6 +3,8 @@ GATESYN := gatesyn
 EQCHECK := eqcheck
 POPPY := poppy
 LAYPNR = laypnr -no_init -no_splash -exit
+# The name that the Makefile uses for a layout session
+LAYOUT_RUN = $(LAYPNR)
 
 # SYNTHESIS SETTINGS
 # Cells come from the slow corner of each flavour named (L, R, SL). SL is
@@ -65,7 +67,7 @@ $(ENGINE_SYNTH)/fae_slice.budget.lib: $(ENGINE_SYNTH)/slice_view.sha256
 # Scan outputs are taken off both sides and scan_en is held low, so the same
 # job serves a netlist with stitched chains.
 EQCHECK_WALL_S := 3600
-EQCHECK_SETTINGS = $(EQCHECK) $(EQCHECK_WALL_S)
+EQUIV_SETTINGS = $(EQCHECK) $(EQCHECK_WALL_S)
 
 # $(1) top, $(2) sources, $(3) libraries after the cells, $(4) clocks (a YAML
 # list), $(5) extra job lines, $(6) netlist, $(7) synthesis stages for hints
