@@ -13,7 +13,7 @@ SLICE_SYNTH := $(BUILD_REAL)/fae_slice/synth
 ENGINE_SYNTH := $(BUILD_REAL)/fae_engine/synth
 SLICE_PNR := $(BUILD_REAL)/fae_slice/pnr
 ENGINE_PNR := $(BUILD_REAL)/fae_engine/pnr
-EQ_DIR := $(BUILD_REAL)/eqcheck
+EQ_DIR := $(BUILD_REAL)/equiv
 
 # SOURCES
 RTL_DIR := rtl
@@ -31,11 +31,11 @@ SLICE_PERIOD_PS := 1000
 SLICE_BUDGET_PS := 450
 SLICE_AREA_UM2 := 16000
 
-.PHONY: all platform synth synth-slice synth-engine eqcheck eqcheck-slice eqcheck-engine \
+.PHONY: all platform synth synth-slice synth-engine equiv equiv-slice equiv-slice-placed equiv-engine \
         sim-slice sim-engine clean-synth FORCE
 .DELETE_ON_ERROR:
 
-all: eqcheck
+all: equiv
 
 include tools/tools.mk
 
@@ -44,10 +44,10 @@ platform: $(PLATFORM_DIR).done
 synth: synth-slice synth-engine
 synth-slice: $(SLICE_SYNTH)/synth.v
 synth-engine: $(ENGINE_SYNTH)/synth.v
-eqcheck: eqcheck-slice eqcheck-engine
-eqcheck-slice: $(EQ_DIR)/fae_slice/proved
-eqcheck-slice-placed: $(EQ_DIR)/fae_slice_placed/proved
-eqcheck-engine: $(EQ_DIR)/fae_engine/proved
+equiv: equiv-slice equiv-engine
+equiv-slice: $(EQ_DIR)/fae_slice/proved
+equiv-slice-placed: $(EQ_DIR)/fae_slice_placed/proved
+equiv-engine: $(EQ_DIR)/fae_engine/proved
 
 clean-synth:
 	rm -rf $(SLICE_SYNTH) $(ENGINE_SYNTH) $(EQ_DIR)
@@ -74,13 +74,13 @@ $(ENGINE_SYNTH)/slice_view.sha256: FORCE
 	$(call content_sum,$(SLICE_RTL) tools/budget_view.py,$(SLICE_PERIOD_PS) $(SLICE_BUDGET_PS) $(SLICE_AREA_UM2))
 
 $(EQ_DIR)/fae_slice.sha256: $(SLICE_SYNTH)/synth.v FORCE
-	$(call content_sum,$< $(SLICE_RTL) tools/drop_ports.py,$(EQCHECK_SETTINGS))
+	$(call content_sum,$< $(SLICE_RTL) tools/drop_ports.py,$(EQUIV_SETTINGS))
 
 $(EQ_DIR)/fae_slice_placed.sha256: $(SLICE_PNR)/2_place.v FORCE
-	$(call content_sum,$< $(SLICE_RTL) tools/drop_ports.py,$(EQCHECK_SETTINGS))
+	$(call content_sum,$< $(SLICE_RTL) tools/drop_ports.py,$(EQUIV_SETTINGS))
 
 $(EQ_DIR)/fae_engine.sha256: $(ENGINE_SYNTH)/synth.v FORCE
-	$(call content_sum,$< $(ENGINE_RTL) $(ENGINE_SYNTH)/fae_slice.budget.lib tools/drop_ports.py,$(EQCHECK_SETTINGS))
+	$(call content_sum,$< $(ENGINE_RTL) $(ENGINE_SYNTH)/fae_slice.budget.lib tools/drop_ports.py,$(EQUIV_SETTINGS))
 
 # PLATFORM
 # The flow's run-time copy of the kit's platform, without the withdrawn SRAM.
@@ -320,7 +320,7 @@ handoff-slice: $(SLICE_VIEWS) $(SLICE_PNR)/5_route.gds $(SLICE_PNR)/3_cts.odb
 	cp $(SLICE_PNR)/5_route.gds $(HANDOFF)/fae_slice/fae_slice.gds
 	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(SLICE_PNR)/5_route.odb SDC_FILE=$(SLICE_PNR)/3_cts.sdc \
 	    HANDOFF_DIR=$(HANDOFF)/fae_slice TOP=fae_slice \
-	    $(LAYPNR) flow/common/handoff.tcl > $(HANDOFF)/fae_slice.log 2>&1
+	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/fae_slice.log 2>&1
 ENGINE_VIEWS := $(ENGINE_PNR)/fae_engine.lef $(foreach corner,SS TT FF,$(ENGINE_PNR)/fae_engine_$(corner).lib)
 handoff-engine: $(ENGINE_PNR)/final.gds $(ENGINE_PNR)/final.odb $(ENGINE_VIEWS)
 	@mkdir -p $(HANDOFF)/fae_engine
@@ -328,7 +328,7 @@ handoff-engine: $(ENGINE_PNR)/final.gds $(ENGINE_PNR)/final.odb $(ENGINE_VIEWS)
 	cp $(ENGINE_VIEWS) $(HANDOFF)/fae_engine/
 	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(ENGINE_PNR)/final.odb SDC_FILE=$(ENGINE_PNR)/final.sdc \
 	    HANDOFF_DIR=$(HANDOFF)/fae_engine TOP=fae_engine \
-	    $(LAYPNR) flow/common/handoff.tcl > $(HANDOFF)/fae_engine.log 2>&1
+	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/fae_engine.log 2>&1
 
 # PICTURES
 # The layout pictures under runs/ are drawn from the routed DEFs.

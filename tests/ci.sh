@@ -41,7 +41,7 @@ step engine_function signoff_step build/ci/engine_function.out signoff/fae_engin
 
 # SLICE THROUGH GLOBAL PLACEMENT
 step slice_placement make place-slice
-step slice_placed_equivalence make eqcheck-slice-placed
+step slice_placed_equivalence make equiv-slice-placed
 step slice_floorplan_targets make check-floorplan-placed
 step slice_early signoff_step build/ci/slice_early.out signoff/fae_slice.toml \
     --early build/fae_slice/pnr/2_place.def --out build/signoff/ci_slice_early
