@@ -109,6 +109,16 @@ deck's where the row says so.
      - 0
      - 0 (deck, 36 windows)
      - 2,188 of cells, 16,380 die
+   * - R12 ``make signoff`` from a clean checkout
+     - c48eebc
+     - both
+     - sign-off, slice PASS, engine OPEN
+     - +73.5, +24.7
+     - 0
+     - +3.3, +4.2
+     - 0
+     - 0 (deck)
+     - as R09 and R10
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``.

@@ -61,7 +61,8 @@ holds the placement to the floorplan and scan targets, runs the sign-off command
 early constraint checks on both levels and runs every own check on its bad input.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off
-command on the slice and then on the engine, and runs the own checks (`make check-own`).
+command on the slice and then on the engine, and runs the own checks (`make check-own`);
+run R12 gives its last result from a clean clone.
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each level under
 `build/handoff/`. `make` alone synthesizes both levels and proves them equal to the RTL.
 
