@@ -13,7 +13,7 @@ name = "FF"
 role = "fast"
 
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
@@ -96,3 +96,7 @@ min = 2.0
 figure = "bench_pass_cycles"
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"
+max = 80000

@@ -13,7 +13,7 @@ name = "FF"
 role = "fast"
 
 [limits]
-ir_drop_pct = 0.7
+ir_drop_pct = 0.3
 
 [routing]
 top_layer = "M5"
@@ -38,3 +38,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_port_to_write_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 15500
