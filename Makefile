@@ -194,6 +194,7 @@ $(ENGINE_PNR)/final.gds: $(ENGINE_PNR)/final.def $(SLICE_PNR)/5_route.gds flow/c
 # Each check prints one PASS or FAIL line and exits non-zero on a failure or when it
 # cannot run. Sign-off folders are build/signoff/NAME.
 SIGNOFF_DIR := $(BUILD)/signoff
+CHECK_DIR := $(BUILD)/checks
 export PYTHONDONTWRITEBYTECODE = 1
 OWN_LEFS = $(sort $(wildcard $(PLATFORM_DIR)/lef/*.lef))
 SLICE_LAYOUT := $(BUILD)/fae_slice/pnr/5_route.def
@@ -244,28 +245,28 @@ check-clock-slew:
 	    CLOCK_SLEW_TOP=$$level CLOCK_SLEW_NETLIST="$$( [ $$level = fae_engine ] && echo $(SIGNOFF_DIR)/fae_slice/layout/final.v) $(SIGNOFF_DIR)/$$level/layout/final.v" \
 	    CLOCK_SLEW_SPEF_SS=$(SIGNOFF_DIR)/$$level/parasitics/SS.spef CLOCK_SLEW_SPEF_TT=$(SIGNOFF_DIR)/$$level/parasitics/TT.spef \
 	    CLOCK_SLEW_SPEF_FF=$(SIGNOFF_DIR)/$$level/parasitics/FF.spef \
-	    sta -no_splash -threads $(THREADS) -exit checks/clock_slew.tcl > $(BUILD)/checks/clock_slew.$$level.$$mode.log 2>&1; \
-	    status=$$?; grep "clock_slew" $(BUILD)/checks/clock_slew.$$level.$$mode.log | tail -n 1; \
+	    sta -no_splash -threads $(THREADS) -exit checks/clock_slew.tcl > $(CHECK_DIR)/clock_slew.$$level.$$mode.log 2>&1; \
+	    status=$$?; grep "clock_slew" $(CHECK_DIR)/clock_slew.$$level.$$mode.log | tail -n 1; \
 	    [ $$status -eq 0 ] || exit 1; done; done
 
 check-flat-timing:
-	@mkdir -p $(BUILD)/checks
+	@mkdir -p $(CHECK_DIR)
 	@for mode in $(OWN_MODES); do \
 	    FLAT_MODE=$$mode FLAT_SDC=constraints/fae_engine.$$mode.sdc \
-	    sta -no_splash -threads $(THREADS) -exit checks/flat_timing.tcl > $(BUILD)/checks/flat_timing.$$mode.log 2>&1; \
-	    status=$$?; grep "flat_timing" $(BUILD)/checks/flat_timing.$$mode.log | tail -n 1; \
+	    sta -no_splash -threads $(THREADS) -exit checks/flat_timing.tcl > $(CHECK_DIR)/flat_timing.$$mode.log 2>&1; \
+	    status=$$?; grep "flat_timing" $(CHECK_DIR)/flat_timing.$$mode.log | tail -n 1; \
 	    [ $$status -eq 0 ] || exit 1; done
 
 check-scan-shift: $(PLATFORM_DIR).done
 	@for level in fae_slice fae_engine; do \
 	    python3 checks/scan_shift.py --netlist $(SIGNOFF_DIR)/$$level/layout/final.v $(MACRO_MODELS) \
-	        $$( [ $$level = fae_engine ] && echo $(SIGNOFF_DIR)/fae_slice/layout/final.v) \
-	        --top $$level --lef $(OWN_LEFS) --out $(BUILD)/checks/scan_shift/$$level || exit 1; \
-	    $(call simulate_bench,scan_shift_tb,-nospecify -f $(BUILD)/checks/scan_shift/$$level/scan_shift.f,$(BUILD)/checks/scan_shift/$$level/run.log) \
+	        $$( [ $$level = fae_engine ] && echo --part $(SIGNOFF_DIR)/fae_slice/layout/final.v) \
+	        --top $$level --lef $(OWN_LEFS) --out $(CHECK_DIR)/scan_shift/$$level || exit 1; \
+	    $(call simulate_bench,scan_shift_tb,-nospecify -f $(CHECK_DIR)/scan_shift/$$level/scan_shift.f,$(CHECK_DIR)/scan_shift/$$level/run.log) \
 	    || exit 1; done
 
 check-xcheck:
-	@$(call simulate_bench,fae_engine_xcheck_tb,$(MACRO_MODELS) $(SIM_RTL_engine) tb/fae_engine_xcheck_tb.sv,$(BUILD)/checks/xcheck.log)
+	@$(call simulate_bench,fae_engine_xcheck_tb,$(MACRO_MODELS) $(SIM_RTL_engine) tb/fae_engine_xcheck_tb.sv,$(CHECK_DIR)/xcheck.log)
 
 # SELF-TESTS
 # Every check runs on its bad input in tests/cases and must fail with its own verdict.
@@ -279,10 +280,10 @@ expect_bench_fail = if ( $(call simulate_bench,$(2),$(3),$(4)) ) > /dev/null; th
 CASE_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_*.lib* $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_*.lib*)
 
 check-own-selftest: $(PLATFORM_DIR).done
-	@mkdir -p $(BUILD)/checks
+	@mkdir -p $(CHECK_DIR)
 	@$(EXPECT_FAIL) '^FAIL withdrawn_master: fakeram_256x128 in' \
 	    python3 checks/withdrawn_master.py $(CASES)/withdrawn_master_bad.def $(CASES)/withdrawn_master_bad.v
-	@$(EXPECT_FAIL) '^FAIL withdrawn_master: cannot run' python3 checks/withdrawn_master.py $(BUILD)/checks/missing.def
+	@$(EXPECT_FAIL) '^FAIL withdrawn_master: cannot run' python3 checks/withdrawn_master.py $(CHECK_DIR)/missing.def
 	@$(EXPECT_FAIL) '^FAIL slvt_share: worst' python3 checks/slvt_share.py $(CASES)/slvt_share_bad.v
 	@$(EXPECT_FAIL) '^FAIL floorplan_targets slice: .*halos, pins, macros/pairs, layers/nets, layers/pins, scan/count, scan/domain, scan/ends' \
 	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --lef $(OWN_LEFS)
@@ -300,13 +301,13 @@ check-own-selftest: $(PLATFORM_DIR).done
 	    FLAT_PART_RUN=$(CASES)/flat_timing_part_run FLAT_PART_INSTANCES="u_slice0 u_slice1" \
 	    FLAT_LIBS_SS="$(call CASE_LIBS,SS)" FLAT_LIBS_FF="$(call CASE_LIBS,FF)" \
 	    sta -no_splash -threads 1 -exit checks/flat_timing.tcl
-	@$(EXPECT_FAIL) '^FAIL flat_timing func: cannot run, .* is missing' env FLAT_TOP_RUN=$(BUILD)/checks/missing \
+	@$(EXPECT_FAIL) '^FAIL flat_timing func: cannot run, .* is missing' env FLAT_TOP_RUN=$(CHECK_DIR)/missing \
 	    FLAT_SDC=constraints/fae_engine.func.sdc sta -no_splash -threads 1 -exit checks/flat_timing.tcl
 	@python3 checks/scan_shift.py --netlist $(CASES)/scan_shift_stuck_enable.v --top scan_shift_stuck_enable \
-	    --lef $(OWN_LEFS) --out $(BUILD)/checks/selftest/scan_shift > /dev/null
-	@$(call expect_bench_fail,^SCAN FAIL,scan_shift_tb,-nospecify -f $(BUILD)/checks/selftest/scan_shift/scan_shift.f,$(BUILD)/checks/selftest/scan_shift.log)
+	    --lef $(OWN_LEFS) --out $(CHECK_DIR)/selftest/scan_shift > /dev/null
+	@$(call expect_bench_fail,^SCAN FAIL,scan_shift_tb,-nospecify -f $(CHECK_DIR)/selftest/scan_shift/scan_shift.f,$(CHECK_DIR)/selftest/scan_shift.log)
 	@$(call expect_bench_fail,^XCHECK FAIL,fae_engine_xcheck_tb,$(MACRO_MODELS) \
-	    $(filter-out $(RTL_DIR)/fae_reset_sync.v,$(SIM_RTL_engine)) $(CASES)/xcheck_fae_reset_sync.v tb/fae_engine_xcheck_tb.sv,$(BUILD)/checks/selftest/xcheck.log)
+	    $(filter-out $(RTL_DIR)/fae_reset_sync.v,$(SIM_RTL_engine)) $(CASES)/xcheck_fae_reset_sync.v tb/fae_engine_xcheck_tb.sv,$(CHECK_DIR)/selftest/xcheck.log)
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of each

@@ -14,19 +14,82 @@ from floorplan_targets import CHAIN_MAX, Connections, clock_domain, trace_chains
 CELL_MODELS = "platforms/asap7/verilog/stdcell"
 
 
-class NetlistDesign:
-    """The ports of a netlist's top, in the shape that Connections reads from a DEF."""
+def port_bits(module, pin):
+    """A module port's bits, most significant first, as a concatenation lists them."""
+    if pin in module["ports"]:
+        return [pin]
+    bits = [int(match.group(1)) for port in module["ports"]
+            for match in [re.fullmatch(re.escape(pin) + r"\[(\d+)\]", port)] if match]
+    if not bits:
+        raise Unreadable(f"no port {pin}")
+    return [f"{pin}[{bit}]" for bit in sorted(bits, reverse=True)]
 
-    def __init__(self, netlist, top):
-        if top not in netlist.modules:
-            raise Unreadable(f"no module {top} in the netlist")
-        self.name = top
-        self.scan_chains = None
-        self.components = {}
-        self.pins = {}
-        self.nets = {}
-        for port, direction in netlist.modules[top]["ports"].items():
-            self.pins[port] = type("Port", (), {"direction": direction.upper()})()
+
+def flat_connections(netlist, top, library):
+    """Connections of the top with every instance of a netlist module opened in place,
+    its cells named by their hierarchical path (u_slice0/...)."""
+    connections = Connections.__new__(Connections)
+    connections.library = library
+    connections.master = {}
+    connections.port_direction = {port: direction.upper() for port, direction in netlist.modules[top]["ports"].items()}
+    alias, members = {}, []
+
+    def find(net):
+        root = net
+        while alias.get(root, root) != root:
+            root = alias[root]
+        while net != root:
+            alias[net], net = root, alias[net]
+        return root
+
+    def join(first, second):
+        first, second = find(first), find(second)
+        if first != second:
+            alias[first] = second
+
+    def constant(net):
+        return "'" in net
+
+    def expand(name, prefix, stack):
+        module = netlist.modules[name]
+        for left, right in module["assigns"]:
+            if not constant(left) and not constant(right):
+                join(prefix + left, prefix + right)
+        for instance, (master, pins) in module["instances"].items():
+            path = prefix + instance
+            if master not in netlist.modules and master not in library.macros:
+                raise Unreadable(f"{path} is a {master}, which neither the netlists nor the LEFs hold")
+            if master not in netlist.modules:
+                connections.master[path] = master
+                for pin, nets in pins.items():
+                    if len(nets) == 1 and not constant(nets[0]):
+                        members.append((prefix + nets[0], path, pin))
+                continue
+            if master in stack:
+                raise Unreadable(f"module {master} instantiates itself")
+            inner = netlist.modules[master]
+            for pin, nets in pins.items():
+                bits = port_bits(inner, pin)
+                if len(nets) == 1 and len(bits) > 1 and "[" not in nets[0]:
+                    nets = [f"{nets[0]}{bit[len(pin):]}" for bit in bits]
+                if len(nets) != len(bits) or any(":" in net for net in nets):
+                    raise Unreadable(f"{path}/{pin}: {len(nets)} nets on {len(bits)} bits")
+                for bit, net in zip(bits, nets):
+                    if not constant(net):
+                        join(f"{path}/{bit}", prefix + net)
+            expand(master, path + "/", stack | {master})
+
+    expand(top, "", {top})
+    for port in netlist.modules[top]["ports"]:
+        members.append((port, "PIN", port))
+    connections.nets = {}
+    for net, instance, pin in members:
+        connections.nets.setdefault(find(net), []).append((instance, pin))
+    connections.net_of = {}
+    for net, pins in connections.nets.items():
+        for connection in pins:
+            connections.net_of[connection] = net
+    return connections
 
 
 def model_wrappers(masters, model_dir, library):
@@ -149,6 +212,8 @@ def main():
     parser = argparse.ArgumentParser(description="writes a bench that flushes a pattern through every scan chain")
     parser.add_argument("--netlist", nargs="+", type=Path, required=True, help="the stitched netlist and the models of its macros")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--part", nargs="*", type=Path, default=[],
+                        help="netlists of the blocks that the top instantiates, traced through in place")
     parser.add_argument("--def", dest="def_file", type=Path, help="trace the chains in this DEF instead of the netlist")
     parser.add_argument("--lef", nargs="+", default=None)
     parser.add_argument("--hold", nargs="*", default=["scan_en=1", "scan_mode=1", "rst_core_n=1", "rst_fab_n=1"],
@@ -162,13 +227,14 @@ def main():
         library = Library()
         for lef in lefs:
             library.read(lef)
-        netlist = Netlist(args.netlist[:1])
+        netlist = Netlist(args.netlist[:1] + args.part)
+        if args.top not in netlist.modules:
+            raise Unreadable(f"no module {args.top} in the netlist")
         if args.def_file:
             design = Design(args.def_file)
             connections = Connections(design, library)
         else:
-            design = NetlistDesign(netlist, args.top)
-            connections = Connections(design, library, args.netlist[0])
+            connections = flat_connections(netlist, args.top, library)
         chains = trace_chains(connections)
         if not chains:
             raise Unreadable("no chain starts at a scan_in port")
@@ -200,11 +266,20 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "scan_shift_tb.sv").write_text("\n".join(bench(args.top, ports, chains, domains, holds, longest + 32, args.seed)) + "\n")
     (args.out / "cell_flavours.v").write_text("\n".join(wrappers) + "\n")
-    files = [str(path.resolve()) for path in args.netlist] + [f"-v {model}" for model in models] + \
+    files = [str(path.resolve()) for path in args.netlist + [part for part in args.part if part not in args.netlist]] + \
+        [f"-v {model}" for model in models] + \
         [str((args.out / "cell_flavours.v").resolve()), str((args.out / "scan_shift_tb.sv").resolve())]
     (args.out / "scan_shift.f").write_text("\n".join(files) + "\n")
+    runs = []
+    for number, (flops, _, _) in sorted(chains.items()):
+        if runs and runs[-1][2] == len(flops) and runs[-1][1] == number - 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number, len(flops)])
+    lengths = ", ".join(f"{first}{'-' + str(last) if last > first else ''}: {length}" for first, last, length in runs)
     print(f"scan_shift: bench for {len(chains)} chains, longest {longest}, clocks {', '.join(sorted(set(domains.values())))}, "
           f"in {args.out}")
+    print(f"scan_shift: flops a chain {lengths}")
     return 0
 
 
