@@ -285,8 +285,10 @@ check-own-selftest: $(PLATFORM_DIR).done
 	    python3 checks/withdrawn_master.py $(CASES)/withdrawn_master_bad.def $(CASES)/withdrawn_master_bad.v
 	@$(EXPECT_FAIL) '^FAIL withdrawn_master: cannot run' python3 checks/withdrawn_master.py $(CHECK_DIR)/missing.def
 	@$(EXPECT_FAIL) '^FAIL slvt_share: worst' python3 checks/slvt_share.py $(CASES)/slvt_share_bad.v
-	@$(EXPECT_FAIL) '^FAIL floorplan_targets slice: .*halos, pins, macros/pairs, layers/nets, layers/pins, scan/count, scan/domain, scan/ends' \
+	@$(EXPECT_FAIL) '^FAIL floorplan_targets slice: .*halos, pins, macros/pairs, macros/epoch, layers/nets, layers/pins, scan/count, scan/domain, scan/ends' \
 	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --lef $(OWN_LEFS)
+	@$(EXPECT_FAIL) '^FAIL floorplan_targets slice: .*utilization 19.6%, failed die, utilization, halos' \
+	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --start --lef $(OWN_LEFS)
 	@$(EXPECT_FAIL) '^FAIL ir_sum: worst VDD' \
 	    python3 checks/ir_sum.py --slice $(CASES)/ir_sum_slice.json --top $(CASES)/ir_sum_top_bad.json
 	@$(EXPECT_FAIL) '^FAIL ir_sum: cannot run.*ir check' \

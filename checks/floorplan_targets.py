@@ -13,8 +13,9 @@ SNAP = 0.27
 
 # TARGETS
 SLICE = {
-    "die": (182.0, 90.0),
+    "die": (187.0, 81.0),
     "utilization_pct": 53.0,
+    "utilization_tolerance_pct": 1.0,
     "halo": (2.0, 1.0),
     "pin_layers": {"M4"},
     "top_layer": "M5",
@@ -22,15 +23,15 @@ SLICE = {
     "chains": 8,
 }
 ENGINE = {
-    "die": (430.0, 196.0),
+    "die": (440.0, 178.0),
     "halo": (2.0, 2.0),
     "top_layer": "M7",
     "channel_max": 12.0,
     "chains": 64,
-    "spine": (187.0, 243.0),
+    "spine": (192.0, 248.0),
     # name: (lower left, DEF orientation of the planned R0, MX, MY, R180)
-    "slices": {"u_slice0": ((2.0, 104.0), "N"), "u_slice1": ((2.0, 2.0), "FS"),
-               "u_slice2": ((246.0, 104.0), "FN"), "u_slice3": ((246.0, 2.0), "S")},
+    "slices": {"u_slice0": ((2.0, 95.0), "N"), "u_slice1": ((2.0, 2.0), "FS"),
+               "u_slice2": ((251.0, 95.0), "FN"), "u_slice3": ((251.0, 2.0), "S")},
     # edge, layers, ports by pattern
     "pins": [("north", {"M5", "M7"}, r"upd[01]_.*|epoch_tick|clk_core|rst_core_n"),
              ("west", {"M6"}, r"pass_in\[.*"),
@@ -279,6 +280,19 @@ def judge_macros_slice(verdict, design, library):
             wrong.append(f"bin {number} pair is {gap:.3f} um apart, not facing a {SLICE['channel']:g} um channel")
     verdict.add("macros/pairs", bool(bins) and not wrong,
                 f"{len(bins)} bin pairs" + (f": {'; '.join(wrong[:3])}" if wrong else ", low halves mirrored, facing"))
+    # The epoch macro ends the row at its east end, pins east into its own strip.
+    epochs = [c for c in design.components.values() if c.master == "fakeram7_256x32"]
+    row = [c.box(library) for pair in bins.values() for c in pair.values()]
+    if len(epochs) != 1 or not row:
+        verdict.add("macros/epoch", False, f"{len(epochs)} epoch macros beside {len(row)} bin macros")
+        return
+    epoch = epochs[0].box(library)
+    row_east = max(box[2] for box in row)
+    in_row = abs(epoch[1] - min(box[1] for box in row)) <= GRID and epoch[0] >= row_east - GRID
+    strip = design.die[2] - epoch[2]
+    verdict.add("macros/epoch", in_row and epochs[0].orient == "FN" and strip >= 2.0,
+                f"{epochs[0].name} {epochs[0].orient} at x {epoch[0]:g}, row ends at {row_east:g}, "
+                f"{strip:.2f} um strip to the east edge")
 
 
 def judge_macros_engine(verdict, design, library):
@@ -328,7 +342,7 @@ def judge_halos(verdict, design, library, halo):
     verdict.none("halos", offenders, f"cells inside a {halo[0]:g} x {halo[1]:g} um macro halo")
 
 
-def judge_utilization(verdict, design, library, start_target):
+def judge_utilization(verdict, design, library, start_target, tolerance):
     core = design.core_box(library)
     cell_area = macro_area = 0.0
     for component in design.components.values():
@@ -345,7 +359,8 @@ def judge_utilization(verdict, design, library, start_target):
     if start_target is None:
         verdict.add("utilization", True, text + ", reported only")
     else:
-        verdict.add("utilization", pct <= start_target, text + f" (at most {start_target:g} at the start)")
+        verdict.add("utilization", abs(pct - start_target) <= tolerance,
+                    text + f" ({start_target:g} within {tolerance:g} at the start)")
     return pct
 
 
@@ -446,7 +461,8 @@ def main():
         size = (design.die[2] - design.die[0], design.die[3] - design.die[1])
         verdict.add("die", all(abs(a - b) < GRID for a, b in zip(size, target["die"])),
                     f"{size[0]:g} x {size[1]:g} um (planned {target['die'][0]:g} x {target['die'][1]:g})")
-        utilization = judge_utilization(verdict, design, library, target.get("utilization_pct") if args.start else None)
+        utilization = judge_utilization(verdict, design, library, target.get("utilization_pct") if args.start else None,
+                                        target.get("utilization_tolerance_pct", 0.0))
         judge_halos(verdict, design, library, target["halo"])
         if args.level == "slice":
             judge_pins_slice(verdict, design, library)

@@ -1,9 +1,10 @@
-# Stitches the scan flops of one clock into chains by their placed location.
+# Stitches the scan flops of one clock into chains by their clock gate and place.
 # Takes scan_clock, scan_chain_count and scan_chain_limit from the caller, and
 # scan_chain_first, the number of its first port pair, where that is not 0.
-# Flops are cut into bands by height, one band a chain. Each chain runs from its
-# scan_in port west along the upper half of its band and back east along the lower
-# half to its scan_out port, since the ports stand on the east edge.
+# Neighbours in a chain share a clock gate wherever they can, since a shift path
+# between two gated branches carries their skew and draws hold buffers. The gate
+# groups follow each other from west to east, and each group is walked in bands
+# of scan_band_height, east and west in turn. The chains are cut from that order.
 # SDFH has only QN, so every chain inverts at each stage.
 
 set block [ord::get_db_block]
@@ -12,7 +13,12 @@ if {![info exists scan_chain_first]} {
 }
 
 # FLOPS OF THE CLOCK
-set flops {}
+# A flop's group is the clock gate that drives its clock pin, or the clock itself.
+if {![info exists scan_band_height]} {
+  set scan_band_height 5.0
+}
+set band_dbu [expr {round($scan_band_height * [$block getDbUnitsPerMicron])}]
+set groups [dict create]
 foreach register [all_registers -clock $scan_clock -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $register]
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -21,23 +27,55 @@ foreach register [all_registers -clock $scan_clock -edge_triggered -cells] {
   if {![$inst isPlaced]} {
     error "scan_stitch: [$inst getName] is not placed"
   }
+  set group $scan_clock
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL"} {
+    foreach driver [$clock_net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set group [[$driver getInst] getName]
+      }
+    }
+  }
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $x $y]
+  dict lappend groups $group [list $inst $x $y $group]
 }
-set flop_count [llength $flops]
+set flop_count 0
+dict for {group members} $groups {
+  incr flop_count [llength $members]
+}
 set chain_length [expr {($flop_count + $scan_chain_count - 1) / $scan_chain_count}]
 if {$chain_length > $scan_chain_limit} {
   error "scan_stitch: $flop_count flops need chains of $chain_length, over $scan_chain_limit"
 }
 
+# ORDER
+set placed_groups {}
+dict for {group members} $groups {
+  set sum 0
+  foreach entry $members {
+    incr sum [lindex $entry 1]
+  }
+  lappend placed_groups [list $group [expr {$sum / double([llength $members])}]]
+}
+set flops {}
+foreach entry [lsort -real -index 1 $placed_groups] {
+  set bands [dict create]
+  foreach flop [dict get $groups [lindex $entry 0]] {
+    dict lappend bands [expr {[lindex $flop 2] / $band_dbu}] $flop
+  }
+  set westward 0
+  foreach band [lsort -integer [dict keys $bands]] {
+    set order [expr {$westward ? "-decreasing" : "-increasing"}]
+    lappend flops {*}[lsort -integer $order -index 1 [dict get $bands $band]]
+    set westward [expr {!$westward}]
+  }
+}
+puts "scan_stitch: $flop_count flops of $scan_clock in [dict size $groups] clock gate groups"
+
 # CHAINS
-set flops [lsort -integer -index 2 $flops]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set band [lrange $flops [expr {$chain * $chain_length}] \
     [expr {($chain + 1) * $chain_length - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set lower [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 1 [lrange $band $half end]]
 
   set port [expr {$scan_chain_first + $chain}]
   set scan_in [$block findBTerm "scan_in\[$port\]"]
@@ -46,9 +84,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     error "scan_stitch: no ports for chain $port"
   }
   set previous [$scan_in getNet]
+  set previous_group {}
+  set gate_changes 0
 
-  foreach entry [concat $upper $lower] {
+  foreach entry $band {
     set inst [lindex $entry 0]
+    if {$previous_group ne {} && [lindex $entry 3] ne $previous_group} {
+      incr gate_changes
+    }
+    set previous_group [lindex $entry 3]
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     set previous [$output getNet]
@@ -71,5 +115,5 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       odb::dbNet_destroy $old_net
     }
   }
-  puts "scan_stitch: chain $port has [llength $band] flops"
+  puts "scan_stitch: chain $port has [llength $band] flops and $gate_changes changes of clock gate"
 }

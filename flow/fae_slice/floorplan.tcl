@@ -13,8 +13,8 @@ source $platform_dir/setRC.tcl
 # The core keeps two sites and two rows clear of the edge for the pins and the top's wires.
 set site asap7sc7p5t
 initialize_floorplan -site $site \
-  -die_area {0 0 182 90} \
-  -core_area {0.54 0.54 181.44 89.64}
+  -die_area {0 0 187 81} \
+  -core_area {0.54 0.54 186.46 80.46}
 source $platform_dir/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
@@ -28,11 +28,13 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # BIN MACROS
 # Each bin's pair faces a 10 um pin channel: low half mirrored with its pins east,
 # high half as drawn with its pins west. The pairs fill the north edge from the west.
-# Macro y is on a multiple of 2.16 um, where rows (0.27) and M4 tracks (0.048) meet,
-# so the pins sit on tracks.
+# The row stands as high as the core allows with its y on the 0.048 um M4 track
+# pitch, so the pins sit on tracks.
 set bin_pattern [flow_setting BIN_INDEX_PATTERN {bin[^0-9]*([0-9]+)}]
 set channel 10.0
-set macro_y 47.52
+set track_pitch 0.048
+set macro_height 42.0
+set macro_y [expr {floor(($core_top - $macro_height) / $track_pitch + 1e-6) * $track_pitch}]
 
 set bins [dict create]
 foreach inst [$block getInsts] {
@@ -69,8 +71,8 @@ foreach bin [lsort -integer [dict keys $bins]] {
 }
 
 # EPOCH MACRO
-# It stands in the logic band at the west end, pins east. At the east end its 42 um
-# would wall the ports off from the logic, since M1 to M4 cannot cross it.
+# It ends the north row with its pins east, into a strip of its own beside the
+# ports. The band below is shallower than the macro is tall, so it cannot stand there.
 set epoch {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
@@ -81,7 +83,15 @@ if {[llength $epoch] != 1} {
   error "floorplan: expected one epoch macro, found [llength $epoch]"
 }
 set epoch [lindex $epoch 0]
-place_macro -macro_name [$epoch getName] -location [list $core_left 2.16] -orientation MY
+set epoch_width [expr {[[$epoch getMaster] getWidth] / double($dbu)}]
+set row_end [expr {$core_left + $bin_count * (2 * $width + $channel)}]
+set pin_strip [expr {$core_right - $row_end - $epoch_width}]
+if {$pin_strip < 2.0} {
+  error "floorplan: [format %.2f $pin_strip] um left east of the epoch macro"
+}
+place_macro -macro_name [$epoch getName] -location [list $row_end $macro_y] -orientation MY
+puts [format "floorplan: epoch macro pin strip %.2f um, logic band %.2f um" $pin_strip \
+  [expr {$macro_y - $core_bottom}]]
 
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -100,15 +110,15 @@ if {$macro_count != 2 * $bin_count + 1} {
 }
 
 # TAPS AND END CAPS
-# Row pieces narrower than 14 um (the pin channels, the strip east of the macro row)
-# are dropped: no tap would reach them. The 1 um halo above and below the macros keeps
-# full rows between the epoch macro and the bin row, whose rails join the straps there.
+# Row pieces narrower than 14 um (the pin channels, the epoch macro's pin strip) are
+# dropped, since no tap would reach them, and stay free for the macros' wiring.
 set tap_master TAPCELL_ASAP7_75t_R
 tapcell -tapcell_master $tap_master -endcap_master $tap_master \
   -distance 25 -halo_width_x 2 -halo_width_y 1 -row_min_width 14
 
 # PINS
 # All pins stand on the east edge beside the logic band, in groups by function.
+# The band's 37 um of edge holds 385 M4 places at two tracks for 314 pins.
 set scan_ports {}
 set record_ports {}
 set input_ports {}
@@ -128,15 +138,15 @@ foreach bterm [$block getBTerms] {
     lappend status_ports $name
   }
 }
-set_io_pin_constraint -pin_names [lsort -dictionary $scan_ports] -region right:1-6
-set_io_pin_constraint -pin_names [lsort -dictionary $input_ports] -region right:7-23
-set_io_pin_constraint -pin_names [lsort -dictionary $status_ports] -region right:23-26
-set_io_pin_constraint -pin_names [lsort -dictionary $record_ports] -region right:26-45
+set_io_pin_constraint -pin_names [lsort -dictionary $scan_ports] -region right:1-3
+set_io_pin_constraint -pin_names [lsort -dictionary $input_ports] -region right:3-15.5
+set_io_pin_constraint -pin_names [lsort -dictionary $status_ports] -region right:15.5-17
+set_io_pin_constraint -pin_names [lsort -dictionary $record_ports] -region right:17-36.5
 set_io_pin_constraint -group -pin_names [lsort -dictionary $scan_ports]
 set_io_pin_constraint -group -pin_names [lsort -dictionary $input_ports]
 set_io_pin_constraint -group -pin_names [lsort -dictionary $record_ports]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
-  -exclude top:* -exclude bottom:* -exclude left:* -exclude right:45-90
+  -exclude top:* -exclude bottom:* -exclude left:* -exclude right:36.5-81
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] .. common scan_swap.tcl]
