@@ -4,11 +4,12 @@ Design review
 The plan was reviewed before any design work, against the requirements alone. Concrete
 cases were worked through it, in ordinary operation, at limits, resets and mode changes,
 and against its budgets. That review gave findings 1 to 16, and a second reading of the
-plan gave 17 to 20, and 21 to 23 came from the design and its first layouts. Each fix is
-now in the Design plan and, where it shows at the ports, in the Interface specification.
+plan gave 17 to 21. Each fix is now in the Design plan and, where it shows at the ports,
+in the Interface specification.
 
 Cases 1 to 21 follow from the plan itself, and none of them comes from a simulation or
-a layout. Cases 22 and 23 come from the first placements.
+a layout. Cases 22 and 23 come from the first placements. Cases 24 to 27 come from the
+plan's revision after the first full pass through layout and sign-off.
 A case counts as covered once the test or run named beside it passes, and the run table
 in ``runs/`` records that.
 
@@ -198,3 +199,45 @@ claim, a cost or a risk that a later step would have found.
      - Each stage is held within 40 um of its own pins by a placement region, and the
        cycle between the stages carries the crossing of the die, with repeaters.
      - Engine placement run (``runs/``)
+   * - 24
+     - The slice shrunk to 182 x 83.5 um leaves the epoch macro no legal place. The four
+       bin pairs take 173.76 um of the width, which leaves 8.24 um at the end of the row
+       for a macro 8.36 um wide, and the band below the row is 41.5 um deep for a macro
+       42 um tall.
+     - Minor
+     - The epoch macro ends the north row, with a pin strip of its own to its east, in a
+       slice of about 187 x 81 um. The goals are 15,500 um2 for the slice and 80,000 um2
+       for the die.
+     - Slice floorplan run, starting utilization 53% within one point, and the whole
+       sign-off run of ``fae_slice``
+   * - 25
+     - A skid buffer of two places at the export port cannot keep the full rate. If it
+       reads the register files only while the records held and in flight number at most
+       one, it passes two records in three cycles, and an epoch's 1,024 records take
+       about 1,536 cycles against the minimum epoch of 2,048. If it also reads while one
+       record is held, ``exp_ready`` falling with both places full loses the record in
+       flight.
+     - Serious
+     - Three places, counting the register file's held read output. The buffer reads
+       while the records held and in flight number at most two.
+     - ``fae_engine_tb +test=workload`` at 2.0 updates a cycle with ``exp_ready`` high,
+       ``+test=back_pressure`` with ``exp_ready`` low for one cycle, toggling every cycle
+       and low until the queue fills, every record checked against the model
+   * - 26
+     - ``exp_valid`` was gated by the core reset synchronizer's output, which asserts with
+       the pin, so it fell wherever in the cycle the pin fell. A receiver sampling on
+       ``clk_core`` could see the fall inside its setup and hold window, and whether the
+       last record was taken was left to chance.
+     - Serious
+     - ``exp_valid`` and lane ready fall with the staged reset, on a clock edge, and the
+       Interface specification gives the cycles after the pin's fall in which a record
+       can still be taken. This replaces the gating of case 6.
+     - ``fae_engine_tb +test=core_reset_phase``, a core reset alone with a record on the
+       port and ``exp_ready`` high, at several phases of the pin
+   * - 27
+     - In the first plan's wording an AHB transfer made while the slave is in reset
+       completed without being served. The design already holds such a transfer with
+       wait states and serves it once the slave leaves reset.
+     - Minor
+     - The plan states what the design does, as in case 19.
+     - ``fae_engine_tb +test=fab_reset``, ``+test=min_resets``
