@@ -2,7 +2,6 @@
 module fae_distributor (
   input          clk,
   input          rst_n,
-  input          rst_sync_n,       // synchronizer output, asserts with the pin
   input          scan_en,
   input          upd0_valid,
   input          upd1_valid,
@@ -28,7 +27,8 @@ module fae_distributor (
   reg [71:0] lane0_data;
   reg [71:0] lane1_data;
 
-  wire lane_open = lane_ready & rst_sync_n;
+  // The lanes close with the staged reset, on the edge that asserts it.
+  wire lane_open = lane_ready & rst_n;
   wire take0 = upd0_valid & lane_open;
   wire take1 = upd1_valid & lane_open;
 

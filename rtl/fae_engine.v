@@ -104,7 +104,6 @@ module fae_engine #(
   fae_distributor u_distributor (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .rst_sync_n   (core_sync_n),
     .scan_en      (scan_en),
     .upd0_valid   (upd0_valid),
     .upd1_valid   (upd1_valid),
@@ -335,7 +334,6 @@ module fae_engine #(
   fae_export_queue u_export_queue (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .rst_sync_n   (core_sync_n),
     .scan_en      (scan_en),
     .write        (export_write),
     .write_data   (export_data),

@@ -1,8 +1,7 @@
-// Export queue of 64 records with a registered output stage on the export port.
+// Export queue of 64 records with a three-place registered stage on the export port.
 module fae_export_queue (
   input          clk,
   input          rst_n,
-  input          rst_sync_n,      // synchronizer output, asserts with the pin
   input          scan_en,
   input          write,
   input  [255:0] write_data,
@@ -17,39 +16,21 @@ module fae_export_queue (
   // QUEUE STATE
   reg [5:0] write_ptr;
   reg [5:0] read_ptr;
-  reg [5:0] read_step;      // read_ptr plus one, so the late read only selects
   reg [6:0] used;           // written and not yet read
-  reg       read_held;      // the macros' read register holds a record
+  reg       read_held;      // the macros' read output holds a record not yet moved on
+  reg       skid_valid;
   reg       out_valid;
 
   wire [255:0] read_data;
 
-  // OUTPUT HANDSHAKE
-  // The macros keep their read data until the next read, so they act as a skid
-  // register in front of the output stage and the queue runs at one record a cycle.
-  // The synchronizer's output closes only the port. Inside, the queue may move on
-  // in the two cycles before the staged reset clears it, and the reset then reaches
-  // no macro pin or clock gate.
-  wire accept = out_valid & exp_ready;
-  wire out_free = ~out_valid | accept;
-  wire move = read_held & out_free;
-  wire read = (used != 7'd0) & (~read_held | move);
+  // READ ISSUE
+  // The output register, the skid register and the macros' read output are the
+  // three places of the port stage. A read is issued from registers alone, only
+  // while at most two places are full, so the record it brings always finds a
+  // place whatever exp_ready does. exp_ready then reaches no macro pin.
+  wire read = (used != 7'd0) & ~(skid_valid & read_held);
 
-  assign exp_valid = out_valid & rst_sync_n;
-
-  // exp_ready arrives late, so every register's next value is formed for both
-  // of its values and exp_ready selects last.
-  wire       stalled = read_held & out_valid;
-  wire       read_ready = (used != 7'd0);
-  wire       read_stalled = (used != 7'd0) & ~stalled;
-  wire [6:0] used_kept = used + {6'd0, write};
-  wire [6:0] used_less = used_kept - 7'd1;
-  wire       room_kept = (used_kept <= 7'd62);
-  wire       room_less = (used_kept <= 7'd63);
-  wire       held_ready = read_ready;
-  wire       held_stalled = read_stalled | stalled;
-  wire       valid_ready = read_held;
-  wire       valid_stalled = read_held | out_valid;
+  wire [6:0] used_next = used + {6'd0, write} - {6'd0, read};
 
   // MACROS
   genvar b;
@@ -71,41 +52,59 @@ module fae_export_queue (
     if (!rst_n) begin
       write_ptr <= 6'd0;
       read_ptr <= 6'd0;
-      read_step <= 6'd1;
       used <= 7'd0;
-      read_held <= 1'b0;
-      out_valid <= 1'b0;
       room <= 1'b0;
     end else begin
       write_ptr <= write_ptr + {5'd0, write};
-      if (exp_ready) begin
-        if (read_ready) begin
-          read_ptr <= read_step;
-          read_step <= read_step + 6'd1;
-        end
-        used <= read_ready ? used_less : used_kept;
-        room <= read_ready ? room_less : room_kept;
-        read_held <= held_ready;
-        out_valid <= valid_ready;
-      end else begin
-        if (read_stalled) begin
-          read_ptr <= read_step;
-          read_step <= read_step + 6'd1;
-        end
-        used <= read_stalled ? used_less : used_kept;
-        room <= read_stalled ? room_less : room_kept;
-        read_held <= held_stalled;
-        out_valid <= valid_stalled;
-      end
+      read_ptr <= read_ptr + {5'd0, read};
+      used <= used_next;
+      room <= (used_next <= 7'd62);
     end
   end
 
-  // OUTPUT STAGE
-  wire out_clk;
+  // PORT STAGE
+  // Records keep their order from the output register through the skid register
+  // to the read output. A record on the read output moves on as soon as a place
+  // ahead of it is free, and it stays there only while both places are full.
+  wire accept = out_valid & exp_ready;
+  wire out_free = ~out_valid | exp_ready;
+  wire out_load = out_free & (skid_valid | read_held);
+  wire skid_load = read_held & (out_free ? skid_valid : ~skid_valid);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_held <= 1'b0;
+      skid_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      read_held <= read | (read_held & skid_valid & ~out_free);
+      skid_valid <= out_free ? (skid_valid & read_held) : (skid_valid | read_held);
+      out_valid <= ~out_free | skid_valid | read_held;
+    end
+  end
+
+  // The port closes with the staged reset, on the edge that asserts it.
+  assign exp_valid = out_valid & rst_n;
+
+  // DATA REGISTERS
+  wire       skid_clk;
+  wire       out_clk;
+  reg  [255:0] skid_data;
+
+  fae_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always @(posedge skid_clk) begin
+    skid_data <= read_data;
+  end
 
   fae_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (move | ~rst_n),
+    .enable    (out_load | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
@@ -114,7 +113,7 @@ module fae_export_queue (
     if (!rst_n) begin
       exp_data <= 256'd0;
     end else begin
-      exp_data <= read_data;
+      exp_data <= skid_valid ? skid_data : read_data;
     end
   end
 
