@@ -269,8 +269,15 @@ and the order between slices is free.
      - 0
      - 0
 
-The export queue holds 64 records. While ``exp_ready`` is low the queue fills, and the
-slices' reads then wait, which can end in an overrun.
+``exp_valid`` and ``exp_data`` are driven from registers, and ``exp_ready`` goes only
+into registers, so no path runs through the engine from the port's input to its outputs.
+With ``exp_ready`` high the port transfers one record in every cycle for as long as
+records are waiting, also in the cycles right after a stall. A record that is offered
+stays on the port unchanged until it is taken, whatever pattern ``exp_ready`` follows.
+
+The export queue holds 64 records, and the port stage in front of it up to three more.
+While ``exp_ready`` is low the queue fills, and the slices' reads then wait, which can
+end in an overrun.
 
 Parser pass-through
 -------------------
@@ -451,11 +458,11 @@ Resets
      - Effect of this reset alone
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
-     - Lane ready and ``exp_valid`` fall in the cycle the pin falls. Queues, epoch
-       state, the export queue, core registers and counters are cleared, and records in
-       flight are lost. The SRAM contents stay, but after the release every slice
-       marks all 256 records empty, so no old bin is ever exported or counted. Lane
-       ready rises again within 300 cycles of the release. A command in its crossing
+     - Lane ready and ``exp_valid`` fall two cycles after the pin, as the next table
+       gives. Queues, epoch state, the export queue, core registers and counters are
+       cleared, and records still queued are lost. The SRAM contents stay, but after
+       the release every slice marks all 256 records empty, so no old bin is ever
+       exported or counted. Lane ready rises again within 300 cycles of the release. A command in its crossing
        waits, busy, and executes after the release. The pass-through is not affected.
    * - ``rst_fab_n``
      - 4 ``clk_fab`` cycles
@@ -463,6 +470,31 @@ Resets
        registers. A command already in its crossing executes whole or not at all,
        and busy stays set until its acknowledge has returned to low. The core side
        keeps counting and exporting.
+
+The core reset pin may fall at any time, and the core sees it through its synchronizer
+and two register stages. Counting rising edges of ``clk_core`` from the pin's fall, with
+edge 1 the first edge after it, the ports behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges after the pin falls
+     - Update lanes
+     - Export port
+   * - 1 and 2
+     - Lane ready as outside reset. An update taken is lost
+     - ``exp_valid`` as outside reset. A record taken is delivered
+   * - 3 and later, until after the release
+     - Lane ready low
+     - ``exp_valid`` low
+
+Both ports therefore close on the clock edge after which the staged reset is asserted
+(edge 2), and every core register is cleared at edge 3. An update taken at edge 1 or 2
+is dropped with the rest of the core's state, and so is an epoch end counted at those
+edges. A record taken at edge 1 or 2 is a whole record in its place in the stream, and
+the records that are still queued after edge 2 are lost. A pin that falls within a
+setup time before an edge may first be seen at the next edge, which moves every one of
+these edges one cycle later.
 
 While ``rst_fab_n`` is low the slave drives ``ahb_hreadyout`` high and takes no
 transfer, because the bus master is held in reset by the same signal. After ``rst_fab_n`` rises the slave needs two more ``clk_fab`` cycles to leave

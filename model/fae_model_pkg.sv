@@ -8,6 +8,11 @@ package fae_model_pkg;
   localparam int EPOCH_BITS   = 27;
   localparam int EXPORT_DEPTH = 64;
 
+  // CORE RESET
+  // Rising edges of clk_core after the pin falls at which the lanes and the
+  // export port still transfer. The staged reset closes both at the next one.
+  localparam int RESET_OPEN_EDGES = 2;
+
   // AHB REGISTER MAP
   localparam bit [11:0] ADDR_ID     = 12'h000;
   localparam bit [11:0] ADDR_STATUS = 12'h004;
@@ -154,6 +159,7 @@ package fae_model_pkg;
     bit [23:0]   epoch_len_reg;    // value last written, applied at the next end
     bit          tick_enable;
     bit [31:0]   upd_count;
+    bit          resetting;        // the pin has fallen and the staged reset has not yet acted
 
     // bins, slot = abs epoch modulo BINS
     bin_t        bin_data [FLOWS][BINS];
@@ -173,6 +179,8 @@ package fae_model_pkg;
     longint      records_checked;
     longint      ends_checked;
     longint      epochs_ended;
+    longint      records_delivered;
+    longint      updates_lost;
 
     function new();
       allow_overrun = 0;
@@ -193,6 +201,13 @@ package fae_model_pkg;
       exported_valid = 1'b0;
       ovr_eoe        = 0;
       lost_mask      = '0;
+      resetting      = 1'b0;
+    endfunction
+
+    // Between the pin and the staged reset the engine runs on, but an update
+    // taken then is cleared with everything else.
+    function void core_reset_pin();
+      resetting = 1'b1;
     endfunction
 
     // REGISTER COMMANDS
@@ -238,6 +253,10 @@ package fae_model_pkg;
 
     function void update(update_t u);
       int slot = slot_of(abs_now);
+      if (resetting) begin
+        updates_lost++;
+        return;
+      end
       if (!has_bin(u.flow, abs_now)) begin
         bin_data[u.flow][slot]     = '0;
         bin_abs[u.flow][slot]  = abs_now;
@@ -249,7 +268,7 @@ package fae_model_pkg;
 
     // A tick seen at a clock edge, after that edge's updates. Returns 1 when the epoch ends.
     function bit tick(longint t);
-      if (!tick_enable) return 0;
+      if (!tick_enable || resetting) return 0;
       ticks++;
       if (ticks >= epoch_len) begin
         end_epoch(t);
@@ -346,6 +365,7 @@ package fae_model_pkg;
       int s;
       string msg;
 
+      records_delivered++;
       // the key field may be unknown for a flow whose key was never written
       if ($isunknown(r[191:0])) return $sformatf("record with unknown bits %h", r);
       if (pending.size() == 0) return $sformatf("record %h with no ended epoch waiting", r);
