@@ -39,11 +39,11 @@
     "plusargs": [
       "+test=workload",
       "+test=epoch_close",
-      "+test=overrun",
+      "+test=overrun,back_pressure",
       "+test=values",
       "+test=registers",
       "+test=record_read",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_phase",
       "+test=epoch_wrap",
       "+test=fab_reset",
       "+test=sweep_core",

@@ -67,8 +67,21 @@ module fae_engine_tb;
     .scan_out      (scan_out)
   );
 
+  // TEST LIST
+  // A run takes one test, or several separated by commas, one after the other.
+  typedef enum int {T_WORKLOAD, T_EPOCH_CLOSE, T_OVERRUN, T_VALUES, T_REGISTERS, T_RECORD_READ, T_CORE_RESET,
+                    T_EPOCH_WRAP, T_FAB_RESET, T_SWEEP_CORE, T_SWEEP_FAB, T_MIN_RESETS, T_CORE_RESET_PHASE,
+                    T_BACK_PRESSURE, T_NONE} test_t;
+  string test_names [T_NONE] = '{"workload", "epoch_close", "overrun", "values", "registers", "record_read",
+                                 "core_reset", "epoch_wrap", "fab_reset", "sweep_core", "sweep_fab", "min_resets",
+                                 "core_reset_phase", "back_pressure"};
+  test_t current_test = T_NONE;
+
+  typedef string string_queue_t[$];
+
   // RUN STATE
   string    test_name;
+  string    run_tests;
   int       seed;
   real      period_ns;
   int       core_half_ps;
@@ -77,7 +90,6 @@ module fae_engine_tb;
   fae_rng   bus_rng;
   int       errors;
   bit       finished;
-  bit       test_started;
   bit       test_finished;
   bit       verbose;
   longint   cycle;
@@ -89,10 +101,11 @@ module fae_engine_tb;
   bit       core_up;
   bit       core_late_reported;
   longint   core_release_cycle;
-  time      core_fall_time;
   int       fab_phase_ps;
   int       core_resets;
   int       worst_ready_latency;
+  bit       core_closing;        // the pin has fallen and the staged reset has not yet closed the ports
+  int       fall_edges;          // clk_core edges since the pin last fell
 
   // fab domain status
   bit       fab_armed;
@@ -118,6 +131,9 @@ module fae_engine_tb;
   int         full_ticks_left;
   int         full_ticks_done;
   int         exp_ready_pct;
+  bit [31:0]  ready_pattern;     // exp_ready from bit 0 up, repeated, when ready_pattern_len > 0
+  int         ready_pattern_len;
+  int         ready_pattern_pos;
 
   // monitor results
   bit         fire0, fire1;
@@ -129,6 +145,14 @@ module fae_engine_tb;
   longint     end_handshakes[$];
   bit         keys_done;
   update_t    trace_q[$];
+  bit         exp_stalled;       // a record was offered and not taken at the last edge
+  logic [255:0] exp_stalled_data;
+  longint     exp_ready_idle;    // edges with exp_ready high and no record offered
+  bit         last_exp_valid;
+  bit         last_lane_ready;
+  // ports at edges 0 to 15 after the pin fell, edge 0 being the last one before it
+  bit [15:0]  fall_exp_valid;
+  bit [15:0]  fall_lane_ready;
 
   // parser bus history, index 0 is the value sampled at the latest edge
   logic [543:0] pass_hist [0:4];
@@ -182,6 +206,39 @@ module fae_engine_tb;
       $error("%0d errors in test %s", errors, test_name);
     end
     $finish;
+  endfunction
+
+  function automatic string_queue_t split_list(string text);
+    string_queue_t parts;
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        parts.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    return parts;
+  endfunction
+
+  function automatic test_t test_of(string name);
+    for (int i = 0; i < T_NONE; i++)
+      if (test_names[i] == name) return test_t'(i);
+    return T_NONE;
+  endfunction
+
+  // Stimulus settings that every test starts from
+  function automatic void bench_defaults();
+    traffic           = TR_IDLE;
+    valid_pct         = 100;
+    spread_flows      = FLOWS;
+    spread_next       = 0;
+    same_flow         = 0;
+    big_values        = 0;
+    tick_mode         = TK_NONE;
+    tick_req          = 0;
+    tick_hold         = 0;
+    exp_ready_pct     = 100;
+    ready_pattern_len = 0;
+    trace_flow        = -1;
   endfunction
 
   // CLOCKS
@@ -270,13 +327,18 @@ module fae_engine_tb;
     for (int i = 0; i < 17; i++) pass_in[i*32 +: 32] = bus_rng.next();
     if (!(upd0_valid && !fire0) && !(upd1_valid && !fire1)) new_lane_words();
     epoch_tick = pick_tick();
-    exp_ready  = rng.chance(exp_ready_pct);
+    if (ready_pattern_len > 0) begin
+      exp_ready = ready_pattern[ready_pattern_pos];
+      ready_pattern_pos = (ready_pattern_pos + 1) % ready_pattern_len;
+    end else
+      exp_ready = rng.chance(exp_ready_pct);
   end
 
   // CORE DOMAIN MONITOR
   always @(posedge clk_core) begin
     logic [255:0] rec;
     string msg;
+    bit open;
     cycle++;
 
     if (errors >= MAX_ERRORS) begin
@@ -299,15 +361,31 @@ module fae_engine_tb;
       end
     end
 
+    // The ports stay open for a few edges after the pin falls, and the staged
+    // reset then clears the engine.
     fire0 = 1'b0;
     fire1 = 1'b0;
-    if (rst_core_n !== 1'b1) begin
+    if (fall_edges < 1000) fall_edges++;
+    if (fall_edges < 16) begin
+      fall_exp_valid[fall_edges] = exp_valid === 1'b1;
+      fall_lane_ready[fall_edges] = upd0_ready === 1'b1;
+    end
+    open = rst_core_n === 1'b1;
+    if (core_closing) begin
+      if (fall_edges <= RESET_OPEN_EDGES) open = 1'b1;
+      else begin
+        m.core_reset();
+        core_closing = 1'b0;
+      end
+    end
+
+    if (!open) begin
+      exp_stalled = 1'b0;
       if (core_armed || core_reset_seen) begin
         if (upd0_ready !== 1'b0 || upd1_ready !== 1'b0)
-          `FAIL($sformatf("lane ready %b%b while rst_core_n is low (fell %0t ps ago)", upd0_ready, upd1_ready,
-                         $time - core_fall_time))
+          `FAIL($sformatf("lane ready %b%b at edge %0d after rst_core_n fell", upd0_ready, upd1_ready, fall_edges))
         if (exp_valid !== 1'b0)
-          `FAIL($sformatf("exp_valid %b while rst_core_n is low (fell %0t ps ago)", exp_valid, $time - core_fall_time))
+          `FAIL($sformatf("exp_valid %b at edge %0d after rst_core_n fell", exp_valid, fall_edges))
       end
     end else if (core_armed) begin
       if (upd0_ready !== upd1_ready || $isunknown(upd0_ready))
@@ -315,7 +393,7 @@ module fae_engine_tb;
       fire0 = upd0_valid && upd0_ready === 1'b1;
       fire1 = upd1_valid && upd1_ready === 1'b1;
 
-      if (!core_up) begin
+      if (!core_up && !core_closing) begin
         if (upd0_ready === 1'b1) begin
           core_up = 1'b1;
           if (cycle - core_release_cycle > worst_ready_latency) worst_ready_latency = cycle - core_release_cycle;
@@ -343,6 +421,13 @@ module fae_engine_tb;
         end_handshakes.push_back(handshakes);
       end
 
+      // a record not taken stays on the port unchanged
+      if (exp_stalled && (exp_valid !== 1'b1 || exp_data !== exp_stalled_data))
+        `FAIL($sformatf("record %h withdrawn or changed before it was taken (exp_valid %b)", exp_stalled_data, exp_valid))
+      exp_stalled = exp_valid === 1'b1 && !exp_ready;
+      exp_stalled_data = exp_data;
+      if (exp_ready && exp_valid !== 1'b1) exp_ready_idle++;
+
       if (exp_valid === 1'b1 && exp_ready) begin
         rec = exp_data;
         exports_seen++;
@@ -353,6 +438,8 @@ module fae_engine_tb;
       end else if ($isunknown(exp_valid)) `FAIL("exp_valid unknown")
     end
     ready_hist = {ready_hist[1:0], upd0_ready === 1'b1};
+    last_exp_valid = exp_valid === 1'b1;
+    last_lane_ready = upd0_ready === 1'b1;
   end
 
   // FAB DOMAIN MONITOR
@@ -376,11 +463,16 @@ module fae_engine_tb;
 
   function automatic void core_reset_assert();
     rst_core_n      = 1'b0;
-    core_fall_time  = $time;
     core_reset_seen = 1'b1;
     core_up         = 1'b0;
+    core_closing    = 1'b1;
+    fall_edges      = 0;
+    fall_exp_valid  = '0;
+    fall_lane_ready = '0;
+    fall_exp_valid[0]  = last_exp_valid;
+    fall_lane_ready[0] = last_lane_ready;
     core_resets++;
-    m.core_reset();
+    m.core_reset_pin();
   endfunction
 
   function automatic void core_reset_release();
@@ -753,6 +845,7 @@ module fae_engine_tb;
       fab_reset_pulse(6);
     join
     wait_core_up();
+    m.allow_overrun = 0;
     tick_hold = 1'b0;
   endtask
 
@@ -1322,7 +1415,7 @@ module fae_engine_tb;
     #(rng.range(core_half_ps / 5, core_half_ps * 9 / 5));
     core_reset_assert();
     #1;
-    if (exp_valid !== 1'b0) note("exp_valid still high 1 ps after rst_core_n fell");
+    if (exp_valid !== 1'b1) `FAIL("exp_valid fell with the pin, before the staged reset")
     wait_core(8);
     #(rng.range(core_half_ps / 5, core_half_ps * 9 / 5));
     // an AHB command right at the release
@@ -1669,109 +1762,207 @@ module fae_engine_tb;
     end
   endtask
 
+  // An epoch with a bin for every flow, ended with the lanes idle
+  task automatic export_backlog();
+    spread_flows = FLOWS;
+    set_traffic(TR_SPREAD, 100);
+    wait_core(FLOWS / 2 + 50);
+    quiet(20);
+    end_epochs(1, 1'b0);
+  endtask
+
+  // Core reset alone at phases across the clk_core period, with records on the
+  // port, exp_ready high and both lanes valid
+  task automatic test_core_reset_phase();
+    int period_ps = 2 * core_half_ps;
+    bring_up();
+    write_keys(rng.below(FLOWS), 16, 61);
+    for (int p = 0; p < 6; p++) begin
+      int phase_ps = 10 + p * (period_ps - 20) / 5;
+      longint delivered, lost;
+      string what = $sformatf("pin %0d ps after an edge", phase_ps);
+
+      // a full queue, then the stream at one record a cycle
+      exp_ready_pct = 0;
+      export_backlog();
+      wait_core(300);
+      set_traffic(TR_SPREAD, 100);
+      exp_ready_pct = 100;
+      wait_core(rng.range(4, 12));
+
+      @(posedge clk_core);
+      #(phase_ps);
+      delivered = m.records_delivered;
+      lost = m.updates_lost;
+      core_reset_assert();
+      wait_core(12);
+      if (fall_exp_valid[0] !== 1'b1 || fall_lane_ready[0] !== 1'b1)
+        `FAIL($sformatf("%s: exp_valid %b and lane ready %b at the edge before the pin, expected both high",
+                       what, fall_exp_valid[0], fall_lane_ready[0]))
+      for (int e = 1; e <= 12; e++) begin
+        bit want = e <= RESET_OPEN_EDGES;
+        if (fall_exp_valid[e] !== want)
+          `FAIL($sformatf("%s: exp_valid %b at edge %0d after the pin, expected %b", what, fall_exp_valid[e], e, want))
+        if (fall_lane_ready[e] !== want)
+          `FAIL($sformatf("%s: lane ready %b at edge %0d after the pin, expected %b", what, fall_lane_ready[e], e,
+                         want))
+      end
+      if (m.records_delivered - delivered != RESET_OPEN_EDGES)
+        `FAIL($sformatf("%s: %0d records taken after the pin, expected %0d", what, m.records_delivered - delivered,
+                       RESET_OPEN_EDGES))
+      if (m.updates_lost - lost != 2 * RESET_OPEN_EDGES)
+        `FAIL($sformatf("%s: %0d updates taken after the pin, expected %0d", what, m.updates_lost - lost,
+                       2 * RESET_OPEN_EDGES))
+      note($sformatf("%s: %0d records delivered and %0d updates lost after the pin", what,
+                     m.records_delivered - delivered, m.updates_lost - lost));
+      traffic = TR_IDLE;
+      #(rng.range(core_half_ps / 5, core_half_ps * 9 / 5));
+      core_reset_release();
+      wait_core_up();
+    end
+    smoke("after the phase sweep", 1'b1);
+  endtask
+
+  // exp_ready low for single cycles, toggling, and low until the queue is full
+  task automatic test_back_pressure();
+    longint delivered, idle, expected;
+    bring_up();
+    write_keys(rng.below(FLOWS), 16, 37);
+
+    // one low cycle after runs of 1 to 12 high cycles, then low every other cycle
+    export_backlog();
+    for (int high = 1; high <= 12; high++) begin
+      ready_pattern = ~32'h1;
+      ready_pattern_pos = 0;
+      ready_pattern_len = high + 1;
+      wait_core(60);
+    end
+    ready_pattern = 32'h2;
+    ready_pattern_len = 2;
+    export_backlog();
+    drain();
+    ready_pattern_len = 0;
+
+    // held low until the queue is full, then the whole queue at one record a cycle
+    exp_ready_pct = 0;
+    export_backlog();
+    wait_core(400);
+    expected = m.pending[0].remaining() + 1;
+    delivered = m.records_delivered;
+    idle = exp_ready_idle;
+    exp_ready_pct = 100;
+    wait_core(EXPORT_DEPTH + 8);
+    if (exp_ready_idle != idle)
+      `FAIL($sformatf("%0d cycles without a record in the first %0d after the release of a full queue",
+                     exp_ready_idle - idle, EXPORT_DEPTH + 8))
+    drain();
+    if (m.records_delivered - delivered != expected)
+      `FAIL($sformatf("%0d records after the release, expected %0d", m.records_delivered - delivered, expected))
+    note($sformatf("%0d records after the release of a full queue", m.records_delivered - delivered));
+
+    // the same from random stalls
+    exp_ready_pct = 50;
+    export_backlog();
+    drain();
+    core_regs_check("back pressure end");
+  endtask
+
   // One process a test keeps each sequence in a routine of its own
   initial begin
-    wait (test_started);
-    if (test_name == "workload") begin
-      test_workload();
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_WORKLOAD);
+    test_workload();
+    test_finished = 1'b1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "epoch_close") begin
-      test_epoch_close();
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_EPOCH_CLOSE);
+    test_epoch_close();
+    test_finished = 1'b1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "overrun") begin
-      test_overrun();
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_OVERRUN);
+    test_overrun();
+    test_finished = 1'b1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "values") begin
-      test_values();
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_VALUES);
+    test_values();
+    test_finished = 1'b1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "registers") begin
-      test_registers();
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_REGISTERS);
+    test_registers();
+    test_finished = 1'b1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "record_read") begin
-      test_record_read();
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_RECORD_READ);
+    test_record_read();
+    test_finished = 1'b1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_CORE_RESET);
+    test_core_reset();
+    test_finished = 1'b1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "epoch_wrap") begin
-      test_epoch_wrap();
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_EPOCH_WRAP);
+    test_epoch_wrap();
+    test_finished = 1'b1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "fab_reset") begin
-      test_fab_reset();
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_FAB_RESET);
+    test_fab_reset();
+    test_finished = 1'b1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "sweep_core") begin
-      test_sweep(1'b1);
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_SWEEP_CORE);
+    test_sweep(1'b1);
+    test_finished = 1'b1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "sweep_fab") begin
-      test_sweep(1'b0);
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_SWEEP_FAB);
+    test_sweep(1'b0);
+    test_finished = 1'b1;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "min_resets") begin
-      test_min_resets();
-      test_finished = 1'b1;
-    end
+    wait (current_test == T_CORE_RESET_PHASE);
+    test_core_reset_phase();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (current_test == T_BACK_PRESSURE);
+    test_back_pressure();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (current_test == T_MIN_RESETS);
+    test_min_resets();
+    test_finished = 1'b1;
   end
 
   // MAIN
   initial begin
     int phase;
     int watchdog_ns;
+    string names[$];
+    test_t tests[$];
+    test_t t;
     m = new();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", run_tests)) run_tests = "workload";
+    names = split_list(run_tests);
+    test_name = names[0];
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
     period_ns = 1.0;
@@ -1785,9 +1976,13 @@ module fae_engine_tb;
     // pins
     rst_core_n = test_name == "min_resets";
     rst_fab_n  = test_name == "min_resets";
+    fall_edges = 1000;
     if (test_name != "min_resets") begin
       core_reset_seen = 1'b1;
       fab_armed = 1'b1;
+      core_closing = 1'b1;
+      fall_edges = 0;
+      m.core_reset_pin();
     end
     upd0_valid = 0;
     upd1_valid = 0;
@@ -1829,13 +2024,23 @@ module fae_engine_tb;
     join_none
 
     note($sformatf("seed %0d, clk_core period %0.3f ns", seed, period_ns));
-    if (!(test_name inside {"workload", "epoch_close", "overrun", "values", "registers", "record_read",
-                            "core_reset", "epoch_wrap", "fab_reset", "sweep_core", "sweep_fab", "min_resets"}))
-      `FAIL({"unknown test ", test_name})
-    else begin
-      test_started = 1'b1;
-      wait (test_finished);
+    foreach (names[i]) begin
+      t = test_of(names[i]);
+      if (t == T_NONE || t inside {tests}) begin
+        test_name = names[i];
+        `FAIL({"unknown or repeated test ", names[i]})
+      end
+      tests.push_back(t);
     end
+    if (errors == 0)
+      foreach (tests[i]) begin
+        test_name = names[i];
+        bench_defaults();
+        test_finished = 1'b0;
+        current_test = tests[i];
+        wait (test_finished);
+        current_test = T_NONE;
+      end
     wait_core(20);
     finish_run();
   end
