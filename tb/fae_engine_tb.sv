@@ -1870,86 +1870,114 @@ module fae_engine_tb;
   // One process a test keeps each sequence in a routine of its own
   initial begin
     wait (current_test == T_WORKLOAD);
-    test_workload();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_workload();
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_EPOCH_CLOSE);
-    test_epoch_close();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_epoch_close();
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_OVERRUN);
-    test_overrun();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_overrun();
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_VALUES);
-    test_values();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_values();
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_REGISTERS);
-    test_registers();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_registers();
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_RECORD_READ);
-    test_record_read();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_record_read();
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_CORE_RESET);
-    test_core_reset();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_core_reset();
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_EPOCH_WRAP);
-    test_epoch_wrap();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_epoch_wrap();
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_FAB_RESET);
-    test_fab_reset();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_fab_reset();
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_SWEEP_CORE);
-    test_sweep(1'b1);
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_sweep(1'b1);
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_SWEEP_FAB);
-    test_sweep(1'b0);
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_sweep(1'b0);
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_CORE_RESET_PHASE);
-    test_core_reset_phase();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_core_reset_phase();
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_BACK_PRESSURE);
-    test_back_pressure();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_back_pressure();
+      test_finished = 1'b1;
+    end
   end
 
   initial begin
     wait (current_test == T_MIN_RESETS);
-    test_min_resets();
-    test_finished = 1'b1;
+    if (!finished) begin
+      test_min_resets();
+      test_finished = 1'b1;
+    end
   end
 
   // MAIN
