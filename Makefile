@@ -312,26 +312,53 @@ check-own-selftest: $(PLATFORM_DIR).done
 	    $(filter-out $(RTL_DIR)/fae_reset_sync.v,$(SIM_RTL_engine)) $(CASES)/xcheck_fae_reset_sync.v tb/fae_engine_xcheck_tb.sv,$(CHECK_DIR)/selftest/xcheck.log)
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of each
-# level go to build/handoff/LEVEL.
+# GDS, LEF, Liberty of each corner, netlists, parasitics and constraints of each
+# level go to build/handoff/LEVEL, with a list of their sums and the commit.
 HANDOFF := $(BUILD_REAL)/handoff
-.PHONY: handoff handoff-slice handoff-engine
+HANDOFF_CORNERS := SS TT FF
+ENGINE_VIEW_DIR := $(BUILD_REAL)/fae_engine/views
+ENGINE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_VIEW_DIR)/fae_engine_$(corner).lib)
+handoff_manifest = { echo "commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; cd $(1) && sha256sum $$(ls | grep -vx MANIFEST); } \
+    > $(1)/MANIFEST
+
+.PHONY: handoff handoff-slice handoff-engine views-engine
 handoff: handoff-slice handoff-engine
-handoff-slice: $(SLICE_VIEWS) $(SLICE_PNR)/5_route.gds $(SLICE_PNR)/3_cts.odb
+views-engine: $(ENGINE_LIBS)
+
+handoff-slice: $(SLICE_VIEWS) $(SLICE_PNR)/5_route.gds $(SLICE_PNR)/5_route.odb $(SLICE_PNR)/3_cts.odb
+	rm -rf $(HANDOFF)/fae_slice
 	@mkdir -p $(HANDOFF)/fae_slice
 	cp $(SLICE_VIEWS) $(HANDOFF)/fae_slice/
 	cp $(SLICE_PNR)/5_route.gds $(HANDOFF)/fae_slice/fae_slice.gds
-	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(SLICE_PNR)/5_route.odb SDC_FILE=$(SLICE_PNR)/3_cts.sdc \
-	    HANDOFF_DIR=$(HANDOFF)/fae_slice TOP=fae_slice \
-	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/fae_slice.log 2>&1
-ENGINE_VIEWS := $(ENGINE_PNR)/fae_engine.lef $(foreach corner,SS TT FF,$(ENGINE_PNR)/fae_engine_$(corner).lib)
-handoff-engine: $(ENGINE_PNR)/final.gds $(ENGINE_PNR)/final.odb $(ENGINE_VIEWS)
+	cp $(SLICE_PNR)/3_cts.sdc $(HANDOFF)/fae_slice/fae_slice.layout.sdc
+	cp constraints/fae_slice.func.sdc constraints/fae_slice.shift.sdc $(HANDOFF)/fae_slice/
+	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(SLICE_PNR)/5_route.odb HANDOFF_DIR=$(HANDOFF)/fae_slice TOP=fae_slice \
+	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/fae_slice.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/fae_slice.log; exit 1; }
+	@$(call handoff_manifest,$(HANDOFF)/fae_slice)
+
+# The engine's timing views, one corner a session, from its routed database and the
+# slice's views of the same corner.
+$(ENGINE_VIEW_DIR)/fae_engine_%.lib: $(ENGINE_PNR)/final.odb $(SLICE_VIEWS) flow/fae_engine/views.tcl \
+        flow/fae_engine/setup.tcl constraints/fae_engine.func.sdc
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ENGINE_PNR) VIEW_DIR=$(@D) CORNERS=$* \
+	    SDC_FILE=constraints/fae_engine.func.sdc $(ENGINE_SLICE_VIEWS) \
+	    $(LAYOUT_RUN) flow/fae_engine/views.tcl > $(@D)/views_$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+
+handoff-engine: $(ENGINE_PNR)/final.gds $(ENGINE_PNR)/final.odb $(ENGINE_LIBS)
+	rm -rf $(HANDOFF)/fae_engine
 	@mkdir -p $(HANDOFF)/fae_engine
 	cp $(ENGINE_PNR)/final.gds $(HANDOFF)/fae_engine/fae_engine.gds
-	cp $(ENGINE_VIEWS) $(HANDOFF)/fae_engine/
-	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(ENGINE_PNR)/final.odb SDC_FILE=$(ENGINE_PNR)/final.sdc \
-	    HANDOFF_DIR=$(HANDOFF)/fae_engine TOP=fae_engine \
-	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/fae_engine.log 2>&1
+	cp $(ENGINE_LIBS) $(HANDOFF)/fae_engine/
+	cp $(ENGINE_PNR)/final.sdc $(HANDOFF)/fae_engine/fae_engine.layout.sdc
+	cp constraints/fae_engine.func.sdc constraints/fae_engine.shift.sdc $(HANDOFF)/fae_engine/
+	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(ENGINE_PNR)/final.odb HANDOFF_DIR=$(HANDOFF)/fae_engine TOP=fae_engine \
+	    ABSTRACT_LEF=$(HANDOFF)/fae_engine/fae_engine.lef \
+	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/fae_engine.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/fae_engine.log; exit 1; }
+	@$(call handoff_manifest,$(HANDOFF)/fae_engine)
 
 # PICTURES
 # The layout pictures under runs/ are drawn from the routed DEFs.

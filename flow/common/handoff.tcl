@@ -1,20 +1,24 @@
-# Writes a level's hand-off netlist, parasitics and constraints from its routed database.
 set platform_dir $::env(PLATFORM_DIR)
 set database $::env(DATABASE)
-set sdc_file $::env(SDC_FILE)
 set out_dir $::env(HANDOFF_DIR)
 set top $::env(TOP)
 file mkdir $out_dir
 
 read_db $database
 
-# NETLIST AND CONSTRAINTS
-# The constraints are the ones the layout wrote after its clock tree, with every
-# port budget resolved, so they need nothing of this project to be read.
+# NETLISTS
+# The second netlist carries the supply connections, for the chip's LVS.
 write_verilog $out_dir/$top.v
-file copy -force $sdc_file $out_dir/$top.sdc
+write_verilog -include_pwr_gnd $out_dir/$top.pg.v
+
+# ABSTRACT
+# The slice hands on the abstract that the top was built against, which its route
+# stage wrote, so only a level that names ABSTRACT_LEF writes one here.
+if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+}
 
 # PARASITICS
-# The kit has one set of extraction rules, which serves every corner.
+# The kit has one set of extraction rules, so this one file serves SS, TT and FF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$top.spef
