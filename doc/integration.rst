@@ -330,8 +330,8 @@ gives the commit of the checkout that wrote it and the sum of every file.
      - Written by
    * - ``LEVEL.gds``
      - Routed layout with the kit's cell layouts merged. The kit draws no SRAM or
-       register file, so each stands as its LEF pins. The engine's holds the slice's
-       own GDS in its four placements
+       register file, so each stands as an empty cell named after its master, placed
+       and oriented. The engine's holds the slice's own GDS in its four placements
      - The stream after the slice's route stage and the engine's final stage
    * - ``LEVEL.lef``
      - Abstract with the signal pins, the supply pins (M5 straps for the slice, M9
@@ -359,8 +359,8 @@ gives the commit of the checkout that wrote it and the sum of every file.
        budget resolved to a number against a named register's clock pin
      - The slice's clock tree stage and the engine's final stage
 
-The chip must not change the layout inside the outline, and only replaces the SRAM and
-register file cells by their drawn layouts under the same names. It must not
+The chip must not change the layout inside the outline, and only fills the empty SRAM
+and register file cells with their drawn layouts under the same names. It must not
 re-stitch or reorder the scan chains, whose order the netlist fixes, and must not put the
 pass-through stages or the reset synchronizers on a chain.
 It must keep the pins where the abstract has them. The timing views already hold the
