@@ -245,10 +245,11 @@ is tested from its own ports.
 Power
 -----
 
-We assume a flip-chip bump array with a 50 um pitch for each rail. VDD bumps stand at
-x = 15 + 50i and y = 10.5 + 50j um over the engine, and VSS bumps 25 um away in both
-directions, at x = 40 + 50i and y = 35.5 + 50j um. Each bump is a 16 um pad that lands on
-the M9 straps of its rail beneath it.
+We assume a flip-chip bump array with a 50 um pitch for each rail. The 36 VDD bumps
+stand at x = 15 + 50i and y = 10.5 + 50j um (i = 0 to 8, j = 0 to 3), and the 32 VSS
+bumps 25 um away in both directions, at x = 40 + 50i and y = 35.5 + 50j um (i = 0 to 7).
+Each bump is a 16 um pad that lands on the M9 straps of its rail beneath it. The
+engine's IR drop was analysed with these bumps as its sources.
 
 - M9 carries vertical straps 3.2 um wide, VDD and VSS 2.2 um apart in pairs at a
   10.8 um pitch, over the whole die. They are the engine's supply pins.
