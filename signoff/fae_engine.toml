@@ -17,89 +17,71 @@ sdc = ["constraints/fae_engine.shift.sdc"]
 
 # POWER
 # Bumps stand over the die on a 50 um grid for each rail, a usual pitch for a fine flip-chip
-# array, with the VSS grid offset by 25 um in x and y from the VDD grid (10.5 to 160.5 um and
-# 35.5 to 185.5 um in y). Each bump is a 16 um pad that lands on the M9 straps of its rail
-# under it, so it is given as points on those straps at its centre and 6 um to either side.
+# array, with the VSS grid offset by 25 um in x and y from the VDD grid. Each bump is a 16 um
+# pad that lands on the M9 straps of its rail wholly under it, so it is given as points on
+# those straps at its centre and 6 um to either side. The lists are written by
+# flow/fae_engine/bump_sources.py from the routed DEF.
 [power]
 sources.VDD = [
   ["M9", 9.344, 4.5], ["M9", 9.344, 10.5], ["M9", 9.344, 16.5], ["M9", 20.144, 4.5],
-  ["M9", 20.144, 10.5], ["M9", 20.144, 16.5], ["M9", 63.344, 4.5], ["M9", 63.344, 10.5],
-  ["M9", 63.344, 16.5], ["M9", 117.344, 4.5], ["M9", 117.344, 10.5], ["M9", 117.344, 16.5],
-  ["M9", 160.544, 4.5], ["M9", 160.544, 10.5], ["M9", 160.544, 16.5], ["M9", 171.344, 4.5],
-  ["M9", 171.344, 10.5], ["M9", 171.344, 16.5], ["M9", 214.544, 4.5], ["M9", 214.544, 10.5],
-  ["M9", 214.544, 16.5], ["M9", 257.744, 4.5], ["M9", 257.744, 10.5], ["M9", 257.744, 16.5],
-  ["M9", 268.544, 4.5], ["M9", 268.544, 10.5], ["M9", 268.544, 16.5], ["M9", 311.744, 4.5],
-  ["M9", 311.744, 10.5], ["M9", 311.744, 16.5], ["M9", 322.544, 4.5], ["M9", 322.544, 10.5],
-  ["M9", 322.544, 16.5], ["M9", 365.744, 4.5], ["M9", 365.744, 10.5], ["M9", 365.744, 16.5],
-  ["M9", 408.944, 4.5], ["M9", 408.944, 10.5], ["M9", 408.944, 16.5], ["M9", 419.744, 4.5],
-  ["M9", 419.744, 10.5], ["M9", 419.744, 16.5], ["M9", 9.344, 54.5], ["M9", 9.344, 60.5],
+  ["M9", 20.144, 10.5], ["M9", 20.144, 16.5], ["M9", 9.344, 54.5], ["M9", 9.344, 60.5],
   ["M9", 9.344, 66.5], ["M9", 20.144, 54.5], ["M9", 20.144, 60.5], ["M9", 20.144, 66.5],
-  ["M9", 63.344, 54.5], ["M9", 63.344, 60.5], ["M9", 63.344, 66.5], ["M9", 117.344, 54.5],
-  ["M9", 117.344, 60.5], ["M9", 117.344, 66.5], ["M9", 160.544, 54.5], ["M9", 160.544, 60.5],
-  ["M9", 160.544, 66.5], ["M9", 171.344, 54.5], ["M9", 171.344, 60.5], ["M9", 171.344, 66.5],
-  ["M9", 214.544, 54.5], ["M9", 214.544, 60.5], ["M9", 214.544, 66.5], ["M9", 257.744, 54.5],
-  ["M9", 257.744, 60.5], ["M9", 257.744, 66.5], ["M9", 268.544, 54.5], ["M9", 268.544, 60.5],
-  ["M9", 268.544, 66.5], ["M9", 311.744, 54.5], ["M9", 311.744, 60.5], ["M9", 311.744, 66.5],
-  ["M9", 322.544, 54.5], ["M9", 322.544, 60.5], ["M9", 322.544, 66.5], ["M9", 365.744, 54.5],
-  ["M9", 365.744, 60.5], ["M9", 365.744, 66.5], ["M9", 408.944, 54.5], ["M9", 408.944, 60.5],
-  ["M9", 408.944, 66.5], ["M9", 419.744, 54.5], ["M9", 419.744, 60.5], ["M9", 419.744, 66.5],
   ["M9", 9.344, 104.5], ["M9", 9.344, 110.5], ["M9", 9.344, 116.5], ["M9", 20.144, 104.5],
-  ["M9", 20.144, 110.5], ["M9", 20.144, 116.5], ["M9", 63.344, 104.5], ["M9", 63.344, 110.5],
-  ["M9", 63.344, 116.5], ["M9", 117.344, 104.5], ["M9", 117.344, 110.5], ["M9", 117.344, 116.5],
-  ["M9", 160.544, 104.5], ["M9", 160.544, 110.5], ["M9", 160.544, 116.5], ["M9", 171.344, 104.5],
-  ["M9", 171.344, 110.5], ["M9", 171.344, 116.5], ["M9", 214.544, 104.5], ["M9", 214.544, 110.5],
-  ["M9", 214.544, 116.5], ["M9", 257.744, 104.5], ["M9", 257.744, 110.5], ["M9", 257.744, 116.5],
-  ["M9", 268.544, 104.5], ["M9", 268.544, 110.5], ["M9", 268.544, 116.5], ["M9", 311.744, 104.5],
-  ["M9", 311.744, 110.5], ["M9", 311.744, 116.5], ["M9", 322.544, 104.5], ["M9", 322.544, 110.5],
-  ["M9", 322.544, 116.5], ["M9", 365.744, 104.5], ["M9", 365.744, 110.5], ["M9", 365.744, 116.5],
-  ["M9", 408.944, 104.5], ["M9", 408.944, 110.5], ["M9", 408.944, 116.5], ["M9", 419.744, 104.5],
-  ["M9", 419.744, 110.5], ["M9", 419.744, 116.5], ["M9", 9.344, 154.5], ["M9", 9.344, 160.5],
+  ["M9", 20.144, 110.5], ["M9", 20.144, 116.5], ["M9", 9.344, 154.5], ["M9", 9.344, 160.5],
   ["M9", 9.344, 166.5], ["M9", 20.144, 154.5], ["M9", 20.144, 160.5], ["M9", 20.144, 166.5],
-  ["M9", 63.344, 154.5], ["M9", 63.344, 160.5], ["M9", 63.344, 166.5], ["M9", 117.344, 154.5],
-  ["M9", 117.344, 160.5], ["M9", 117.344, 166.5], ["M9", 160.544, 154.5], ["M9", 160.544, 160.5],
-  ["M9", 160.544, 166.5], ["M9", 171.344, 154.5], ["M9", 171.344, 160.5], ["M9", 171.344, 166.5],
-  ["M9", 214.544, 154.5], ["M9", 214.544, 160.5], ["M9", 214.544, 166.5], ["M9", 257.744, 154.5],
-  ["M9", 257.744, 160.5], ["M9", 257.744, 166.5], ["M9", 268.544, 154.5], ["M9", 268.544, 160.5],
-  ["M9", 268.544, 166.5], ["M9", 311.744, 154.5], ["M9", 311.744, 160.5], ["M9", 311.744, 166.5],
-  ["M9", 322.544, 154.5], ["M9", 322.544, 160.5], ["M9", 322.544, 166.5], ["M9", 365.744, 154.5],
-  ["M9", 365.744, 160.5], ["M9", 365.744, 166.5], ["M9", 408.944, 154.5], ["M9", 408.944, 160.5],
+  ["M9", 63.344, 4.5], ["M9", 63.344, 10.5], ["M9", 63.344, 16.5], ["M9", 63.344, 54.5],
+  ["M9", 63.344, 60.5], ["M9", 63.344, 66.5], ["M9", 63.344, 104.5], ["M9", 63.344, 110.5],
+  ["M9", 63.344, 116.5], ["M9", 63.344, 154.5], ["M9", 63.344, 160.5], ["M9", 63.344, 166.5],
+  ["M9", 117.344, 4.5], ["M9", 117.344, 10.5], ["M9", 117.344, 16.5], ["M9", 117.344, 54.5],
+  ["M9", 117.344, 60.5], ["M9", 117.344, 66.5], ["M9", 117.344, 104.5], ["M9", 117.344, 110.5],
+  ["M9", 117.344, 116.5], ["M9", 117.344, 154.5], ["M9", 117.344, 160.5], ["M9", 117.344, 166.5],
+  ["M9", 160.544, 4.5], ["M9", 160.544, 10.5], ["M9", 160.544, 16.5], ["M9", 160.544, 54.5],
+  ["M9", 160.544, 60.5], ["M9", 160.544, 66.5], ["M9", 160.544, 104.5], ["M9", 160.544, 110.5],
+  ["M9", 160.544, 116.5], ["M9", 160.544, 154.5], ["M9", 160.544, 160.5], ["M9", 160.544, 166.5],
+  ["M9", 214.544, 4.5], ["M9", 214.544, 10.5], ["M9", 214.544, 16.5], ["M9", 214.544, 54.5],
+  ["M9", 214.544, 60.5], ["M9", 214.544, 66.5], ["M9", 214.544, 104.5], ["M9", 214.544, 110.5],
+  ["M9", 214.544, 116.5], ["M9", 214.544, 154.5], ["M9", 214.544, 160.5], ["M9", 214.544, 166.5],
+  ["M9", 268.544, 4.5], ["M9", 268.544, 10.5], ["M9", 268.544, 16.5], ["M9", 268.544, 54.5],
+  ["M9", 268.544, 60.5], ["M9", 268.544, 66.5], ["M9", 268.544, 104.5], ["M9", 268.544, 110.5],
+  ["M9", 268.544, 116.5], ["M9", 268.544, 154.5], ["M9", 268.544, 160.5], ["M9", 268.544, 166.5],
+  ["M9", 311.744, 4.5], ["M9", 311.744, 10.5], ["M9", 311.744, 16.5], ["M9", 311.744, 54.5],
+  ["M9", 311.744, 60.5], ["M9", 311.744, 66.5], ["M9", 311.744, 104.5], ["M9", 311.744, 110.5],
+  ["M9", 311.744, 116.5], ["M9", 311.744, 154.5], ["M9", 311.744, 160.5], ["M9", 311.744, 166.5],
+  ["M9", 365.744, 4.5], ["M9", 365.744, 10.5], ["M9", 365.744, 16.5], ["M9", 365.744, 54.5],
+  ["M9", 365.744, 60.5], ["M9", 365.744, 66.5], ["M9", 365.744, 104.5], ["M9", 365.744, 110.5],
+  ["M9", 365.744, 116.5], ["M9", 365.744, 154.5], ["M9", 365.744, 160.5], ["M9", 365.744, 166.5],
+  ["M9", 408.944, 4.5], ["M9", 408.944, 10.5], ["M9", 408.944, 16.5], ["M9", 419.744, 4.5],
+  ["M9", 419.744, 10.5], ["M9", 419.744, 16.5], ["M9", 408.944, 54.5], ["M9", 408.944, 60.5],
+  ["M9", 408.944, 66.5], ["M9", 419.744, 54.5], ["M9", 419.744, 60.5], ["M9", 419.744, 66.5],
+  ["M9", 408.944, 104.5], ["M9", 408.944, 110.5], ["M9", 408.944, 116.5], ["M9", 419.744, 104.5],
+  ["M9", 419.744, 110.5], ["M9", 419.744, 116.5], ["M9", 408.944, 154.5], ["M9", 408.944, 160.5],
   ["M9", 408.944, 166.5], ["M9", 419.744, 154.5], ["M9", 419.744, 160.5], ["M9", 419.744, 166.5],
 ]
 
 sources.VSS = [
-  ["M9", 36.344, 29.5], ["M9", 36.344, 35.5], ["M9", 36.344, 41.5], ["M9", 47.144, 29.5],
-  ["M9", 47.144, 35.5], ["M9", 47.144, 41.5], ["M9", 90.344, 29.5], ["M9", 90.344, 35.5],
-  ["M9", 90.344, 41.5], ["M9", 133.544, 29.5], ["M9", 133.544, 35.5], ["M9", 133.544, 41.5],
-  ["M9", 144.344, 29.5], ["M9", 144.344, 35.5], ["M9", 144.344, 41.5], ["M9", 187.544, 29.5],
-  ["M9", 187.544, 35.5], ["M9", 187.544, 41.5], ["M9", 241.544, 29.5], ["M9", 241.544, 35.5],
-  ["M9", 241.544, 41.5], ["M9", 284.744, 29.5], ["M9", 284.744, 35.5], ["M9", 284.744, 41.5],
-  ["M9", 295.544, 29.5], ["M9", 295.544, 35.5], ["M9", 295.544, 41.5], ["M9", 338.744, 29.5],
-  ["M9", 338.744, 35.5], ["M9", 338.744, 41.5], ["M9", 392.744, 29.5], ["M9", 392.744, 35.5],
-  ["M9", 392.744, 41.5], ["M9", 36.344, 79.5], ["M9", 36.344, 85.5], ["M9", 36.344, 91.5],
-  ["M9", 47.144, 79.5], ["M9", 47.144, 85.5], ["M9", 47.144, 91.5], ["M9", 90.344, 79.5],
-  ["M9", 90.344, 85.5], ["M9", 90.344, 91.5], ["M9", 133.544, 79.5], ["M9", 133.544, 85.5],
-  ["M9", 133.544, 91.5], ["M9", 144.344, 79.5], ["M9", 144.344, 85.5], ["M9", 144.344, 91.5],
-  ["M9", 187.544, 79.5], ["M9", 187.544, 85.5], ["M9", 187.544, 91.5], ["M9", 241.544, 79.5],
-  ["M9", 241.544, 85.5], ["M9", 241.544, 91.5], ["M9", 284.744, 79.5], ["M9", 284.744, 85.5],
-  ["M9", 284.744, 91.5], ["M9", 295.544, 79.5], ["M9", 295.544, 85.5], ["M9", 295.544, 91.5],
-  ["M9", 338.744, 79.5], ["M9", 338.744, 85.5], ["M9", 338.744, 91.5], ["M9", 392.744, 79.5],
-  ["M9", 392.744, 85.5], ["M9", 392.744, 91.5], ["M9", 36.344, 129.5], ["M9", 36.344, 135.5],
-  ["M9", 36.344, 141.5], ["M9", 47.144, 129.5], ["M9", 47.144, 135.5], ["M9", 47.144, 141.5],
-  ["M9", 90.344, 129.5], ["M9", 90.344, 135.5], ["M9", 90.344, 141.5], ["M9", 133.544, 129.5],
-  ["M9", 133.544, 135.5], ["M9", 133.544, 141.5], ["M9", 144.344, 129.5], ["M9", 144.344, 135.5],
-  ["M9", 144.344, 141.5], ["M9", 187.544, 129.5], ["M9", 187.544, 135.5], ["M9", 187.544, 141.5],
-  ["M9", 241.544, 129.5], ["M9", 241.544, 135.5], ["M9", 241.544, 141.5], ["M9", 284.744, 129.5],
-  ["M9", 284.744, 135.5], ["M9", 284.744, 141.5], ["M9", 295.544, 129.5], ["M9", 295.544, 135.5],
-  ["M9", 295.544, 141.5], ["M9", 338.744, 129.5], ["M9", 338.744, 135.5], ["M9", 338.744, 141.5],
-  ["M9", 392.744, 129.5], ["M9", 392.744, 135.5], ["M9", 392.744, 141.5], ["M9", 36.344, 179.5],
-  ["M9", 36.344, 185.5], ["M9", 36.344, 191.5], ["M9", 47.144, 179.5], ["M9", 47.144, 185.5],
-  ["M9", 47.144, 191.5], ["M9", 90.344, 179.5], ["M9", 90.344, 185.5], ["M9", 90.344, 191.5],
-  ["M9", 133.544, 179.5], ["M9", 133.544, 185.5], ["M9", 133.544, 191.5], ["M9", 144.344, 179.5],
-  ["M9", 144.344, 185.5], ["M9", 144.344, 191.5], ["M9", 187.544, 179.5], ["M9", 187.544, 185.5],
-  ["M9", 187.544, 191.5], ["M9", 241.544, 179.5], ["M9", 241.544, 185.5], ["M9", 241.544, 191.5],
-  ["M9", 284.744, 179.5], ["M9", 284.744, 185.5], ["M9", 284.744, 191.5], ["M9", 295.544, 179.5],
-  ["M9", 295.544, 185.5], ["M9", 295.544, 191.5], ["M9", 338.744, 179.5], ["M9", 338.744, 185.5],
-  ["M9", 338.744, 191.5], ["M9", 392.744, 179.5], ["M9", 392.744, 185.5], ["M9", 392.744, 191.5],
+  ["M9", 36.344, 29.5], ["M9", 36.344, 35.5], ["M9", 36.344, 41.5], ["M9", 36.344, 79.5],
+  ["M9", 36.344, 85.5], ["M9", 36.344, 91.5], ["M9", 36.344, 129.5], ["M9", 36.344, 135.5],
+  ["M9", 36.344, 141.5], ["M9", 90.344, 29.5], ["M9", 90.344, 35.5], ["M9", 90.344, 41.5],
+  ["M9", 90.344, 79.5], ["M9", 90.344, 85.5], ["M9", 90.344, 91.5], ["M9", 90.344, 129.5],
+  ["M9", 90.344, 135.5], ["M9", 90.344, 141.5], ["M9", 133.544, 29.5], ["M9", 133.544, 35.5],
+  ["M9", 133.544, 41.5], ["M9", 144.344, 29.5], ["M9", 144.344, 35.5], ["M9", 144.344, 41.5],
+  ["M9", 133.544, 79.5], ["M9", 133.544, 85.5], ["M9", 133.544, 91.5], ["M9", 144.344, 79.5],
+  ["M9", 144.344, 85.5], ["M9", 144.344, 91.5], ["M9", 133.544, 129.5], ["M9", 133.544, 135.5],
+  ["M9", 133.544, 141.5], ["M9", 144.344, 129.5], ["M9", 144.344, 135.5], ["M9", 144.344, 141.5],
+  ["M9", 187.544, 29.5], ["M9", 187.544, 35.5], ["M9", 187.544, 41.5], ["M9", 187.544, 79.5],
+  ["M9", 187.544, 85.5], ["M9", 187.544, 91.5], ["M9", 187.544, 129.5], ["M9", 187.544, 135.5],
+  ["M9", 187.544, 141.5], ["M9", 241.544, 29.5], ["M9", 241.544, 35.5], ["M9", 241.544, 41.5],
+  ["M9", 241.544, 79.5], ["M9", 241.544, 85.5], ["M9", 241.544, 91.5], ["M9", 241.544, 129.5],
+  ["M9", 241.544, 135.5], ["M9", 241.544, 141.5], ["M9", 284.744, 29.5], ["M9", 284.744, 35.5],
+  ["M9", 284.744, 41.5], ["M9", 295.544, 29.5], ["M9", 295.544, 35.5], ["M9", 295.544, 41.5],
+  ["M9", 284.744, 79.5], ["M9", 284.744, 85.5], ["M9", 284.744, 91.5], ["M9", 295.544, 79.5],
+  ["M9", 295.544, 85.5], ["M9", 295.544, 91.5], ["M9", 284.744, 129.5], ["M9", 284.744, 135.5],
+  ["M9", 284.744, 141.5], ["M9", 295.544, 129.5], ["M9", 295.544, 135.5], ["M9", 295.544, 141.5],
+  ["M9", 338.744, 29.5], ["M9", 338.744, 35.5], ["M9", 338.744, 41.5], ["M9", 338.744, 79.5],
+  ["M9", 338.744, 85.5], ["M9", 338.744, 91.5], ["M9", 338.744, 129.5], ["M9", 338.744, 135.5],
+  ["M9", 338.744, 141.5], ["M9", 392.744, 29.5], ["M9", 392.744, 35.5], ["M9", 392.744, 41.5],
+  ["M9", 392.744, 79.5], ["M9", 392.744, 85.5], ["M9", 392.744, 91.5], ["M9", 392.744, 129.5],
+  ["M9", 392.744, 135.5], ["M9", 392.744, 141.5],
 ]
 
 # HARDENED SLICE

@@ -10,11 +10,11 @@ source $platform_dir/setRC.tcl
 # DIE, ROWS AND TRACKS
 # The core holds the slices and starts on a whole row and site, so the rails meet the M2
 # track pattern.
-set die_width 430.0
-set die_height 196.0
+set die_width 440.0
+set die_height 178.0
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area {1.944 1.89 428.058 194.13}
+  -core_area {1.944 1.89 438.048 176.04}
 source $platform_dir/openRoad/make_tracks.tcl
 
 # SCAN FLOPS
@@ -27,10 +27,10 @@ source $flow_dir/../common/scan_swap.tcl
 # Every orientation puts the slice's ports on the spine and its macro row on a die edge.
 set block [ord::get_db_block]
 foreach {name x y orient} {
-  u_slice0   2 104 R0
+  u_slice0   2  95 R0
   u_slice1   2   2 MX
-  u_slice2 246 104 MY
-  u_slice3 246   2 R180
+  u_slice2 251  95 MY
+  u_slice3 251   2 R180
 } {
   if {[$block findInst $name] eq "NULL"} {
     error "floorplan: no slice instance $name"
@@ -58,20 +58,20 @@ if {[llength $key_macros] != 4 || [llength $queue_macros] != 4} {
 
 # key table, two facing columns with the merge between them
 foreach name $key_macros {x y orient} {
-  187.00 103.50 MY
-  187.00  60.50 MY
-  226.28 103.50 R0
-  226.28  60.50 R0
+  192.00 103.50 MY
+  192.00  60.50 MY
+  231.28 103.50 R0
+  231.28  60.50 R0
 } {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
 # export queue, two facing pairs stacked on the south edge
 foreach name $queue_macros {x y orient} {
-  187.00  2.16 MY
-  205.64  2.16 R0
-  187.00 30.66 MY
-  205.64 30.66 R0
+  192.00  2.16 MY
+  210.64  2.16 R0
+  192.00 30.66 MY
+  210.64 30.66 R0
 } {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
@@ -103,14 +103,14 @@ proc stage_flops {cells} {
 # delay cells a bit at the fast corner), which otherwise stand outside and route
 # each bit three times through the region's edge.
 set dbu [$block getDbUnitsPerMicron]
-set channel_bottom 92.04
-set channel_top 104.016
+set channel_bottom 83.04
+set channel_top 95.016
 set stage_length 80.0
 foreach {name cells x0 x1} [list \
   pass_west [stage_flops [get_fanout -from [get_ports pass_in*] -endpoints_only -only_cells]] \
     1.944 [expr {1.944 + $stage_length}] \
   pass_east [stage_flops [get_fanin -to [get_ports pass_out*] -startpoints_only -only_cells]] \
-    [expr {428.058 - $stage_length}] 428.058] {
+    [expr {438.048 - $stage_length}] 438.048] {
   if {[llength $cells] != 544} {
     error "floorplan: $name holds [llength $cells] flops, not 544"
   }
@@ -125,6 +125,15 @@ foreach {name cells x0 x1} [list \
   }
   puts "floorplan: [llength $cells] flops in $name"
 }
+
+# The bus's repeaters stand in one 60 um piece of the east channel beside the spine, about
+# 200 um from the first stage and 100 um from the second.
+set repeater_left [expr {[[[$block findInst u_slice3] getBBox] xMin] / double($dbu) + 1.0}]
+set region [odb::dbRegion_create $block pass_middle]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($repeater_left * $dbu)}] [expr {round($channel_bottom * $dbu)}] \
+  [expr {round(($repeater_left + 60.0) * $dbu)}] [expr {round($channel_top * $dbu)}]
+odb::dbGroup_create $region pass_middle
 
 # PINS
 # The parser bus keeps its bit order on M6 tracks at mid-height, one track a bit, at both
@@ -141,11 +150,11 @@ for {set bit 0} {$bit < $bus_width} {incr bit} {
 }
 
 # lanes, timebase and core clock over the distributor
-set_io_pin_constraint -region top:188-242 -pin_names \
+set_io_pin_constraint -region top:193-247 -pin_names \
   [concat [get_ports {upd0_* upd1_*}] [get_ports {epoch_tick clk_core rst_core_n}]]
 
 # export, bus slave, scan and fabric clock over the south of the spine
-set_io_pin_constraint -region bottom:188-242 -pin_names \
+set_io_pin_constraint -region bottom:193-247 -pin_names \
   [get_ports {exp_* ahb_* scan_* clk_fab rst_fab_n}]
 
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2

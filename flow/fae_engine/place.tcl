@@ -65,12 +65,121 @@ if {[llength $chain_faults] > 0} {
 # Every port meets a buffer, so the chip sees one known driver and load at each pin.
 buffer_ports -inputs -outputs
 
+# The bus's port buffers join their stage's region, between the flops and the die edge.
+# Left out, the legalizer keeps them west of the east region, 80 um from their pins.
+foreach {name pattern} {pass_west pass_in* pass_east pass_out*} {
+  set region [$block findRegion $name]
+  set group [$block findGroup $name]
+  set joined 0
+  foreach port [get_ports $pattern] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+      set buffer [$iterm getInst]
+      if {[$buffer getRegion] eq "NULL"} {
+        $region addInst $buffer
+        $group addInst $buffer
+        incr joined
+      }
+    }
+  }
+  puts "place: $joined port buffers joined $name"
+}
+
+# PASS-THROUGH WIRES
+# Placement estimates every wire at the layers' mean resistance, so timing-driven placement
+# strings five or six small buffers along each bus bit, 3,000 cells that crowd the channels.
+# On M6 (11.9 ohm and 0.18 fF a micron) a 200 um stretch from a BUFx12f is some 50 ps. Each
+# bit therefore gets a BUFx12f beside its first stage flop and one repeater in the east
+# channel, an inverter where the buffers taken off had inverted, and these nets are left as
+# they are until repair can read the global routes.
+# Returns the bit's source net and whether the buffers taken off it inverted.
+proc bus_source {iterm} {
+  set net [$iterm getNet]
+  $iterm disconnect
+  set inverted 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "place: no driver on [$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master] || [llength [$net getITerms]] != 1} {
+      return [list $net [expr {$inverted % 2}]]
+    }
+    if {[string match INV* $master]} {
+      incr inverted
+    }
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+set bus_nets {}
+set drive_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set invert_master [[ord::get_db] findMaster INVx11_ASAP7_75t_R]
+set middle_region [$block findRegion pass_middle]
+set middle_group [$block findGroup pass_middle]
+set west_region [$block findRegion pass_west]
+set west_group [$block findGroup pass_west]
+set middle_box [lindex [$middle_region getBoundaries] 0]
+set bit 0
+foreach flop [[$block findRegion pass_east] getRegionInsts] {
+  if {![string match DFF* [[$flop getMaster] getName]]} {
+    continue
+  }
+  set sink [$flop findITerm D]
+  lassign [bus_source $sink] source_net inverted
+  set source [$source_net getFirstOutput]
+
+  set driver [odb::dbInst_create $block $drive_master pass_drive_$bit]
+  set drive_net [odb::dbNet_create $block pass_drive_$bit]
+  [$driver findITerm A] connect $source_net
+  [$driver findITerm Y] connect $drive_net
+  lassign [[$source getInst] getLocation] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  $west_region addInst $driver
+  $west_group addInst $driver
+
+  set repeater [odb::dbInst_create $block [expr {$inverted ? $invert_master : $drive_master}] pass_repeat_$bit]
+  set repeat_net [odb::dbNet_create $block pass_repeat_$bit]
+  [$repeater findITerm A] connect $drive_net
+  [$repeater findITerm Y] connect $repeat_net
+  $sink connect $repeat_net
+  lassign [$flop getLocation] x y
+  $repeater setLocation [expr {([$middle_box xMin] + [$middle_box xMax]) / 2}] $y
+  $repeater setPlacementStatus PLACED
+  $middle_region addInst $repeater
+  $middle_group addInst $repeater
+
+  lappend bus_nets [$drive_net getName] [$repeat_net getName]
+  incr bit
+}
+if {$bit != 544} {
+  error "place: $bit bus bits rebuffered, not 544"
+}
+global_connect
+set_dont_touch $bus_nets
+puts "place: 544 bus bits with one driver and one repeater each"
+
+# SCAN ENABLE TREE
+# The enable reaches the four slices and some 7,000 scan flops and clock gates in the spine
+# and channels. Its tree replaces what placement buffered, from the port down, with leaves of
+# 20 loads at most within 40 um, so that it meets the slew limit at SS with the routed wires'
+# margin.
+source $flow_dir/../common/fanout_tree.tcl
+build_fanout_tree scan_en {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 20 40
+
 # REPAIR AND LEGALIZATION
-# The scan enable and test mode are constants in the functional constraints, and
-# repair would leave their nets, some 8,000 loads, without a buffer tree.
+# The scan enable and test mode are constants in both modes' constraints, so repair would
+# pass their nets by. The case analysis is lifted for the design-rule repair alone, with a
+# margin for the wires to come, and restored before any timing repair.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
+read_constraints
 detailed_placement
 check_placement -verbose
 

@@ -64,8 +64,9 @@ foreach slice {u_slice0 u_slice2} {
 # M8 carries no signal either, so its pairs stand at half the M9 pitch, 1.0 um apart as
 # the layer's wide-metal spacing asks, because the spreading from the bump straps over M8
 # made most of the drop at the spine's register files (21.5 mV with pairs at 10.8 um).
-set band_bottom 74.0
-set band_top 122.0
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
+set band_bottom [expr {$die_middle - 24.0}]
+set band_top [expr {$die_middle + 24.0}]
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set m8_width 1.6
 set m8_spacing 1.0
@@ -99,13 +100,14 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 # CHANNEL STRAPS
 # The slices' M5 pins stop 0.53 um inside their outline, so the channels' M5 straps cannot meet
-# them end to end. One narrow M8 pair runs along the channels' centre line instead, with stacks
-# onto their M5 straps, and on across the spine, whose rows in the band it feeds from the middle.
-# It costs the bus about 1.2 um of M6 at mid-height.
+# them end to end. An M8 pair of the mesh's width runs along the channels' centre line instead,
+# with stacks onto every M5 strap of the channels and the spine, so the stage flops and the
+# bus's port buffers draw from the M9 straps that cross it. The stacks' M6 landings cost the
+# bus 1.2 um of M6 at mid-height, and its tracks pass above and below them.
 set channel_middle [expr {([[[$block findInst u_slice1] getBBox] yMax] \
   + [[[$block findInst u_slice0] getBBox] yMin]) / 2.0 / $dbu}]
-set channel_strap_width 0.4
-set channel_strap_spacing 0.8
+set channel_strap_width $m8_width
+set channel_strap_spacing $m8_spacing
 set window_bottom [expr {$channel_middle - $channel_strap_width - $channel_strap_spacing / 2 - 0.4}]
 set window_top [expr {$channel_middle + $channel_strap_width + $channel_strap_spacing / 2 + 0.4}]
 add_pdn_stripe -grid top -layer M8 -width $channel_strap_width -spacing $channel_strap_spacing \

@@ -16,6 +16,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING REPAIR
+# The bus wires are repaired only from here on, where their parasitics come from their routes.
+unset_dont_touch [get_nets {pass_drive_* pass_repeat_*}]
 set hold_margin [flow_setting HOLD_SLACK_MARGIN 10]
 repair_design
 repair_timing -setup
