@@ -162,7 +162,7 @@ gds-engine: $(ENGINE_PNR)/final.gds
 $(ENGINE_PNR)/1_floorplan.sha256: $(ENGINE_SYNTH)/synth.v $(SLICE_VIEWS) FORCE
 	$(call content_sum,$< $(SLICE_VIEWS) constraints/fae_engine.func.sdc constraints/fae_engine.shift.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS_fae_engine))
 $(ENGINE_PNR)/2_place.sha256: $(ENGINE_PNR)/1_floorplan.sha256 FORCE
-	$(call content_sum,$< flow/common/gate_checks.tcl flow/fae_engine/place.tcl,)
+	$(call content_sum,$< flow/common/gate_checks.tcl flow/common/fanout_tree.tcl flow/fae_engine/place.tcl,)
 $(ENGINE_PNR)/3_cts.sha256: $(ENGINE_PNR)/2_place.sha256 FORCE
 	$(call content_sum,$< flow/fae_engine/cts.tcl,)
 $(ENGINE_PNR)/4_route.sha256: $(ENGINE_PNR)/3_cts.sha256 FORCE
