@@ -150,3 +150,24 @@ scheme = "other"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, so the resets follow their pins in a test"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "fae_command_unit"
+text = ["if (upd_carry[3]) begin"]
+reason = "UPD_COUNT's top byte first counts after 2^24 accepted updates, 8.4 million cycles at two a cycle, which no bench run reaches; the carries into both middle bytes are covered and the top byte is the same logic"
+
+[[coverage.exclude]]
+module = "fae_slice_merge"
+text = ["bytes_new = bytes_sum[48] ?", "packets_new = packets_sum[24] ?"]
+reason = "the packet sum saturates after 266,305 updates of 63 packets to one flow in one epoch, over 530,000 cycles at a slice's rate of one update every two cycles, which the slice testbench's saturate run covers; the byte sum needs about 2^32 updates and no run reaches it"
+
+[[coverage.exclude]]
+module = "fae_update_queue"
+text = ["pop_close_kept = head_close[5] ?", "pop_close_added = head_plus_over ?", "pop_rest_kept = head_close[5] ?", "pop_rest_added = head_plus_over ?"]
+reason = "an entry's close count reaches 31 only if the entry stays queued for 31 epoch ends with no write behind it, but once writes stop a queue of eight drains at one entry every two cycles; one-tick epochs ending every cycle against a full queue give at most 14 (epoch_close run)"
+
+[[coverage.exclude]]
+module = "fae_update_queue"
+text = ["lone_close_kept = (pending > 9'd31) ?", "lone_close_added = (pending_plus > 9'd31) ?", "pending_left_kept = (pending > 9'd31) ?", "pending_left_added = (pending_plus > 9'd31) ?", "pending_left = ~ready_seen ?", "(close_on_pending ? (pending_plus == 9'd0) : ~pending_any);"]
+reason = "lone ends are owed ahead of an entry only from an entry's close count above 31, which no input reaches, or from ends that arrive while the slice is not ready; a slice is not ready only for its sweep of about 265 cycles after a core reset, and the first epoch end comes at least 2,048 ticks after the release, because EPOCH_LEN resets to 2048 and a new length applies from the next end"

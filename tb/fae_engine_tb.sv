@@ -1064,6 +1064,24 @@ module fae_engine_tb;
     reg_read(REG_OVR_COUNT, cnt2);
     if (cnt2[15:0] < cnt[15:0] + m.ovr_eoe || cnt2[15:0] > cnt[15:0] + SLICES * m.ovr_eoe)
       `FAIL($sformatf("OVR_COUNT went from %0d to %0d over %0d overrun end records", cnt[15:0], cnt2[15:0], m.ovr_eoe))
+
+    // one-tick epochs at full load abandon scans in most epochs, until OVR_COUNT saturates
+    reg_write(REG_EPOCH_LEN, 1);
+    end_epochs(1, 1'b0);
+    set_traffic(TR_SPREAD, 100);
+    tick_mode = TK_EVERY;
+    for (int n = 0; n < 40 && cnt2[15:0] != 16'hFFFF; n++) begin
+      wait_core(2000);
+      reg_read(REG_OVR_COUNT, cnt2);
+    end
+    note($sformatf("OVR_COUNT %h after %0d overrun end records", cnt2[15:0], m.ovr_eoe));
+    wait_core(500);
+    traffic = TR_IDLE;
+    tick_mode = TK_NONE;
+    end_epochs(1);
+    drain();
+    reg_read(REG_OVR_COUNT, cnt2);
+    if (cnt2 !== 32'h0000_FFFF) `FAIL($sformatf("OVR_COUNT %h after saturating, expected ffff", cnt2))
   endtask
 
   // Large values, latency saturation, key rewrite between epochs
@@ -1282,6 +1300,16 @@ module fae_engine_tb;
     reg_check(REG_EPOCH_LEN, "EPOCH_LEN upper bits");
     drain();
 
+    // a length above 4095 takes the upper half of the tick count
+    reg_write(REG_EPOCH_LEN, 4100);
+    end_epochs(1);
+    tick_req = 4099;
+    wait_core(4110);
+    reg_check(REG_EPOCH_NOW, "4099 ticks into a 4100-tick epoch");
+    tick_req = 1;
+    wait_core(10);
+    reg_check(REG_EPOCH_NOW, "4100 ticks");
+
     // EPOCH_NOW write after a core reset
     ahb_write(ADDR_ARG, 32'h2BC);
     tick_hold = 1;
@@ -1360,6 +1388,18 @@ module fae_engine_tb;
     same_flow = 0;
     end_epochs(1);
     drain();
+
+    // reads of one slice while it alone exports, so that a response can reach
+    // the merge in the cycle it takes one of that slice's records
+    for (int rep = 0; rep < 3; rep++) begin
+      target_slice = rng.below(SLICES);
+      set_traffic(TR_SLICE, 100);
+      wait_core(300);
+      quiet(20);
+      end_epochs(1, 1'b0);
+      for (int n = 0; n < 6; n++) record_check(rng.below(RECORDS) * SLICES + target_slice, 1, "during the export");
+      drain();
+    end
     core_regs_check("record read end");
   endtask
 
@@ -1676,6 +1716,49 @@ module fae_engine_tb;
         if (!core_side) ahb_expect(ADDR_STATUS, 32'h0, what);
       end
 
+    // An AHB reset right after a key write's request rises, while one slice's
+    // records keep the merge reading the write's key macro, so that the request
+    // may fall while the write waits for the macro. The write must then execute
+    // whole or not at all.
+    if (!core_side) begin
+      int f = SWEEP_FLOW ^ 4;
+      logic [63:0] old_key, got;
+      key_read(f, old_key);
+      target_slice = f % SLICES;
+      for (int n = 0; n < 36; n++) begin
+        bit [63:0] key = rng.next();
+        if (n % 6 == 0) begin
+          set_traffic(TR_SLICE, 100);
+          wait_core(300);
+          quiet(20);
+          end_epochs(1, 1'b0);
+        end
+        wait_core(rng.below(8));
+        ahb_acquire();
+        m.key_write_begin(f, key, cycle);
+        ahb_write(ADDR_ARG, f);
+        ahb_write(ADDR_DATA0, key[31:0]);
+        ahb_write(ADDR_DATA1, key[63:32]);
+        ahb_write(ADDR_CMD, {28'h0, OP_KEY_WRITE});
+        #(rng.range(100, 2 * FAB_HALF_PS - 100));
+        rst_fab_n = 1'b0;
+        fab_armed = 1'b1;
+        repeat (4) @(posedge clk_fab);
+        #(rng.range(100, 2 * FAB_HALF_PS - 100));
+        rst_fab_n = 1'b1;
+        fab_release_cycle = fab_cycle;
+        cmd_wait(t1);
+        ahb_release();
+        key_read(f, got);
+        if (got !== key && got !== old_key)
+          `FAIL($sformatf("key write cut by an AHB reset left key %h, expected %h or %h", got, key, old_key))
+        if (got !== key) m.key_write_begin(f, old_key, cycle);
+        m.key_write_end(f, cycle);
+        old_key = got;
+      end
+      drain();
+    end
+
     // the engine still counts and exports
     smoke("after sweep", 1'b0);
   endtask
@@ -1760,6 +1843,17 @@ module fae_engine_tb;
       fab_regs_check($sformatf("round %0d both resets", round));
       smoke($sformatf("round %0d both resets", round), 1'b1);
     end
+
+    // in scan mode both resets follow their pins
+    scan_mode = 1'b1;
+    fork
+      core_reset_pulse(8);
+      fab_reset_pulse(4);
+    join
+    wait_core_up();
+    fab_regs_check("resets in scan mode");
+    smoke("resets in scan mode", 1'b1);
+    scan_mode = 1'b0;
   endtask
 
   // An epoch with a bin for every flow, ended with the lanes idle
