@@ -361,15 +361,17 @@ handoff-engine: $(ENGINE_PNR)/final.gds $(ENGINE_PNR)/final.odb $(ENGINE_LIBS)
 	@$(call handoff_manifest,$(HANDOFF)/fae_engine)
 
 # PICTURES
-# The layout pictures under runs/ are drawn from the routed DEFs.
+# The floorplan pictures under runs/ are drawn from the routed DEFs in an offscreen
+# session. With -exit a failing script ends the session instead of leaving it open.
+PICTURE_RUN := QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=900
+PICTURE_TOOL := openroad -no_init -no_splash -exit -gui flow/common/picture.tcl
+
 .PHONY: pictures
 pictures: runs/slice_layout.png runs/engine_layout.png
 runs/slice_layout.png: $(SLICE_PNR)/5_route.def flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 \
-	    openroad -no_init -no_splash -gui flow/common/picture.tcl > $(BUILD)/picture_slice.log 2>&1
-runs/engine_layout.png: $(ENGINE_PNR)/final.def flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 \
-	    EXTRA_LEFS=$(SLICE_PNR)/fae_slice.lef openroad -no_init -no_splash -gui flow/common/picture.tcl \
+	$(PICTURE_RUN) DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE_TOOL) > $(BUILD)/picture_slice.log 2>&1
+runs/engine_layout.png: $(ENGINE_PNR)/final.def $(SLICE_PNR)/fae_slice.lef flow/common/picture.tcl
+	$(PICTURE_RUN) DEF_FILE=$< IMAGE_FILE=$@ EXTRA_LEFS=$(SLICE_PNR)/fae_slice.lef $(PICTURE_TOOL) \
 	    > $(BUILD)/picture_engine.log 2>&1
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
