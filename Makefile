@@ -206,8 +206,14 @@ own_libs = $(wildcard $(foreach group,INVBUF AO OA SIMPLE SEQ,$(LIB_DIR)/asap7sc
 export CLOCK_SLEW_LIBS_SS = $(call own_libs,SS)
 export CLOCK_SLEW_LIBS_TT = $(call own_libs,TT)
 export CLOCK_SLEW_LIBS_FF = $(call own_libs,FF)
-export FLAT_LIBS_SS = $(call own_libs,SS)
-export FLAT_LIBS_FF = $(call own_libs,FF)
+# The kit's clock gates pass a rising clock only under a when condition that the timer
+# takes as false once scan_en is held high, so that in shift mode no gated register
+# would be clocked. The timing checks read copies without it, as sign-off does.
+GATE_LIB_DIR := $(CHECK_DIR)/lib
+gate_libs = $(patsubst $(LIB_DIR)/%,$(GATE_LIB_DIR)/%,$(filter %.lib,$(filter $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(call own_libs,$(1)))))
+flat_libs = $(filter-out $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(call own_libs,$(1))) $(call gate_libs,$(1))
+export FLAT_LIBS_SS = $(call flat_libs,SS)
+export FLAT_LIBS_FF = $(call flat_libs,FF)
 
 .PHONY: check-own check-floorplan-placed check-withdrawn check-slvt check-floorplan check-ir-sum check-clock-slew \
         check-flat-timing check-xcheck check-scan-shift check-own-selftest
@@ -249,13 +255,18 @@ check-clock-slew:
 	    status=$$?; grep "clock_slew" $(CHECK_DIR)/clock_slew.$$level.$$mode.log | tail -n 1; \
 	    [ $$status -eq 0 ] || exit 1; done; done
 
-check-flat-timing:
+$(GATE_LIB_DIR)/%.lib: $(PLATFORM_DIR).done checks/clock_gate_libs.py
+	@python3 checks/clock_gate_libs.py $(LIB_DIR)/$*.lib $@ > /dev/null
+
+# Every mode runs, so that a failure in one still shows the others.
+check-flat-timing: $(call gate_libs,SS) $(call gate_libs,FF)
 	@mkdir -p $(CHECK_DIR)
-	@for mode in $(OWN_MODES); do \
+	@failed=0; for mode in $(OWN_MODES); do \
 	    FLAT_MODE=$$mode FLAT_SDC=constraints/fae_engine.$$mode.sdc \
 	    sta -no_splash -threads $(THREADS) -exit checks/flat_timing.tcl > $(CHECK_DIR)/flat_timing.$$mode.log 2>&1; \
-	    status=$$?; grep "flat_timing" $(CHECK_DIR)/flat_timing.$$mode.log | tail -n 1; \
-	    [ $$status -eq 0 ] || exit 1; done
+	    status=$$?; grep "flat_timing $$mode" $(CHECK_DIR)/flat_timing.$$mode.log | tail -n 1; \
+	    [ $$status -eq 0 ] && grep -q "^PASS flat_timing $$mode" $(CHECK_DIR)/flat_timing.$$mode.log || failed=1; done; \
+	    exit $$failed
 
 check-scan-shift: $(PLATFORM_DIR).done
 	@for level in fae_slice fae_engine; do \
@@ -303,8 +314,15 @@ check-own-selftest: $(PLATFORM_DIR).done
 	    FLAT_PART_RUN=$(CASES)/flat_timing_part_run FLAT_PART_INSTANCES="u_slice0 u_slice1" \
 	    FLAT_LIBS_SS="$(call CASE_LIBS,SS)" FLAT_LIBS_FF="$(call CASE_LIBS,FF)" \
 	    sta -no_splash -threads 1 -exit checks/flat_timing.tcl
+	@$(EXPECT_FAIL) '^FAIL flat_timing unrouted: cannot run, at FF 2 loaded drivers have no parasitics' env FLAT_MODE=unrouted \
+	    FLAT_SDC=$(CASES)/flat_timing_relaxed.sdc FLAT_TOP=flat_timing_top FLAT_TOP_RUN=$(CASES)/flat_timing_top_run \
+	    FLAT_PART_RUN=$(CASES)/flat_timing_unrouted_part_run FLAT_PART_INSTANCES="u_slice0 u_slice1" \
+	    FLAT_LIBS_SS="$(call CASE_LIBS,SS)" FLAT_LIBS_FF="$(call CASE_LIBS,FF)" \
+	    sta -no_splash -threads 1 -exit checks/flat_timing.tcl
 	@$(EXPECT_FAIL) '^FAIL flat_timing func: cannot run, .* is missing' env FLAT_TOP_RUN=$(CHECK_DIR)/missing \
 	    FLAT_SDC=constraints/fae_engine.func.sdc sta -no_splash -threads 1 -exit checks/flat_timing.tcl
+	@$(EXPECT_FAIL) '^FAIL clock_gate_libs: no clock gate arc with a condition' \
+	    python3 checks/clock_gate_libs.py $(LIB_DIR)/fakeram_256x64.lib $(CHECK_DIR)/selftest/ungated.lib
 	@python3 checks/scan_shift.py --netlist $(CASES)/scan_shift_stuck_enable.v --top scan_shift_stuck_enable \
 	    --lef $(OWN_LEFS) --out $(CHECK_DIR)/selftest/scan_shift > /dev/null
 	@$(call expect_bench_fail,^SCAN FAIL,scan_shift_tb,-nospecify -f $(CHECK_DIR)/selftest/scan_shift/scan_shift.f,$(CHECK_DIR)/selftest/scan_shift.log)

@@ -41,11 +41,11 @@ foreach corner $corners {
 }
 
 # DESIGN
+# Libraries are read without a corner and given to each corner's scene below.
 if {[catch {
-  define_corners {*}$corners
   foreach corner $corners {
     foreach library [setting FLAT_LIBS_$corner] {
-      read_liberty -corner $corner $library
+      read_liberty $library
     }
   }
   foreach netlist $netlists {
@@ -62,6 +62,22 @@ foreach instance $part_instances {
   }
 }
 
+# PARASITICS
+# The top and every slice copy are read under one name a corner, which that corner's
+# scene then takes. Read with -corner instead, each read_spef replaces the corner's
+# parasitics, so only the last slice read kept its wires.
+foreach corner $corners {
+  if {[catch {
+    read_spef -name $corner $top_run/parasitics/$corner.spef
+    foreach instance $part_instances {
+      read_spef -name $corner -path $instance $part_run/parasitics/$corner.spef
+    }
+    define_scene $corner -mode [sta::cmd_mode_name] -liberty [setting FLAT_LIBS_$corner] -spef $corner
+  } message]} {
+    verdict FAIL "cannot run, parasitics at $corner: $message"
+  }
+}
+
 foreach file $sdc_files {
   if {[catch {read_sdc $file} message]} {
     verdict FAIL "cannot run, $file: $message"
@@ -69,16 +85,39 @@ foreach file $sdc_files {
 }
 set_propagated_clock [all_clocks]
 
-# PARASITICS
-foreach corner $corners {
-  if {[catch {
-    read_spef -corner $corner $top_run/parasitics/$corner.spef
-    foreach instance $part_instances {
-      read_spef -corner $corner -path $instance $part_run/parasitics/$corner.spef
-    }
-  } message]} {
-    verdict FAIL "cannot run, parasitics at $corner: $message"
+# A driver without parasitics is allowed only where nothing loads its net (spare
+# adder carries, unread ports).
+proc loaded {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
   }
+  if {$net in {"" NULL}} {
+    return 0
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0}]
+}
+
+foreach corner $corners {
+  sta::with_output_to_variable report [list report_parasitic_annotation -name $corner -report_unannotated]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> count] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    verdict FAIL "cannot run, parasitic annotation at $corner unread: [string range $report 0 200]"
+  }
+  set bare {}
+  foreach line [lrange [split $report "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name ne "" && ![string match Found* $name] && [loaded $name]} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare] > 0 || $partial > 0} {
+    verdict FAIL "cannot run, at $corner [llength $bare] loaded drivers have no parasitics and $partial have part:\
+      [join [lrange $bare 0 2] {, }]"
+  }
+  puts "flat_timing parasitics $corner: $count drivers without parasitics, none of them loaded"
 }
 
 # SLACK
@@ -118,15 +157,22 @@ foreach corner $hold_corners {
   }
 }
 
+# WORST PATHS
+foreach corner $setup_corners {
+  report_checks -path_delay max -scenes $corner -from [all_registers] -to [all_registers] \
+    -format end -group_path_count 5
+}
+foreach corner $hold_corners {
+  report_checks -path_delay min -scenes $corner -from [all_registers] -to [all_registers] \
+    -format end -group_path_count 5
+}
+foreach check $failed {
+  lassign $check kind corner
+  report_checks -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -scenes $corner \
+    -from [all_registers] -to [all_registers] -format full_clock_expanded -fields {cap slew} -digits 2
+}
+
 if {[llength $failed] > 0} {
-  foreach corner $setup_corners {
-    report_checks -path_delay max -scenes $corner -from [all_registers] -to [all_registers] \
-      -format end -group_path_count 5
-  }
-  foreach corner $hold_corners {
-    report_checks -path_delay min -scenes $corner -from [all_registers] -to [all_registers] \
-      -format end -group_path_count 5
-  }
   verdict FAIL "negative slack in [join $failed {, }]: [join $results {, }] ps"
 }
 verdict PASS "worst slack [join $results {, }] ps"
