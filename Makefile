@@ -216,10 +216,10 @@ export FLAT_LIBS_SS = $(call flat_libs,SS)
 export FLAT_LIBS_FF = $(call flat_libs,FF)
 
 .PHONY: check-own check-floorplan-placed check-withdrawn check-slvt check-floorplan check-ir-sum check-clock-slew \
-        check-flat-timing check-xcheck check-scan-shift check-own-selftest
+        check-flat-timing check-xcheck check-scan-shift check-own-selftest compare-slice-views
 
 check-own: check-withdrawn check-slvt check-floorplan check-ir-sum check-clock-slew check-flat-timing \
-           check-xcheck check-scan-shift
+           check-xcheck check-scan-shift compare-slice-views
 
 check-withdrawn: $(PLATFORM_DIR).done
 	python3 checks/withdrawn_master.py $(SLICE_SYNTH)/synth.v $(ENGINE_SYNTH)/synth.v $(SLICE_LAYOUT) $(ENGINE_LAYOUT) \
@@ -276,6 +276,25 @@ check-scan-shift: $(PLATFORM_DIR).done
 	    $(call simulate_bench,scan_shift_tb,-nospecify -f $(CHECK_DIR)/scan_shift/$$level/scan_shift.f,$(CHECK_DIR)/scan_shift/$$level/run.log) \
 	    || exit 1; done
 
+# The slice's timing views against its routed netlist and sign-off parasitics, arc by
+# arc at the ports. A session that fails leaves no table, and the comparison then fails.
+# $(1) folder, $(2) settings of the view session, $(3) settings of the flat session
+VIEW_LIMIT_PS := 5
+view_sessions = rm -rf $(1) && mkdir -p $(1) && \
+    { env VIEW_SIDE=view VIEW_OUT=$(1)/view.tsv $(2) sta -no_splash -threads $(THREADS) -exit checks/view_compare.tcl \
+        > $(1)/view.log 2>&1; \
+      env VIEW_SIDE=flat VIEW_OUT=$(1)/flat.tsv $(3) sta -no_splash -threads $(THREADS) -exit checks/view_compare.tcl \
+        > $(1)/flat.log 2>&1; \
+      grep -h "view_compare" $(1)/view.log $(1)/flat.log; true; }
+
+compare-slice-views: $(call gate_libs,SS) $(call gate_libs,FF)
+	@$(call view_sessions,$(CHECK_DIR)/view_compare,VIEW_NETLIST=$(SIGNOFF_DIR)/fae_slice/layout/final.v \
+	    VIEW_LIB_SS=$(BUILD)/fae_slice/pnr/fae_slice_SS.lib VIEW_LIB_FF=$(BUILD)/fae_slice/pnr/fae_slice_FF.lib, \
+	    VIEW_NETLIST=$(SIGNOFF_DIR)/fae_slice/layout/final.v VIEW_LIBS_SS="$(FLAT_LIBS_SS)" VIEW_LIBS_FF="$(FLAT_LIBS_FF)" \
+	    VIEW_SPEF_SS=$(SIGNOFF_DIR)/fae_slice/parasitics/SS.spef VIEW_SPEF_FF=$(SIGNOFF_DIR)/fae_slice/parasitics/FF.spef)
+	@python3 checks/view_compare.py --view $(CHECK_DIR)/view_compare/view.tsv --flat $(CHECK_DIR)/view_compare/flat.tsv \
+	    --limit $(VIEW_LIMIT_PS)
+
 check-xcheck:
 	@$(call simulate_bench,fae_engine_xcheck_tb,$(MACRO_MODELS) $(SIM_RTL_engine) tb/fae_engine_xcheck_tb.sv,$(CHECK_DIR)/xcheck.log)
 
@@ -323,6 +342,18 @@ check-own-selftest: $(PLATFORM_DIR).done
 	    FLAT_SDC=constraints/fae_engine.func.sdc sta -no_splash -threads 1 -exit checks/flat_timing.tcl
 	@$(EXPECT_FAIL) '^FAIL clock_gate_libs: no clock gate arc with a condition' \
 	    python3 checks/clock_gate_libs.py $(LIB_DIR)/fakeram_256x64.lib $(CHECK_DIR)/selftest/ungated.lib
+	@$(call view_sessions,$(CHECK_DIR)/selftest/view_compare,VIEW_TOP=flat_timing_part VIEW_CLOCK=clk VIEW_CASE=none \
+	    VIEW_NETLIST=$(CASES)/flat_timing_part_run/layout/final.v \
+	    VIEW_LIB_SS=$(CASES)/view_compare_part_SS.lib VIEW_LIB_FF=$(CASES)/view_compare_part_FF.lib, \
+	    VIEW_TOP=flat_timing_part VIEW_CLOCK=clk VIEW_CASE=none VIEW_NETLIST=$(CASES)/flat_timing_part_run/layout/final.v \
+	    VIEW_LIBS_SS="$(call CASE_LIBS,SS)" VIEW_LIBS_FF="$(call CASE_LIBS,FF)" \
+	    VIEW_SPEF_SS=$(CASES)/flat_timing_part_run/parasitics/SS.spef VIEW_SPEF_FF=$(CASES)/flat_timing_part_run/parasitics/FF.spef) \
+	    > /dev/null
+	@$(EXPECT_FAIL) '^FAIL view_compare: 1 of 8 arc groups differ by over 5 ps, 0 arcs on one side only; largest SS hold' \
+	    python3 checks/view_compare.py --view $(CHECK_DIR)/selftest/view_compare/view.tsv \
+	    --flat $(CHECK_DIR)/selftest/view_compare/flat.tsv
+	@$(EXPECT_FAIL) '^FAIL view_compare: cannot run, .* is missing' \
+	    python3 checks/view_compare.py --view $(CHECK_DIR)/missing.tsv --flat $(CHECK_DIR)/selftest/view_compare/flat.tsv
 	@python3 checks/scan_shift.py --netlist $(CASES)/scan_shift_stuck_enable.v --top scan_shift_stuck_enable \
 	    --lef $(OWN_LEFS) --out $(CHECK_DIR)/selftest/scan_shift > /dev/null
 	@$(call expect_bench_fail,^SCAN FAIL,scan_shift_tb,-nospecify -f $(CHECK_DIR)/selftest/scan_shift/scan_shift.f,$(CHECK_DIR)/selftest/scan_shift.log)
