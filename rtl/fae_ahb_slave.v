@@ -1,8 +1,7 @@
 // AHB-Lite register slave and the fabric side of the command crossing.
 module fae_ahb_slave (
   input             clk,
-  input             rst_first_n,    // first synchronizer stage, low while the pin is low
-  input             rst_n,
+  input             rst_n,          // second register stage after the synchronizer
   input             scan_en,
   input             hsel,
   input             htrans_active,  // htrans[1], a nonsequential or sequential transfer
@@ -21,23 +20,22 @@ module fae_ahb_slave (
 );
 
   // DATA PHASE
-  // The address phase is also taken while the slave is still held in reset after
-  // the pin rises, and that transfer then waits with ready low until reset ends.
+  // A transfer taken while the slave is in reset waits with ready low and is served
+  // once the reset ends. The flag has no reset of its own. It clears at the first
+  // edge with hready high, which the bus gives while it is idle in reset.
   reg       phase_valid;
   reg       phase_write;
   reg [9:0] phase_addr;
 
-  wire take_address = hready | ~rst_first_n;
-
   always @(posedge clk) begin
-    if (take_address) begin
-      phase_valid <= hsel & htrans_active & hready;
+    if (hready) begin
+      phase_valid <= hsel & htrans_active;
       phase_write <= hwrite;
       phase_addr <= haddr_word;
     end
   end
 
-  assign hreadyout = ~rst_first_n | rst_n | ~phase_valid;
+  assign hreadyout = rst_n | ~phase_valid;
 
   wire write_now = phase_valid & phase_write & rst_n;
 

@@ -35,15 +35,13 @@ module fae_engine #(
 );
 
   // CORE RESET
-  wire core_first_n;
   wire core_sync_n;
 
   fae_reset_sync u_core_reset_sync (
-    .clk         (clk_core),
-    .rst_in_n    (rst_core_n),
-    .scan_mode   (scan_mode),
-    .rst_first_n (core_first_n),
-    .rst_out_n   (core_sync_n)
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_sync_n)
   );
 
   // Two stages to every slice and to the top logic, so every core flop leaves reset in one cycle.
@@ -59,16 +57,23 @@ module fae_engine #(
   wire       core_rst_n = core_fanout[4];
 
   // FABRIC RESET
-  wire fab_first_n;
-  wire fab_rst_n;
+  wire fab_sync_n;
 
   fae_reset_sync u_fab_reset_sync (
-    .clk         (clk_fab),
-    .rst_in_n    (rst_fab_n),
-    .scan_mode   (scan_mode),
-    .rst_first_n (fab_first_n),
-    .rst_out_n   (fab_rst_n)
+    .clk       (clk_fab),
+    .rst_in_n  (rst_fab_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (fab_sync_n)
   );
+
+  // Two stages, as on the core side, so the slave never samples the pin's assertion.
+  reg fab_stage;
+  reg fab_rst_n;
+
+  always @(posedge clk_fab) begin
+    fab_stage <= fab_sync_n;
+    fab_rst_n <= fab_stage;
+  end
 
   // SLICE INTERFACE
   wire [3:0]   slice_in_valid;
@@ -355,7 +360,6 @@ module fae_engine #(
 
   fae_ahb_slave u_ahb_slave (
     .clk           (clk_fab),
-    .rst_first_n   (fab_first_n),
     .rst_n         (fab_rst_n),
     .scan_en       (scan_en),
     .hsel          (ahb_hsel),

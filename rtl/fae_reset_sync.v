@@ -3,7 +3,6 @@ module fae_reset_sync (
   input  clk,
   input  rst_in_n,
   input  scan_mode,
-  output rst_first_n,   // first stage, released one edge early
   output rst_out_n
 );
 
@@ -21,7 +20,6 @@ module fae_reset_sync (
   end
 
   // TEST BYPASS
-  assign rst_first_n = scan_mode ? rst_in_n : first_n;
   assign rst_out_n = scan_mode ? rst_in_n : second_n;
 
 endmodule
