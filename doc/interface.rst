@@ -467,9 +467,10 @@ Resets
    * - ``rst_fab_n``
      - 4 ``clk_fab`` cycles
      - The AHB slave's registers return to their reset values, except the response
-       registers. A command already in its crossing executes whole or not at all,
-       and busy stays set until its acknowledge has returned to low. The core side
-       keeps counting and exporting.
+       registers. A transfer that reaches the slave while it is in reset waits and
+       is served after the release, as the AHB table below gives. A command already
+       in its crossing executes whole or not at all, and busy stays set until its
+       acknowledge has returned to low. The core side keeps counting and exporting.
 
 The core reset pin may fall at any time, and the core sees it through its synchronizer
 and two register stages. Counting rising edges of ``clk_core`` from the pin's fall, with
@@ -496,14 +497,51 @@ the records that are still queued after edge 2 are lost. A pin that falls within
 setup time before an edge may first be seen at the next edge, which moves every one of
 these edges one cycle later.
 
-While ``rst_fab_n`` is low the slave drives ``ahb_hreadyout`` high and takes no
-transfer, because the bus master is held in reset by the same signal. After ``rst_fab_n`` rises the slave needs two more ``clk_fab`` cycles to leave
-its internal reset. A transfer whose address phase comes in that time is held with
-``ahb_hreadyout`` low until the slave is ready, and then served normally. No update,
-export or AHB transfer completes while the logic behind its port is in reset.
+The AHB reset pin may also fall at any time. The slave sees it through its own
+synchronizer and two register stages, like the core, and no transfer completes unserved.
+Edges are rising edges of ``clk_fab``, with edge 1 the first after the pin falls and
+edge R1 the first after it rises. A transfer is taken at the edge that ends its address
+phase, and it completes at the edge that ends its data phase with ``ahb_hreadyout`` high.
 
-At power-up both resets must be asserted together, within one ``clk_fab`` cycle of
-each other, for their minimum lengths.
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - AHB port
+   * - 1 and 2 after the pin falls
+     - As outside reset. A data phase that ends at edge 1 or 2 completes without wait
+       states and is served
+   * - 3 to R4
+     - No data phase ends. The registers are cleared at edge 3 and held at their
+       reset values. A transfer taken at edge 2 or later waits with ``ahb_hreadyout``
+       low, and ``ahb_hready`` low holds the next address phase. With no transfer in
+       its data phase the slave drives ``ahb_hreadyout`` high
+   * - R5
+     - The slave runs from R4, so a transfer that waited completes at R5 and is
+       served, a read returning the reset values. One taken at R1 has 3 wait states
+   * - R6 and later
+     - As outside reset. A transfer taken at R4 or later has no wait states
+
+A write that completes at edge 1 or 2 takes effect and is then cleared at edge 3 with
+the rest of the slave's registers, and a read that completes then returns the value
+before the reset. A command started at edge 1 or 2 executes whole or not at all, like
+any command that a reset of this side cuts. A write that waits lands after the
+registers have been cleared, so its value stays. A pin that falls or rises within a
+setup time before an edge may first be seen at the next edge, which moves the edges
+that follow it one cycle later.
+
+The bus master is normally held in reset by the same pin and starts no transfer while
+it is low, so ``ahb_hreadyout`` then stays high, as AHB-Lite requires. The slave's data
+phase flag has no reset. It is cleared at the first edge with ``ahb_hready`` high, so at
+power-up the bus must give ``ahb_hready`` high while the slave is in reset. An AHB-Lite
+multiplexer does this because it drives the slave's own ready only in a data phase to
+that slave.
+
+No update, export or AHB transfer completes while the logic behind its port is in reset.
+
+At power-up both resets must be asserted together for their minimum lengths, with
+``rst_core_n`` falling no earlier than ``rst_fab_n`` and within one ``clk_fab`` cycle
+after it. The AHB side's random request is then cleared before the core can act on it.
 
 Scan mode holds both resets' synchronizers bypassed, so that resets follow the pins
 in a test.

@@ -13,6 +13,23 @@ package fae_model_pkg;
   // export port still transfer. The staged reset closes both at the next one.
   localparam int RESET_OPEN_EDGES = 2;
 
+  // AHB RESET
+  // Rising edges of clk_fab after the pin falls at which a data phase can still
+  // end. A later one waits until the slave runs again.
+  localparam int FAB_OPEN_EDGES = 2;
+  // The slave runs from this rising edge of clk_fab after the pin rises, and a
+  // transfer that waited ends at the next one.
+  localparam int FAB_RUN_EDGE = 4;
+
+  // Edge at which the data phase of a transfer taken at edge taken ends, both
+  // counted from the AHB pin's fall (edge 0 being the last one before it), for a
+  // pin that rises between edges rise and rise + 1.
+  function automatic int fab_data_end(int taken, int rise);
+    int run_end = rise + FAB_RUN_EDGE + 1;
+    if (taken < FAB_OPEN_EDGES) return taken + 1;
+    return taken + 1 > run_end ? taken + 1 : run_end;
+  endfunction
+
   // AHB REGISTER MAP
   localparam bit [11:0] ADDR_ID     = 12'h000;
   localparam bit [11:0] ADDR_STATUS = 12'h004;
