@@ -27,6 +27,7 @@ module fae_engine_tb;
   logic [11:0]   ahb_haddr;
   logic [31:0]   ahb_hwdata;
   wire  [31:0]   ahb_hrdata;
+  wire           ahb_hready;
   wire           ahb_hreadyout;
   wire           ahb_hresp;
   logic          scan_en;
@@ -55,7 +56,7 @@ module fae_engine_tb;
     .ahb_htrans    (ahb_htrans),
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (ahb_hready),
     .ahb_haddr     (ahb_haddr),
     .ahb_hwdata    (ahb_hwdata),
     .ahb_hrdata    (ahb_hrdata),
@@ -67,14 +68,24 @@ module fae_engine_tb;
     .scan_out      (scan_out)
   );
 
+  // AHB BUS
+  // The bus gives the slave's own ready only in a data phase to it, and ready high
+  // otherwise, as an AHB-Lite multiplexer does.
+  bit bus_data_phase;
+
+  assign ahb_hready = bus_data_phase ? ahb_hreadyout : 1'b1;
+
+  always @(posedge clk_fab)
+    if (ahb_hready) bus_data_phase <= ahb_hsel && ahb_htrans[1];
+
   // TEST LIST
   // A run takes one test, or several separated by commas, one after the other.
   typedef enum int {T_WORKLOAD, T_EPOCH_CLOSE, T_OVERRUN, T_VALUES, T_REGISTERS, T_RECORD_READ, T_CORE_RESET,
                     T_EPOCH_WRAP, T_FAB_RESET, T_SWEEP_CORE, T_SWEEP_FAB, T_MIN_RESETS, T_CORE_RESET_PHASE,
-                    T_BACK_PRESSURE, T_NONE} test_t;
+                    T_BACK_PRESSURE, T_FAB_RESET_PHASE, T_NONE} test_t;
   string test_names [T_NONE] = '{"workload", "epoch_close", "overrun", "values", "registers", "record_read",
                                  "core_reset", "epoch_wrap", "fab_reset", "sweep_core", "sweep_fab", "min_resets",
-                                 "core_reset_phase", "back_pressure"};
+                                 "core_reset_phase", "back_pressure", "fab_reset_phase"};
   test_t current_test = T_NONE;
 
   typedef string string_queue_t[$];
@@ -447,7 +458,9 @@ module fae_engine_tb;
     fab_cycle++;
     if (fab_armed) begin
       if (ahb_hresp !== 1'b0) `FAIL("ahb_hresp not OKAY")
-      if (rst_fab_n === 1'b0 && ahb_hreadyout !== 1'b1) `FAIL("ahb_hreadyout not high while rst_fab_n is low")
+      // the slave's phase flag is unknown until the first edge of clk_fab
+      if (fab_cycle > 1 && !bus_data_phase && ahb_hreadyout !== 1'b1)
+        `FAIL("ahb_hreadyout not high outside a data phase")
     end
   end
 
@@ -566,7 +579,7 @@ module fae_engine_tb;
     do begin
       @(posedge clk_fab);
       edges++;
-    end while (ahb_hreadyout !== 1'b1 && edges < 200);
+    end while (ahb_hready !== 1'b1 && edges < 200);
     @(negedge clk_fab);
     ahb_hsel   = 1'b0;
     ahb_htrans = 2'b00;
@@ -575,7 +588,7 @@ module fae_engine_tb;
     do begin
       @(posedge clk_fab);
       edges++;
-    end while (ahb_hreadyout !== 1'b1 && edges < 400);
+    end while (ahb_hready !== 1'b1 && edges < 400);
     rdata = ahb_hrdata;
     if (edges >= 200) `FAIL($sformatf("AHB transfer to %h stuck", addr))
     else if (edges > 2) begin
@@ -1556,7 +1569,8 @@ module fae_engine_tb;
     core_regs_check("epoch wrap end");
   endtask
 
-  // AHB reset alone in mid-traffic, with a write in the first cycle after release
+  // AHB reset alone in mid-traffic, with a write inside the reset or in the first
+  // cycle after the release
   task automatic test_fab_reset();
     logic [31:0] unused;
     bring_up();
@@ -1578,12 +1592,25 @@ module fae_engine_tb;
       rst_fab_n = 1'b0;
       fab_armed = 1'b1;
       repeat (rep < 4 ? 2 : rng.range(2, 6)) @(posedge clk_fab);
-      // a transfer inside the reset is ignored
-      ahb_xfer(1'b1, ADDR_DATA1, 32'h7777_7777, unused);
-      ahb_xfer(1'b1, ADDR_ARG, value, unused, 3'b010, 1'b1);
-      ahb_expect(ADDR_ARG, value, "write in the first cycle after the AHB reset");
+      if (rep % 2 == 0) begin
+        // a write inside the reset waits and is served after the release
+        fork
+          ahb_xfer(1'b1, ADDR_DATA1, 32'h7777_7777, unused);
+          begin
+            repeat (rng.range(2, 4)) @(posedge clk_fab);
+            #(rng.range(100, 2400));
+            rst_fab_n = 1'b1;
+            fab_release_cycle = fab_cycle;
+          end
+        join
+        ahb_expect(ADDR_DATA1, 32'h7777_7777, "write held through the AHB reset");
+        ahb_expect(ADDR_ARG, 32'h0, "ARG after the AHB reset");
+      end else begin
+        ahb_xfer(1'b1, ADDR_ARG, value, unused, 3'b010, 1'b1);
+        ahb_expect(ADDR_ARG, value, "write in the first cycle after the AHB reset");
+        ahb_expect(ADDR_DATA1, 32'h0, "DATA1 after the AHB reset");
+      end
       ahb_expect(ADDR_DATA0, 32'h0, "DATA0 after the AHB reset");
-      ahb_expect(ADDR_DATA1, 32'h0, "DATA1 after the AHB reset");
       ahb_expect(ADDR_STATUS, 32'h0, "STATUS after the AHB reset");
       ahb_expect(ADDR_ID, ID_VALUE, "ID after the AHB reset");
       ahb_release();
@@ -1774,11 +1801,16 @@ module fae_engine_tb;
     tick_pct = 30;
     exp_ready_pct = 50;
     wait_core(40);
+    // at power-up the AHB pin falls first and the core pin within one clk_fab cycle
     fork
-      core_reset_pulse(8);
+      fab_reset_pulse(4);
       begin
-        wait_core(rng.below(10));
-        fab_reset_pulse(4);
+        wait (rst_fab_n === 1'b0);
+        #(rng.range(0, 2 * FAB_HALF_PS - 100));
+        core_reset_assert();
+        repeat (8) @(posedge clk_core);
+        #(rng.range(core_half_ps / 5, core_half_ps * 9 / 5));
+        core_reset_release();
       end
     join
     tick_mode = TK_NONE;
@@ -1863,6 +1895,88 @@ module fae_engine_tb;
     wait_core(FLOWS / 2 + 50);
     quiet(20);
     end_epochs(1, 1'b0);
+  endtask
+
+  // A write to DATA1 taken at edge taken and a read of it right behind, with the AHB
+  // pin falling after edge 0 and rising after edge rise, both phase_ps after the edge.
+  // The edge at which each data phase ends and the value read are checked.
+  task automatic fab_phase_case(int phase_ps, int taken, int rise);
+    int period_ps = 2 * FAB_HALF_PS;
+    bit [31:0] old_value = rng.next();
+    bit [31:0] new_value = rng.next();
+    longint t0;
+    int write_end, read_end, want_write_end, want_read_end;
+    logic [31:0] got, want;
+    string what = $sformatf("pin %0d ps after an edge, write taken at edge %0d", phase_ps, taken);
+    ahb_write(ADDR_DATA1, old_value);
+    @(posedge clk_fab);
+    t0 = $time + period_ps;
+    fork
+      begin
+        #(period_ps + phase_ps);
+        rst_fab_n = 1'b0;
+        fab_armed = 1'b1;
+        repeat (rise) @(posedge clk_fab);
+        #(phase_ps);
+        rst_fab_n = 1'b1;
+        fab_release_cycle = fab_cycle;
+      end
+      begin
+        repeat (taken) @(posedge clk_fab);
+        @(negedge clk_fab);
+        ahb_hsel   = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 1'b1;
+        ahb_haddr  = ADDR_DATA1;
+        @(posedge clk_fab);
+        if (ahb_hready !== 1'b1) `FAIL($sformatf("%s: bus not ready for the write's address phase", what))
+        @(negedge clk_fab);
+        ahb_hwrite = 1'b0;
+        ahb_hwdata = new_value;
+        do @(posedge clk_fab); while (ahb_hready !== 1'b1);
+        write_end = int'(($time - t0) / period_ps);
+        @(negedge clk_fab);
+        ahb_hsel   = 1'b0;
+        ahb_htrans = 2'b00;
+        do @(posedge clk_fab); while (ahb_hready !== 1'b1);
+        read_end = int'(($time - t0) / period_ps);
+        got = ahb_hrdata;
+      end
+    join
+
+    // registers are cleared from the edge after the open ones until the slave runs
+    want_write_end = fab_data_end(taken, rise);
+    want_read_end = fab_data_end(want_write_end, rise);
+    if (want_read_end <= FAB_OPEN_EDGES || want_write_end > FAB_OPEN_EDGES) want = new_value;
+    else want = 32'h0;
+    if (write_end != want_write_end)
+      `FAIL($sformatf("%s: write ended at edge %0d, expected %0d", what, write_end, want_write_end))
+    if (read_end != want_read_end)
+      `FAIL($sformatf("%s: read ended at edge %0d, expected %0d", what, read_end, want_read_end))
+    if (got !== want) `FAIL($sformatf("%s: read %h, expected %h", what, got, want))
+    ahb_expect(ADDR_DATA1, want_write_end > FAB_OPEN_EDGES ? new_value : 32'h0, what);
+    ahb_expect(ADDR_STATUS, 32'h0, what);
+  endtask
+
+  // AHB reset alone at phases across the clk_fab period, with a transfer in flight
+  // at each edge around the pin's fall and after its rise
+  task automatic test_fab_reset_phase();
+    int period_ps = 2 * FAB_HALF_PS;
+    bring_up();
+    set_traffic(TR_SPREAD, 50);
+    ahb_acquire();
+    for (int p = 0; p < 6; p++) begin
+      int phase_ps = 60 + p * (period_ps - 120) / 5;
+      int rise = 4 + p % 2;
+      for (int taken = 0; taken <= FAB_OPEN_EDGES + 1; taken++)
+        fab_phase_case(phase_ps, taken, rise);
+      for (int k = 1; k <= FAB_RUN_EDGE + 2; k++)
+        fab_phase_case(phase_ps, rise + k, rise);
+    end
+    ahb_release();
+    traffic = TR_IDLE;
+    quiet();
+    smoke("after the AHB phase sweep", 1'b0);
   endtask
 
   // Core reset alone at phases across the clk_core period, with records on the
@@ -2062,6 +2176,14 @@ module fae_engine_tb;
     wait (current_test == T_BACK_PRESSURE);
     if (!finished) begin
       test_back_pressure();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (current_test == T_FAB_RESET_PHASE);
+    if (!finished) begin
+      test_fab_reset_phase();
       test_finished = 1'b1;
     end
   end
