@@ -13,7 +13,10 @@ set_case_analysis 1 [get_ports scan_en]
 if {![info exists ::without_driving_cells] || !$::without_driving_cells} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 5 [all_outputs]
+# The outputs drive the top's wires to the spine, up to 60 um and a buffer, about 15 fF.
+# At the 5 fF of the engine's own ports, repair sized the port buffers down to BUFx2, whose
+# slew on those wires reached 470 ps at SS after the top's routing.
+set_load 15 [all_outputs]
 
 # PORTS
 # Every port has 30% of the shift period outside the slice, counted from the

@@ -82,7 +82,7 @@ proc build_fanout_tree {net_name buffer_masters fanout_limit span_limit} {
     foreach cluster $clusters {
       set name "${net_name}_tree${level}_$cluster_index"
       set buffer [odb::dbInst_create $block $master $name]
-      set cluster_net [odb::dbNet_create $block $name]
+      set cluster_net [odb::dbNet_create $block ${name}_out]
       set x 0.0
       set y 0.0
       foreach load $cluster {

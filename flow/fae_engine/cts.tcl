@@ -89,7 +89,7 @@ report_clock_skew
 # TIMING REPAIR
 # Both corners and both modes stay loaded, so setup is repaired at SS and hold at FF.
 set hold_margin [flow_setting HOLD_SLACK_MARGIN 10]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -126,14 +126,17 @@ foreach {name cells x0 x1} [list \
   puts "floorplan: [llength $cells] flops in $name"
 }
 
-# The bus's repeaters stand in one 60 um piece of the east channel beside the spine, about
-# 200 um from the first stage and 100 um from the second.
-set repeater_left [expr {[[[$block findInst u_slice3] getBBox] xMin] / double($dbu) + 1.0}]
-set region [odb::dbRegion_create $block pass_middle]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($repeater_left * $dbu)}] [expr {round($channel_bottom * $dbu)}] \
-  [expr {round(($repeater_left + 60.0) * $dbu)}] [expr {round($channel_top * $dbu)}]
-odb::dbGroup_create $region pass_middle
+# The bus's repeaters stand in two 60 um pieces of the channels, one on either side of the
+# spine, so that no stretch of a bit's wire is longer than about 150 um.
+foreach {name left} [list \
+  pass_repeat_west [expr {[[[$block findInst u_slice1] getBBox] xMax] / double($dbu) - 61.0}] \
+  pass_repeat_east [expr {[[[$block findInst u_slice3] getBBox] xMin] / double($dbu) + 1.0}]] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($channel_bottom * $dbu)}] \
+    [expr {round(($left + 60.0) * $dbu)}] [expr {round($channel_top * $dbu)}]
+  odb::dbGroup_create $region $name
+}
 
 # PINS
 # The parser bus keeps its bit order on M6 tracks at mid-height, one track a bit, at both

@@ -87,10 +87,11 @@ foreach {name pattern} {pass_west pass_in* pass_east pass_out*} {
 # PASS-THROUGH WIRES
 # Placement estimates every wire at the layers' mean resistance, so timing-driven placement
 # strings five or six small buffers along each bus bit, 3,000 cells that crowd the channels.
-# On M6 (11.9 ohm and 0.18 fF a micron) a 200 um stretch from a BUFx12f is some 50 ps. Each
-# bit therefore gets a BUFx12f beside its first stage flop and one repeater in the east
-# channel, an inverter where the buffers taken off had inverted, and these nets are left as
-# they are until repair can read the global routes.
+# On M6 (11.9 ohm and 0.18 fF a micron) a 150 um stretch from a BUFx12f is some 40 ps. Each
+# bit therefore gets a BUFx12f beside its first stage flop and a repeater in each channel
+# beside the spine, an inverter where the buffers taken off had inverted, and these nets are
+# left as they are until repair can read the global routes. With one repeater, east of the
+# spine, the 200 um first stretch took M4 in part and reached 810 ps of slew at SS.
 # Returns the bit's source net and whether the buffers taken off it inverted.
 proc bus_source {iterm} {
   set net [$iterm getNet]
@@ -119,11 +120,26 @@ proc bus_source {iterm} {
 set bus_nets {}
 set drive_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set invert_master [[ord::get_db] findMaster INVx11_ASAP7_75t_R]
-set middle_region [$block findRegion pass_middle]
-set middle_group [$block findGroup pass_middle]
-set west_region [$block findRegion pass_west]
-set west_group [$block findGroup pass_west]
-set middle_box [lindex [$middle_region getBoundaries] 0]
+
+# Adds a cell of master on net_in, driving a new net, placed at x y in region.
+proc add_stage {master name net_in x y region_name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net_out [odb::dbNet_create $block ${name}_out]
+  [$inst findITerm A] connect $net_in
+  [$inst findITerm Y] connect $net_out
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$block findRegion $region_name] addInst $inst
+  [$block findGroup $region_name] addInst $inst
+  return $net_out
+}
+
+proc region_middle_x {region_name} {
+  set box [lindex [[[ord::get_db_block] findRegion $region_name] getBoundaries] 0]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 set bit 0
 foreach flop [[$block findRegion pass_east] getRegionInsts] {
   if {![string match DFF* [[$flop getMaster] getName]]} {
@@ -131,30 +147,14 @@ foreach flop [[$block findRegion pass_east] getRegionInsts] {
   }
   set sink [$flop findITerm D]
   lassign [bus_source $sink] source_net inverted
-  set source [$source_net getFirstOutput]
-
-  set driver [odb::dbInst_create $block $drive_master pass_drive_$bit]
-  set drive_net [odb::dbNet_create $block pass_drive_$bit]
-  [$driver findITerm A] connect $source_net
-  [$driver findITerm Y] connect $drive_net
-  lassign [[$source getInst] getLocation] x y
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  $west_region addInst $driver
-  $west_group addInst $driver
-
-  set repeater [odb::dbInst_create $block [expr {$inverted ? $invert_master : $drive_master}] pass_repeat_$bit]
-  set repeat_net [odb::dbNet_create $block pass_repeat_$bit]
-  [$repeater findITerm A] connect $drive_net
-  [$repeater findITerm Y] connect $repeat_net
-  $sink connect $repeat_net
-  lassign [$flop getLocation] x y
-  $repeater setLocation [expr {([$middle_box xMin] + [$middle_box xMax]) / 2}] $y
-  $repeater setPlacementStatus PLACED
-  $middle_region addInst $repeater
-  $middle_group addInst $repeater
-
-  lappend bus_nets [$drive_net getName] [$repeat_net getName]
+  lassign [[[$source_net getFirstOutput] getInst] getLocation] x y
+  set drive_net [add_stage $drive_master pass_drive_$bit $source_net $x $y pass_west]
+  set west_net [add_stage $drive_master pass_repeat_west_$bit $drive_net \
+    [region_middle_x pass_repeat_west] $y pass_repeat_west]
+  set east_net [add_stage [expr {$inverted ? $invert_master : $drive_master}] pass_repeat_east_$bit \
+    $west_net [region_middle_x pass_repeat_east] $y pass_repeat_east]
+  $sink connect $east_net
+  lappend bus_nets [$drive_net getName] [$west_net getName] [$east_net getName]
   incr bit
 }
 if {$bit != 544} {
@@ -162,15 +162,15 @@ if {$bit != 544} {
 }
 global_connect
 set_dont_touch $bus_nets
-puts "place: 544 bus bits with one driver and one repeater each"
+puts "place: 544 bus bits with one driver and two repeaters each"
 
 # SCAN ENABLE TREE
 # The enable reaches the four slices and some 7,000 scan flops and clock gates in the spine
 # and channels. Its tree replaces what placement buffered, from the port down, with leaves of
-# 20 loads at most within 40 um, so that it meets the slew limit at SS with the routed wires'
+# 16 loads at most within 40 um and BUFx12f above them, so that it meets the slew limit at SS with the routed wires'
 # margin.
 source $flow_dir/../common/fanout_tree.tcl
-build_fanout_tree scan_en {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 20 40
+build_fanout_tree scan_en {BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 16 40
 
 # REPAIR AND LEGALIZATION
 # The scan enable and test mode are constants in both modes' constraints, so repair would
@@ -180,6 +180,12 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 20
 read_constraints
+
+# The enable's tree and the bus's drivers and repeaters keep their cells from here on. The
+# enable is constant in both modes, so later repair saw no timing on it and turned 47 of its
+# buffers into delay cells (733 ps of slew at SS after routing).
+set_dont_touch [get_cells {scan_en_tree* pass_drive_* pass_repeat_*}]
+set_dont_touch [get_nets scan_en_tree*]
 detailed_placement
 check_placement -verbose
 

@@ -58,19 +58,30 @@ foreach slice {u_slice0 u_slice2} {
   add_pdn_stripe -grid top -layer M5 {*}[slice_stripe [$block findInst $slice] $core_left]
 }
 
+# A second set at half the pitch halves the way along the macros' M4 pins to an M5 strap.
+# With the slices' pattern alone the register files and key macros dropped 17 to 31 mV
+# inside their own pins.
+foreach slice {u_slice0 u_slice2} {
+  set stripe [slice_stripe [$block findInst $slice] $core_left]
+  set pitch [dict get $stripe -pitch]
+  dict set stripe -offset [expr {fmod([dict get $stripe -offset] + $pitch / 2, $pitch)}]
+  add_pdn_stripe -grid top -layer M5 {*}$stripe
+}
+
 # mesh over the die
 # No M8 strap of the mesh lies in the bus band at mid-height, so no via stack takes M6 from the
 # bus over the slices or the spine.
-# M8 carries no signal either, so its pairs stand at half the M9 pitch, 1.0 um apart as
-# the layer's wide-metal spacing asks, because the spreading from the bump straps over M8
-# made most of the drop at the spine's register files (21.5 mV with pairs at 10.8 um).
+# M8 carries no signal either, so its pairs are as wide as the layer allows (2.0 um) and
+# stand 1.0 um apart, as its wide-metal spacing asks, because the spreading from the bump
+# straps over M8 made most of the drop at the spine's register files (21.5 mV with pairs
+# at 10.8 um, 17.2 mV with 1.6 um pairs at 5.4 um).
 set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
 set band_bottom [expr {$die_middle - 24.0}]
 set band_top [expr {$die_middle + 24.0}]
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
-set m8_width 1.6
+set m8_width 2.0
 set m8_spacing 1.0
-set m8_pitch 5.4
+set m8_pitch 6.0
 set m8_pair [expr {2 * $m8_width + $m8_spacing}]
 set south_sets [expr {int(($band_bottom - $core_bottom - 1.0 - $m8_pair) / $m8_pitch) + 1}]
 set north_sets [expr {int(($core_top - $band_top - 1.0 - $m8_pair) / $m8_pitch) + 1}]
@@ -108,22 +119,53 @@ set channel_middle [expr {([[[$block findInst u_slice1] getBBox] yMax] \
   + [[[$block findInst u_slice0] getBBox] yMin]) / 2.0 / $dbu}]
 set channel_strap_width $m8_width
 set channel_strap_spacing $m8_spacing
-set window_bottom [expr {$channel_middle - $channel_strap_width - $channel_strap_spacing / 2 - 0.4}]
-set window_top [expr {$channel_middle + $channel_strap_width + $channel_strap_spacing / 2 + 0.4}]
+set window_bottom [expr {$channel_middle - 2 * $channel_strap_width - $channel_strap_spacing - 1.1}]
+set window_top [expr {$channel_middle + 2 * $channel_strap_width + $channel_strap_spacing + 1.1}]
 add_pdn_stripe -grid top -layer M8 -width $channel_strap_width -spacing $channel_strap_spacing \
   -pitch 10.8 -offset [expr {$channel_middle - $channel_strap_width - $channel_strap_spacing / 2 - $core_bottom}] \
   -number_of_straps 1
 
-# Elsewhere M8 is blocked in the band while pdngen runs, so no stack lands over the slices
-# there. pdngen then warns of nothing.
+# SPINE STRAPS IN THE BAND
+# The lower key macros stand mostly inside the band, where their M5 straps would reach M8 only
+# at the band's edges (4.4% of VSS drop). Two more pairs cross the spine alone, one on either
+# side of the channel pair, and cost the bus another 2.4 um of M6 over the spine. They reach
+# 3 um over the slices' inner edges, where they meet the M9 straps under the bumps beside
+# the spine; stopped at the spine they left the key macros 2.95% of VSS drop.
+set spine_left [expr {[[[$block findInst u_slice0] getBBox] xMax] / double($dbu) - 3.0}]
+set spine_right [expr {[[[$block findInst u_slice2] getBBox] xMin] / double($dbu) + 3.0}]
+set spine_pair_offset 12.0
+foreach middle [list [expr {$channel_middle - $spine_pair_offset}] [expr {$channel_middle + $spine_pair_offset}]] {
+  add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 10.8 \
+    -offset [expr {$middle - $m8_width - $m8_spacing / 2 - $core_bottom}] -number_of_straps 1
+}
+
+# Elsewhere M8 is blocked in the band over the slices while pdngen runs, so no stack lands
+# over them there. Over the spine it is blocked outside the pairs' windows. Each window
+# leaves a pair's height and 1.1 um more on either side of its middle, since pdngen drops or
+# narrows a strap to keep the 1.0 um wide-metal spacing to a blockage. pdngen then warns of nothing.
 set tech [[ord::get_db] getTech]
 set m8 [$tech findLayer M8]
 set die [$block getDieArea]
+set window_half [expr {2 * $m8_width + $m8_spacing + 1.1}]
+set spine_windows [list [expr {$channel_middle - $spine_pair_offset}] $channel_middle \
+  [expr {$channel_middle + $spine_pair_offset}]]
 set band_blocks {}
-foreach {y0 y1} [list $band_bottom $window_bottom $window_top $band_top] {
-  lappend band_blocks [odb::dbObstruction_create $block $m8 [$die xMin] [expr {round($y0 * $dbu)}] \
-    [$die xMax] [expr {round($y1 * $dbu)}]]
+foreach {x0 x1} [list [$die xMin] [expr {round($spine_left * $dbu)}] \
+                      [expr {round($spine_right * $dbu)}] [$die xMax]] {
+  foreach {y0 y1} [list $band_bottom $window_bottom $window_top $band_top] {
+    lappend band_blocks [odb::dbObstruction_create $block $m8 $x0 [expr {round($y0 * $dbu)}] \
+      $x1 [expr {round($y1 * $dbu)}]]
+  }
 }
+set y0 $band_bottom
+foreach middle $spine_windows {
+  set y1 [expr {$middle - $window_half}]
+  lappend band_blocks [odb::dbObstruction_create $block $m8 [expr {round($spine_left * $dbu)}] \
+    [expr {round($y0 * $dbu)}] [expr {round($spine_right * $dbu)}] [expr {round($y1 * $dbu)}]]
+  set y0 [expr {$middle + $window_half}]
+}
+lappend band_blocks [odb::dbObstruction_create $block $m8 [expr {round($spine_left * $dbu)}] \
+  [expr {round($y0 * $dbu)}] [expr {round($spine_right * $dbu)}] [expr {round($band_top * $dbu)}]]
 pdngen
 foreach band_block $band_blocks {
   odb::dbObstruction_destroy $band_block

@@ -17,10 +17,12 @@ report_worst_slack -min -digits 1
 
 # TIMING REPAIR
 # The bus wires are repaired only from here on, where their parasitics come from their routes.
-unset_dont_touch [get_nets {pass_drive_* pass_repeat_*}]
+unset_dont_touch [get_nets {pass_drive_*_out pass_repeat_*_out}]
 set hold_margin [flow_setting HOLD_SLACK_MARGIN 10]
-repair_design
-repair_timing -setup
+# Routing adds to what the global routes foretell, most on the long nets between the slices
+# and the spine, so slew and setup keep a margin here.
+repair_design -slew_margin 35 -cap_margin 25
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
