@@ -17,7 +17,33 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# PARASITICS
+# The wires are extracted by OpenROAD from the routed DEF, as sign-off extracts them. The
+# layout tool's own extraction read 12% more capacitance on the median data net, which put
+# every port arc of the views 20 to 40 ps late at SS. The platform's via resistances need a
+# library's units, so one library is read first.
+set spef_file $result_dir/finish_$corner.spef
+set extraction [list \
+  "read_lef $platform_dir/lef/asap7_tech_1x_201209.lef" \
+  "foreach vt {$vt_tags} { read_lef $platform_dir/lef/asap7sc7p5t_28_\${vt}_1x_220121a.lef }" \
+  "foreach master {$macro_masters} { read_lef $platform_dir/lef/\$master.lef }" \
+  "read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz" \
+  "read_def $result_dir/5_route.def" \
+  "source $platform_dir/setRC.tcl" \
+  "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
+  "write_spef $spef_file"]
+exec openroad -no_init -no_splash -threads [flow_setting THREADS 4] -exit \
+  << [join $extraction \n] > $result_dir/finish_${corner}_extraction.log 2>@1
+read_spef $spef_file
+file delete $spef_file
+
+# Inputs of one gate on one net are timed one by one, as the sign-off timer and the
+# top's flat check do. Timed as switching together they made the views 6 to 14 ps
+# more pessimistic at SS on ports that reach such gates.
+if {[info commands set_joint_inputs] ne ""} {
+  set_joint_inputs 0
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
