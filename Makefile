@@ -118,7 +118,7 @@ $(SLICE_PNR)/3_cts.sha256: $(SLICE_PNR)/2_place.sha256 FORCE
 $(SLICE_PNR)/5_route.sha256: $(SLICE_PNR)/3_cts.sha256 FORCE
 	$(call content_sum,$< flow/fae_slice/route.tcl,)
 $(SLICE_PNR)/views.sha256: $(SLICE_PNR)/5_route.sha256 FORCE
-	$(call content_sum,$< flow/fae_slice/finish.tcl,$(SLICE_CORNERS))
+	$(call content_sum,$< flow/fae_slice/finish.tcl $(LAYOUT_HOOKS),$(SLICE_CORNERS))
 
 $(SLICE_PNR)/1_floorplan.odb: $(SLICE_PNR)/1_floorplan.sha256 $(PLATFORM_DIR).done
 	$(call layout_stage,fae_slice,floorplan)

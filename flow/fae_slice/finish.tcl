@@ -37,12 +37,8 @@ exec openroad -no_init -no_splash -threads [flow_setting THREADS 4] -exit \
 read_spef $spef_file
 file delete $spef_file
 
-# Inputs of one gate on one net are timed one by one, as the sign-off timer and the
-# top's flat check do. Timed as switching together they made the views 6 to 14 ps
-# more pessimistic at SS on ports that reach such gates.
-if {[info commands set_joint_inputs] ne ""} {
-  set_joint_inputs 0
-}
+# The layout tool's own timer settings, which make it time as the sign-off timer does
+source [flow_setting LAYOUT_HOOKS tools/layout_hooks.tcl]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
