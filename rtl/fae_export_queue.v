@@ -87,19 +87,16 @@ module fae_export_queue (
   assign exp_valid = out_valid & rst_n;
 
   // DATA REGISTERS
-  wire       skid_clk;
+  // The skid register loads through its data inputs, not a clock gate. A gate's enable is
+  // needed about 200 ps before the register's clock edge, and exp_ready, with its 550 ps
+  // input delay, missed that by 0.5 ps after routing.
   wire       out_clk;
   reg  [255:0] skid_data;
 
-  fae_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
-  always @(posedge skid_clk) begin
-    skid_data <= read_data;
+  always @(posedge clk) begin
+    if (skid_load) begin
+      skid_data <= read_data;
+    end
   end
 
   fae_clock_gate u_out_gate (
