@@ -118,7 +118,7 @@ $(SLICE_PNR)/3_cts.sha256: $(SLICE_PNR)/2_place.sha256 FORCE
 $(SLICE_PNR)/5_route.sha256: $(SLICE_PNR)/3_cts.sha256 FORCE
 	$(call content_sum,$< flow/fae_slice/route.tcl,)
 $(SLICE_PNR)/views.sha256: $(SLICE_PNR)/5_route.sha256 FORCE
-	$(call content_sum,$< flow/fae_slice/finish.tcl $(LAYOUT_HOOKS),$(SLICE_CORNERS))
+	$(call content_sum,$< flow/fae_slice/finish.tcl flow/common/extract.tcl $(LAYOUT_HOOKS),$(SLICE_CORNERS))
 
 $(SLICE_PNR)/1_floorplan.odb: $(SLICE_PNR)/1_floorplan.sha256 $(PLATFORM_DIR).done
 	$(call layout_stage,fae_slice,floorplan)
@@ -365,6 +365,7 @@ check-own-selftest: $(PLATFORM_DIR).done
 # level go to build/handoff/LEVEL, with a list of their sums and the commit.
 HANDOFF := $(BUILD_REAL)/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_LIBERTY = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 ENGINE_VIEW_DIR := $(BUILD_REAL)/fae_engine/views
 ENGINE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_VIEW_DIR)/fae_engine_$(corner).lib)
 handoff_manifest = { echo "commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; cd $(1) && sha256sum $$(ls | grep -vx MANIFEST); } \
@@ -382,6 +383,7 @@ handoff-slice: $(SLICE_VIEWS) $(SLICE_PNR)/5_route.gds $(SLICE_PNR)/5_route.odb 
 	cp $(SLICE_PNR)/3_cts.sdc $(HANDOFF)/fae_slice/fae_slice.layout.sdc
 	cp constraints/fae_slice.func.sdc constraints/fae_slice.shift.sdc $(HANDOFF)/fae_slice/
 	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(SLICE_PNR)/5_route.odb HANDOFF_DIR=$(HANDOFF)/fae_slice TOP=fae_slice \
+	    DEF_FILE=$(SLICE_PNR)/5_route.def HANDOFF_LEFS="$(SLICE_STREAM_LEFS)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY)" \
 	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/fae_slice.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/fae_slice.log; exit 1; }
 	@$(call handoff_manifest,$(HANDOFF)/fae_slice)
@@ -389,9 +391,10 @@ handoff-slice: $(SLICE_VIEWS) $(SLICE_PNR)/5_route.gds $(SLICE_PNR)/5_route.odb 
 # The engine's timing views, one corner a session, from its routed database and the
 # slice's views of the same corner.
 $(ENGINE_VIEW_DIR)/fae_engine_%.lib: $(ENGINE_PNR)/final.odb $(SLICE_VIEWS) flow/fae_engine/views.tcl \
-        flow/fae_engine/setup.tcl constraints/fae_engine.func.sdc
+        flow/fae_engine/setup.tcl flow/common/extract.tcl $(LAYOUT_HOOKS) constraints/fae_engine.func.sdc
 	@mkdir -p $(@D)
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ENGINE_PNR) VIEW_DIR=$(@D) CORNERS=$* \
+	    LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	    SDC_FILE=constraints/fae_engine.func.sdc $(ENGINE_SLICE_VIEWS) \
 	    $(LAYOUT_RUN) flow/fae_engine/views.tcl > $(@D)/views_$*.log 2>&1 \
 	    || { tail -n 20 $(@D)/views_$*.log; exit 1; }
@@ -404,6 +407,7 @@ handoff-engine: $(ENGINE_PNR)/final.gds $(ENGINE_PNR)/final.odb $(ENGINE_LIBS)
 	cp $(ENGINE_PNR)/final.sdc $(HANDOFF)/fae_engine/fae_engine.layout.sdc
 	cp constraints/fae_engine.func.sdc constraints/fae_engine.shift.sdc $(HANDOFF)/fae_engine/
 	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(ENGINE_PNR)/final.odb HANDOFF_DIR=$(HANDOFF)/fae_engine TOP=fae_engine \
+	    DEF_FILE=$(ENGINE_PNR)/final.def HANDOFF_LEFS="$(ENGINE_STREAM_LEFS)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY)" \
 	    ABSTRACT_LEF=$(HANDOFF)/fae_engine/fae_engine.lef \
 	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/fae_engine.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/fae_engine.log; exit 1; }

@@ -1,7 +1,7 @@
 # Builds a buffer tree under one high-fanout net by recursive bisection of its loads.
 # Each leaf buffer drives at most fanout_limit loads within a span of span_limit um,
-# each level above at most fanout_limit buffers of the level below within twice the
-# span, and one buffer at the port drives the top level.
+# each level above at most fanout_limit buffers of the level below within span_growth
+# times the span of the level below, and one buffer at the port drives the top level.
 proc bisect_loads {loads fanout_limit span_limit} {
   set xs {}
   set ys {}
@@ -44,7 +44,7 @@ proc collect_loads {net} {
   return $loads
 }
 
-proc build_fanout_tree {net_name buffer_masters fanout_limit span_limit} {
+proc build_fanout_tree {net_name buffer_masters fanout_limit span_limit {span_growth 2.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [$block findNet $net_name]
@@ -72,11 +72,7 @@ proc build_fanout_tree {net_name buffer_masters fanout_limit span_limit} {
   set buffer_count 0
   while {1} {
     set master [[ord::get_db] findMaster [lindex $buffer_masters [expr {min($level, [llength $buffer_masters] - 1)}]]]
-    if {[llength $loads] <= $fanout_limit} {
-      set clusters [list $loads]
-    } else {
-      set clusters [bisect_loads $loads $fanout_limit [expr {$span_limit * (1 << $level)}]]
-    }
+    set clusters [bisect_loads $loads $fanout_limit [expr {$span_limit * pow($span_growth, $level)}]]
     set next_loads {}
     set cluster_index 0
     foreach cluster $clusters {

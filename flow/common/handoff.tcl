@@ -19,6 +19,8 @@ if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
 }
 
 # PARASITICS
-# The kit has one set of extraction rules, so this one file serves SS, TT and FF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$top.spef
+# The kit has one set of extraction rules, so this one file serves SS, TT and FF. The wires
+# are extracted from the routed DEF as sign-off extracts them.
+source [file join [file dirname [info script]] extract.tcl]
+extract_routed_def $platform_dir $::env(DEF_FILE) $out_dir/$top.spef $::env(HANDOFF_LEFS) \
+  [lindex $::env(HANDOFF_LIBERTY) 0] 4 $out_dir/extraction.log

@@ -167,10 +167,11 @@ puts "place: 544 bus bits with one driver and two repeaters each"
 # SCAN ENABLE TREE
 # The enable reaches the four slices and some 7,000 scan flops and clock gates in the spine
 # and channels. Its tree replaces what placement buffered, from the port down, with leaves of
-# 16 loads at most within 40 um and BUFx12f above them, so that it meets the slew limit at SS with the routed wires'
+# 16 loads at most within 40 um and BUFx12f above them, each level's span 1.5 times the last
+# (at twice, the third level's 160 um wires gave 550 ps of slew at SS), so that it meets the slew limit at SS with the routed wires'
 # margin.
 source $flow_dir/../common/fanout_tree.tcl
-build_fanout_tree scan_en {BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 16 40
+build_fanout_tree scan_en {BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 16 40 1.5
 
 # REPAIR AND LEGALIZATION
 # The scan enable and test mode are constants in both modes' constraints, so repair would

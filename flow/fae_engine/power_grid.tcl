@@ -59,14 +59,15 @@ foreach slice {u_slice0 u_slice2} {
 }
 
 # A second set at half the pitch halves the way along the macros' M4 pins to an M5 strap.
-# With the slices' pattern alone the register files and key macros dropped 17 to 31 mV
-# inside their own pins.
+# With the slices' pattern alone the register files dropped 2.5% on VDD and 2.8% on VSS,
+# mostly inside their own pins.
 foreach slice {u_slice0 u_slice2} {
   set stripe [slice_stripe [$block findInst $slice] $core_left]
   set pitch [dict get $stripe -pitch]
   dict set stripe -offset [expr {fmod([dict get $stripe -offset] + $pitch / 2, $pitch)}]
   add_pdn_stripe -grid top -layer M5 {*}$stripe
 }
+
 
 # mesh over the die
 # No M8 strap of the mesh lies in the bus band at mid-height, so no via stack takes M6 from the
@@ -127,16 +128,21 @@ add_pdn_stripe -grid top -layer M8 -width $channel_strap_width -spacing $channel
 
 # SPINE STRAPS IN THE BAND
 # The lower key macros stand mostly inside the band, where their M5 straps would reach M8 only
-# at the band's edges (4.4% of VSS drop). Two more pairs cross the spine alone, one on either
-# side of the channel pair, and cost the bus another 2.4 um of M6 over the spine. They reach
+# at the band's edges (4.4% of VSS drop). Two more pairs cross the spine alone at the band's
+# edges, below and just above the bus's 34.8 um of tracks, so that their stacks take almost
+# none of the bus's M6. Placed among the bus tracks, they made the bus detour on M7 and M2.
+# The upper pair stands 1.5 um lower than the lower one's mirror, where pdngen keeps both
+# of its straps. They reach
 # 3 um over the slices' inner edges, where they meet the M9 straps under the bumps beside
 # the spine; stopped at the spine they left the key macros 2.95% of VSS drop.
 set spine_left [expr {[[[$block findInst u_slice0] getBBox] xMax] / double($dbu) - 3.0}]
 set spine_right [expr {[[[$block findInst u_slice2] getBBox] xMin] / double($dbu) + 3.0}]
-set spine_pair_offset 12.0
-foreach middle [list [expr {$channel_middle - $spine_pair_offset}] [expr {$channel_middle + $spine_pair_offset}]] {
+set spine_pair_offset 20.5
+set spine_pair_middles [list [expr {$channel_middle - $spine_pair_offset}] [expr {$channel_middle + $spine_pair_offset - 1.5}]]
+foreach middle $spine_pair_middles {
   add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 10.8 \
-    -offset [expr {$middle - $m8_width - $m8_spacing / 2 - $core_bottom}] -number_of_straps 1
+    -offset [expr {$middle - $m8_width - $m8_spacing / 2 - $core_bottom}] -number_of_straps 1 \
+    -starts_with POWER
 }
 
 # Elsewhere M8 is blocked in the band over the slices while pdngen runs, so no stack lands
@@ -147,8 +153,7 @@ set tech [[ord::get_db] getTech]
 set m8 [$tech findLayer M8]
 set die [$block getDieArea]
 set window_half [expr {2 * $m8_width + $m8_spacing + 1.1}]
-set spine_windows [list [expr {$channel_middle - $spine_pair_offset}] $channel_middle \
-  [expr {$channel_middle + $spine_pair_offset}]]
+set spine_windows [list [lindex $spine_pair_middles 0] $channel_middle [lindex $spine_pair_middles 1]]
 set band_blocks {}
 foreach {x0 x1} [list [$die xMin] [expr {round($spine_left * $dbu)}] \
                       [expr {round($spine_right * $dbu)}] [$die xMax]] {
@@ -158,14 +163,14 @@ foreach {x0 x1} [list [$die xMin] [expr {round($spine_left * $dbu)}] \
   }
 }
 set y0 $band_bottom
-foreach middle $spine_windows {
-  set y1 [expr {$middle - $window_half}]
-  lappend band_blocks [odb::dbObstruction_create $block $m8 [expr {round($spine_left * $dbu)}] \
-    [expr {round($y0 * $dbu)}] [expr {round($spine_right * $dbu)}] [expr {round($y1 * $dbu)}]]
+foreach middle [concat $spine_windows [expr {$band_top + $window_half}]] {
+  set y1 [expr {min($middle - $window_half, $band_top)}]
+  if {$y1 > $y0} {
+    lappend band_blocks [odb::dbObstruction_create $block $m8 [expr {round($spine_left * $dbu)}] \
+      [expr {round($y0 * $dbu)}] [expr {round($spine_right * $dbu)}] [expr {round($y1 * $dbu)}]]
+  }
   set y0 [expr {$middle + $window_half}]
 }
-lappend band_blocks [odb::dbObstruction_create $block $m8 [expr {round($spine_left * $dbu)}] \
-  [expr {round($y0 * $dbu)}] [expr {round($spine_right * $dbu)}] [expr {round($band_top * $dbu)}]]
 pdngen
 foreach band_block $band_blocks {
   odb::dbObstruction_destroy $band_block

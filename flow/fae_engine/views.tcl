@@ -22,7 +22,24 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# The wires are extracted from the routed DEF as sign-off extracts them, and the layout
+# tool's timer is set to time as the sign-off timer does.
+source $flow_dir/../common/extract.tcl
+set spef_file $view_dir/views_$corner.spef
+set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt $vt_tags {
+  lappend lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend lefs $platform_dir/lef/$master.lef
+}
+lappend lefs $slice_lef
+extract_routed_def $platform_dir $result_dir/final.def $spef_file $lefs \
+  $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz [flow_setting THREADS 4] \
+  $view_dir/views_${corner}_extraction.log
+read_spef $spef_file
+file delete $spef_file
+source [flow_setting LAYOUT_HOOKS tools/layout_hooks.tcl]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -18,22 +18,19 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-# The wires are extracted by OpenROAD from the routed DEF, as sign-off extracts them. The
-# layout tool's own extraction read 12% more capacitance on the median data net, which put
-# every port arc of the views 20 to 40 ps late at SS. The platform's via resistances need a
-# library's units, so one library is read first.
+# The wires are extracted from the routed DEF as sign-off extracts them.
+source [file join [file dirname [info script]] .. common extract.tcl]
 set spef_file $result_dir/finish_$corner.spef
-set extraction [list \
-  "read_lef $platform_dir/lef/asap7_tech_1x_201209.lef" \
-  "foreach vt {$vt_tags} { read_lef $platform_dir/lef/asap7sc7p5t_28_\${vt}_1x_220121a.lef }" \
-  "foreach master {$macro_masters} { read_lef $platform_dir/lef/\$master.lef }" \
-  "read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz" \
-  "read_def $result_dir/5_route.def" \
-  "source $platform_dir/setRC.tcl" \
-  "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
-  "write_spef $spef_file"]
-exec openroad -no_init -no_splash -threads [flow_setting THREADS 4] -exit \
-  << [join $extraction \n] > $result_dir/finish_${corner}_extraction.log 2>@1
+set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt $vt_tags {
+  lappend lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend lefs $platform_dir/lef/$master.lef
+}
+extract_routed_def $platform_dir $result_dir/5_route.def $spef_file $lefs \
+  $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz [flow_setting THREADS 4] \
+  $result_dir/finish_${corner}_extraction.log
 read_spef $spef_file
 file delete $spef_file
 

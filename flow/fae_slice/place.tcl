@@ -20,8 +20,19 @@ set scan_chain_limit 400
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
 # PORT BUFFERS
-# Every port meets a buffer, so the top sees one known driver and load at each pin.
-buffer_ports -inputs -outputs
+# Every port meets a buffer, so the top sees one known driver and load at each pin. The
+# outputs drive the top's wires to the spine, and repair sized their buffers down to BUFx2
+# for the slice's own port loads, which reached 590 ps of slew at the top after its routing.
+# They are kept at BUFx6f.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_R
+set output_buffers {}
+foreach port [get_ports -filter "direction == output"] {
+  foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    lappend output_buffers [[$iterm getInst] getName]
+  }
+}
+set_dont_touch [get_cells $output_buffers]
 
 # REPAIR AND LEGALIZATION
 # The stitched chains and scan_en move few cells, so placement goes on from where it is.
