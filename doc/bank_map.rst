@@ -31,24 +31,26 @@ Macro instances
 
 The low half of bin ``b`` is ``gen_bin[b].u_low`` and the high half
 ``gen_bin[b].u_high``, both ``fae_bin_ram`` wrappers. The epoch macro is ``u_epoch``, a
-``fae_epoch_ram``. Each wrapper holds its macro as ``u_ram``. Every low half is mirrored
-(MY), so each pair faces its pins across a 10 um channel.
+``fae_epoch_ram``. Each wrapper holds its macro as ``u_ram``. The nine macros stand in one
+row along the slice's north edge. Every low half is mirrored (MY), so each pair faces its
+pins across a 10 um channel. The epoch macro ends the row at its east end and is mirrored
+as well, so its pins face east into a 3.75 um pin strip of its own beside the ports.
 
 Positions are lower-left corners in the slice's R0 frame. The table was printed by
-``python3 flow/common/macro_table.py 5_route.def`` from the routed slice of run R10
-(182 x 90 um). In ``u_slice1`` to ``u_slice3`` the slice's own orientation on the die
+``python3 flow/common/macro_table.py 5_route.def`` from the routed slice of run R15
+(187 x 81 um). In ``u_slice1`` to ``u_slice3`` the slice's own orientation on the die
 (MX, MY, R180) applies on top.
 
 ===========================  ===================  ===========  ===============
 Instance                     Master               Orientation  Lower left (um)
 ===========================  ===================  ===========  ===============
-``u_epoch.u_ram``            ``fakeram7_256x32``  MY           0.540, 2.160
-``gen_bin[0].u_low.u_ram``   ``fakeram_256x64``   MY           0.540, 47.520
-``gen_bin[0].u_high.u_ram``  ``fakeram_256x64``   R0           27.260, 47.520
-``gen_bin[1].u_low.u_ram``   ``fakeram_256x64``   MY           43.980, 47.520
-``gen_bin[1].u_high.u_ram``  ``fakeram_256x64``   R0           70.700, 47.520
-``gen_bin[2].u_low.u_ram``   ``fakeram_256x64``   MY           87.420, 47.520
-``gen_bin[2].u_high.u_ram``  ``fakeram_256x64``   R0           114.140, 47.520
-``gen_bin[3].u_low.u_ram``   ``fakeram_256x64``   MY           130.860, 47.520
-``gen_bin[3].u_high.u_ram``  ``fakeram_256x64``   R0           157.580, 47.520
+``gen_bin[0].u_low.u_ram``   ``fakeram_256x64``   MY           0.540, 38.448
+``gen_bin[0].u_high.u_ram``  ``fakeram_256x64``   R0           27.260, 38.448
+``gen_bin[1].u_low.u_ram``   ``fakeram_256x64``   MY           43.980, 38.448
+``gen_bin[1].u_high.u_ram``  ``fakeram_256x64``   R0           70.700, 38.448
+``gen_bin[2].u_low.u_ram``   ``fakeram_256x64``   MY           87.420, 38.448
+``gen_bin[2].u_high.u_ram``  ``fakeram_256x64``   R0           114.140, 38.448
+``gen_bin[3].u_low.u_ram``   ``fakeram_256x64``   MY           130.860, 38.448
+``gen_bin[3].u_high.u_ram``  ``fakeram_256x64``   R0           157.580, 38.448
+``u_epoch.u_ram``            ``fakeram7_256x32``  MY           174.300, 38.448
 ===========================  ===================  ===========  ===============
