@@ -129,7 +129,8 @@ claim, a cost or a risk that a later step would have found.
      - Minor
      - A 48 um band at mid-height is kept free of via stacks over the slices, and the bus
        uses M7 only for its drops.
-     - Top global route, with the band's congestion (``runs/``, engine sign-off record R09)
+     - Top global route, with the band's congestion (``runs/``, engine sign-off record R09).
+       The bus routed on the 440 x 178 um die with no violation (R15)
    * - 15
      - The locked cell limits are twice each estimate, so with the check's factor of 1.5
        a netlist three times the estimate would pass.
@@ -161,13 +162,14 @@ claim, a cost or a risk that a later step would have found.
        alone and in order.
      - ``fae_engine_tb +test=epoch_close``
    * - 19
-     - After ``rst_fab_n`` rises the slave stays in reset for two more ``clk_fab``
-       cycles. A write in that time completes with ``ahb_hreadyout`` high and is
-       dropped.
+     - The slave sees ``rst_fab_n`` through its synchronizer and two register stages, so
+       it stays in reset until the fourth ``clk_fab`` edge after the pin rises. A write
+       taken in that time completes with ``ahb_hreadyout`` high and is dropped.
      - Serious
-     - The slave holds such a transfer with ``ahb_hreadyout`` low until it leaves reset,
-       and then serves it.
-     - ``fae_engine_tb +test=fab_reset``, ``+test=min_resets``
+     - The slave holds every transfer taken in reset with ``ahb_hreadyout`` low and serves
+       it once it runs. One taken at the first edge after the rise has three wait states.
+     - ``fae_engine_tb +test=fab_reset``, ``+test=fab_reset_phase``,
+       ``+test=min_resets``, all passed in R15
    * - 20
      - One flow updated every two cycles with the largest fields passes 2^24 packets in
        about 0.53 ms and 2^40 ns of latency in about 0.13 ms, inside a legal epoch, and
@@ -190,15 +192,20 @@ claim, a cost or a risk that a later step would have found.
      - Minor
      - The epoch macro stands at the west end, pins east. The read cycle still meets,
        because the macro's read goes to the bin units along the band.
-     - Slice placement run (``runs/``), sign-off ``slack`` of ``fae_slice``
+     - Slice placement run (``runs/``), sign-off ``slack`` of ``fae_slice``. The
+       187 x 81 um outline replaced this placement (case 24)
    * - 23
      - Pass-through stages spread over their whole 182 um channels leave up to 180 um of
        wire inside the 450 ps port budgets, and the placed engine missed ``pass_out`` by
        189 ps.
      - Serious
-     - Each stage is held within 40 um of its own pins by a placement region, and the
-       cycle between the stages carries the crossing of the die, with repeaters.
-     - Engine placement run (``runs/``)
+     - Each stage is held within 80 um of its own pins by a placement region, and the
+       cycle between the stages carries the crossing of the die, with a repeater for each
+       bit on either side of the spine.
+     - Engine placement run (``runs/``). In R15 the bus meets setup and hold at every
+       corner, with +6.9 ps at SS from ``pass_in[448]``. Still open there: 15 first-stage
+       flops take their clock over 50 ps from the mean at SS, and the east repeaters'
+       inputs are most of the 29 pins over the slew limit
    * - 24
      - The slice shrunk to 182 x 83.5 um leaves the epoch macro no legal place. The four
        bin pairs take 173.76 um of the width, which leaves 8.24 um at the end of the row
@@ -208,8 +215,8 @@ claim, a cost or a risk that a later step would have found.
      - The epoch macro ends the north row, with a pin strip of its own to its east, in a
        slice of about 187 x 81 um. The goals are 15,500 um2 for the slice and 80,000 um2
        for the die.
-     - Slice floorplan run, starting utilization 53% within one point, and the whole
-       sign-off run of ``fae_slice``
+     - Slice floorplan run, starting utilization 53.3% (R13). In R15 the slice signed
+       off with a die of 15,147 um2, and the engine's die of 78,320 um2 met its goal
    * - 25
      - A skid buffer of two places at the export port cannot keep the full rate. If it
        reads the register files only while the records held and in flight number at most
@@ -222,7 +229,8 @@ claim, a cost or a risk that a later step would have found.
        while the records held and in flight number at most two.
      - ``fae_engine_tb +test=workload`` at 2.0 updates a cycle with ``exp_ready`` high,
        ``+test=back_pressure`` with ``exp_ready`` low for one cycle, toggling every cycle
-       and low until the queue fills, every record checked against the model
+       and low until the queue fills, every record checked against the model. Both
+       passed in R15
    * - 26
      - ``exp_valid`` was gated by the core reset synchronizer's output, which asserts with
        the pin, so it fell wherever in the cycle the pin fell. A receiver sampling on
@@ -233,11 +241,12 @@ claim, a cost or a risk that a later step would have found.
        Interface specification gives the cycles after the pin's fall in which a record
        can still be taken. This replaces the gating of case 6.
      - ``fae_engine_tb +test=core_reset_phase``, a core reset alone with a record on the
-       port and ``exp_ready`` high, at several phases of the pin
+       port and ``exp_ready`` high, at several phases of the pin, passed in R15
    * - 27
      - In the first plan's wording an AHB transfer made while the slave is in reset
        completed without being served. The design already holds such a transfer with
        wait states and serves it once the slave leaves reset.
      - Minor
      - The plan states what the design does, as in case 19.
-     - ``fae_engine_tb +test=fab_reset``, ``+test=min_resets``
+     - ``fae_engine_tb +test=fab_reset``, ``+test=fab_reset_phase``,
+       ``+test=min_resets``, all passed in R15
