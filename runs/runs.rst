@@ -119,6 +119,26 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R09 and R10
+   * - R13 slice on its 53% outline
+     - e8ec721
+     - ``fae_slice``
+     - sign-off, all but ``record`` passed
+     - +25.2
+     - 0
+     - +10.7
+     - 0
+     - 0 (deck)
+     - 2,098 of cells, 15,147 die, 53.3% at the start
+   * - R14 engine on the 440 x 178 um die, ten trials
+     - ea49018 to 302fbbf
+     - ``fae_engine``
+     - sign-off, layout checks only
+     - -7.8 to +22.6, last +6.9
+     - -40.1 (trial 7), last 0
+     - +3.1 to +11.2, last +9.2
+     - 149% (trial 1), then none
+     - 0
+     - 78,320 die
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``.
