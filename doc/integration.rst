@@ -9,16 +9,19 @@ ports and registers are specified in the Interface specification.
 
 Figures that pass through an SRAM or a register file are estimates, because the kit's
 views of these macros have a typical corner only and are used at every corner with a
-10% derate. The figures below come from the layouts of runs R09 (engine) and R10
-(slice) unless another run is named.
+10% derate. The figures below come from the layouts of both levels at commit 302fbbf and
+their whole sign-off runs (R15), unless another run is named.
 
 Outline
 -------
 
-The engine is a hard block of 430 x 196 um, drawn in R0, with its origin at the
+The engine is a hard block of 440 x 178 um, drawn in R0, with its origin at the
 lower-left corner of its outline, and every position in these notes is given in that
-frame. Its long axis runs west to east, along the parser bus. The core area runs from
-1.944, 1.89 to 428.058, 194.13 um.
+frame. Its long axis runs west to east, along the parser bus. The outline follows from
+the slice of 187 x 81 um. Across the die, two slices, the 56 um spine, the 3 um gaps
+beside it and 2 um margins make 2 + 187 + 3 + 56 + 3 + 187 + 2 = 440 um, and down it two
+slices, the 12 um channel and the margins make 2 + 81 + 12 + 81 + 2 = 178 um. The core
+area runs from 1.944, 1.89 to 438.048, 176.04 um, on whole sites and rows.
 
 .. list-table::
    :header-rows: 1
@@ -27,22 +30,33 @@ frame. Its long axis runs west to east, along the parser bus. The core area runs
      - Lower left (um)
      - Size (um)
      - Orientation
-   * - ``u_slice0``, ``u_slice1``
-     - 2, 104 and 2, 2
-     - 182 x 90
-     - R0, MX
-   * - ``u_slice2``, ``u_slice3``
-     - 246, 104 and 246, 2
-     - 182 x 90
-     - MY, R180
+   * - ``u_slice0``, north-west
+     - 2, 95.04
+     - 187 x 81
+     - R0
+   * - ``u_slice1``, south-west
+     - 2, 2.016
+     - 187 x 81
+     - MX
+   * - ``u_slice2``, north-east
+     - 251, 95.04
+     - 187 x 81
+     - MY
+   * - ``u_slice3``, south-east
+     - 251, 2.016
+     - 187 x 81
+     - R180
    * - Spine with the top's logic and macros
-     - 187, 2
-     - 56 x 192
+     - 192, 2
+     - 56 x 174
      -
    * - West and east channels
-     - 2, 92 and 246, 92
-     - 182 x 12
+     - 2, 83.016 and 251, 83.016
+     - 187 x 12.024
      -
+
+The orientations put every slice's macro row on a die edge and every slice's ports on
+the spine.
 
 Clocks
 ------
@@ -61,61 +75,73 @@ Clocks
      - 1.0 ns
      - 10 ns
      - 30 ps, 8 ps
-     - 440 to 513 ps
-     - 310 to 362 ps
-     - 236 to 280 ps
+     - 441 to 553 ps
+     - 307 to 390 ps
+     - 230 to 305 ps
    * - ``clk_fab``
      - 2.5 ns
      - 10 ns
      - 75 ps, 8 ps
-     - 158 to 176 ps
-     - 112 to 124 ps
-     - 86 to 95 ps
+     - 130 to 150 ps
+     - 92 to 105 ps
+     - 70 to 81 ps
 
 The two clocks are asynchronous and can come from any source. ``clk_core`` must run
 whenever the parser bus carries traffic, including during resets, because the
 pass-through has no other clock. The engine builds its own trees, balanced to the
 slices' insertion delay, so the chip sees one sink at each clock pin. The latency is the
-delay from the clock pin to the engine's registers, earliest and latest, as the timing
-views of the R09 layout give it for a rising edge with a 10 ps transition at the pin.
+delay from the clock pin to the engine's registers, earliest and latest, as the engine's
+timing views of the R15 layout give it for a rising edge with a 10 ps transition at the
+pin. The slice's own views give 341 to 379 ps at SS, 243 to 270 ps at TT and 185 to
+208 ps at FF from its ``clk_core`` pin under the same conditions.
+
 Every port budget below counts from the mean clock arrival at the registers of the
-port's clock, so the chip's clock tree must allow for this latency.
+port's clock, so the chip's clock tree must allow for this latency. With the input
+driver at the pin, the sign-off run of R15 reads the mean arrival at SS as 492 ps for
+``clk_core`` and 169 ps for ``clk_fab``.
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through synchronizers
-inside the engine, so their release needs no timing from the chip. The assertion is
-bounded to one period of the reset's clock from the pin.
+Both resets are active low. Each pin passes through a synchronizer and two register
+stages inside the engine, so it may fall and rise at any time and needs no timing from
+the chip. The ports respond on clock edges counted from the pin, as the Interface
+specification gives edge by edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum length
+     - After the fall
      - After the release
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
+     - Lane ready and ``exp_valid`` are low from the third ``clk_core`` edge
      - Lane ready rises within 300 cycles, after every slice has cleared its records
    * - ``rst_fab_n``
      - 4 ``clk_fab`` cycles
-     - The slave leaves reset two ``clk_fab`` cycles later, and a transfer in that time
-       gets wait states
+     - The slave's registers are cleared at the third ``clk_fab`` edge
+     - The slave runs from the fourth ``clk_fab`` edge. A transfer taken in reset
+       waits with ``ahb_hreadyout`` low and is then served
 
-At power-up both resets must be asserted together, with the pins falling within one
-``clk_fab`` cycle of each other, each for at least its minimum length while its clock
-runs. Either reset may later be applied alone. A core reset closes the lanes and the
-export port on a ``clk_core`` edge, loses the records in flight, and leaves the AHB side
-and the pass-through running. An AHB reset leaves the core counting and exporting. The
-Interface specification, section Resets, gives the full effect of each, with the cycles
-after the pin's fall in which a transfer can still complete.
+At power-up both resets must be asserted for at least their minimum lengths while their
+clocks run, with ``rst_core_n`` falling no earlier than ``rst_fab_n`` and within one
+``clk_fab`` cycle after it. The bus must give ``ahb_hready`` high while the slave is in
+reset at power-up, as an AHB-Lite multiplexer does. Either reset may later be applied
+alone. A core reset closes
+the lanes and the export port on a ``clk_core`` edge, loses the records in flight, and
+leaves the AHB side and the pass-through running. An AHB reset leaves the core counting
+and exporting, and no AHB transfer completes unserved. The Interface specification,
+section Resets, gives the full effect of each.
 
 Ports and budgets
 -----------------
 
 These are the locked limits. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every
 output drives 5 fF. Minimum delays are 0. In the shift mode every port has 3 ns on
-either side. Pin positions are the pins' centres on the edge.
+either side. Pin positions are the pins' centres on the edge, as the routed layout has
+them. The north edge holds 151 pins and the south edge 476, all over the spine.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +152,7 @@ either side. Pin positions are the pins' centres on the edge.
      - Clock
      - Input delay
      - Output delay
-   * - North, M5, x 197.8 to 230.8 um
+   * - North, M5, x 193.068 to 245.676 um
      - ``upd0_*``, ``upd1_*``, ``epoch_tick``
      - 149
      - ``clk_core``
@@ -138,19 +164,19 @@ either side. Pin positions are the pins' centres on the edge.
      -
      -
      -
-   * - West, M6, y 80.592 to 115.344 um
+   * - West, M6, y 71.632 to 106.384 um
      - ``pass_in``
      - 544
      - ``clk_core``
      - 450 ps
      -
-   * - East, M6, y 80.592 to 115.344 um
+   * - East, M6, y 71.632 to 106.384 um
      - ``pass_out``
      - 544
      - ``clk_core``
      -
      - 450 ps
-   * - South, M5, x 188.1 to 241.9 um
+   * - South, M5, x 193.068 to 246.924 um
      - ``exp_*``
      - 258
      - ``clk_core``
@@ -198,19 +224,43 @@ The two stages have no reset, no clock gate and no scan, so the bus keeps flowin
 through resets of either domain and in shift mode. The parser and the traffic manager
 must allow for exactly these two cycles.
 
-Bit n of either bus has its pin on the M6 track at y = 80.592 + 0.064 n um, one track a
-bit, at the same height on both edges, so the parser and the traffic manager can
-abut in bit order. The bus crosses the die on M6 in a band from y = 74 to 122 um that
-holds no M8 via stack over the slices, and drops to its stage flops on M7. The first
-stage's flops are held in the west channel from x = 1.944 to 81.944 um and the second
-stage's in the east channel from x = 348.058 to 428.058 um, both between y = 92.04 and
-104.016 um, so each port's 450 ps covers only a short wire.
+Bit n of either bus has its pin on the M6 track at y = 71.632 + 0.064 n um, one track a
+bit, at the same height on both edges and centred on the die's mid-height, so the
+parser and the traffic manager can abut in bit order. The bus crosses the die on M6 in a
+band from y = 65 to 113 um that holds no M8 strap over the slices, so no via stack blocks
+M6 there, and it drops to its stage flops and repeaters on M7. Each stage and each
+repeater is held in a placement region of the channels, all between y = 83.04 and
+95.016 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Holds
+   * - ``pass_west``
+     - 1.944 to 81.944
+     - First stage, ``pass_in`` port buffers, a ``BUFx12f`` driver for each bit
+   * - ``pass_repeat_west``
+     - 128 to 188
+     - West repeater of each bit
+   * - ``pass_repeat_east``
+     - 252 to 312
+     - East repeater of each bit
+   * - ``pass_east``
+     - 358.048 to 438.048
+     - Second stage, ``pass_out`` port buffers
+
+Each port's 450 ps then covers a wire of at most 80 um, and the cycle between the stages
+carries the crossing of the die in three stretches of about 150 um or less.
 
 Scan
 ----
 
-The engine is full scan, with 64 chains inside one clock domain each. The lengths are
-those of the routed netlists of R09, as the project's shift check traced them.
+The engine is full scan, with 64 chains inside one clock domain each. The slices' lengths
+are those of the routed slice, and the top's those that its stitching wrote after
+placement in R15. The top's flops are stitched by clock gate and then by place, and no
+chain of the top changes gate more than four times.
 
 .. list-table::
    :header-rows: 1
@@ -226,38 +276,49 @@ those of the routed netlists of R09, as the project's shift check traced them.
    * - 32 to 61
      - ``clk_core``
      - The top
-     - 216
+     - 224
    * - 62
      - ``clk_core``
      - The top
-     - 198
+     - 209
    * - 63
      - ``clk_fab``
      - The AHB slave
-     - 332
+     - 334
 
 ``scan_mode`` is held high through a whole test and bypasses the reset synchronizers, so
 the resets follow their pins. ``scan_en`` high shifts the chains, and both clocks then
 run at 100 MHz. In functional use both are held low and ``scan_in`` has no effect. The
 pass-through stages and the reset synchronizers are not on the chains. The pass-through
-is tested from its own ports.
+is tested from its own ports. ``scan_en`` reaches the four slices' pins and the top's
+7,263 scan flops and their clock gates through a buffer tree of the top's own, built
+from the port and kept from later repair.
 
 Power
 -----
 
-We assume a flip-chip bump array with a 50 um pitch for each rail. The 36 VDD bumps
-stand at x = 15 + 50i and y = 10.5 + 50j um (i = 0 to 8, j = 0 to 3), and the 32 VSS
-bumps 25 um away in both directions, at x = 40 + 50i and y = 35.5 + 50j um (i = 0 to 7).
-Each bump is a 16 um pad that lands on the M9 straps of its rail beneath it. The
-engine's IR drop was analysed with these bumps as its sources.
+We assume a flip-chip bump array with a 50 um pitch for each rail, VSS offset from VDD by
+25 um in x and y. The 36 VDD bumps stand at x = 14.744 + 50i and y = 10.5 + 50j um
+(i = 0 to 8, j = 0 to 3), and the 24 VSS bumps at x = 39.744 + 50i and y = 35.5 + 50j um
+(i = 0 to 7, j = 0 to 2). Each bump is a 16 um pad that lands on every M9 strap of its
+rail wholly beneath it. The engine's IR drop was analysed with these bumps as its
+sources, as ``signoff/fae_engine.toml`` lists them.
 
 - M9 carries vertical straps 3.2 um wide, VDD and VSS 2.2 um apart in pairs at a
   10.8 um pitch, over the whole die. They are the engine's supply pins.
-- M8 carries horizontal pairs 1.6 um wide and 1.0 um apart at a 5.4 um pitch, except in
-  the bus band from y = 74 to 122 um, which has only one pair 0.4 um wide along the
-  channels' centre line.
-- Via stacks join M8 to the slices' M5 straps and to the M5 straps of the spine and the
-  channels, with eight rows of cuts at most.
+- M8 carries horizontal pairs 2.0 um wide and 1.0 um apart at a 6.0 um pitch outside the
+  bus band from y = 65 to 113 um.
+- Inside the band one M8 pair runs along the channels' centre line (y = 89.03 um)
+  across the die, with stacks onto every M5 strap of the channels and the spine, because
+  the slices' M5 pins stop short of their outline and the channels' straps cannot meet
+  them. Two more pairs cross the spine at the band's edges, centred at y = 68.53 and
+  108.03 um, off the bus's tracks, and reach 3 um over the slices' inner edges to meet
+  the M9 straps there. They feed the lower key macros, which stand mostly in the band.
+- The spine and channel rows have M1 and M2 rails and M5 straps in the slices' own
+  pattern, with a second set of M5 straps at half the pitch between them, so the macros'
+  M4 pins reach an M5 strap in half the way.
+- Via stacks join M8 to the slices' M5 straps and to the top's M5 straps, with eight rows
+  of cuts at most.
 
 Static IR drop may reach 2.5% on each rail for the engine and its slices together. The
 slices' current flows through the top's grid, so the two drops add, and the budget is
@@ -268,19 +329,22 @@ from its bumps to the slices' M5 pins. The chip's own drop up to the bumps comes
    :header-rows: 1
 
    * - Rail
-     - Top (R09)
-     - Slice (R10)
+     - Top (R15)
+     - Slice (R15)
      - Sum
    * - VDD
-     - 2.28%
+     - 1.80%
      - 0.14%
-     - 2.42%
+     - 1.94%
    * - VSS
-     - 2.08%
-     - 0.14%
      - 2.22%
+     - 0.14%
+     - 2.36%
 
-The engine draws 311.9 mW on the workload (R09), 227 mW of it in the four slices.
+The top's worst drops are at the register files, on VDD at ``u_export_queue.g_ram[2]``
+and on VSS at ``u_export_queue.g_ram[1]``, and the slice's at its bin macros. The
+engine draws 309.7 mW on the workload at TT (R15), 227 mW of it in the four slices, each
+counted with the 56.8 mW of the slice's own run.
 
 Routing layers
 --------------
@@ -308,8 +372,8 @@ specification.
   time the records' bins become undefined.
 - Rewrite a flow's key between epochs. A ``KEY_WRITE`` made after ``EXPORTED`` shows
   epoch E and before epoch E+1 ends labels every record from epoch E+1 on.
-- Keep ``exp_ready`` high as much as possible. The export queue holds 64 records, and a
-  long stall makes the slices' scans overrun.
+- Keep ``exp_ready`` high as much as possible. The export queue holds 64 records and its
+  port stage three more, and a long stall makes the slices' scans overrun.
 - After a reset of the AHB side, poll busy before the first command, because a command
   that was crossing may still be finishing.
 
@@ -340,16 +404,19 @@ gives the commit of the checkout that wrote it and the sum of every file.
        the slice and M1 to M9 for the engine
      - The slice's route stage, and ``flow/common/handoff.tcl`` for the engine
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - Timing model of the ``func`` mode at each corner, from extracted parasitics,
-       written one corner a session without driving cells at the inputs
+     - Timing model of the ``func`` mode at each corner, written one corner a session
+       without driving cells at the inputs. The routed DEF is extracted as sign-off
+       extracts it (``flow/common/extract.tcl``), and the inputs of one gate that share
+       a net are timed one by one, as the sign-off timer times them
      - ``flow/fae_slice/finish.tcl`` and ``flow/fae_engine/views.tcl``
    * - ``LEVEL.v``, ``LEVEL.pg.v``
      - Routed netlist with the stitched scan chains and the macros as instances, and the
        same with supply connections for LVS
      - ``flow/common/handoff.tcl``
    * - ``LEVEL.spef``
-     - Parasitics of the routed layout with couplings. The kit has one set of
-       extraction rules, so this one extraction serves SS, TT and FF
+     - Parasitics of the routed DEF, extracted as sign-off extracts them
+       (``flow/common/extract.tcl``). The kit has one set of extraction rules, so this
+       one extraction serves SS, TT and FF
      - ``flow/common/handoff.tcl``
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - The constraints of both modes, as committed in ``constraints/``. They read the
@@ -373,44 +440,83 @@ Slice views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top was closed against the slice's timing views, and the project's flat timing
-check reads the same paths through the slices' own netlists and parasitics. The
-largest differences between the two readings at SS and FF are given here once the
-comparison has run on the final layouts.
+check reads the same paths through the slices' own netlists and parasitics. The views
+are written from the routed DEF extracted as sign-off extracts it, with the inputs of
+one gate that share a net timed one by one, as the sign-off timer times them. On the
+layout tool's own extraction the views' port arcs had been 23 to 39 ps late at SS and
+13 to 18 ps at FF.
+``make compare-slice-views`` times every port arc of the slice both ways, through the
+views and through the signed-off netlist and parasitics, and fails on a difference over
+5 ps. On the layouts of R15 every arc group agrees within 1.1 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
+   * - Arc
      - Corner
-     - Largest difference
-     - Path
+     - Arcs
+     - Largest difference, view - flat (ps)
+     - Pin
    * - Setup
      - SS
-     - not yet measured
-     -
+     - 126
+     - +0.43
+     - ``epoch_value[0]``
    * - Hold
      - SS
-     - not yet measured
-     -
+     - 126
+     - -0.22
+     - ``in_latency[13]``
+   * - Clock to output, latest
+     - SS
+     - 186
+     - +1.05
+     - ``scan_out[1]``
+   * - Clock to output, earliest
+     - SS
+     - 186
+     - -0.68
+     - ``scan_out[0]``
+   * - Setup
+     - FF
+     - 126
+     - +0.34
+     - ``epoch_value[1]``
    * - Hold
      - FF
-     - not yet measured
-     -
+     - 126
+     - -0.13
+     - ``in_packets[3]``
+   * - Clock to output, latest
+     - FF
+     - 186
+     - +0.37
+     - ``rec_bin[54]``
+   * - Clock to output, earliest
+     - FF
+     - 186
+     - -0.57
+     - ``rec_bin[24]``
 
 Open items at hand-off
 ----------------------
 
-The slice is signed off. The engine is not, and these items stand open, with their
-figures in ``signoff/pending`` and the runs in ``runs/``.
+The slice is signed off (R15). The engine's sign-off run of R15 passed every check but
+three, which stand open. Each is listed in ``signoff/pending``, and the runs are in
+``runs/``.
 
-- The engine's own static drop is 2.28% on VDD (R09), above its 2.2% share, worst at
-  the output buffers of ``pass_out`` in the east channel. On VSS it is 2.08%, within
-  the share. Both rails stay within 2.5% with the slice's drop added.
-- Read flat, the engine misses hold by 29.7 ps at FF and 5.7 ps at SS (R11), at the
-  address pins of one key RAM (``u_key_table.g_ram[2]``) and on three scan shift paths
-  in the distributor, which the top's repair did not see through the slices' timing
-  views.
-- The lane registers are gated by the core reset synchronizer's output, which the
-  sign-off crossing check does not accept (R09).
-- 58 scan-enable pins exceed the 320 ps slew limit at SS, the worst at 629 ps (R09),
-  which matters only in scan shift at 100 MHz.
+- 29 pins exceed the 320 ps slew limit at SS after routing (13 at TT, 10 at FF), the
+  worst 391 ps at ``pass_repeat_east_261/A``. Most are inputs of the bus's east
+  repeaters, whose wires across the spine detour on M7 and lower layers round the band's
+  supply stacks, and the rest are repair buffers behind them. Setup and hold pass at
+  every corner.
+- The top's static drop on VSS is 2.22%, above its 2.2% share, at the register file
+  ``u_export_queue.g_ram[1]`` in the south of the spine. With the slice's 0.14% the
+  sum is 2.36%, within the 2.5% for the engine. The layout trials of R14 read it within
+  the share on their lower power estimate, and the 310 mW of the workload puts it
+  0.02 points over. VDD drops 1.80%.
+- At SS the clock arrival at 15 of the 1,848 ``clk_core`` port registers lies more than
+  the allowed 50 ps from the mean, the worst at the first pass-through stage
+  (``u_pass_through.west_stage[283]``, 552.9 ps against a mean of 492.4 ps). At TT and
+  FF the spread is 43 and 41 ps.
+
