@@ -139,6 +139,16 @@ deck's where the row says so.
      - 149% (trial 1), then none
      - 0
      - 78,320 die
+   * - R15 whole sign-off of both levels
+     - 302fbbf
+     - both
+     - sign-off, slice PASS, engine three items open
+     - +20.8, +6.9
+     - 0
+     - +9.1, +9.2
+     - 0
+     - 0 (deck)
+     - slice 13,887 cells, engine 34,292 cells, 78,320 die
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``.
