@@ -246,6 +246,7 @@ check-ir-sum:
 
 # The timer reads the final netlists and the sign-off parasitics, one mode a run.
 check-clock-slew:
+	@mkdir -p $(BUILD)/checks
 	@for level in fae_slice fae_engine; do for mode in $(OWN_MODES); do \
 	    CLOCK_SLEW_MODE=$$level.$$mode CLOCK_SLEW_SDC=constraints/$$level.$$mode.sdc CLOCK_SLEW_CORNERS="$(OWN_CORNERS)" \
 	    CLOCK_SLEW_TOP=$$level CLOCK_SLEW_NETLIST="$$( [ $$level = fae_engine ] && echo $(SIGNOFF_DIR)/fae_slice/layout/final.v) $(SIGNOFF_DIR)/$$level/layout/final.v" \

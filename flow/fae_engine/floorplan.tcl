@@ -25,11 +25,14 @@ source $flow_dir/../common/scan_swap.tcl
 
 # SLICES
 # Every orientation puts the slice's ports on the spine and its macro row on a die edge.
+# place_macro moves a slice up to the next multiple of 0.048 um, so the north pair stands
+# at 94.992 and the south pair lands at 2.016, which keeps the channels at 11.976 um. At 95
+# the north pair landed at 95.04 and the channels were 12.024 um wide.
 set block [ord::get_db_block]
 foreach {name x y orient} {
-  u_slice0   2  95 R0
+  u_slice0   2  94.992 R0
   u_slice1   2   2 MX
-  u_slice2 251  95 MY
+  u_slice2 251  94.992 MY
   u_slice3 251   2 R180
 } {
   if {[$block findInst $name] eq "NULL"} {
@@ -103,8 +106,8 @@ proc stage_flops {cells} {
 # delay cells a bit at the fast corner), which otherwise stand outside and route
 # each bit three times through the region's edge.
 set dbu [$block getDbUnitsPerMicron]
-set channel_bottom 83.04
-set channel_top 95.016
+set channel_bottom [expr {[[[$block findInst u_slice1] getBBox] yMax] / double($dbu)}]
+set channel_top [expr {[[[$block findInst u_slice0] getBBox] yMin] / double($dbu)}]
 set stage_length 80.0
 foreach {name cells x0 x1} [list \
   pass_west [stage_flops [get_fanout -from [get_ports pass_in*] -endpoints_only -only_cells]] \
