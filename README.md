@@ -9,33 +9,41 @@ A 544-bit parser bus passes through in exactly two cycles. The block is closed i
 at 1.0 GHz on a memory release without `fakeram_256x128`, which the design replaces by
 two `fakeram_256x64` macros for each bin.
 
-![Routed engine](runs/engine_layout.png)
+![Engine floorplan: four slices, the spine with its key and export macros, the channels with the pass-through's stage and repeater regions](runs/engine_layout.png)
 
-The slice `fae_slice` is signed off (SIGNOFF PASS, run R10). The engine `fae_engine`
-is **not signed off**: its sign-off run ends SIGNOFF OPEN (run R09) on its static IR
-drop, one reset crossing and the scan enable's slew, and the project's flat timing
-check finds hold misses of up to 30 ps across the levels (run R11). Each stands in
-`signoff/pending` with its figure and cause.
+Release 1.0 goes out from commit 706d4c0, whose whole sign-off runs are R15 and whose
+rebuild from a clean checkout is R16 (`runs/`). The slice `fae_slice` is signed off:
+SIGNOFF PASS on its whole run (R15, reproduced in R16). The engine `fae_engine` is
+**not signed off**: its whole run passes 26 checks, crossings, slack, DRC, LVS, levels
+and goals among them, and ends open on three items that stand in `signoff/pending`
+with their figures and causes: 29 pins over the 320 ps slew limit at SS (worst 391 ps),
+the VSS drop at one export register file (2.22% against the top's 2.2% share; both
+levels added stay within 2.5%), and 15 of the 1,848 port registers of `clk_core` up to
+60.5 ps from the mean clock arrival against 50 ps.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained updates per cycle | at least 2.0 | 2.000 | R09, `fae_engine_tb +test=workload` |
-| Pass-through latency | exactly 2 cycles | 2 | R09, every engine bench run |
-| Slice port to record write | at most 6 cycles | 6 (5 without a wait for a slot) | R10, `fae_slice_tb +test=latency` |
-| Setup at SS with OCV | no negative slack | slice +73.5 ps, top +24.7 ps, flat +86.0 ps | R10, R09, R11 |
-| Hold at SS and FF | no negative slack | slice +3.3 ps, top +4.2 ps, flat -29.7 ps (open) | R10, R09, R11 |
-| SLVT share of cells | at most 28% at each level | slice 7.2%, top 8.8% | R11 |
-| Static IR drop | 2.5% per rail, both levels added | 2.42% (VDD), 2.22% (VSS); the top alone is over its 1.8% share (open) | R09, R10, R11 |
-| Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,252 per slice, 20,091 at the top | R01, R05 |
-| Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | R01 |
-| Withdrawn master | in no sign-off database | in none of 33 netlists, DEFs, databases and LEFs | R11 |
+| Sustained updates per cycle | at least 2.0 | 2.000 | R15, `fae_engine_tb +test=workload` |
+| Pass-through latency | exactly 2 cycles | 2 | R15, every engine bench run |
+| Slice port to record write | at most 6 cycles | 6 | R15, `fae_slice_tb` (`bench_port_to_write_cycles`) |
+| Setup at SS with OCV | no negative slack | slice +20.8 ps, top +6.9 ps | R15 |
+| Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.2 ps | R15 |
+| Static IR drop | 2.5% per rail, both levels added (0.3% slice, 2.2% top) | VDD 0.14% + 1.80%, VSS 0.14% + 2.22% (top over its share, open) | R15 |
+| Slew at SS | at most 320 ps | slice met; top 29 pins over, worst 391 ps (open) | R15 |
+| Clock arrival at port registers | within 50 ps of the mean | slice 13.7 ps; top 60.5 ps (open) | R15 |
+| SLVT share of cells | at most 28% at each level | slice 5.4%, top 8.3% | R16 |
+| Starting utilization of a slice | 53% | 53.3% | R13 |
+| Outline | slice at most 15,500 um2, die at most 80,000 um2, near 2:1 | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47) | R15 |
+| Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 34,292 after layout | R15 |
+| Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | R15 |
+| Withdrawn master | in no sign-off database | in none of 33 netlists, DEFs, databases and LEFs of either level | R16 |
 
 Figures that pass through an SRAM rest on the kit's typical-only views with a 10%
 derate, so they are estimates. The run records under `runs/` name each run's commit.
 RTL freeze is at commit 125a50f; the changes since then each name the report line that
-asked for them.
+asked for them (the staged resets and the export skid register).
 
 ## Layout of the repository
 
@@ -62,7 +70,7 @@ early constraint checks on both levels and runs every own check on its bad input
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off
 command on the slice and then on the engine, and runs the own checks (`make check-own`);
-run R12 gives its last result from a clean clone.
+run R16 gives its last result from a clean clone.
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each level under
 `build/handoff/`. `make` alone synthesizes both levels and proves them equal to the RTL.
 
