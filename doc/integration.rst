@@ -10,7 +10,9 @@ ports and registers are specified in the Interface specification.
 Figures that pass through an SRAM or a register file are estimates, because the kit's
 views of these macros have a typical corner only and are used at every corner with a
 10% derate. The figures below come from the layouts of both levels at commit 302fbbf and
-their whole sign-off runs (R15), unless another run is named.
+their whole sign-off runs (R15), unless another run is named. The engine's released
+layout (R17, commit 0ae003d) differs from R15's only in its north slices, which stand
+48 nm lower so that the channels are within 12 um, and in the routes that this moved.
 
 Outline
 -------
@@ -31,7 +33,7 @@ area runs from 1.944, 1.89 to 438.048, 176.04 um, on whole sites and rows.
      - Size (um)
      - Orientation
    * - ``u_slice0``, north-west
-     - 2, 95.04
+     - 2, 94.992
      - 187 x 81
      - R0
    * - ``u_slice1``, south-west
@@ -39,7 +41,7 @@ area runs from 1.944, 1.89 to 438.048, 176.04 um, on whole sites and rows.
      - 187 x 81
      - MX
    * - ``u_slice2``, north-east
-     - 251, 95.04
+     - 251, 94.992
      - 187 x 81
      - MY
    * - ``u_slice3``, south-east
@@ -52,7 +54,7 @@ area runs from 1.944, 1.89 to 438.048, 176.04 um, on whole sites and rows.
      -
    * - West and east channels
      - 2, 83.016 and 251, 83.016
-     - 187 x 12.024
+     - 187 x 11.976
      -
 
 The orientations put every slice's macro row on a die edge and every slice's ports on
@@ -229,8 +231,8 @@ bit, at the same height on both edges and centred on the die's mid-height, so th
 parser and the traffic manager can abut in bit order. The bus crosses the die on M6 in a
 band from y = 65 to 113 um that holds no M8 strap over the slices, so no via stack blocks
 M6 there, and it drops to its stage flops and repeaters on M7. Each stage and each
-repeater is held in a placement region of the channels, all between y = 83.04 and
-95.016 um.
+repeater is held in a placement region of the channels, all between y = 83.016 and
+94.992 um.
 
 .. list-table::
    :header-rows: 1
@@ -501,22 +503,21 @@ views and through the signed-off netlist and parasitics, and fails on a differen
 Open items at hand-off
 ----------------------
 
-The slice is signed off (R15). The engine's sign-off run of R15 passed every check but
-three, which stand open. Each is listed in ``signoff/pending``, and the runs are in
+The slice is signed off (R15). The engine's sign-off run of R17 passed every check but
+two, which stand open. Each is listed in ``signoff/pending``, and the runs are in
 ``runs/``.
 
-- 29 pins exceed the 320 ps slew limit at SS after routing (13 at TT, 10 at FF), the
-  worst 391 ps at ``pass_repeat_east_261/A``. Most are inputs of the bus's east
-  repeaters, whose wires across the spine detour on M7 and lower layers round the band's
-  supply stacks, and the rest are repair buffers behind them. Setup and hold pass at
-  every corner.
+- 19 pins exceed the 320 ps slew limit at SS after routing (15 at TT and at FF), the
+  worst 378 ps at ``u_pass_through.east_stage[63]/D``. Most are inputs of the bus's east
+  repeaters and second stage, whose wires across the spine and channel detour on M7 and
+  lower layers round the band's supply stacks, and the rest are repair buffers behind
+  them. Setup (+54.2 ps) and hold (+9.8 ps) pass at every corner.
 - The top's static drop on VSS is 2.22%, above its 2.2% share, at the register file
   ``u_export_queue.g_ram[1]`` in the south of the spine. With the slice's 0.14% the
   sum is 2.36%, within the 2.5% for the engine. The layout trials of R14 read it within
   the share on their lower power estimate, and the 310 mW of the workload puts it
   0.02 points over. VDD drops 1.80%.
-- At SS the clock arrival at 15 of the 1,848 ``clk_core`` port registers lies more than
-  the allowed 50 ps from the mean, the worst at the first pass-through stage
-  (``u_pass_through.west_stage[283]``, 552.9 ps against a mean of 492.4 ps). At TT and
-  FF the spread is 43 and 41 ps.
+
+In R15 the clock arrival at 15 of the 1,848 port registers lay up to 60.5 ps from the
+mean against 50 ps; on the layout of R17 the spread is 28.7 ps and the check passes.
 

@@ -149,6 +149,26 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - slice 13,887 cells, engine 34,292 cells, 78,320 die
+   * - R16 ``make signoff`` from a clean checkout
+     - 706d4c0
+     - both
+     - sign-off, slice PASS, engine OPEN, two own checks failed
+     - as R15
+     - 0
+     - as R15
+     - 0
+     - 0 (deck)
+     - as R15
+   * - R17 engine on 11.976 um channels
+     - 0ae003d
+     - ``fae_engine``
+     - sign-off, two items open
+     - +54.2
+     - 0
+     - +9.8
+     - 0
+     - 0 (deck)
+     - 34,167 cells, 78,320 die
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``.
