@@ -169,6 +169,16 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - 34,167 cells, 78,320 die
+   * - R18 ``make signoff`` from a clean checkout
+     - abb4c5f
+     - both
+     - sign-off, slice PASS, engine OPEN on two items, own checks pass
+     - +20.8, +54.2
+     - 0
+     - +9.1, +9.8
+     - 0
+     - 0 (deck)
+     - as R15 and R17
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``.

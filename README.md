@@ -28,17 +28,17 @@ share; both levels added stay within the specification's 2.5%).
 | Sustained updates per cycle | at least 2.0 | 2.000 | R17, `fae_engine_tb +test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 | R17, every engine bench run |
 | Slice port to record write | at most 6 cycles | 6 | R15, `fae_slice_tb` (`bench_port_to_write_cycles`) |
-| Setup at SS with OCV | no negative slack | slice +20.8 ps, top +54.2 ps, flat +20.8 ps | R15, R17, R16 |
-| Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.8 ps, flat +9.1 ps | R15, R17, R16 |
+| Setup at SS with OCV | no negative slack | slice +20.8 ps, top +54.2 ps, flat +20.8 ps | R15, R17, R18 |
+| Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.8 ps, flat +9.1 ps | R15, R17, R18 |
 | Static IR drop | 2.5% per rail, both levels added (0.3% slice, 2.2% top) | VDD 0.14% + 1.80%, VSS 0.14% + 2.22% (top over its share, open) | R15, R17 |
 | Slew at SS | at most 320 ps | slice met; top 19 pins over, worst 378 ps (open) | R15, R17 |
 | Clock arrival at port registers | within 50 ps of the mean | slice 13.7 ps, top 28.7 ps | R15, R17 |
-| SLVT share of cells | at most 28% at each level | slice 5.4%, top 8.3% | R16 |
+| SLVT share of cells | at most 28% at each level | slice 5.4%, top 7.7% | R18 |
 | Starting utilization of a slice | 53% | 53.3% | R13 |
 | Outline | slice at most 15,500 um2, die at most 80,000 um2, channels at most 12 um | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47), channels 11.976 um | R15, R17 |
 | Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 34,167 after layout | R15, R17 |
 | Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | R17 |
-| Withdrawn master | in no sign-off database | in none of 33 netlists, DEFs, databases and LEFs of either level | R16 |
+| Withdrawn master | in no sign-off database | in none of 33 netlists, DEFs, databases and LEFs of either level | R18 |
 
 Figures that pass through an SRAM rest on the kit's typical-only views with a 10%
 derate, so they are estimates. The run records under `runs/` name each run's commit.
