@@ -179,6 +179,16 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R15 and R17
+   * - R19 release 1.0, ``--release`` and ``make handoff``
+     - abb4c5f
+     - both
+     - release bars, slice PASS, engine FAIL on its two open items
+     - +20.8, +54.2
+     - 0
+     - +9.1, +9.8
+     - 0
+     - 0 (deck)
+     - as R18
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``.
