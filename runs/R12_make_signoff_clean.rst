@@ -18,5 +18,5 @@ slice and then on the engine, and ran the own checks.
 
 Both sign-off runs passed their ``record`` check against ``runs/signoff.csv`` (15 and 17
 figures within 2%), so the clean build gives the layouts of R09 and R10 again. The lock
-check had no ``../shared/lock`` beside the clone and was not applicable there. The
+check had no copy of the locked limits beside the clone to compare with and was not applicable there. The
 failing own checks are the two listed in ``signoff/pending``.
