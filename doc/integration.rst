@@ -306,8 +306,11 @@ We assume a flip-chip bump array with a 50 um pitch for each rail, VSS offset fr
 rail wholly beneath it. The engine's IR drop was analysed with these bumps as its
 sources, as ``signoff/fae_engine.toml`` lists them.
 
-- M9 carries vertical straps 3.2 um wide, VDD and VSS 2.2 um apart in pairs at a
-  10.8 um pitch, over the whole die. They are the engine's supply pins.
+- M9 carries vertical straps 3.2 um wide, VDD and VSS alternating every 5.0 um (pairs at
+  a 10.0 um pitch) over the whole die, with VDD straps centred at x = 9.744 + 10k um and
+  VSS straps at x = 14.744 + 10k um. The pitch divides the bumps' 50 um, so every bump's
+  pad lands on two straps of its rail, 5 um to either side of its centre. They are the
+  engine's supply pins.
 - M8 carries horizontal pairs 2.0 um wide and 1.0 um apart at a 6.0 um pitch outside the
   bus band from y = 65 to 113 um.
 - Inside the band one M8 pair runs along the channels' centre line (y = 89.03 um)

@@ -23,66 +23,101 @@ sdc = ["constraints/fae_engine.shift.sdc"]
 # flow/fae_engine/bump_sources.py from the routed DEF.
 [power]
 sources.VDD = [
-  ["M9", 9.344, 4.5], ["M9", 9.344, 10.5], ["M9", 9.344, 16.5], ["M9", 20.144, 4.5],
-  ["M9", 20.144, 10.5], ["M9", 20.144, 16.5], ["M9", 9.344, 54.5], ["M9", 9.344, 60.5],
-  ["M9", 9.344, 66.5], ["M9", 20.144, 54.5], ["M9", 20.144, 60.5], ["M9", 20.144, 66.5],
-  ["M9", 9.344, 104.5], ["M9", 9.344, 110.5], ["M9", 9.344, 116.5], ["M9", 20.144, 104.5],
-  ["M9", 20.144, 110.5], ["M9", 20.144, 116.5], ["M9", 9.344, 154.5], ["M9", 9.344, 160.5],
-  ["M9", 9.344, 166.5], ["M9", 20.144, 154.5], ["M9", 20.144, 160.5], ["M9", 20.144, 166.5],
-  ["M9", 63.344, 4.5], ["M9", 63.344, 10.5], ["M9", 63.344, 16.5], ["M9", 63.344, 54.5],
-  ["M9", 63.344, 60.5], ["M9", 63.344, 66.5], ["M9", 63.344, 104.5], ["M9", 63.344, 110.5],
-  ["M9", 63.344, 116.5], ["M9", 63.344, 154.5], ["M9", 63.344, 160.5], ["M9", 63.344, 166.5],
-  ["M9", 117.344, 4.5], ["M9", 117.344, 10.5], ["M9", 117.344, 16.5], ["M9", 117.344, 54.5],
-  ["M9", 117.344, 60.5], ["M9", 117.344, 66.5], ["M9", 117.344, 104.5], ["M9", 117.344, 110.5],
-  ["M9", 117.344, 116.5], ["M9", 117.344, 154.5], ["M9", 117.344, 160.5], ["M9", 117.344, 166.5],
-  ["M9", 160.544, 4.5], ["M9", 160.544, 10.5], ["M9", 160.544, 16.5], ["M9", 160.544, 54.5],
-  ["M9", 160.544, 60.5], ["M9", 160.544, 66.5], ["M9", 160.544, 104.5], ["M9", 160.544, 110.5],
-  ["M9", 160.544, 116.5], ["M9", 160.544, 154.5], ["M9", 160.544, 160.5], ["M9", 160.544, 166.5],
-  ["M9", 214.544, 4.5], ["M9", 214.544, 10.5], ["M9", 214.544, 16.5], ["M9", 214.544, 54.5],
-  ["M9", 214.544, 60.5], ["M9", 214.544, 66.5], ["M9", 214.544, 104.5], ["M9", 214.544, 110.5],
-  ["M9", 214.544, 116.5], ["M9", 214.544, 154.5], ["M9", 214.544, 160.5], ["M9", 214.544, 166.5],
-  ["M9", 268.544, 4.5], ["M9", 268.544, 10.5], ["M9", 268.544, 16.5], ["M9", 268.544, 54.5],
-  ["M9", 268.544, 60.5], ["M9", 268.544, 66.5], ["M9", 268.544, 104.5], ["M9", 268.544, 110.5],
-  ["M9", 268.544, 116.5], ["M9", 268.544, 154.5], ["M9", 268.544, 160.5], ["M9", 268.544, 166.5],
-  ["M9", 311.744, 4.5], ["M9", 311.744, 10.5], ["M9", 311.744, 16.5], ["M9", 311.744, 54.5],
-  ["M9", 311.744, 60.5], ["M9", 311.744, 66.5], ["M9", 311.744, 104.5], ["M9", 311.744, 110.5],
-  ["M9", 311.744, 116.5], ["M9", 311.744, 154.5], ["M9", 311.744, 160.5], ["M9", 311.744, 166.5],
-  ["M9", 365.744, 4.5], ["M9", 365.744, 10.5], ["M9", 365.744, 16.5], ["M9", 365.744, 54.5],
-  ["M9", 365.744, 60.5], ["M9", 365.744, 66.5], ["M9", 365.744, 104.5], ["M9", 365.744, 110.5],
-  ["M9", 365.744, 116.5], ["M9", 365.744, 154.5], ["M9", 365.744, 160.5], ["M9", 365.744, 166.5],
-  ["M9", 408.944, 4.5], ["M9", 408.944, 10.5], ["M9", 408.944, 16.5], ["M9", 419.744, 4.5],
-  ["M9", 419.744, 10.5], ["M9", 419.744, 16.5], ["M9", 408.944, 54.5], ["M9", 408.944, 60.5],
-  ["M9", 408.944, 66.5], ["M9", 419.744, 54.5], ["M9", 419.744, 60.5], ["M9", 419.744, 66.5],
-  ["M9", 408.944, 104.5], ["M9", 408.944, 110.5], ["M9", 408.944, 116.5], ["M9", 419.744, 104.5],
-  ["M9", 419.744, 110.5], ["M9", 419.744, 116.5], ["M9", 408.944, 154.5], ["M9", 408.944, 160.5],
-  ["M9", 408.944, 166.5], ["M9", 419.744, 154.5], ["M9", 419.744, 160.5], ["M9", 419.744, 166.5],
+  ["M9", 9.744, 4.5], ["M9", 9.744, 10.5], ["M9", 9.744, 16.5], ["M9", 19.744, 4.5],
+  ["M9", 19.744, 10.5], ["M9", 19.744, 16.5], ["M9", 9.744, 54.5], ["M9", 9.744, 60.5],
+  ["M9", 9.744, 66.5], ["M9", 19.744, 54.5], ["M9", 19.744, 60.5], ["M9", 19.744, 66.5],
+  ["M9", 9.744, 104.5], ["M9", 9.744, 110.5], ["M9", 9.744, 116.5], ["M9", 19.744, 104.5],
+  ["M9", 19.744, 110.5], ["M9", 19.744, 116.5], ["M9", 9.744, 154.5], ["M9", 9.744, 160.5],
+  ["M9", 9.744, 166.5], ["M9", 19.744, 154.5], ["M9", 19.744, 160.5], ["M9", 19.744, 166.5],
+  ["M9", 59.744, 4.5], ["M9", 59.744, 10.5], ["M9", 59.744, 16.5], ["M9", 69.744, 4.5],
+  ["M9", 69.744, 10.5], ["M9", 69.744, 16.5], ["M9", 59.744, 54.5], ["M9", 59.744, 60.5],
+  ["M9", 59.744, 66.5], ["M9", 69.744, 54.5], ["M9", 69.744, 60.5], ["M9", 69.744, 66.5],
+  ["M9", 59.744, 104.5], ["M9", 59.744, 110.5], ["M9", 59.744, 116.5], ["M9", 69.744, 104.5],
+  ["M9", 69.744, 110.5], ["M9", 69.744, 116.5], ["M9", 59.744, 154.5], ["M9", 59.744, 160.5],
+  ["M9", 59.744, 166.5], ["M9", 69.744, 154.5], ["M9", 69.744, 160.5], ["M9", 69.744, 166.5],
+  ["M9", 109.744, 4.5], ["M9", 109.744, 10.5], ["M9", 109.744, 16.5], ["M9", 119.744, 4.5],
+  ["M9", 119.744, 10.5], ["M9", 119.744, 16.5], ["M9", 109.744, 54.5], ["M9", 109.744, 60.5],
+  ["M9", 109.744, 66.5], ["M9", 119.744, 54.5], ["M9", 119.744, 60.5], ["M9", 119.744, 66.5],
+  ["M9", 109.744, 104.5], ["M9", 109.744, 110.5], ["M9", 109.744, 116.5], ["M9", 119.744, 104.5],
+  ["M9", 119.744, 110.5], ["M9", 119.744, 116.5], ["M9", 109.744, 154.5], ["M9", 109.744, 160.5],
+  ["M9", 109.744, 166.5], ["M9", 119.744, 154.5], ["M9", 119.744, 160.5], ["M9", 119.744, 166.5],
+  ["M9", 159.744, 4.5], ["M9", 159.744, 10.5], ["M9", 159.744, 16.5], ["M9", 169.744, 4.5],
+  ["M9", 169.744, 10.5], ["M9", 169.744, 16.5], ["M9", 159.744, 54.5], ["M9", 159.744, 60.5],
+  ["M9", 159.744, 66.5], ["M9", 169.744, 54.5], ["M9", 169.744, 60.5], ["M9", 169.744, 66.5],
+  ["M9", 159.744, 104.5], ["M9", 159.744, 110.5], ["M9", 159.744, 116.5], ["M9", 169.744, 104.5],
+  ["M9", 169.744, 110.5], ["M9", 169.744, 116.5], ["M9", 159.744, 154.5], ["M9", 159.744, 160.5],
+  ["M9", 159.744, 166.5], ["M9", 169.744, 154.5], ["M9", 169.744, 160.5], ["M9", 169.744, 166.5],
+  ["M9", 209.744, 4.5], ["M9", 209.744, 10.5], ["M9", 209.744, 16.5], ["M9", 219.744, 4.5],
+  ["M9", 219.744, 10.5], ["M9", 219.744, 16.5], ["M9", 209.744, 54.5], ["M9", 209.744, 60.5],
+  ["M9", 209.744, 66.5], ["M9", 219.744, 54.5], ["M9", 219.744, 60.5], ["M9", 219.744, 66.5],
+  ["M9", 209.744, 104.5], ["M9", 209.744, 110.5], ["M9", 209.744, 116.5], ["M9", 219.744, 104.5],
+  ["M9", 219.744, 110.5], ["M9", 219.744, 116.5], ["M9", 209.744, 154.5], ["M9", 209.744, 160.5],
+  ["M9", 209.744, 166.5], ["M9", 219.744, 154.5], ["M9", 219.744, 160.5], ["M9", 219.744, 166.5],
+  ["M9", 259.744, 4.5], ["M9", 259.744, 10.5], ["M9", 259.744, 16.5], ["M9", 269.744, 4.5],
+  ["M9", 269.744, 10.5], ["M9", 269.744, 16.5], ["M9", 259.744, 54.5], ["M9", 259.744, 60.5],
+  ["M9", 259.744, 66.5], ["M9", 269.744, 54.5], ["M9", 269.744, 60.5], ["M9", 269.744, 66.5],
+  ["M9", 259.744, 104.5], ["M9", 259.744, 110.5], ["M9", 259.744, 116.5], ["M9", 269.744, 104.5],
+  ["M9", 269.744, 110.5], ["M9", 269.744, 116.5], ["M9", 259.744, 154.5], ["M9", 259.744, 160.5],
+  ["M9", 259.744, 166.5], ["M9", 269.744, 154.5], ["M9", 269.744, 160.5], ["M9", 269.744, 166.5],
+  ["M9", 309.744, 4.5], ["M9", 309.744, 10.5], ["M9", 309.744, 16.5], ["M9", 319.744, 4.5],
+  ["M9", 319.744, 10.5], ["M9", 319.744, 16.5], ["M9", 309.744, 54.5], ["M9", 309.744, 60.5],
+  ["M9", 309.744, 66.5], ["M9", 319.744, 54.5], ["M9", 319.744, 60.5], ["M9", 319.744, 66.5],
+  ["M9", 309.744, 104.5], ["M9", 309.744, 110.5], ["M9", 309.744, 116.5], ["M9", 319.744, 104.5],
+  ["M9", 319.744, 110.5], ["M9", 319.744, 116.5], ["M9", 309.744, 154.5], ["M9", 309.744, 160.5],
+  ["M9", 309.744, 166.5], ["M9", 319.744, 154.5], ["M9", 319.744, 160.5], ["M9", 319.744, 166.5],
+  ["M9", 359.744, 4.5], ["M9", 359.744, 10.5], ["M9", 359.744, 16.5], ["M9", 369.744, 4.5],
+  ["M9", 369.744, 10.5], ["M9", 369.744, 16.5], ["M9", 359.744, 54.5], ["M9", 359.744, 60.5],
+  ["M9", 359.744, 66.5], ["M9", 369.744, 54.5], ["M9", 369.744, 60.5], ["M9", 369.744, 66.5],
+  ["M9", 359.744, 104.5], ["M9", 359.744, 110.5], ["M9", 359.744, 116.5], ["M9", 369.744, 104.5],
+  ["M9", 369.744, 110.5], ["M9", 369.744, 116.5], ["M9", 359.744, 154.5], ["M9", 359.744, 160.5],
+  ["M9", 359.744, 166.5], ["M9", 369.744, 154.5], ["M9", 369.744, 160.5], ["M9", 369.744, 166.5],
+  ["M9", 409.744, 4.5], ["M9", 409.744, 10.5], ["M9", 409.744, 16.5], ["M9", 419.744, 4.5],
+  ["M9", 419.744, 10.5], ["M9", 419.744, 16.5], ["M9", 409.744, 54.5], ["M9", 409.744, 60.5],
+  ["M9", 409.744, 66.5], ["M9", 419.744, 54.5], ["M9", 419.744, 60.5], ["M9", 419.744, 66.5],
+  ["M9", 409.744, 104.5], ["M9", 409.744, 110.5], ["M9", 409.744, 116.5], ["M9", 419.744, 104.5],
+  ["M9", 419.744, 110.5], ["M9", 419.744, 116.5], ["M9", 409.744, 154.5], ["M9", 409.744, 160.5],
+  ["M9", 409.744, 166.5], ["M9", 419.744, 154.5], ["M9", 419.744, 160.5], ["M9", 419.744, 166.5],
 ]
 
 sources.VSS = [
-  ["M9", 36.344, 29.5], ["M9", 36.344, 35.5], ["M9", 36.344, 41.5], ["M9", 36.344, 79.5],
-  ["M9", 36.344, 85.5], ["M9", 36.344, 91.5], ["M9", 36.344, 129.5], ["M9", 36.344, 135.5],
-  ["M9", 36.344, 141.5], ["M9", 90.344, 29.5], ["M9", 90.344, 35.5], ["M9", 90.344, 41.5],
-  ["M9", 90.344, 79.5], ["M9", 90.344, 85.5], ["M9", 90.344, 91.5], ["M9", 90.344, 129.5],
-  ["M9", 90.344, 135.5], ["M9", 90.344, 141.5], ["M9", 133.544, 29.5], ["M9", 133.544, 35.5],
-  ["M9", 133.544, 41.5], ["M9", 144.344, 29.5], ["M9", 144.344, 35.5], ["M9", 144.344, 41.5],
-  ["M9", 133.544, 79.5], ["M9", 133.544, 85.5], ["M9", 133.544, 91.5], ["M9", 144.344, 79.5],
-  ["M9", 144.344, 85.5], ["M9", 144.344, 91.5], ["M9", 133.544, 129.5], ["M9", 133.544, 135.5],
-  ["M9", 133.544, 141.5], ["M9", 144.344, 129.5], ["M9", 144.344, 135.5], ["M9", 144.344, 141.5],
-  ["M9", 187.544, 29.5], ["M9", 187.544, 35.5], ["M9", 187.544, 41.5], ["M9", 187.544, 79.5],
-  ["M9", 187.544, 85.5], ["M9", 187.544, 91.5], ["M9", 187.544, 129.5], ["M9", 187.544, 135.5],
-  ["M9", 187.544, 141.5], ["M9", 241.544, 29.5], ["M9", 241.544, 35.5], ["M9", 241.544, 41.5],
-  ["M9", 241.544, 79.5], ["M9", 241.544, 85.5], ["M9", 241.544, 91.5], ["M9", 241.544, 129.5],
-  ["M9", 241.544, 135.5], ["M9", 241.544, 141.5], ["M9", 284.744, 29.5], ["M9", 284.744, 35.5],
-  ["M9", 284.744, 41.5], ["M9", 295.544, 29.5], ["M9", 295.544, 35.5], ["M9", 295.544, 41.5],
-  ["M9", 284.744, 79.5], ["M9", 284.744, 85.5], ["M9", 284.744, 91.5], ["M9", 295.544, 79.5],
-  ["M9", 295.544, 85.5], ["M9", 295.544, 91.5], ["M9", 284.744, 129.5], ["M9", 284.744, 135.5],
-  ["M9", 284.744, 141.5], ["M9", 295.544, 129.5], ["M9", 295.544, 135.5], ["M9", 295.544, 141.5],
-  ["M9", 338.744, 29.5], ["M9", 338.744, 35.5], ["M9", 338.744, 41.5], ["M9", 338.744, 79.5],
-  ["M9", 338.744, 85.5], ["M9", 338.744, 91.5], ["M9", 338.744, 129.5], ["M9", 338.744, 135.5],
-  ["M9", 338.744, 141.5], ["M9", 392.744, 29.5], ["M9", 392.744, 35.5], ["M9", 392.744, 41.5],
-  ["M9", 392.744, 79.5], ["M9", 392.744, 85.5], ["M9", 392.744, 91.5], ["M9", 392.744, 129.5],
-  ["M9", 392.744, 135.5], ["M9", 392.744, 141.5],
+  ["M9", 34.744, 29.5], ["M9", 34.744, 35.5], ["M9", 34.744, 41.5], ["M9", 44.744, 29.5],
+  ["M9", 44.744, 35.5], ["M9", 44.744, 41.5], ["M9", 34.744, 79.5], ["M9", 34.744, 85.5],
+  ["M9", 34.744, 91.5], ["M9", 44.744, 79.5], ["M9", 44.744, 85.5], ["M9", 44.744, 91.5],
+  ["M9", 34.744, 129.5], ["M9", 34.744, 135.5], ["M9", 34.744, 141.5], ["M9", 44.744, 129.5],
+  ["M9", 44.744, 135.5], ["M9", 44.744, 141.5], ["M9", 84.744, 29.5], ["M9", 84.744, 35.5],
+  ["M9", 84.744, 41.5], ["M9", 94.744, 29.5], ["M9", 94.744, 35.5], ["M9", 94.744, 41.5],
+  ["M9", 84.744, 79.5], ["M9", 84.744, 85.5], ["M9", 84.744, 91.5], ["M9", 94.744, 79.5],
+  ["M9", 94.744, 85.5], ["M9", 94.744, 91.5], ["M9", 84.744, 129.5], ["M9", 84.744, 135.5],
+  ["M9", 84.744, 141.5], ["M9", 94.744, 129.5], ["M9", 94.744, 135.5], ["M9", 94.744, 141.5],
+  ["M9", 134.744, 29.5], ["M9", 134.744, 35.5], ["M9", 134.744, 41.5], ["M9", 144.744, 29.5],
+  ["M9", 144.744, 35.5], ["M9", 144.744, 41.5], ["M9", 134.744, 79.5], ["M9", 134.744, 85.5],
+  ["M9", 134.744, 91.5], ["M9", 144.744, 79.5], ["M9", 144.744, 85.5], ["M9", 144.744, 91.5],
+  ["M9", 134.744, 129.5], ["M9", 134.744, 135.5], ["M9", 134.744, 141.5], ["M9", 144.744, 129.5],
+  ["M9", 144.744, 135.5], ["M9", 144.744, 141.5], ["M9", 184.744, 29.5], ["M9", 184.744, 35.5],
+  ["M9", 184.744, 41.5], ["M9", 194.744, 29.5], ["M9", 194.744, 35.5], ["M9", 194.744, 41.5],
+  ["M9", 184.744, 79.5], ["M9", 184.744, 85.5], ["M9", 184.744, 91.5], ["M9", 194.744, 79.5],
+  ["M9", 194.744, 85.5], ["M9", 194.744, 91.5], ["M9", 184.744, 129.5], ["M9", 184.744, 135.5],
+  ["M9", 184.744, 141.5], ["M9", 194.744, 129.5], ["M9", 194.744, 135.5], ["M9", 194.744, 141.5],
+  ["M9", 234.744, 29.5], ["M9", 234.744, 35.5], ["M9", 234.744, 41.5], ["M9", 244.744, 29.5],
+  ["M9", 244.744, 35.5], ["M9", 244.744, 41.5], ["M9", 234.744, 79.5], ["M9", 234.744, 85.5],
+  ["M9", 234.744, 91.5], ["M9", 244.744, 79.5], ["M9", 244.744, 85.5], ["M9", 244.744, 91.5],
+  ["M9", 234.744, 129.5], ["M9", 234.744, 135.5], ["M9", 234.744, 141.5], ["M9", 244.744, 129.5],
+  ["M9", 244.744, 135.5], ["M9", 244.744, 141.5], ["M9", 284.744, 29.5], ["M9", 284.744, 35.5],
+  ["M9", 284.744, 41.5], ["M9", 294.744, 29.5], ["M9", 294.744, 35.5], ["M9", 294.744, 41.5],
+  ["M9", 284.744, 79.5], ["M9", 284.744, 85.5], ["M9", 284.744, 91.5], ["M9", 294.744, 79.5],
+  ["M9", 294.744, 85.5], ["M9", 294.744, 91.5], ["M9", 284.744, 129.5], ["M9", 284.744, 135.5],
+  ["M9", 284.744, 141.5], ["M9", 294.744, 129.5], ["M9", 294.744, 135.5], ["M9", 294.744, 141.5],
+  ["M9", 334.744, 29.5], ["M9", 334.744, 35.5], ["M9", 334.744, 41.5], ["M9", 344.744, 29.5],
+  ["M9", 344.744, 35.5], ["M9", 344.744, 41.5], ["M9", 334.744, 79.5], ["M9", 334.744, 85.5],
+  ["M9", 334.744, 91.5], ["M9", 344.744, 79.5], ["M9", 344.744, 85.5], ["M9", 344.744, 91.5],
+  ["M9", 334.744, 129.5], ["M9", 334.744, 135.5], ["M9", 334.744, 141.5], ["M9", 344.744, 129.5],
+  ["M9", 344.744, 135.5], ["M9", 344.744, 141.5], ["M9", 384.744, 29.5], ["M9", 384.744, 35.5],
+  ["M9", 384.744, 41.5], ["M9", 394.744, 29.5], ["M9", 394.744, 35.5], ["M9", 394.744, 41.5],
+  ["M9", 384.744, 79.5], ["M9", 384.744, 85.5], ["M9", 384.744, 91.5], ["M9", 394.744, 79.5],
+  ["M9", 394.744, 85.5], ["M9", 394.744, 91.5], ["M9", 384.744, 129.5], ["M9", 384.744, 135.5],
+  ["M9", 384.744, 141.5], ["M9", 394.744, 129.5], ["M9", 394.744, 135.5], ["M9", 394.744, 141.5],
 ]
+
 
 # HARDENED SLICE
 [[macro]]

@@ -90,9 +90,21 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 
   -offset 1.0 -number_of_straps $south_sets
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset [expr {$band_top + 1.0 - $core_bottom}] -number_of_straps $north_sets
-# M9 carries no signal, so its straps are twice as wide as M8's: each bump feeds one or two
-# straps of its rail, and the spreading on 1.6 um straps was most of the drop.
-add_pdn_stripe -grid top -layer M9 -width 3.2 -spacing 2.2 -pitch 10.8 -offset 2.0
+# M9 carries no signal, so its straps are twice as wide as M8's, since the spreading on
+# 1.6 um straps was most of the drop. Their pitch of 10 um divides the bumps' 50 um, and
+# each rail's straps stand 5 um to either side of its bumps' centres, so that every 16 um pad
+# lands on two straps of its rail. At a pitch of 10.8 um most pads met one, and the export
+# queue's register files, 25 um from the nearest ground bump, dropped 2.22% on VSS.
+set bump_vdd_x 14.744
+set m9_width 3.2
+set m9_pitch 10.0
+# The offset places the first strap's centre line.
+set m9_first [expr {$bump_vdd_x - $m9_pitch / 2}]
+while {$m9_first - $m9_width / 2 < $core_left} {
+  set m9_first [expr {$m9_first + $m9_pitch}]
+}
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset [expr {$m9_first - $core_left}] -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # A stack sized to the whole M8 strap leaves M6 landings over 1.5 um tall, above M6's
