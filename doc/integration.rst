@@ -230,9 +230,11 @@ Bit n of either bus has its pin on the M6 track at y = 71.632 + 0.064 n um, one 
 bit, at the same height on both edges and centred on the die's mid-height, so the
 parser and the traffic manager can abut in bit order. The bus crosses the die on M6 in a
 band from y = 65 to 113 um that holds no M8 strap over the slices, so no via stack blocks
-M6 there, and it drops to its stage flops and repeaters on M7. Each stage and each
-repeater is held in a placement region of the channels, all between y = 83.016 and
-94.992 um.
+M6 there, and it drops to its stage flops and repeaters on M7; its wires are held to M6
+and M7 but for their ways into pins. Each stage and each channel repeater is held in a
+placement region of the channels, all between y = 83.016 and 94.992 um, and a third
+repeater of each bit stands in the spine's middle, between the key macros, in one column
+from y = 65 to 113 um.
 
 .. list-table::
    :header-rows: 1
@@ -246,15 +248,18 @@ repeater is held in a placement region of the channels, all between y = 83.016 a
    * - ``pass_repeat_west``
      - 128 to 188
      - West repeater of each bit
+   * - (spine, no region)
+     - about 219.5
+     - Middle repeater of each bit
    * - ``pass_repeat_east``
      - 252 to 312
      - East repeater of each bit
    * - ``pass_east``
      - 358.048 to 438.048
-     - Second stage, ``pass_out`` port buffers
+     - Second stage, ``pass_out`` port buffers, and the buffers and inverters between them
 
 Each port's 450 ps then covers a wire of at most 80 um, and the cycle between the stages
-carries the crossing of the die in three stretches of about 150 um or less.
+carries the crossing of the die in four stretches of about 150 um or less.
 
 Scan
 ----

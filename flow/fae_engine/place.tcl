@@ -65,33 +65,61 @@ if {[llength $chain_faults] > 0} {
 # Every port meets a buffer, so the chip sees one known driver and load at each pin.
 buffer_ports -inputs -outputs
 
-# The bus's port buffers join their stage's region, between the flops and the die edge.
-# Left out, the legalizer keeps them west of the east region, 80 um from their pins.
-foreach {name pattern} {pass_west pass_in* pass_east pass_out*} {
+# The bus's port buffers join their stage's region, between the flops and the die edge,
+# with every buffer and inverter between them and the stage flops. Left out, the legalizer
+# keeps them outside the region: the port buffers 80 um west of their pins, and the
+# inverters behind the east stage's QN outputs just west of it, whose wires then crossed
+# the bus's M6 tracks twice, and took 200 of them at the east repeaters.
+proc bus_path_cells {net direction} {
+  set cells {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {$direction eq "OUTPUT" && [$iterm getIoType] eq "OUTPUT"} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+foreach {name pattern direction} {pass_west pass_in* INPUT pass_east pass_out* OUTPUT} {
   set region [$block findRegion $name]
   set group [$block findGroup $name]
   set joined 0
   foreach port [get_ports $pattern] {
-    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
-      set buffer [$iterm getInst]
-      if {[$buffer getRegion] eq "NULL"} {
-        $region addInst $buffer
-        $group addInst $buffer
+    foreach cell [bus_path_cells [[$block findBTerm [get_full_name $port]] getNet] $direction] {
+      if {[$cell getRegion] eq "NULL"} {
+        $region addInst $cell
+        $group addInst $cell
         incr joined
       }
     }
   }
-  puts "place: $joined port buffers joined $name"
+  puts "place: $joined port buffers, buffers and inverters joined $name"
 }
 
 # PASS-THROUGH WIRES
 # Placement estimates every wire at the layers' mean resistance, so timing-driven placement
 # strings five or six small buffers along each bus bit, 3,000 cells that crowd the channels.
-# On M6 (11.9 ohm and 0.18 fF a micron) a 150 um stretch from a BUFx12f is some 40 ps. Each
-# bit therefore gets a BUFx12f beside its first stage flop and a repeater in each channel
-# beside the spine, an inverter where the buffers taken off had inverted, and these nets are
-# left as they are until repair can read the global routes. With one repeater, east of the
-# spine, the 200 um first stretch took M4 in part and reached 810 ps of slew at SS.
+# Each bit therefore gets a BUFx12f beside its first stage flop and three repeaters: one in
+# the channel west of the spine, one in the spine's middle and one in the channel east of
+# it, the last an inverter where the buffers taken off had inverted. The nets are left as
+# they are until repair can read the global routes. The spine's own wiring takes most of its
+# M6, so the bus crosses it on tracks up to 70 um above and below the band, and with only
+# the two channel repeaters that crossing reached 336 to 400 ps of slew at SS after routing
+# on 4 to 28 bits (R20). With one repeater, east of the spine, the 200 um first stretch took
+# M4 in part and reached 810 ps.
 # Returns the bit's source net and whether the buffers taken off it inverted.
 proc bus_source {iterm} {
   set net [$iterm getNet]
@@ -130,8 +158,10 @@ proc add_stage {master name net_in x y region_name} {
   [$inst findITerm Y] connect $net_out
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  [$block findRegion $region_name] addInst $inst
-  [$block findGroup $region_name] addInst $inst
+  if {$region_name ne ""} {
+    [$block findRegion $region_name] addInst $inst
+    [$block findGroup $region_name] addInst $inst
+  }
   return $net_out
 }
 
@@ -140,6 +170,8 @@ proc region_middle_x {region_name} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+set spine_middle_x [expr {([[[$block findInst {u_key_table.g_ram[1].u_ram.u_macro}] getBBox] xMax] \
+  + [[[$block findInst {u_key_table.g_ram[3].u_ram.u_macro}] getBBox] xMin]) / 2}]
 set bit 0
 foreach flop [[$block findRegion pass_east] getRegionInsts] {
   if {![string match DFF* [[$flop getMaster] getName]]} {
@@ -151,18 +183,92 @@ foreach flop [[$block findRegion pass_east] getRegionInsts] {
   set drive_net [add_stage $drive_master pass_drive_$bit $source_net $x $y pass_west]
   set west_net [add_stage $drive_master pass_repeat_west_$bit $drive_net \
     [region_middle_x pass_repeat_west] $y pass_repeat_west]
+  set middle_net [add_stage $drive_master pass_repeat_middle_$bit $west_net $spine_middle_x $y ""]
   set east_net [add_stage [expr {$inverted ? $invert_master : $drive_master}] pass_repeat_east_$bit \
-    $west_net [region_middle_x pass_repeat_east] $y pass_repeat_east]
+    $middle_net [region_middle_x pass_repeat_east] $y pass_repeat_east]
   $sink connect $east_net
-  lappend bus_nets [$drive_net getName] [$west_net getName] [$east_net getName]
+  lappend bus_nets [$drive_net getName] [$west_net getName] [$middle_net getName] [$east_net getName]
   incr bit
 }
 if {$bit != 544} {
   error "place: $bit bus bits rebuffered, not 544"
 }
+
+# REPEATER SPREAD
+# Each repeater takes its bit from M6 and gives it back there, so two via stacks and two M7
+# verticals stand at every repeater. Legalized from the region's middle, the 544 repeaters of
+# a region stood in 15 um of its 60 um, and once the bus was held to M6 and M7 the router
+# left 57,000 violations on M6 and M7 there. Each channel region's repeaters therefore stand
+# in columns over its whole length, the columns taken in the order of the points a third of
+# the way from the bit's driver to its second stage flop, and back, and within a column the rows go by the height
+# of the bit's output pin, so that bits whose tracks lie above the channel take the upper
+# rows. The spine's repeaters stand in one column across the band, also by that height.
+# Returns the output port that net reaches through buffers and inverters.
+proc bus_port {net} {
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] == 1} {
+      return [lindex $bterms 0]
+    }
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {[llength $next] != 1} {
+      error "place: [$net getName] reaches no single output port"
+    }
+    set net [lindex $next 0]
+  }
+}
+
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bits {}
+foreach repeater [[$block findRegion pass_repeat_east] getRegionInsts] {
+  set bit [lindex [split [$repeater getName] _] end]
+  set flop NULL
+  foreach iterm [[$block findNet pass_repeat_east_${bit}_out] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set flop [$iterm getInst]
+    }
+  }
+  set port_box [[lindex [[bus_port [[$flop findITerm QN] getNet]] getBPins] 0] getBBox]
+  set drive_x [lindex [[$block findInst pass_drive_$bit] getLocation] 0]
+  set flop_x [lindex [$flop getLocation] 0]
+  set third [expr {($flop_x - $drive_x) / 3.0}]
+  lappend bits [list $bit [expr {([$port_box yMin] + [$port_box yMax]) / 2}] \
+    [expr {$drive_x + $third}] [expr {$flop_x - $third}]]
+}
+foreach {name key} {pass_repeat_west 2 pass_repeat_east 3} {
+  set box [lindex [[$block findRegion $name] getBoundaries] 0]
+  set rows [expr {([$box yMax] - [$box yMin]) / $site_height}]
+  set ranked [lsort -real -index $key $bits]
+  set count [llength $ranked]
+  set columns [expr {($count + $rows - 1) / $rows}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set in_column [lsort -integer -index 1 [lrange $ranked [expr {$column * $rows}] [expr {($column + 1) * $rows - 1}]]]
+    set x [expr {[$box xMin] + round(([$box xMax] - [$box xMin]) * ($column + 0.5) / $columns)}]
+    set row 0
+    foreach entry $in_column {
+      [$block findInst ${name}_[lindex $entry 0]] setLocation $x [expr {[$box yMin] + $row * $site_height}]
+      incr row
+    }
+  }
+  puts "place: $count repeaters of $name in $columns columns of $rows rows"
+}
+set dbu [$block getDbUnitsPerMicron]
+set die_middle_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set ranked [lsort -integer -index 1 $bits]
+set rank 0
+foreach entry $ranked {
+  set y [expr {$die_middle_y + round((($rank + 0.5) / [llength $ranked] - 0.5) * 48.0 * $dbu)}]
+  [$block findInst pass_repeat_middle_[lindex $entry 0]] setLocation [expr {$spine_middle_x - round(0.5 * $dbu)}] $y
+  incr rank
+}
 global_connect
 set_dont_touch $bus_nets
-puts "place: 544 bus bits with one driver and two repeaters each"
+puts "place: 544 bus bits with one driver and three repeaters each"
 
 # SCAN ENABLE TREE
 # The enable reaches the four slices and some 7,000 scan flops and clock gates in the spine

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
 open_stage 3_cts
+# Estimates from the global routes foretell extraction, so that repair sees the wires as
+# sign-off will. With the layers' mean values alone the routes' slews and delays read
+# about 40% low on the bus, whose M6 and M7 wires extract at some 20 ohm a micron.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_delay_cells]
 
@@ -9,6 +13,11 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 # M7 is the top signal layer, and M8 and M9 carry only power. The bus band keeps M6 for the
 # pass-through.
 set_routing_layers -signal M2-M7 -clock M2-M7
+# The bus's nets keep to M6 and M7 but for their ways into pins. Left free, the router ran
+# a third of their length along the channels on M2 and M4, which are free there and cost
+# no vias: up to 155 um of M2 on one bit, at four times M6's resistance a micron, and the
+# repeater inputs behind such wires reached 378 ps of slew at SS.
+set_net_routing -layers M6-M7 [get_nets {pass_drive_*_out pass_repeat_*_out}]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $result_dir/congestion.rpt
 estimate_parasitics -global_routing
