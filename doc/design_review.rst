@@ -201,11 +201,10 @@ claim, a cost or a risk that a later step would have found.
      - Serious
      - Each stage is held within 80 um of its own pins by a placement region, and the
        cycle between the stages carries the crossing of the die, with a repeater for each
-       bit on either side of the spine.
-     - Engine placement run (``runs/``). In R17 the bus meets setup and hold at every
-       corner and its port registers take their clock within 28.7 ps of the mean. Still
-       open there: the east repeaters' and second stage's inputs are most of the 19 pins
-       over the slew limit
+       bit on either side of the spine and one in the spine's middle, on M6 and M7.
+     - Engine placement run (``runs/``) and the engine's sign-off run R20: the bus meets
+       setup, hold and the slew limit at every corner (worst slew 314.7 ps), and its port
+       registers take their clock within 28.2 ps of the mean
    * - 24
      - The slice shrunk to 182 x 83.5 um leaves the epoch macro no legal place. The four
        bin pairs take 173.76 um of the width, which leaves 8.24 um at the end of the row

@@ -9,10 +9,10 @@ ports and registers are specified in the Interface specification.
 
 Figures that pass through an SRAM or a register file are estimates, because the kit's
 views of these macros have a typical corner only and are used at every corner with a
-10% derate. The figures below come from the layouts of both levels at commit 302fbbf and
-their whole sign-off runs (R15), unless another run is named. The engine's released
-layout (R17, commit 0ae003d) differs from R15's only in its north slices, which stand
-48 nm lower so that the channels are within 12 um, and in the routes that this moved.
+10% derate. The figures below come from the layouts of both levels at commit 2f7161b:
+the slice's whole sign-off run R15 (its layout has not changed since commit 302fbbf) and
+the engine's R20, unless another run is named. The engine of R20 differs from that of
+release 1.0 (R17) in its M9 grid and in the pass-through bus's routing and repeaters.
 
 Outline
 -------
@@ -77,30 +77,30 @@ Clocks
      - 1.0 ns
      - 10 ns
      - 30 ps, 8 ps
-     - 441 to 553 ps
-     - 307 to 390 ps
-     - 230 to 305 ps
+     - 479 to 549 ps
+     - 341 to 399 ps
+     - 260 to 313 ps
    * - ``clk_fab``
      - 2.5 ns
      - 10 ns
      - 75 ps, 8 ps
-     - 130 to 150 ps
-     - 92 to 105 ps
-     - 70 to 81 ps
+     - 152 to 168 ps
+     - 108 to 119 ps
+     - 82 to 91 ps
 
 The two clocks are asynchronous and can come from any source. ``clk_core`` must run
 whenever the parser bus carries traffic, including during resets, because the
 pass-through has no other clock. The engine builds its own trees, balanced to the
 slices' insertion delay, so the chip sees one sink at each clock pin. The latency is the
 delay from the clock pin to the engine's registers, earliest and latest, as the engine's
-timing views of the R15 layout give it for a rising edge with a 10 ps transition at the
+timing views of the R20 layout give it for a rising edge with a 10 ps transition at the
 pin. The slice's own views give 341 to 379 ps at SS, 243 to 270 ps at TT and 185 to
 208 ps at FF from its ``clk_core`` pin under the same conditions.
 
 Every port budget below counts from the mean clock arrival at the registers of the
 port's clock, so the chip's clock tree must allow for this latency. With the input
-driver at the pin, the sign-off run of R15 reads the mean arrival at SS as 492 ps for
-``clk_core`` and 169 ps for ``clk_fab``.
+driver at the pin, the sign-off run of R20 reads the mean arrival at SS as 522 ps for
+``clk_core`` and 195 ps for ``clk_fab``.
 
 Resets
 ------
@@ -266,7 +266,7 @@ Scan
 
 The engine is full scan, with 64 chains inside one clock domain each. The slices' lengths
 are those of the routed slice, and the top's those that its stitching wrote after
-placement in R15. The top's flops are stitched by clock gate and then by place, and no
+placement in R20. The top's flops are stitched by clock gate and then by place, and no
 chain of the top changes gate more than four times.
 
 .. list-table::
@@ -339,21 +339,21 @@ from its bumps to the slices' M5 pins. The chip's own drop up to the bumps comes
    :header-rows: 1
 
    * - Rail
-     - Top (R15)
+     - Top (R20)
      - Slice (R15)
      - Sum
    * - VDD
-     - 1.80%
+     - 1.50%
      - 0.14%
-     - 1.94%
+     - 1.64%
    * - VSS
-     - 2.22%
+     - 1.77%
      - 0.14%
-     - 2.36%
+     - 1.91%
 
-The top's worst drops are at the register files, on VDD at ``u_export_queue.g_ram[2]``
-and on VSS at ``u_export_queue.g_ram[1]``, and the slice's at its bin macros. The
-engine draws 309.7 mW on the workload at TT (R15), 227 mW of it in the four slices, each
+The top's worst drops are at the slices' M5 pins nearest the die's east and west edges,
+on VDD at ``u_slice2`` and on VSS at ``u_slice3``, and the slice's at its bin macros. The
+engine draws 309.4 mW on the workload at TT (R20), 227 mW of it in the four slices, each
 counted with the 56.8 mW of the slice's own run.
 
 Routing layers
@@ -511,21 +511,13 @@ views and through the signed-off netlist and parasitics, and fails on a differen
 Open items at hand-off
 ----------------------
 
-The slice is signed off (R15). The engine's sign-off run of R17 passed every check but
-two, which stand open. Each is listed in ``signoff/pending``, and the runs are in
-``runs/``.
+None. Both levels end their whole sign-off runs in SIGNOFF PASS (the slice in R15, the
+engine in R20), and ``signoff/pending`` holds no row. The thinnest margins are the
+engine's worst slew, 314.7 ps at ``u_pass_through.east_stage[267]/D`` against 320 ps,
+and its worst setup slack, 7.6 ps at SS from ``exp_ready`` into the export skid
+register.
 
-- 19 pins exceed the 320 ps slew limit at SS after routing (15 at TT and at FF), the
-  worst 378 ps at ``u_pass_through.east_stage[63]/D``. Most are inputs of the bus's east
-  repeaters and second stage, whose wires across the spine and channel detour on M7 and
-  lower layers round the band's supply stacks, and the rest are repair buffers behind
-  them. Setup (+54.2 ps) and hold (+9.8 ps) pass at every corner.
-- The top's static drop on VSS is 2.22%, above its 2.2% share, at the register file
-  ``u_export_queue.g_ram[1]`` in the south of the spine. With the slice's 0.14% the
-  sum is 2.36%, within the 2.5% for the engine. The layout trials of R14 read it within
-  the share on their lower power estimate, and the 310 mW of the workload puts it
-  0.02 points over. VDD drops 1.80%.
-
-In R15 the clock arrival at 15 of the 1,848 port registers lay up to 60.5 ps from the
-mean against 50 ps; on the layout of R17 the spread is 28.7 ps and the check passes.
+Release 1.0 went out from the layout of R17 with two items open, which R20 closed: 19
+pins over the slew limit at the bus's repeaters and second stage (worst 378 ps), and a
+VSS drop of 2.22% against the top's 2.2% share at ``u_export_queue.g_ram[1]``.
 

@@ -189,6 +189,16 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R18
+   * - R20 engine closure: bus repeaters and layers, M9 pitch
+     - 2f7161b
+     - ``fae_engine``
+     - sign-off, SIGNOFF PASS
+     - +7.6
+     - 0
+     - +9.3
+     - 0
+     - 0 (deck)
+     - 35,432 cells, 78,320 die
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``.

@@ -1,19 +1,19 @@
 name,figure,value
 fae_engine,bench_pass_cycles,2
 fae_engine,bench_updates_per_cycle,2
-fae_engine,cell_area_um2,5626.09
+fae_engine,cell_area_um2,5790.56
 fae_engine,core_area_um2,75947.5
 fae_engine,die_area_um2,78320
 fae_engine,excepted_endpoints,2412
 fae_engine,exceptions,16
-fae_engine,hold_slack_ns,0.009777
+fae_engine,hold_slack_ns,0.009329
 fae_engine,max_delays_ns,13.5
 fae_engine,period_ns,1
-fae_engine,power_mw,309.584
-fae_engine,setup_slack_ns,0.054206
+fae_engine,power_mw,309.427
+fae_engine,setup_slack_ns,0.007585
 fae_engine,synth_cells,20866
 fae_engine,timed_endpoints,35328
-fae_engine,wire_length_um,773824
+fae_engine,wire_length_um,745937
 fae_slice,bench_port_to_write_cycles,6
 fae_slice,cell_area_um2,2131.84
 fae_slice,core_area_um2,6825.07
