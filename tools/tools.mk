@@ -7,6 +7,8 @@ LAYPNR = laypnr -no_init -no_splash -exit
 LAYOUT_RUN = $(LAYPNR)
 # Settings of the layout tool's own, which a stage sources where it names LAYOUT_HOOKS
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+# Steps of the layout tool's own, which a stage calls by name where it names LAYOUT_STEPS
+LAYOUT_STEPS := tools/layout_steps.tcl
 
 # SYNTHESIS SETTINGS
 # Cells come from the slow corner of each flavour named (L, R, SL). SL is
@@ -145,7 +147,7 @@ define layout_stage
 	@mkdir -p $(BUILD_REAL)/$(1)/pnr
 	@echo "layout stage $(2) of $(1)"
 	@THREADS=$(or $(THREADS_$(1)),$(THREADS)) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD_REAL)/$(1)/pnr \
-	LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_STEPS=$(LAYOUT_STEPS) \
 	NETLIST=$(BUILD_REAL)/$(1)/synth/synth.v SDC_FILE=constraints/$(1).func.sdc $(3) \
 	$(LAYPNR) -log $(BUILD_REAL)/$(1)/pnr/$(or $(4),$(2)).log flow/$(1)/$(2).tcl \
 	    > $(BUILD_REAL)/$(1)/pnr/$(or $(4),$(2)).out 2>&1 \
