@@ -112,9 +112,9 @@ gds-slice: $(SLICE_PNR)/5_route.gds
 $(SLICE_PNR)/1_floorplan.sha256: $(SLICE_SYNTH)/synth.v FORCE
 	$(call content_sum,$< constraints/fae_slice.func.sdc flow/common/platform.tcl flow/common/scan_swap.tcl flow/fae_slice/floorplan.tcl,$(THREADS))
 $(SLICE_PNR)/2_place.sha256: $(SLICE_PNR)/1_floorplan.sha256 FORCE
-	$(call content_sum,$< flow/common/scan_stitch.tcl flow/common/gate_checks.tcl flow/fae_slice/place.tcl,)
+	$(call content_sum,$< flow/common/scan_stitch.tcl flow/common/gate_checks.tcl flow/fae_slice/place.tcl $(LAYOUT_STEPS),)
 $(SLICE_PNR)/3_cts.sha256: $(SLICE_PNR)/2_place.sha256 FORCE
-	$(call content_sum,$< flow/fae_slice/cts.tcl,)
+	$(call content_sum,$< flow/fae_slice/cts.tcl $(LAYOUT_STEPS),)
 $(SLICE_PNR)/5_route.sha256: $(SLICE_PNR)/3_cts.sha256 FORCE
 	$(call content_sum,$< flow/fae_slice/route.tcl,)
 $(SLICE_PNR)/views.sha256: $(SLICE_PNR)/5_route.sha256 FORCE
@@ -166,7 +166,7 @@ $(ENGINE_PNR)/2_place.sha256: $(ENGINE_PNR)/1_floorplan.sha256 FORCE
 $(ENGINE_PNR)/3_cts.sha256: $(ENGINE_PNR)/2_place.sha256 FORCE
 	$(call content_sum,$< flow/fae_engine/cts.tcl,)
 $(ENGINE_PNR)/4_route.sha256: $(ENGINE_PNR)/3_cts.sha256 FORCE
-	$(call content_sum,$< flow/fae_engine/route.tcl,)
+	$(call content_sum,$< flow/fae_engine/route.tcl $(LAYOUT_STEPS),)
 $(ENGINE_PNR)/final.sha256: $(ENGINE_PNR)/4_route.sha256 FORCE
 	$(call content_sum,$< flow/fae_engine/finish.tcl,)
 

@@ -17,7 +17,8 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # a third of their length along the channels on M2 and M4, which are free there and cost
 # no vias: up to 155 um of M2 on one bit, at four times M6's resistance a micron, and the
 # repeater inputs behind such wires reached 378 ps of slew at SS.
-set_net_routing -layers M6-M7 [get_nets {pass_drive_*_out pass_repeat_*_out}]
+source [flow_setting LAYOUT_STEPS tools/layout_steps.tcl]
+hold_nets_to_layers M6-M7 [get_nets {pass_drive_*_out pass_repeat_*_out}]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $result_dir/congestion.rpt
 estimate_parasitics -global_routing

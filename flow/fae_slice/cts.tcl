@@ -26,7 +26,8 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_tree -max_skew 30
+source [flow_setting LAYOUT_STEPS tools/layout_steps.tcl]
+balance_clock_trees 30
 report_clock_skew
 report_clock_latency
 

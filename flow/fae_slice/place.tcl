@@ -49,7 +49,8 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
-check_routability -report_file $result_dir/2_place_congestion.rpt
+source [flow_setting LAYOUT_STEPS tools/layout_steps.tcl]
+report_routability $result_dir/2_place_congestion.rpt
 
 # GATE
 source [file join [file dirname [info script]] .. common gate_checks.tcl]
