@@ -199,6 +199,26 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - 35,432 cells, 78,320 die
+   * - R21 ``make signoff`` from a clean checkout
+     - 8d817b7
+     - both
+     - sign-off, SIGNOFF PASS on both levels, own checks pass
+     - +20.8, +7.6
+     - 0
+     - +9.1, +9.3
+     - 0
+     - 0 (deck)
+     - as R15 and R20
+   * - R22 release 1.1, ``--release`` and ``make handoff``
+     - 8d817b7
+     - both
+     - release bars, SIGNOFF PASS on both levels, hand-off views built
+     - +20.8, +7.6
+     - 0
+     - +9.1, +9.3
+     - 0
+     - 0 (deck)
+     - as R21
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``.

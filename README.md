@@ -13,9 +13,13 @@ two `fakeram_256x64` macros for each bin.
 
 Both levels are signed off: the slice `fae_slice` passes its whole sign-off run (R15)
 and the engine `fae_engine` its own (R20), each ending in SIGNOFF PASS, and
-`signoff/pending` holds no row. Release 1.0 (commit abb4c5f, R19) went out with the
-engine open on two items, slew at the bus's repeaters and the VSS drop at one export
-register file; R20 records their causes and cures.
+`signoff/pending` holds no row. **Release 1.1** goes out from commit 8d817b7: a
+`make signoff` from a clean checkout of that commit reproduced these figures and every
+own check passed (R21), and its release runs, `signoff run --release` on both levels,
+end in SIGNOFF PASS, with the hand-off views built by `make handoff` (R22, `runs/`).
+Release 1.0 (commit abb4c5f, R19) went out with the engine open on two items, slew at
+the bus's repeaters and the VSS drop at one export register file; R20 records their
+causes and cures.
 
 ## Targets and results
 
@@ -24,17 +28,17 @@ register file; R20 records their causes and cures.
 | Sustained updates per cycle | at least 2.0 | 2.000 | R20, `fae_engine_tb +test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 | R20, every engine bench run |
 | Slice port to record write | at most 6 cycles | 6 | R15, `fae_slice_tb` (`bench_port_to_write_cycles`) |
-| Setup at SS with OCV | no negative slack | slice +20.8 ps, top +7.6 ps, flat +20.8 ps | R15, R20, R18 |
-| Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.3 ps, flat +9.1 ps | R15, R20, R18 |
+| Setup at SS with OCV | no negative slack | slice +20.8 ps, top +7.6 ps, flat +20.8 ps | R15, R20, R21 |
+| Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.3 ps, flat +9.1 ps | R15, R20, R21 |
 | Static IR drop | 2.5% per rail, both levels added (0.3% slice, 2.2% top) | VDD 0.14% + 1.50%, VSS 0.14% + 1.77% | R15, R20 |
 | Slew at SS | at most 320 ps | slice met; top met, worst 314.7 ps | R15, R20 |
 | Clock arrival at port registers | within 50 ps of the mean | slice 13.7 ps, top 28.2 ps | R15, R20 |
-| SLVT share of cells | at most 28% at each level | slice 5.4%, top 7.7% | R18 |
+| SLVT share of cells | at most 28% at each level | slice 5.4%, top 2.6% | R21 |
 | Starting utilization of a slice | 53% | 53.3% | R13 |
 | Outline | slice at most 15,500 um2, die at most 80,000 um2, channels at most 12 um | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47), channels 11.976 um | R15, R20 |
 | Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 35,432 after layout | R15, R20 |
 | Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | R20 |
-| Withdrawn master | in no sign-off database | in none of 33 netlists, DEFs, databases and LEFs of either level | R18 |
+| Withdrawn master | in no sign-off database | in none of 33 netlists, DEFs, databases and LEFs of either level | R21 |
 
 Figures that pass through an SRAM rest on the kit's typical-only views with a 10%
 derate, so they are estimates. The run records under `runs/` name each run's commit.
@@ -66,7 +70,7 @@ early constraint checks on both levels and runs every own check on its bad input
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off
 command on the slice and then on the engine, and runs the own checks (`make check-own`);
-run R18 gives its last result from a clean clone.
+run R21 gives its last result from a clean clone.
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each level under
 `build/handoff/`. `make` alone synthesizes both levels and proves them equal to the RTL.
 
