@@ -63,3 +63,11 @@ release bars allow nothing open, and both levels pass them. The last lines:
 The three release steps together took 1,409 s. The engine's timing views of the
 hand-off give the clock latencies in the integration notes (``clk_core`` 479 to 549 ps
 at SS for a rising edge with a 10 ps transition).
+
+After the release
+-----------------
+
+A later commit corrects a comment in the engine's placement script on the slew that
+the two-repeater crossing reached in the R20 trials. The engine was laid out again from
+placement with that script, and its routed and final DEFs are the same, byte for byte,
+as those of the release.

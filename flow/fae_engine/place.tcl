@@ -116,10 +116,10 @@ foreach {name pattern direction} {pass_west pass_in* INPUT pass_east pass_out* O
 # the channel west of the spine, one in the spine's middle and one in the channel east of
 # it, the last an inverter where the buffers taken off had inverted. The nets are left as
 # they are until repair can read the global routes. The spine's own wiring takes most of its
-# M6, so the bus crosses it on tracks up to 70 um above and below the band, and with only
-# the two channel repeaters that crossing reached 336 to 400 ps of slew at SS after routing
-# on 4 to 28 bits (R20). With one repeater, east of the spine, the 200 um first stretch took
-# M4 in part and reached 810 ps.
+# M6, so the bus crosses it on tracks up to 70 um above and below the band. With only the
+# two channel repeaters that crossing stayed over the slew limit at SS after routing, on 4
+# and on 19 bits in the last two such layouts (worst 336 and 357 ps, R20). With one
+# repeater, east of the spine, the 200 um first stretch took M4 in part and reached 810 ps.
 # Returns the bit's source net and whether the buffers taken off it inverted.
 proc bus_source {iterm} {
   set net [$iterm getNet]
