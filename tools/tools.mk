@@ -156,11 +156,9 @@ endef
 
 # A constraint that matches nothing shows in a stage's log as the timer's
 # warning that a port, pin, cell, net or clock was not found.
-UNMATCHED_PATTERN := \[WARNING STA-0(36[0-9]|138)\]
+UNMATCHED_CHECK := sh tools/unmatched_constraints.sh
 define no_unmatched_constraints
-	@if grep -E '$(UNMATCHED_PATTERN)' $(1); then \
-	    echo "constraints match nothing in $(1)"; exit 1; fi
-	@echo "constraints: every object named in $(1) was found"
+	@$(UNMATCHED_CHECK) $(1)
 endef
 # FOUR-STATE BENCHES OF THE OWN CHECKS
 # $(1) bench top, $(2) sources and options, $(3) log. The clock gate's cell model is
