@@ -225,6 +225,7 @@ check-withdrawn: $(PLATFORM_DIR).done
 	python3 checks/withdrawn_master.py $(SLICE_SYNTH)/synth.v $(ENGINE_SYNTH)/synth.v $(SLICE_LAYOUT) $(ENGINE_LAYOUT) \
 	    $(SIGNOFF_DIR)/fae_slice/layout/final.odb $(SIGNOFF_DIR)/fae_engine/layout/final.odb \
 	    $(SIGNOFF_DIR)/fae_slice/layout/final.v $(SIGNOFF_DIR)/fae_engine/layout/final.v \
+	    $(SLICE_PNR)/fae_slice.lef $(SLICE_PNR)/5_route.gds $(ENGINE_PNR)/final.gds \
 	    $(filter-out %_tech_1x_201209.lef,$(OWN_LEFS))
 
 check-slvt:
@@ -315,7 +316,16 @@ check-own-selftest: $(PLATFORM_DIR).done
 	@$(EXPECT_FAIL) '^FAIL withdrawn_master: fakeram_256x128 in' \
 	    python3 checks/withdrawn_master.py $(CASES)/withdrawn_master_bad.def $(CASES)/withdrawn_master_bad.v
 	@$(EXPECT_FAIL) '^FAIL withdrawn_master: cannot run' python3 checks/withdrawn_master.py $(CHECK_DIR)/missing.def
+	@mkdir -p $(CHECK_DIR)/selftest
+	@python3 $(CASES)/withdrawn_master_bad_gds.py $(CHECK_DIR)/selftest/withdrawn_master_bad.gds
+	@$(EXPECT_FAIL) '^FAIL withdrawn_master: fakeram_256x128 in 1 of 1 inputs: .*cell references' \
+	    python3 checks/withdrawn_master.py $(CHECK_DIR)/selftest/withdrawn_master_bad.gds
 	@$(EXPECT_FAIL) '^FAIL slvt_share: worst' python3 checks/slvt_share.py $(CASES)/slvt_share_bad.v
+	@$(EXPECT_FAIL) 'gate: 9 faults, the stage stops' env GATE_RESULT_DIR=$(CHECK_DIR)/selftest \
+	    GATE_LEFS="$(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_256x32.lef)" \
+	    GATE_LIBS="$(call CASE_LIBS,SS)" $(LAYOUT_RUN) -log $(CHECK_DIR)/selftest/gate_checks.log $(CASES)/gate_checks_bad.tcl
+	@$(EXPECT_FAIL) '^FAIL constraints: objects named in' $(UNMATCHED_CHECK) $(CHECK_DIR)/selftest/gate_checks.log
+	@$(EXPECT_FAIL) '^FAIL constraints: cannot run' $(UNMATCHED_CHECK) $(CHECK_DIR)/missing.out
 	@$(EXPECT_FAIL) '^FAIL floorplan_targets slice: .*halos, pins, macros/pairs, macros/epoch, layers/nets, layers/pins, scan/count, scan/domain, scan/ends' \
 	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --lef $(OWN_LEFS)
 	@$(EXPECT_FAIL) '^FAIL floorplan_targets slice: .*utilization 19.6%, failed die, utilization, halos' \
@@ -387,6 +397,7 @@ handoff-slice: $(SLICE_VIEWS) $(SLICE_PNR)/5_route.gds $(SLICE_PNR)/5_route.odb 
 	    DEF_FILE=$(SLICE_PNR)/5_route.def HANDOFF_LEFS="$(SLICE_STREAM_LEFS)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY)" \
 	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/fae_slice.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/fae_slice.log; exit 1; }
+	python3 checks/withdrawn_master.py $(addprefix $(HANDOFF)/fae_slice/fae_slice,.lef .v .pg.v .gds)
 	@$(call handoff_manifest,$(HANDOFF)/fae_slice)
 
 # The engine's timing views, one corner a session, from its routed database and the
@@ -412,6 +423,7 @@ handoff-engine: $(ENGINE_PNR)/final.gds $(ENGINE_PNR)/final.odb $(ENGINE_LIBS)
 	    ABSTRACT_LEF=$(HANDOFF)/fae_engine/fae_engine.lef \
 	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/fae_engine.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/fae_engine.log; exit 1; }
+	python3 checks/withdrawn_master.py $(addprefix $(HANDOFF)/fae_engine/fae_engine,.lef .v .pg.v .gds)
 	@$(call handoff_manifest,$(HANDOFF)/fae_engine)
 
 # PICTURES

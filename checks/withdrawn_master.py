@@ -57,6 +57,34 @@ def odb_masters(path, timeout):
     return counts, "its instances and libraries"
 
 
+def gds_masters(path):
+    """Cells of a GDS stream: each structure that references a cell counts one use."""
+    data = path.read_bytes() if path.is_file() else None
+    if data is None:
+        raise Unreadable(f"{path} is missing")
+    counts = {}
+    position = 0
+    names_seen = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        record = data[position + 2]
+        if length < 4 or position + length > len(data):
+            raise Unreadable(f"{path} has a broken record at byte {position}")
+        # STRNAME (6) names a structure, SNAME (18) a referenced one.
+        if record in (0x06, 0x12):
+            name = data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace")
+            counts[name] = counts.get(name, 0) + (record == 0x12)
+            names_seen += 1
+        if record == 0x04:
+            break
+        position += length
+    else:
+        raise Unreadable(f"{path} ends without ENDLIB")
+    if not names_seen:
+        raise Unreadable(f"{path} holds no structure")
+    return counts
+
+
 def lef_list_masters(path):
     """A LEF file's macros, or for a list of LEF paths, each listed file's name and macros."""
     counts = {}
@@ -74,7 +102,7 @@ def lef_list_masters(path):
 
 def main():
     parser = argparse.ArgumentParser(description=f"no input may hold the master {WITHDRAWN}")
-    parser.add_argument("inputs", nargs="+", type=Path, help=".def, .v, .odb, .lef or a file listing LEF paths")
+    parser.add_argument("inputs", nargs="+", type=Path, help=".def, .v, .odb, .gds, .lef or a file listing LEF paths")
     parser.add_argument("--master", default=WITHDRAWN)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
@@ -85,6 +113,8 @@ def main():
         for path in args.inputs:
             if path.suffix == ".odb":
                 counts, how = odb_masters(path, args.timeout)
+            elif path.suffix == ".gds":
+                counts, how = gds_masters(path), "its cell references"
             elif path.suffix in (".def", ".v", ".gz"):
                 counts, how = masters_of(path), "its instances"
             else:

@@ -19,8 +19,11 @@ if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
 }
 
 # PARASITICS
-# The kit has one set of extraction rules, so this one file serves SS, TT and FF. The wires
-# are extracted from the routed DEF as sign-off extracts them.
+# The wires are extracted from the routed DEF as sign-off extracts them. The kit has one set
+# of extraction rules, so the SS, TT and FF files hold the same extraction, as sign-off's do.
 source [file join [file dirname [info script]] extract.tcl]
-extract_routed_def $platform_dir $::env(DEF_FILE) $out_dir/$top.spef $::env(HANDOFF_LEFS) \
+extract_routed_def $platform_dir $::env(DEF_FILE) $out_dir/${top}_SS.spef $::env(HANDOFF_LEFS) \
   [lindex $::env(HANDOFF_LIBERTY) 0] 4 $out_dir/extraction.log
+foreach corner {TT FF} {
+  file copy -force $out_dir/${top}_SS.spef $out_dir/${top}_$corner.spef
+}

@@ -1,0 +1,3 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay 100 -clock clk [get_ports din]
+set_input_delay 100 -clock clk [get_ports no_such_port]
