@@ -1,10 +1,11 @@
 #!/bin/sh
-# Runs a check on a bad input. It passes only when the check exits non-zero and prints
-# the expected verdict, so that a crash or a missing tool is not taken for the failure.
 verdict=$1
 shift
 output=$("$@" 2>&1)
 status=$?
+
+# A crash or a missing tool must not pass for the expected failure, so the check must
+# both exit non-zero and print the expected verdict.
 line=$(printf '%s\n' "$output" | grep -e "$verdict" | tail -n 1)
 if [ $status -ne 0 ] && [ -n "$line" ]; then
     printf 'PASS selftest: %s\n' "$line"

@@ -92,17 +92,18 @@ set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_fab 0 [get_ports rst_fab_n]
 
 # rst_core_n is asserted asynchronously and released through a two-flop
-# synchronizer, so it has no budget at the port. Its assertion is bounded to
-# one clk_core period, to the synchronizer's clear pins and to the ready and
-# export valid outputs that it closes.
+# synchronizer, so it has no budget at the port. In this mode it reaches only the
+# synchronizer's clear pins, and its assertion is bounded to one clk_core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 # The synchronizer resamples the release of rst_core_n, so removal is not checked.
+# The engine testbench releases the pin at random offsets from the clock edge
+# (core_reset_phase, min_resets) and checks the cycles that follow.
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_fab_n is asserted and released like rst_core_n, with its synchronizer on
-# clk_fab. It is bounded to one clk_fab period, which also covers the 1000 ps
-# outside the block on ahb_hreadyout, which it holds high.
+# clk_fab, and its assertion is bounded to one clk_fab period.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_fab_n]
 # The synchronizer resamples the release of rst_fab_n, so removal is not checked.
+# The testbench releases it at random offsets too (fab_reset_phase, min_resets).
 set_false_path -hold -from [get_ports rst_fab_n]
 
 # CROSSINGS

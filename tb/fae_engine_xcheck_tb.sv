@@ -1,7 +1,6 @@
 `timescale 1ps/1ps
 
-// Four-state power-up of the engine: both resets at their minimum lengths, then
-// every control output must stay free of X and Z.
+// Four-state power-up of the engine, with no unknown control output after reset.
 module fae_engine_xcheck_tb;
 
   localparam int CORE_HALF_PS      = 500;

@@ -20,7 +20,8 @@ step() {
     fi
 }
 
-# A sign-off run passes here only with a PARTIAL or PASS verdict on its last line.
+# A sign-off run passes here with a PARTIAL, OPEN or PASS verdict on its last line. OPEN
+# means that every miss stands in signoff/pending, with which work may land.
 signoff_step() {
     local log=$1
     shift

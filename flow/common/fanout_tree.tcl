@@ -1,7 +1,4 @@
-# Builds a buffer tree under one high-fanout net by recursive bisection of its loads.
-# Each leaf buffer drives at most fanout_limit loads within a span of span_limit um,
-# each level above at most fanout_limit buffers of the level below within span_growth
-# times the span of the level below, and one buffer at the port drives the top level.
+# BISECTION
 proc bisect_loads {loads fanout_limit span_limit} {
   set xs {}
   set ys {}
@@ -44,6 +41,10 @@ proc collect_loads {net} {
   return $loads
 }
 
+# TREE
+# Each leaf buffer drives at most fanout_limit loads within a span of span_limit um, and
+# each level above at most fanout_limit buffers of the level below within span_growth
+# times that level's span. One buffer at the port drives the top level.
 proc build_fanout_tree {net_name buffer_masters fanout_limit span_limit {span_growth 2.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

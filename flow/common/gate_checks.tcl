@@ -1,5 +1,3 @@
-# Stops the stage on an unconstrained endpoint, an illegal macro or a supply pin
-# without a net. Constraints that match nothing are caught from the stage log.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_faults {}

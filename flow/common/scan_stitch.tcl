@@ -1,12 +1,3 @@
-# Stitches the scan flops of one clock into chains by their clock gate and place.
-# Takes scan_clock, scan_chain_count and scan_chain_limit from the caller, and
-# scan_chain_first, the number of its first port pair, where that is not 0.
-# Neighbours in a chain share a clock gate wherever they can, since a shift path
-# between two gated branches carries their skew and draws hold buffers. The gate
-# groups follow each other from west to east, and each group is walked in bands
-# of scan_band_height, east and west in turn. The chains are cut from that order.
-# SDFH has only QN, so every chain inverts at each stage.
-
 set block [ord::get_db_block]
 if {![info exists scan_chain_first]} {
   set scan_chain_first 0
@@ -49,6 +40,9 @@ if {$chain_length > $scan_chain_limit} {
 }
 
 # ORDER
+# Neighbours in a chain share a clock gate wherever they can, because a shift path between
+# two gated branches carries their skew and draws hold buffers. The gate groups follow each
+# other from west to east, and each group is walked in bands, east and west in turn.
 set placed_groups {}
 dict for {group members} $groups {
   set sum 0
@@ -73,6 +67,7 @@ foreach entry [lsort -real -index 1 $placed_groups] {
 puts "scan_stitch: $flop_count flops of $scan_clock in [dict size $groups] clock gate groups"
 
 # CHAINS
+# SDFH has only QN, so every chain inverts at each stage.
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set band [lrange $flops [expr {$chain * $chain_length}] \
     [expr {($chain + 1) * $chain_length - 1}]]

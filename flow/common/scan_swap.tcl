@@ -1,8 +1,4 @@
-# Replaces every edge flop by its scan twin and ties SE to scan_en.
-# SDFH and SDFL have only QN, so DFFHQN and DFFLQN map across by drive strength.
-# A flop with Q or an asynchronous pin has no twin and stops the run, unless its
-# name matches scan_exclude, a list of patterns that the caller may set.
-
+# SCAN ENABLE
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -14,6 +10,9 @@ if {![info exists scan_exclude]} {
   set scan_exclude {}
 }
 
+# SCAN TWINS
+# SDFH and SDFL have only QN, so only DFFHQN and DFFLQN map across, by drive strength.
+# A flop with Q or an asynchronous pin has no twin and stops the run.
 set swapped 0
 set excluded 0
 set unmatched {}

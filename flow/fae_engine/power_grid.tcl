@@ -68,8 +68,7 @@ foreach slice {u_slice0 u_slice2} {
   add_pdn_stripe -grid top -layer M5 {*}$stripe
 }
 
-
-# mesh over the die
+# MESH OVER THE DIE
 # No M8 strap of the mesh lies in the bus band at mid-height, so no via stack takes M6 from the
 # bus over the slices or the spine.
 # M8 carries no signal either, so its pairs are as wide as the layer allows (2.0 um) and
@@ -90,8 +89,8 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 
   -offset 1.0 -number_of_straps $south_sets
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset [expr {$band_top + 1.0 - $core_bottom}] -number_of_straps $north_sets
-# M9 carries no signal, so its straps are twice as wide as M8's, since the spreading on
-# 1.6 um straps was most of the drop. Their pitch of 10 um divides the bumps' 50 um, and
+# M9 carries no signal, so its straps are 3.2 um wide. On 1.6 um straps the spreading was
+# most of the drop. Their pitch of 10 um divides the bumps' 50 um, and
 # each rail's straps stand 5 um to either side of its bumps' centres, so that every 16 um pad
 # lands on two straps of its rail. At a pitch of 10.8 um most pads met one, and the export
 # queue's register files, 25 um from the nearest ground bump, dropped 2.22% on VSS.
@@ -124,10 +123,12 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 # CHANNEL STRAPS
 # The slices' M5 pins stop 0.53 um inside their outline, so the channels' M5 straps cannot meet
-# them end to end. An M8 pair of the mesh's width runs along the channels' centre line instead,
-# with stacks onto every M5 strap of the channels and the spine, so the stage flops and the
-# bus's port buffers draw from the M9 straps that cross it. The stacks' M6 landings cost the
-# bus 1.2 um of M6 at mid-height, and its tracks pass above and below them.
+# them end to end. An M8 pair of the mesh's width runs along the channels instead, with stacks
+# onto every M5 strap of the channels and the spine, so the stage flops and the bus's port
+# buffers draw from the M9 straps that cross it. The offset places the lower strap's centre
+# line 2.5 um below the channels' centre line, so the pair is centred 1.0 um below it. The
+# stacks' M6 landings cost the bus 1.2 um of M6 at mid-height, and its tracks pass above and
+# below them.
 set channel_middle [expr {([[[$block findInst u_slice1] getBBox] yMax] \
   + [[[$block findInst u_slice0] getBBox] yMin]) / 2.0 / $dbu}]
 set channel_strap_width $m8_width
@@ -141,12 +142,14 @@ add_pdn_stripe -grid top -layer M8 -width $channel_strap_width -spacing $channel
 # SPINE STRAPS IN THE BAND
 # The lower key macros stand mostly inside the band, where their M5 straps would reach M8 only
 # at the band's edges (4.4% of VSS drop). Two more pairs cross the spine alone at the band's
-# edges, below and just above the bus's 34.8 um of tracks, so that their stacks take almost
-# none of the bus's M6. Placed among the bus tracks, they made the bus detour on M7 and M2.
-# The upper pair stands 1.5 um lower than the lower one's mirror, where pdngen keeps both
-# of its straps. They reach
-# 3 um over the slices' inner edges, where they meet the M9 straps under the bumps beside
-# the spine; stopped at the spine they left the key macros 2.95% of VSS drop.
+# edges. As with the channel pair, each offset places the lower strap's centre line 2.5 um
+# below the middle given, so the pairs are centred 21.5 um below and 18.0 um above the
+# channels' centre line. The lower pair stands below the bus's 34.8 um of tracks and the
+# upper one overlaps their top 1.9 um, so their stacks take little of the bus's M6. Placed
+# among the bus tracks, they made the bus detour on M7 and M2. The upper pair stands 1.5 um
+# lower than the lower one's mirror, where pdngen keeps both of its straps. They reach 3 um
+# over the slices' inner edges, where they meet the M9 straps under the bumps beside the
+# spine. Stopped at the spine they left the key macros 2.95% of VSS drop.
 set spine_left [expr {[[[$block findInst u_slice0] getBBox] xMax] / double($dbu) - 3.0}]
 set spine_right [expr {[[[$block findInst u_slice2] getBBox] xMin] / double($dbu) + 3.0}]
 set spine_pair_offset 20.5

@@ -10,7 +10,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
 # DIE, CORE AND TRACKS
-# The core keeps two sites and two rows clear of the edge for the pins and the top's wires.
+# The core keeps ten sites and two rows clear of the edge for the pins and the top's wires.
 set site asap7sc7p5t
 initialize_floorplan -site $site \
   -die_area {0 0 187 81} \
