@@ -47,6 +47,34 @@ of eight rows of cuts and M8 pairs at a 5.4 um pitch. The whole sign-off run, wi
      - 139
      - 58
 
+The console cuts the reset crossing item short. The run's report was not kept, so the
+item was produced again by the crossing check alone (``--only crossings``), on the
+engine placed at the same commit, with the placed DEF in place of the routed one in a
+scratch configuration outside the repository. The whole item, as the report gives it:
+
+.. code-block:: text
+
+   fail reset/rst_core_n: rst_core_n to u_distributor.lane0_steer[0]: stage 1 of 2
+   (u_distributor.lane0_steer[0]) must feed one flip-flop of its own clock and nothing
+   else, and feeds u_distributor.g_queue[0].u_queue.g_entry[0].data[0],
+   u_distributor.g_queue[0].u_queue.g_entry[0].data[10],
+   u_distributor.g_queue[0].u_queue.g_entry[0].data[11] and 557 more, rst_core_n to
+   u_distributor.lane0_steer[1]: stage 1 of 2 (u_distributor.lane0_steer[1]) must feed
+   one flip-flop of its own clock and nothing else, and feeds
+   u_distributor.g_queue[1].u_queue.g_entry[0].data[0],
+   u_distributor.g_queue[1].u_queue.g_entry[0].data[10],
+   u_distributor.g_queue[1].u_queue.g_entry[0].data[11] and 557 more, rst_core_n to
+   u_distributor.lane0_steer[2]: stage 1 of 2 (u_distributor.lane0_steer[2]) must feed
+   one flip-flop of its own clock and nothing else, and feeds
+   u_distributor.g_queue[2].u_queue.g_entry[0].data[0],
+   u_distributor.g_queue[2].u_queue.g_entry[0].data[10],
+   u_distributor.g_queue[2].u_queue.g_entry[0].data[11] and 557 more and 105 more
+
+The lane registers were reset by the synchronizer's output, which asserts with the pin,
+so the raw reset reached functional flops such as the lane's steering register, which
+feed the queues. A reset may reach only synchronizer chains. The staged reset of R15,
+which asserts on a clock edge, closed the item.
+
 Two fixes were tried after R08 and taken back, each on a report:
 
 - Moving the lane registers off the reset synchronizer's output let the tree of the new

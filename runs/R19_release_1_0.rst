@@ -20,7 +20,7 @@ What the release holds
 - The hand-off views, which are built and not committed: for each level the GDS, the
   LEF, Liberty at SS, TT and FF, the netlist with and without supplies, the SPEF and
   the SDC of both modes, with a manifest of their sums and commit, under
-  ``build/handoff/LEVEL`` (doc/integration.rst, section Hand-off views).
+  ``build/handoff/LEVEL`` (Integration notes, section Hand-off views).
 
 How to rebuild it
 -----------------

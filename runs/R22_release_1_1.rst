@@ -22,7 +22,7 @@ What the release holds
 - The hand-off views, which are built and not committed: for each level the GDS, the
   LEF, Liberty at SS, TT and FF, the netlist with and without supplies, the SPEF and
   the SDC of both modes, with a manifest of their sums and commit, under
-  ``build/handoff/LEVEL`` (doc/integration.rst, section Hand-off views).
+  ``build/handoff/LEVEL`` (Integration notes, section Hand-off views).
 
 Against release 1.0, the engine's layout changed in its M9 grid (a 10 um pitch that puts
 two straps of its rail under every bump) and in the pass-through bus (a third repeater

@@ -28,7 +28,7 @@ deck's where the row says so.
      -
      -
      -
-     - slice 10,252 cells, top 20,091 cells
+     - slice 10,252 cells, top 19,789 cells
    * - R02 slice first layout
      - 2fd2bd9
      - ``fae_slice``
@@ -79,6 +79,16 @@ deck's where the row says so.
      - 0
      - 0 (deck, 36 windows)
      - 2,188 of cells, 16,380 die
+   * - R07 mutants and their survivors
+     - bb56aca, fa8b6b1
+     - both
+     - sign-off ``mutants``, passed
+     -
+     -
+     -
+     -
+     -
+     -
    * - R08 engine first whole sign-off
      - 314327c
      - ``fae_engine``
@@ -109,6 +119,16 @@ deck's where the row says so.
      - 0
      - 0 (deck, 36 windows)
      - 2,188 of cells, 16,380 die
+   * - R11 own checks on the layouts of R09 and R10
+     - dde980a
+     - both
+     - own checks, flat timing and scan shift failed
+     - flat +86.0
+     -
+     - flat -29.7 (FF), -5.7 (SS)
+     -
+     -
+     -
    * - R12 ``make signoff`` from a clean checkout
      - c48eebc
      - both
@@ -133,16 +153,16 @@ deck's where the row says so.
      - ea49018 to 302fbbf
      - ``fae_engine``
      - sign-off, layout checks only
-     - -7.8 to +22.6, last +6.9
-     - -40.1 (trial 7), last 0
-     - +3.1 to +11.2, last +9.2
+     - -7.8 (trial 7) to +15.9 (trial 8), last +6.9
+     - last 0
+     - last +9.2
      - 149% (trial 1), then none
      - 0
      - 78,320 die
    * - R15 whole sign-off of both levels
      - 302fbbf
      - both
-     - sign-off, slice PASS, engine three items open
+     - sign-off, slice PASS, engine FAIL (ir and clocks failed, electrical open)
      - +20.8, +6.9
      - 0
      - +9.1, +9.2
