@@ -116,12 +116,12 @@ claim, a cost or a risk that a later step would have found.
        and a row of four takes 53 of the spine's 56 um.
      - Minor
      - Two facing pairs stacked along the south edge, with the AHB logic beside them.
-     - Top floorplan and placement run (``runs/``)
+     - The engine's sign-off run R20, with its placement and routing checks
    * - 13
      - ``BINS`` = 5 needs about 217 um of macro row in a 182 um slice.
      - Minor
      - A ``BINS`` of 3 or 5 reopens the slice outline and the die before RTL freeze.
-     - First synthesis record (``runs/``)
+     - First synthesis record R01
    * - 14
      - M7 is vertical in this kit, so M6 is the only horizontal layer for the bus above
        the slices. The 544 wires need about 35 um of it, and the top's via stacks block it
@@ -129,7 +129,7 @@ claim, a cost or a risk that a later step would have found.
      - Minor
      - A 48 um band at mid-height is kept free of via stacks over the slices, and the bus
        uses M7 only for its drops.
-     - Top global route, with the band's congestion (``runs/``, engine sign-off record R09).
+     - Top global route, with the band's congestion (engine sign-off record R09).
        The bus routed on the 440 x 178 um die with no violation (R15)
    * - 15
      - The locked cell limits are twice each estimate, so with the check's factor of 1.5
@@ -137,12 +137,12 @@ claim, a cost or a risk that a later step would have found.
      - Minor
      - None. The limit is a ceiling, because synthesis settings alone move the count by
        half, and the documents state the size that the design reaches.
-     - First synthesis record (``runs/``), sign-off size check
+     - First synthesis record R01, and the sign-off size check of R20
    * - 16
      - Clock to output at SS is about 105 ps, not the 70 ps in the merge-cycle budget.
      - Minor
      - The budget is restated with 105 ps and comes to 440 ps of the 1,000.
-     - Slice placement timing at SS (``runs/``)
+     - The slice's sign-off timing at SS (R15)
    * - 17
      - The scanner finds record r dormant and queues a live-bit clear. An update to r
        writes a new epoch word before the clear's slot, and the clear overwrites it, so
@@ -183,7 +183,8 @@ claim, a cost or a risk that a later step would have found.
        (about 0.27 s at two-cycle epochs) a dormant record there can look current.
      - Minor
      - None yet. The case needs epochs far below the 2,048-cycle minimum for lossless
-       export for a quarter of a second. It stays open.
+       export for a quarter of a second. It stays open, and the Interface specification
+       states the limitation.
      - Not covered
    * - 22
      - The epoch macro at the east end of the slice's logic band fills all but 2 um of the
@@ -192,7 +193,7 @@ claim, a cost or a risk that a later step would have found.
      - Minor
      - The epoch macro stands at the west end, pins east. The read cycle still meets,
        because the macro's read goes to the bin units along the band.
-     - Slice placement run (``runs/``), sign-off ``slack`` of ``fae_slice``. The
+     - Sign-off ``slack`` of ``fae_slice`` on that placement (R06). The
        187 x 81 um outline replaced this placement (case 24)
    * - 23
      - Pass-through stages spread over their whole 182 um channels leave up to 180 um of
@@ -202,7 +203,7 @@ claim, a cost or a risk that a later step would have found.
      - Each stage is held within 80 um of its own pins by a placement region, and the
        cycle between the stages carries the crossing of the die, with a repeater for each
        bit on either side of the spine and one in the spine's middle, on M6 and M7.
-     - Engine placement run (``runs/``) and the engine's sign-off run R20: the bus meets
+     - Engine placement run R04 and the engine's sign-off run R20: the bus meets
        setup, hold and the slew limit at every corner (worst slew 314.7 ps), and its port
        registers take their clock within 28.2 ps of the mean
    * - 24

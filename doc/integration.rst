@@ -12,7 +12,7 @@ views of these macros have a typical corner only and are used at every corner wi
 10% derate. The figures below come from the layouts of both levels at commit 2f7161b:
 the slice's whole sign-off run R15 (its layout has not changed since commit 302fbbf) and
 the engine's R20, unless another run is named. The engine of R20 differs from that of
-release 1.0 (R17) in its M9 grid and in the pass-through bus's routing and repeaters.
+release 1.0 (R19, on the layout of R17) in its M9 grid and in the pass-through bus's routing and repeaters.
 
 Outline
 -------
@@ -318,12 +318,14 @@ sources, as ``signoff/fae_engine.toml`` lists them.
   engine's supply pins.
 - M8 carries horizontal pairs 2.0 um wide and 1.0 um apart at a 6.0 um pitch outside the
   bus band from y = 65 to 113 um.
-- Inside the band one M8 pair runs along the channels' centre line (y = 89.03 um)
-  across the die, with stacks onto every M5 strap of the channels and the spine, because
-  the slices' M5 pins stop short of their outline and the channels' straps cannot meet
-  them. Two more pairs cross the spine at the band's edges, centred at y = 68.53 and
-  108.03 um, off the bus's tracks, and reach 3 um over the slices' inner edges to meet
-  the M9 straps there. They feed the lower key macros, which stand mostly in the band.
+- Inside the band one M8 pair runs along the channels across the die, centred at
+  y = 88.004 um (1.0 um below the channels' centre line), with stacks onto every M5 strap
+  of the channels and the spine, because the slices' M5 pins stop short of their outline
+  and the channels' straps cannot meet them. Two more pairs cross the spine at the band's
+  edges, centred at y = 67.504 and 107.004 um, and reach 3 um over the slices' inner
+  edges to meet the M9 straps there. They feed the lower key macros, which stand mostly
+  in the band. The lower pair stands below the bus's tracks (y = 71.632 to 106.384 um),
+  and the upper pair's lower strap overlaps their top 1.9 um.
 - The spine and channel rows have M1 and M2 rails and M5 straps in the slices' own
   pattern, with a second set of M5 straps at half the pitch between them, so the macros'
   M4 pins reach an M5 strap in half the way.
@@ -423,10 +425,10 @@ gives the commit of the checkout that wrote it and the sum of every file.
      - Routed netlist with the stitched scan chains and the macros as instances, and the
        same with supply connections for LVS
      - ``flow/common/handoff.tcl``
-   * - ``LEVEL.spef``
-     - Parasitics of the routed DEF, extracted as sign-off extracts them
-       (``flow/common/extract.tcl``). The kit has one set of extraction rules, so this
-       one extraction serves SS, TT and FF
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Parasitics of the routed DEF at each corner, extracted as sign-off extracts them
+       (``flow/common/extract.tcl``). The kit has one set of extraction rules, so the
+       three files hold the same extraction, as sign-off's own do
      - ``flow/common/handoff.tcl``
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - The constraints of both modes, as committed in ``constraints/``. They read the
@@ -511,8 +513,14 @@ views and through the signed-off netlist and parasitics, and fails on a differen
 Open items at hand-off
 ----------------------
 
-None. Both levels end their whole sign-off runs in SIGNOFF PASS (the slice in R15, the
-engine in R20), and ``signoff/pending`` holds no row. The thinnest margins are the
+Sign-off has no open item. Both levels end their whole sign-off runs in SIGNOFF PASS (the
+slice in R15, the engine in R20), and ``signoff/pending`` holds no row.
+
+One design weakness stays open (Design review, case 21). Epochs of a few cycles, far
+below the 2,048 cycles needed for lossless export, cut every scan short, so the high
+record indices never have their live bits cleared. After 2^27 such epochs in a row,
+about 0.27 s at two-cycle epochs, the old bins of a record that had no update in that
+time can count as current again. No test covers it. The thinnest margins are the
 engine's worst slew, 314.7 ps at ``u_pass_through.east_stage[267]/D`` against 320 ps,
 and its worst setup slack, 7.6 ps at SS from ``exp_ready`` into the export skid
 register.
