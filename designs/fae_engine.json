@@ -45,7 +45,7 @@
       "+test=record_read",
       "+test=core_reset,core_reset_phase",
       "+test=epoch_wrap",
-      "+test=fab_reset,fab_reset_phase",
+      "+test=fab_reset,fab_reset_phase,fab_reset_key",
       "+test=sweep_core",
       "+test=sweep_fab",
       "+test=min_resets"

@@ -82,10 +82,10 @@ module fae_engine_tb;
   // A run takes one test, or several separated by commas, one after the other.
   typedef enum int {T_WORKLOAD, T_EPOCH_CLOSE, T_OVERRUN, T_VALUES, T_REGISTERS, T_RECORD_READ, T_CORE_RESET,
                     T_EPOCH_WRAP, T_FAB_RESET, T_SWEEP_CORE, T_SWEEP_FAB, T_MIN_RESETS, T_CORE_RESET_PHASE,
-                    T_BACK_PRESSURE, T_FAB_RESET_PHASE, T_NONE} test_t;
+                    T_BACK_PRESSURE, T_FAB_RESET_PHASE, T_FAB_RESET_KEY, T_NONE} test_t;
   string test_names [T_NONE] = '{"workload", "epoch_close", "overrun", "values", "registers", "record_read",
                                  "core_reset", "epoch_wrap", "fab_reset", "sweep_core", "sweep_fab", "min_resets",
-                                 "core_reset_phase", "back_pressure", "fab_reset_phase"};
+                                 "core_reset_phase", "back_pressure", "fab_reset_phase", "fab_reset_key"};
   test_t current_test = T_NONE;
 
   typedef string string_queue_t[$];
@@ -1979,6 +1979,126 @@ module fae_engine_tb;
     smoke("after the AHB phase sweep", 1'b0);
   endtask
 
+  // Rising edges of clk_core in the clk_fab period that starts at time t
+  function automatic int core_edges_in_fab_period(longint t);
+    int period_ps = 2 * core_half_ps;
+    longint edge_time = t - (t - core_half_ps) % period_ps + period_ps;
+    int n = 0;
+    while (edge_time <= t + 2 * FAB_HALF_PS) begin
+      n++;
+      edge_time += period_ps;
+    end
+    return n;
+  endfunction
+
+  // A CMD write whose data phase ends at edge taken + 1 after the AHB pin falls,
+  // phase_ps after edge 0, with the pin rising phase_ps after edge 4. The clocks'
+  // phase moves from one clk_fab edge to the next, so edge 0 is picked to hold a
+  // request raised at edge 2 over the fewest clk_core edges. The merge then needs
+  // only one lookup to keep the command off the key macro until the request falls.
+  task automatic fab_cut_command(bit [3:0] op, int taken, int phase_ps);
+    int period_ps = 2 * FAB_HALF_PS;
+    int fewest = 2 * FAB_HALF_PS / (2 * core_half_ps);
+    @(posedge clk_fab);
+    for (int n = 0; n < 4 && core_edges_in_fab_period($time + 3 * period_ps) > fewest; n++) @(posedge clk_fab);
+    fork
+      begin
+        #(period_ps + phase_ps);
+        rst_fab_n = 1'b0;
+        fab_armed = 1'b1;
+        repeat (4) @(posedge clk_fab);
+        #(phase_ps);
+        rst_fab_n = 1'b1;
+        fab_release_cycle = fab_cycle;
+      end
+      begin
+        repeat (taken) @(posedge clk_fab);
+        @(negedge clk_fab);
+        ahb_hsel   = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 1'b1;
+        ahb_haddr  = ADDR_CMD;
+        @(posedge clk_fab);
+        @(negedge clk_fab);
+        ahb_hsel   = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        ahb_hwdata = {28'h0, op};
+        @(posedge clk_fab);
+        if (ahb_hready !== 1'b1) `FAIL($sformatf("CMD write taken at edge %0d had wait states", taken))
+      end
+    join
+  endtask
+
+  // KEY_WRITE and KEY_READ started at edge 1 or 2 after the AHB pin falls, so that
+  // the request falls within a few cycles. One slice exports alone meanwhile, and
+  // the merge's key lookups can hold off the command's access to that slice's
+  // macro until the request has fallen. The command must execute whole or not at
+  // all, and the engine must keep working.
+  task automatic test_fab_reset_key();
+    int f = rng.below(FLOWS);
+    int other = f ^ 1;
+    int written = 0;
+    int kept = 0;
+    logic [63:0] old_key, got, preset;
+    logic [31:0] resp [5];
+    longint t1;
+    bring_up();
+    key_write(other, rng.next());
+    key_write(f, rng.next());
+    key_read(f, old_key);
+    target_slice = f % SLICES;
+
+    for (int n = 0; n < 32; n++) begin
+      bit [3:0] op = n % 4 == 3 ? OP_KEY_READ : OP_KEY_WRITE;
+      bit [63:0] key = rng.next();
+      int taken = n % 8 == 5 ? 0 : 1;
+      int phase_ps = rng.range(100, 2 * FAB_HALF_PS - 100);
+      string what = $sformatf("%s started at edge %0d of an AHB reset", op == OP_KEY_WRITE ? "KEY_WRITE" : "KEY_READ",
+                              taken + 1);
+
+      // a bin in nearly every record of the slice, exported from the epoch end on
+      if (n % 4 == 0) begin
+        set_traffic(TR_SLICE, 100);
+        wait_core(600);
+        quiet(20);
+      end
+      if (op == OP_KEY_READ) key_read(other, preset);
+      ahb_acquire();
+      ahb_write(ADDR_ARG, f);
+      ahb_write(ADDR_DATA0, key[31:0]);
+      ahb_write(ADDR_DATA1, key[63:32]);
+      if (n % 4 == 0) end_epochs(1, 1'b0);
+      wait_core(rng.below(20));
+
+      if (op == OP_KEY_WRITE) m.key_write_begin(f, key, cycle);
+      fab_cut_command(op, taken, phase_ps);
+      cmd_wait(t1);
+      if (op == OP_KEY_READ) read_resp(2, resp);
+      ahb_release();
+      fab_regs_check(what);
+
+      if (op == OP_KEY_READ) begin
+        if ({resp[1], resp[0]} !== old_key && {resp[1], resp[0]} !== preset)
+          `FAIL($sformatf("%s: response %h, expected %h or %h", what, {resp[1], resp[0]}, old_key, preset))
+        continue;
+      end
+      key_read(f, got);
+      if (got === key) written++;
+      else if (got === old_key) kept++;
+      else `FAIL($sformatf("%s: key of flow %0d is %h, expected %h or %h", what, f, got, key, old_key))
+      if (got !== key) m.key_write_begin(f, old_key, cycle);
+      m.key_write_end(f, cycle);
+      old_key = got;
+    end
+    drain();
+    note($sformatf("cut key writes: %0d executed, %0d dropped", written, kept));
+
+    key_write(f, rng.next());
+    key_check(f, "key write after the cut commands");
+    smoke("after the cut commands", 1'b0);
+  endtask
+
   // Core reset alone at phases across the clk_core period, with records on the
   // port, exp_ready high and both lanes valid
   task automatic test_core_reset_phase();
@@ -2184,6 +2304,14 @@ module fae_engine_tb;
     wait (current_test == T_FAB_RESET_PHASE);
     if (!finished) begin
       test_fab_reset_phase();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (current_test == T_FAB_RESET_KEY);
+    if (!finished) begin
+      test_fab_reset_key();
       test_finished = 1'b1;
     end
   end
