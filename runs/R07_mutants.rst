@@ -48,4 +48,5 @@ survivor: ``fae_update_queue.v`` line 91, ``~any_write`` stuck at 1 in ``stay_cl
 which counts an epoch end twice when it meets a write to a queue that holds one entry
 and does not pop. ``epoch_close`` now sweeps an epoch end over that cycle on slice 3;
 on a mutated copy of the RTL it fails with the update counted one epoch late, and on
-the RTL it passes. The sign-off command's mutant run has not been repeated since.
+the RTL it passes. Every later whole sign-off run repeats the mutant check. After the
+RTL changes of R15 the draw moved again, and R23 lists the survivors of that draw.
