@@ -9,10 +9,12 @@ ports and registers are specified in the Interface specification.
 
 Figures that pass through an SRAM or a register file are estimates, because the kit's
 views of these macros have a typical corner only and are used at every corner with a
-10% derate. The figures below come from the layouts of both levels at commit 2f7161b:
-the slice's whole sign-off run R15 (its layout has not changed since commit 302fbbf) and
-the engine's R20, unless another run is named. The engine of R20 differs from that of
-release 1.0 (R19, on the layout of R17) in its M9 grid and in the pass-through bus's routing and repeaters.
+10% derate. The figures below come from the layouts of release 1.2 (commit 30fb2f9),
+whose ``make signoff`` run R24 reproduced the slice's figures of R15 and the engine's of
+R20, unless another run is named. The slice's layout has not changed since commit
+302fbbf and the engine's since 2f7161b. The engine of R20 differs from that of release
+1.0 (R19, on the layout of R17) in its M9 grid and in the pass-through bus's routing and
+repeaters.
 
 Outline
 -------
@@ -397,7 +399,10 @@ committed files into ``build/handoff/fae_slice/`` and ``build/handoff/fae_engine
 The engine's views are what the chip uses. The slice's views are the ones the top was
 closed against, and the chip needs the slice's GDS, netlist and parasitics beside the
 engine's, because the engine places the slice four times. Each folder's ``MANIFEST``
-gives the commit of the checkout that wrote it and the sum of every file.
+gives the commit of the checkout that wrote it and the sum of every file. The views of
+release 1.2 were written at commit 30fb2f9 (R25), from the routed databases of R24.
+Before the manifest is written, the withdrawn-master check reads each level's LEF,
+netlists and GDS.
 
 .. list-table::
    :header-rows: 1
@@ -456,10 +461,10 @@ check reads the same paths through the slices' own netlists and parasitics. The 
 are written from the routed DEF extracted as sign-off extracts it, with the inputs of
 one gate that share a net timed one by one, as the sign-off timer times them. On the
 layout tool's own extraction the views' port arcs had been 23 to 39 ps late at SS and
-13 to 18 ps at FF.
+13 to 18 ps at FF (before commit ceaefb2, R24).
 ``make compare-slice-views`` times every port arc of the slice both ways, through the
 views and through the signed-off netlist and parasitics, and fails on a difference over
-5 ps. On the layouts of R15 every arc group agrees within 1.1 ps.
+5 ps. In R24 every arc group agrees within 1.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +518,8 @@ views and through the signed-off netlist and parasitics, and fails on a differen
 Open items at hand-off
 ----------------------
 
-Sign-off has no open item. Both levels end their whole sign-off runs in SIGNOFF PASS (the
-slice in R15, the engine in R20), and ``signoff/pending`` holds no row.
+Sign-off has no open item. Both levels end their whole sign-off runs in SIGNOFF PASS
+(R24), and ``signoff/pending`` holds no row.
 
 One design weakness stays open (Design review, case 21). Epochs of a few cycles, far
 below the 2,048 cycles needed for lossless export, cut every scan short, so the high

@@ -224,11 +224,11 @@ epoch E's bins from that slice are lost, the end-of-epoch record carries the ove
 flag, and ``OVR_STATUS`` and ``OVR_COUNT`` record it. Updates are never stalled for
 export.
 
-Epochs of a few cycles cut every scan short, so the scan never reaches the high record
-indices and never clears their live bits. After 2^27 such epochs in a row (about 0.27 s
-at two-cycle epochs) the epoch number wraps, and the old bins of a record that had no
-update in all that time can count as current again. This release has that limitation
-(Design review, case 21).
+Epochs of a few cycles cut every scan short, so the scans never reach the high record
+indices, whose old bins are then never cleared. After 2^27 such epochs in a row (about
+0.27 s at two-cycle epochs) the epoch number wraps, and the old bins of a record that had
+no update in all that time can count as current again, in exports and record reads. This
+release has that limitation (Design review, case 21).
 
 Export stream
 -------------
