@@ -239,6 +239,36 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R21
+   * - R23 ``make signoff`` from a clean checkout
+     - 1eaad8f
+     - both
+     - sign-off, SIGNOFF PASS on both levels, own checks pass
+     - +20.8, +7.6
+     - 0
+     - +9.1, +9.3
+     - 0
+     - 0 (deck)
+     - as R21
+   * - R24 ``make signoff`` from a clean checkout
+     - 30fb2f9
+     - both
+     - sign-off, SIGNOFF PASS on both levels, own checks pass
+     - +20.8, +7.6
+     - 0
+     - +9.1, +9.3
+     - 0
+     - 0 (deck)
+     - as R21
+   * - R25 release 1.2, ``--release`` and ``make handoff``
+     - 30fb2f9
+     - both
+     - release bars, SIGNOFF PASS on both levels, hand-off views built
+     - +20.8, +7.6
+     - 0
+     - +9.1, +9.3
+     - 0
+     - 0 (deck)
+     - as R24
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``.

@@ -11,39 +11,45 @@ two `fakeram_256x64` macros for each bin.
 
 ![Engine floorplan: four slices, the spine with its key and export macros, the channels with the pass-through's stage and repeater regions](runs/engine_layout.png)
 
-Both levels are signed off: the slice `fae_slice` passes its whole sign-off run (R15)
-and the engine `fae_engine` its own (R20), each ending in SIGNOFF PASS, and
-`signoff/pending` holds no row. **Release 1.1** goes out from commit 8d817b7: a
-`make signoff` from a clean checkout of that commit reproduced these figures and every
-own check passed (R21), and its release runs, `signoff run --release` on both levels,
-end in SIGNOFF PASS, with the hand-off views built by `make handoff` (R22, `runs/`).
-Release 1.0 (commit abb4c5f, R19) went out with the engine open on two items, slew at
-the bus's repeaters and the VSS drop at one export register file; R20 records their
-causes and cures.
+Both levels are signed off. In run R24, a `make signoff` from a clean checkout of
+commit 30fb2f9, the slice `fae_slice` and the engine `fae_engine` each end their whole
+sign-off run in SIGNOFF PASS, every own check passes, and `signoff/pending` holds no
+row. **Release 1.2** goes out from that commit: its release runs, `signoff run
+--release` on both levels, end in SIGNOFF PASS, and `make handoff` built the hand-off
+views (R25, `runs/`). The layouts are those of release 1.1 (commit 8d817b7, R21 and
+R22), byte for byte. Release 1.2 adds a bench test that brings the engine's coverage to
+every line and branch, a SPEF for each corner in the hand-off, and the withdrawn-master
+check of both levels' abstracts and GDS. One design weakness stays open: epochs of a few
+cycles, far below the 2,048 needed for lossless export, keep the scan from clearing the
+high records' live bits, so after 2^27 such epochs an idle record's old bins can count as
+current again (Design review, case 21).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained updates per cycle | at least 2.0 | 2.000 | R20, `fae_engine_tb +test=workload` |
-| Pass-through latency | exactly 2 cycles | 2 | R20, every engine bench run |
-| Slice port to record write | at most 6 cycles | 6 | R15, `fae_slice_tb` (`bench_port_to_write_cycles`) |
-| Setup at SS with OCV | no negative slack | slice +20.8 ps, top +7.6 ps, flat +20.8 ps | R15, R20, R21 |
-| Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.3 ps, flat +9.1 ps | R15, R20, R21 |
-| Static IR drop | 2.5% per rail, both levels added (0.3% slice, 2.2% top) | VDD 0.14% + 1.50%, VSS 0.14% + 1.77% | R15, R20 |
-| Slew at SS | at most 320 ps | slice met; top met, worst 314.7 ps | R15, R20 |
-| Clock arrival at port registers | within 50 ps of the mean | slice 13.7 ps, top 28.2 ps | R15, R20 |
-| SLVT share of cells | at most 28% at each level | slice 5.4%, top 2.6% | R21 |
-| Starting utilization of a slice | 53% | 53.3% | R13 |
-| Outline | slice at most 15,500 um2, die at most 80,000 um2, channels at most 12 um | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47), channels 11.976 um | R15, R20 |
-| Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 35,432 after layout | R15, R20 |
-| Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | R20 |
-| Withdrawn master | in no sign-off database | in none of 33 netlists, DEFs, databases and LEFs of either level | R21 |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Sustained updates per cycle | at least 2.0 | 2.000 | R24, `fae_engine_tb +test=workload` | 30fb2f9 |
+| Pass-through latency | exactly 2 cycles | 2 | R24, every engine bench run | 30fb2f9 |
+| Slice port to record write | at most 6 cycles | 6 | R24, `fae_slice_tb` (`bench_port_to_write_cycles`) | 30fb2f9 |
+| Setup at SS with OCV | no negative slack | slice +20.8 ps, top +7.6 ps, flat between registers +20.8 ps | R24 | 30fb2f9 |
+| Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.3 ps, flat between registers +9.1 ps | R24 | 30fb2f9 |
+| Static IR drop | 2.5% per rail, both levels added (0.3% slice, 2.2% top) | VDD 0.14% + 1.50%, VSS 0.14% + 1.77% | R24 | 30fb2f9 |
+| Slew at SS | at most 320 ps | slice worst 213.2 ps, top worst 314.7 ps | R24 | 30fb2f9 |
+| Clock arrival at port registers | within 50 ps of the mean | slice 13.7 ps, top 29.1 ps (worst corner, TT) | R24 | 30fb2f9 |
+| SLVT share of cells | at most 28% at each level | slice 5.4%, top 2.6% | R24 | 30fb2f9 |
+| Starting utilization of a slice | 53% | 53.3% | R13 | e8ec721 |
+| Outline | slice at most 15,500 um2, die at most 80,000 um2, channels at most 12 um | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47), channels 11.976 um | R24 | 30fb2f9 |
+| Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 35,432 after layout | R15, R20 (by class) | 302fbbf, 2f7161b |
+| Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | R24 | 30fb2f9 |
+| Withdrawn master | in no sign-off database | in none of 36 netlists, DEFs, databases, LEFs and GDS of either level | R24 | 30fb2f9 |
 
-Figures that pass through an SRAM rest on the kit's typical-only views with a 10%
-derate, so they are estimates. The run records under `runs/` name each run's commit.
-RTL freeze is at commit 125a50f; the changes since then each name the report line that
-asked for them (the staged resets and the export skid register).
+The flat figures come from the project's own check across the hierarchy, which times
+paths between registers and macros through the slices' routed netlists. Port paths are
+judged by each level's sign-off run. Figures that pass through an SRAM rest on the kit's
+typical-only views with a 10% derate, so they are estimates. The run records under
+`runs/` name each run's commit. RTL freeze is at commit 125a50f. The changes to the RTL
+since then each name the report line that asked for them (the staged resets and the
+export skid register).
 
 ## Layout of the repository
 
@@ -62,7 +68,8 @@ asked for them (the staged resets and the export skid register).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the
+The test command is `make ci`, which `.ci/run` calls on a clean checkout after it has
+installed the Debian packages that the build uses. It runs the
 sign-off command's function checks on both levels (lock, design, bench, coverage,
 mutants), synthesizes and places the slice, proves the placed netlist equal to the RTL,
 holds the placement to the floorplan and scan targets, runs the sign-off command's
@@ -70,7 +77,7 @@ early constraint checks on both levels and runs every own check on its bad input
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off
 command on the slice and then on the engine, and runs the own checks (`make check-own`);
-run R21 gives its last result from a clean clone.
+run R24 gives its last result from a clean clone.
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each level under
 `build/handoff/`. `make` alone synthesizes both levels and proves them equal to the RTL.
 
