@@ -142,7 +142,8 @@ claim, a cost or a risk that a later step would have found.
      - Clock to output at SS is about 105 ps, not the 70 ps in the merge-cycle budget.
      - Minor
      - The budget is restated with 105 ps and comes to 440 ps of the 1,000.
-     - The slice's sign-off timing at SS (R15)
+     - The slice's sign-off setup at SS, met with +20.8 ps (R24). The 105 ps itself is
+       not recorded in a run
    * - 17
      - The scanner finds record r dormant and queues a live-bit clear. An update to r
        writes a new epoch word before the clear's slot, and the clear overwrites it, so
@@ -193,7 +194,8 @@ claim, a cost or a risk that a later step would have found.
      - Minor
      - The epoch macro stands at the west end, pins east. The read cycle still meets,
        because the macro's read goes to the bin units along the band.
-     - Sign-off ``slack`` of ``fae_slice`` on that placement (R06). The
+     - Sign-off ``slack`` of ``fae_slice`` on that placement, with the epoch macro at the
+       west end (R06, commit bb56aca). The
        187 x 81 um outline replaced this placement (case 24)
    * - 23
      - Pass-through stages spread over their whole 182 um channels leave up to 180 um of
@@ -203,9 +205,10 @@ claim, a cost or a risk that a later step would have found.
      - Each stage is held within 80 um of its own pins by a placement region, and the
        cycle between the stages carries the crossing of the die, with a repeater for each
        bit on either side of the spine and one in the spine's middle, on M6 and M7.
-     - Engine placement run R04 and the engine's sign-off run R20: the bus meets
-       setup, hold and the slew limit at every corner (worst slew 314.7 ps), and its port
-       registers take their clock within 28.2 ps of the mean
+     - Engine placement run R04, where the stages were first held within 40 um of their
+       pins, and the engine's sign-off runs R20 and R24: the bus meets setup, hold and the
+       slew limit at every corner (worst slew 314.7 ps), and its port registers take their
+       clock within 29.1 ps of the mean at the worst corner
    * - 24
      - The slice shrunk to 182 x 83.5 um leaves the epoch macro no legal place. The four
        bin pairs take 173.76 um of the width, which leaves 8.24 um at the end of the row

@@ -461,7 +461,7 @@ check reads the same paths through the slices' own netlists and parasitics. The 
 are written from the routed DEF extracted as sign-off extracts it, with the inputs of
 one gate that share a net timed one by one, as the sign-off timer times them. On the
 layout tool's own extraction the views' port arcs had been 23 to 39 ps late at SS and
-13 to 18 ps at FF (before commit ceaefb2, R24).
+13 to 18 ps at FF (the comparison recorded with commit ceaefb2).
 ``make compare-slice-views`` times every port arc of the slice both ways, through the
 views and through the signed-off netlist and parasitics, and fails on a difference over
 5 ps. In R24 every arc group agrees within 1.1 ps.

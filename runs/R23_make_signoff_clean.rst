@@ -1,11 +1,13 @@
 R23 ``make signoff`` from a clean checkout of 1eaad8f
 =====================================================
 
-Commit 1eaad8f changes only comments in the layout scripts and constraints, the
-withdrawn-master check (which now also reads the slice's abstract and both levels' GDS),
-the hand-off's SPEF (one file for each corner) and the checks' bad inputs. A clean clone
-of it was built with ``make signoff`` (51 minutes on 15 cores, with the continuous
-integration's ``.ci/run`` beside it for the first 9). Both levels end in SIGNOFF PASS,
+Against release 1.1, commit 1eaad8f changes only comments in the layout scripts and
+constraints, the withdrawn-master check (which now also reads the slice's abstract and
+both levels' GDS), the hand-off's SPEF (one file for each corner), the checks' bad
+inputs, the stage-log check of constraints (now a script) and the continuous
+integration's package installation. A clean clone of it was built with ``make signoff``
+(51 minutes on 15 cores, with the continuous integration's ``.ci/run`` beside it for its
+first 9 minutes, which passed 10 of 10 steps). Both levels end in SIGNOFF PASS,
 every own check passes, and the routed DEFs of both levels are the same, byte for byte,
 as those of release 1.1 (R21). The clone had no lock folder beside it, so both runs list
 ``lock`` as not applicable. ``signoff lock`` on the same clone, with the lock linked in,

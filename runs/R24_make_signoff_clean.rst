@@ -3,7 +3,8 @@ R24 ``make signoff`` from a clean checkout of 30fb2f9
 
 Commit 30fb2f9 adds the engine bench test ``fab_reset_key`` to R23's commit, with
 records and documents. A clean clone was built with ``make signoff`` (53 minutes on 15
-cores, with ``.ci/run`` beside it for the first 10, which passed 10 of 10 steps). Both
+cores, with ``.ci/run`` beside it for its first 10 minutes, which passed 10 of 10
+steps). Both
 levels end in SIGNOFF PASS, and this time with the lock compared. Every own check
 passes, and the routed DEFs of both levels are again the same, byte for byte, as those
 of release 1.1.
@@ -13,10 +14,15 @@ of release 1.1.
    PASS slice_layout (126 s)
    PASS engine_layout (1162 s)
    PASS slice_signoff (341 s)
-   figures: bench_port_to_write_cycles=6 synth_cells=10240 die_area_um2=15147 core_area_um2=6825.1 ...
+   figures: bench_port_to_write_cycles=6 synth_cells=10240 die_area_um2=15147 core_area_um2=6825.1
+     cell_area_um2=2131.8 wire_length_um=2.0544e+05 power_mw=56.82 period_ns=1 setup_slack_ns=0.020836
+     hold_slack_ns=0.009119 timed_endpoints=13932 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS fae_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    PASS engine_signoff (1056 s)
-   figures: ... power_mw=309.43 period_ns=1 setup_slack_ns=0.007585 hold_slack_ns=0.009329 ...
+   figures: bench_updates_per_cycle=2 bench_pass_cycles=2 synth_cells=20866 die_area_um2=78320
+     core_area_um2=75948 cell_area_um2=5790.6 wire_length_um=7.4594e+05 power_mw=309.43 period_ns=1
+     setup_slack_ns=0.007585 hold_slack_ns=0.009329 timed_endpoints=35328 exceptions=16
+     excepted_endpoints=2412 max_delays_ns=13.5
    SIGNOFF PASS fae_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    PASS own_checks (500 s)
    PASS withdrawn_master: fakeram_256x128 in 0 of 36 inputs
@@ -34,7 +40,19 @@ of release 1.1.
 
 The port skew, slew, withdrawn-master and mutant figures are those of R23, item for
 item, and the survivors of the mutant check are the same eleven, with the reasons that
-R23 gives.
+R23 gives. The worst setup paths at SS and the workload's rate, from the sign-off
+report and the bench's log:
+
+.. code-block:: text
+
+   fae_slice  setup/func/SS  0.020836 ns (at least 0), u_scanner.scan_epoch[0]$_SDFFE_PP0P_/QN to u_scanner.scan_epoch[23]$_SDFFE_PP0P_/D
+   fae_engine setup/func/SS  0.007585 ns (at least 0), exp_ready to u_export_queue.skid_data[173]$_DFFE_PP_/D
+   fae_engine workload       FIGURE updates_per_cycle 2.000
+
+The routed DEFs give the outline and the macros: the slice is 187 x 81 um with eight
+``fakeram_256x64`` and one ``fakeram7_256x32``, and the engine is 440 x 178 um with the
+four slices, four ``fakeram_256x64`` and four ``fakeregfile_64x64``, 44 macros in all.
+The slices stand at y = 2.016 and 94.992 um, so the channel between them is 11.976 um.
 
 Coverage
 --------
@@ -88,7 +106,8 @@ Slice views against flat timing
 The own check ``view_compare`` times every port arc of the slice through its timing
 views and through its routed netlist with sign-off's parasitics. Before commit ceaefb2
 the views were written on the layout tool's own extraction, and their port arcs were 23
-to 39 ps late at SS and 13 to 18 ps at FF (from the comparison that that commit records).
+to 39 ps late at SS and 13 to 18 ps at FF (from the comparison recorded with that
+commit).
 In this run:
 
 .. code-block:: text

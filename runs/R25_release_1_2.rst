@@ -9,8 +9,9 @@ that release it adds:
   (R24),
 - a SPEF for each corner among the hand-off views, and the withdrawn-master check of
   each level's hand-off LEF, netlists and GDS before its manifest is written,
-- the withdrawn-master check of both levels' abstracts and GDS in ``make check-own``,
-  and bad inputs for the placement gate and the stage-log check of constraints,
+- the withdrawn-master check of the slice's abstract and both levels' GDS in ``make
+  check-own``, and bad inputs for the placement gate and the stage-log check of
+  constraints,
 - the installation of the Debian packages that ``.ci/run`` uses,
 - corrected comments in the layout scripts and constraints, and documents that state the
   open short-epoch case (Design review, case 21).
@@ -21,7 +22,8 @@ record, change no file that a layout, a sign-off run or a hand-off view reads.
 What the release holds and how to rebuild it
 --------------------------------------------
 
-The release holds what release 1.1 held (R22). The hand-off views are built and not
+The release holds what release 1.1 held (R22), with a SPEF for each corner in place of
+one. The hand-off views are built and not
 committed: for each level the GDS, the LEF, Liberty at SS, TT and FF, the netlist with
 and without supplies, the SPEF of each corner and the SDC of both modes, with a manifest
 of their sums and commit, under ``build/handoff/LEVEL`` (Integration notes, section

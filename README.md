@@ -19,7 +19,7 @@ row. **Release 1.2** goes out from that commit: its release runs, `signoff run
 views (R25, `runs/`). The layouts are those of release 1.1 (commit 8d817b7, R21 and
 R22), byte for byte. Release 1.2 adds a bench test that brings the engine's coverage to
 every line and branch, a SPEF for each corner in the hand-off, and the withdrawn-master
-check of both levels' abstracts and GDS. One design weakness stays open: epochs of a few
+check of the slice's abstract, both levels' GDS and each level's hand-off views. One design weakness stays open: epochs of a few
 cycles, far below the 2,048 needed for lossless export, keep the scan from clearing the
 high records' live bits, so after 2^27 such epochs an idle record's old bins can count as
 current again (Design review, case 21).
@@ -35,13 +35,13 @@ current again (Design review, case 21).
 | Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.3 ps, flat between registers +9.1 ps | R24 | 30fb2f9 |
 | Static IR drop | 2.5% per rail, both levels added (0.3% slice, 2.2% top) | VDD 0.14% + 1.50%, VSS 0.14% + 1.77% | R24 | 30fb2f9 |
 | Slew at SS | at most 320 ps | slice worst 213.2 ps, top worst 314.7 ps | R24 | 30fb2f9 |
-| Clock arrival at port registers | within 50 ps of the mean | slice 13.7 ps, top 29.1 ps (worst corner, TT) | R24 | 30fb2f9 |
+| Clock arrival at port registers | within 50 ps of the mean | slice 13.7 ps (SS), top 29.1 ps (TT), each at its worst corner | R24 | 30fb2f9 |
 | SLVT share of cells | at most 28% at each level | slice 5.4%, top 2.6% | R24 | 30fb2f9 |
 | Starting utilization of a slice | 53% | 53.3% | R13 | e8ec721 |
 | Outline | slice at most 15,500 um2, die at most 80,000 um2, channels at most 12 um | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47), channels 11.976 um | R24 | 30fb2f9 |
 | Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 35,432 after layout | R15, R20 (by class) | 302fbbf, 2f7161b |
 | Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | R24 | 30fb2f9 |
-| Withdrawn master | in no sign-off database | in none of 36 netlists, DEFs, databases, LEFs and GDS of either level | R24 | 30fb2f9 |
+| Withdrawn master | in no sign-off database | in none of 36 netlists, DEFs, databases, LEFs and GDS of either level, nor in the hand-off views | R24 | 30fb2f9 |
 
 The flat figures come from the project's own check across the hierarchy, which times
 paths between registers and macros through the slices' routed netlists. Port paths are
