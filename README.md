@@ -41,7 +41,7 @@ current again (Design review, case 21).
 | Outline | slice at most 15,500 um2, die at most 80,000 um2, channels at most 12 um | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47), channels 11.976 um | R24 | 30fb2f9 |
 | Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 35,432 after layout | R15, R20 (by class) | 302fbbf, 2f7161b |
 | Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | R24 | 30fb2f9 |
-| Withdrawn master | in no sign-off database | in none of 36 netlists, DEFs, databases, LEFs and GDS of either level, nor in the hand-off views | R24 | 30fb2f9 |
+| Withdrawn master | in no sign-off database | in none of 36 netlists, DEFs, databases, LEFs and GDS of either level, nor in the hand-off views | R24, R25 | 30fb2f9 |
 
 The flat figures come from the project's own check across the hierarchy, which times
 paths between registers and macros through the slices' routed netlists. Port paths are
