@@ -46,3 +46,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "fae_slice_merge"
+text = ["bytes_new = bytes_sum[48] ?"]
+reason = "the byte sum saturates only after about 2^32 updates of 65,535 bytes to one flow in one epoch, 8.6 billion cycles at the slice's rate of one update every two cycles, which no bench run reaches; the packet and latency sums, built the same way, saturate in the saturate run"
