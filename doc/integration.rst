@@ -9,8 +9,8 @@ ports and registers are specified in the Interface specification.
 
 Figures that pass through an SRAM or a register file are estimates, because the kit's
 views of these macros have a typical corner only and are used at every corner with a
-10% derate. The figures below come from the layouts of release 1.2 (commit 30fb2f9),
-whose ``make signoff`` run R24 reproduced the slice's figures of R15 and the engine's of
+10% derate. The figures below come from the layouts of release 1.3 (commit a74445c),
+whose ``make signoff`` run R26 reproduced the slice's figures of R15 and the engine's of
 R20, unless another run is named. The slice's layout has not changed since commit
 302fbbf and the engine's since 2f7161b. The engine of R20 differs from that of release
 1.0 (R19, on the layout of R17) in its M9 grid and in the pass-through bus's routing and
@@ -400,7 +400,7 @@ The engine's views are what the chip uses. The slice's views are the ones the to
 closed against, and the chip needs the slice's GDS, netlist and parasitics beside the
 engine's, because the engine places the slice four times. Each folder's ``MANIFEST``
 gives the commit of the checkout that wrote it and the sum of every file. The views of
-release 1.2 were written at commit 30fb2f9 (R25), from the routed databases of R24.
+release 1.3 were written at commit a74445c (R27), from the routed databases of R26.
 Before the manifest is written, the withdrawn-master check reads each level's LEF,
 netlists and GDS.
 
@@ -464,7 +464,7 @@ layout tool's own extraction the views' port arcs had been 23 to 39 ps late at S
 13 to 18 ps at FF (the comparison recorded with commit ceaefb2).
 ``make compare-slice-views`` times every port arc of the slice both ways, through the
 views and through the signed-off netlist and parasitics, and fails on a difference over
-5 ps. In R24 every arc group agrees within 1.1 ps.
+5 ps. In R26 every arc group agrees within 1.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +519,7 @@ Open items at hand-off
 ----------------------
 
 Sign-off has no open item. Both levels end their whole sign-off runs in SIGNOFF PASS
-(R24), and ``signoff/pending`` holds no row.
+(R26), and ``signoff/pending`` holds no row.
 
 One design weakness stays open (Design review, case 21). Epochs of a few cycles, far
 below the 2,048 cycles needed for lossless export, cut every scan short, so the high

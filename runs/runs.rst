@@ -269,6 +269,26 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R24
+   * - R26 ``make signoff`` from a clean checkout
+     - a74445c
+     - both
+     - sign-off, SIGNOFF PASS on both levels, own checks pass
+     - +20.8, +7.6
+     - 0
+     - +9.1, +9.3
+     - 0
+     - 0 (deck)
+     - as R21
+   * - R27 release 1.3, ``--release`` and ``make handoff``
+     - a74445c
+     - both
+     - release bars, SIGNOFF PASS on both levels, hand-off views built
+     - +20.8, +7.6
+     - 0
+     - +9.1, +9.3
+     - 0
+     - 0 (deck)
+     - as R26
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``.
