@@ -7,7 +7,7 @@ after about 2^32 updates of 65,535 bytes to one flow in one epoch, which no benc
 reaches, and the engine's configuration already excluded the same point with that
 reason. No RTL, testbench, constraint or layout script changed since R24.
 
-A clean clone was built with ``make signoff`` (39 minutes on 15 cores, with ``.ci/run``
+A clean clone was built with ``make signoff`` (40 minutes on 15 cores, with ``.ci/run``
 beside it for its first 8 minutes, which passed 10 of 10 steps with an empty home
 folder). Both levels end in SIGNOFF PASS with the lock compared, every own check passes,
 and the routed DEFs of both levels are the same, byte for byte, as those of R24 and of
