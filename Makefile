@@ -38,6 +38,7 @@ SLICE_AREA_UM2 := 16000
 all: equiv
 
 include tools/tools.mk
+include tools/long_bench.mk
 
 # TARGETS
 platform: $(PLATFORM_DIR).done
