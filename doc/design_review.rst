@@ -9,7 +9,10 @@ in the Interface specification.
 
 Cases 1 to 21 follow from the plan itself, and none of them comes from a simulation or
 a layout. Cases 22 and 23 come from the first placements. Cases 24 to 27 come from the
-plan's revision after the first full pass through layout and sign-off.
+plan's revision after the first full pass through layout and sign-off. Cases 28 to 32
+come from the review of the plan for the dormancy walk of release 1.4, and cases 33 to
+35 from a review of that plan with its RTL change, in which case 33 was also found by
+the slice testbench.
 A case counts as covered once the test or run named beside it passes, and the run table
 in ``runs/`` records that.
 
@@ -183,10 +186,12 @@ claim, a cost or a risk that a later step would have found.
        high record indices and never clears their live bits. After 2^27 such epochs
        (about 0.27 s at two-cycle epochs) a dormant record there can look current.
      - Minor
-     - None yet. The case needs epochs far below the 2,048-cycle minimum for lossless
-       export for a quarter of a second. It stays open, and the Interface specification
-       states the limitation.
-     - Not covered
+     - Open in releases 1.0 to 1.3. Release 1.4 clears dormant records by a walk of its
+       own (Design plan, Dormancy walk), and cases 28 to 35 give the review of that
+       change.
+     - Long slice runs R28, failing on release 1.3 and passing on release 1.4, and
+       ``fae_slice_tb +test=dormant_idle``, ``+test=dormant_starve``,
+       ``+test=dormant_stall`` in R30
    * - 22
      - The epoch macro at the east end of the slice's logic band fills all but 2 um of the
        band's height, and M1 to M4 cannot cross it, so the 314 port nets on the east edge
@@ -253,3 +258,80 @@ claim, a cost or a risk that a later step would have found.
      - The plan states what the design does, as in case 19.
      - ``fae_engine_tb +test=fab_reset``, ``+test=fab_reset_phase``,
        ``+test=min_resets``, all passed in R15
+   * - 28
+     - The first planned wrap test read record R after 2^27 + ``BINS`` one-cycle epochs.
+       R is then ``BINS`` epochs old modulo 2^27, so release 1.3 correctly returns zero
+       and the test could not fail. The old bin comes back only in the epochs from
+       L + 2^27 to L + 2^27 + ``BINS`` - 1, at k = 0 for ``BINS`` = 4.
+     - Minor
+     - The long run sends exactly 2^27 ends after the write, then reads R at every k in
+       each epoch of that window and sends one update whose sum must start from zero.
+     - Long slice runs R28: release 1.3 returns the old bin at k = 0, release 1.4 passes,
+       with no traffic and with the credits withheld
+   * - 29
+     - Two flags a record (written in the current era, dormant) need 512 flops. The
+       slice has 3,064 flops on eight chains of at most 400, so 136 places are free, and
+       the flags would need a ninth chain, new slice pins and engine scan ports, and with
+       their decode and 256-to-1 read well over 1,000 cells. That is no ECO.
+     - Minor
+     - The walk alone, 28 flops a slice. The flags are recorded as rejected.
+     - ECO sign-off runs in R30 (``frozen`` with pins and ports kept) and the scan shift
+       check through all 64 chains with the changed slices
+   * - 30
+     - ``exp_ready`` held low starves the scanner at any epoch length, since it has no
+       room in its output queue. After 2^26 stalled epoch ends the sign bit of its lag
+       turns abandoning off, and about 2^27 end-of-scan records are lost without an
+       overrun flag, with the wrong bin pair at ``BINS`` of 3 or 5.
+     - Serious
+     - The walk's reads, slots and clears never wait for room, and the scanner abandons
+       with no sign test. The lag of 2^27 - ``BINS`` epochs that remains is stated.
+     - Long slice run R28 with the credits withheld, ``fae_slice_tb +test=dormant_stall``
+       and ``+test=walk_reset`` (stalls of 12 and 2,001 epochs, with 9 and 1,998
+       overruns and every end of scan in order)
+   * - 31
+     - A walk that copies a record read answers a pending ``RECORD_READ``, because an
+       operation that is not an update loads a response when it leaves the merge stage,
+       and sends a ``rec_kind`` 2 record with a stale offset. A visit refused while a
+       clear is pending could count as progress and push the next visit into the wrap
+       window.
+     - Serious
+     - A forced visit is an operation kind of its own that loads no response. Progress
+       counts only when a record is cleared or found not dormant.
+     - ``fae_slice_tb +test=walk_hazard``: record reads swept across forced visits,
+       updates to the visited record in every pipeline stage, and six refused visits
+   * - 32
+     - The ECO's sign-off configuration had no targets of its own.
+     - Minor
+     - Goals on the frozen check's figures and on the bench's figures for the clear bound
+       and the interval between forced slots, set before the ECO's first sign-off run.
+     - ECO sign-off runs in R30
+   * - 33
+     - A forced visit took the oldest unwritten epoch when it was asked for. An update
+       issued just after that, in a later epoch, reaches the visit's read by forwarding,
+       the 27-bit difference from the visit's epoch wraps to nearly 2^27, and the visit
+       clears the live record, so the update's bin is lost. Short epochs with two updates
+       in flight across an end are enough.
+     - Serious
+     - A last epoch 2^26 or more ahead of the visit's is taken as current, so the visit
+       clears nothing.
+     - ``fae_slice_tb +test=walk_hazard``, which lost a bin on the first patch and
+       passes on the fixed one
+   * - 34
+     - The plan's clear bound took 4,096 epoch ends of waiting for each visit, but the
+       count can reach 4,126 before a visit is forced, since up to 31 ends arrive in a
+       cycle.
+     - Minor
+     - The bound is 1,140,052 epoch ends, still within the 2^21 that the specification
+       states.
+     - ``fae_slice_tb +test=dormant_starve``, which measures the clear bound and the
+       interval between forced slots against the specification
+   * - 35
+     - The limit of 2^27 - ``BINS`` epochs is one of accumulated lag, not of a single
+       stall. With one-cycle epochs and the output credits withheld one cycle in eight,
+       the lag grows by 1,250 epochs every 10,000 cycles and reaches 2^27 in about
+       1.07 s, after which scans are dropped without the overrun flag.
+     - Minor
+     - None in the ECO, since each end of scan takes an output record and a change there
+       alters the slice's output. The Interface specification states the limit as ended
+       epochs waiting for export.
+     - Not covered: a stated limit

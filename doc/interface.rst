@@ -224,11 +224,23 @@ epoch E's bins from that slice are lost, the end-of-epoch record carries the ove
 flag, and ``OVR_STATUS`` and ``OVR_COUNT`` record it. Updates are never stalled for
 export.
 
-Epochs of a few cycles cut every scan short, so the scans never reach the high record
-indices, whose old bins are then never cleared. After 2^27 such epochs in a row (about
-0.27 s at two-cycle epochs) the epoch number wraps, and the old bins of a record that had
-no update in all that time can count as current again, in exports and record reads. This
-release has that limitation (Design review, case 21).
+A flow's old bins never count as current again when the epoch number wraps. Each slice
+clears the live bins of every record whose last update lies ``BINS`` or more epochs
+behind, at the latest 2^21 (2,097,152) epoch ends after that, whatever the epoch
+lengths, the traffic and ``exp_ready`` do.
+
+Every epoch's end-of-epoch record leaves in order, with the overrun flag where bins of
+that epoch were lost, while fewer than 2^27 - ``BINS`` ended epochs wait for their
+end-of-epoch record to leave the export port. That many waiting epochs are beyond the
+27-bit epoch number, and the records of the epochs that end then are undefined. A stall
+of ``exp_ready`` for 2^27 - ``BINS`` one-cycle epochs (about 0.13 s) reaches it, and so
+do one-cycle epochs for long while the port takes less than one record a cycle.
+``EXPORTED`` shows how far the export has come.
+
+To keep that bound, a slice that has completed no check of a record for 4,096 epoch ends
+takes one update slot for it. This happens only when epochs are so short or so busy
+that scans are abandoned, at most once in 4,096 epoch ends of that slice, and so at most
+once in 4,096 cycles. With epochs of at least 2,048 cycles it never happens.
 
 Export stream
 -------------
@@ -669,10 +681,16 @@ drops every scan still pending.
 
 From an update's cycle at the slice port to the cycle in which ``wr_done`` shows its
 write, the slice takes at most 6 cycles without contention, that is 5, or 6 when the
-update waits one cycle for a read slot. A record read request waits for the next read
-slot ahead of waiting updates and returns its response with ``rec_kind`` 2. It sees
+update waits one cycle for a read slot. A dormancy check of the slice's own is
+contention too. When the slice has completed no check of a record's last epoch for
+4,096 epoch ends, it takes the next read slot ahead of waiting updates, behind a waiting
+record read, and writes no bin, raises no ``wr_done`` and sends no record for it. While
+updates wait, this shows as one write slot without ``wr_done``. Two such slots are at
+least 4,096 epoch ends apart.
+
+A record read request waits for the next read slot ahead of waiting updates and returns its response with ``rec_kind`` 2. It sees
 every update that entered the issue stage before it, and "now" is the slice's epoch
-number in the cycle ``mgmt_valid`` is high. The top sends a record read only after the
+number in the cycle ``mgmt_valid`` is high, before any end that arrives in that cycle. The top sends a record read only after the
 response to the previous one, and a response may go ahead of queued flow and
 end-of-scan records. ``rec_valid`` is high for one cycle for each record. With an end
 of scan, ``rec_record`` and ``rec_bin`` are 0.
@@ -683,6 +701,13 @@ reading the bins of epoch E by the cycle after the end of epoch E+BINS-1 arrives
 rest of epoch E's bins are lost and the end of scan carries ``rec_overrun``. It reads bins only in
 slots that updates leave free. Back-to-back updates to one record give the same sums
 as if they were spaced.
+
+A record whose last update lies ``BINS`` or more epochs behind the slice's oldest
+unwritten update has its live bins cleared within 2^21 epoch ends, also while
+``rec_credit`` is withheld and while every scan is abandoned. When the credits return
+while fewer than 2^27 - ``BINS`` ended epochs wait for their end of scan, the slice sends
+an end of scan for every one of them, in order, with ``rec_overrun`` on those it
+abandoned.
 
 When ``rst_core_n`` is released the slice writes all 256 epoch words, one a cycle, and
 then raises ``ready``. While ``ready`` is low it takes no entry and sends no record.
