@@ -9,6 +9,8 @@ LAYOUT_RUN = $(LAYPNR)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 # Steps of the layout tool's own, which a stage calls by name where it names LAYOUT_STEPS
 LAYOUT_STEPS := tools/layout_steps.tcl
+# Steps of the layout tool's own that only the ECO stage calls, where it names ECO_STEPS
+ECO_STEPS := tools/eco_steps.tcl
 
 # SYNTHESIS SETTINGS
 # Cells come from the slow corner of each flavour named (L, R, SL). SL is
