@@ -198,8 +198,16 @@ SIGNOFF_DIR := $(BUILD)/signoff
 CHECK_DIR := $(BUILD)/checks
 export PYTHONDONTWRITEBYTECODE = 1
 OWN_LEFS = $(sort $(wildcard $(PLATFORM_DIR)/lef/*.lef))
+# One release's netlists, layouts, views and sign-off runs. The ECO's checks set these
+# to its own files (check-own-eco).
 SLICE_LAYOUT := $(BUILD)/fae_slice/pnr/5_route.def
 ENGINE_LAYOUT := $(BUILD)/fae_engine/pnr/final.def
+OWN_SLICE_SYNTH := $(SLICE_SYNTH)/synth.v
+OWN_SLICE_VIEW_DIR := $(BUILD)/fae_slice/pnr
+OWN_SLICE_GDS := $(SLICE_PNR)/5_route.gds
+OWN_ENGINE_GDS := $(ENGINE_PNR)/final.gds
+OWN_SLICE_RUN := $(SIGNOFF_DIR)/fae_slice
+OWN_ENGINE_RUN := $(SIGNOFF_DIR)/fae_engine
 OWN_MODES := func shift
 OWN_CORNERS := SS TT FF
 own_libs = $(wildcard $(foreach group,INVBUF AO OA SIMPLE SEQ,$(LIB_DIR)/asap7sc7p5t_$(group)_*VT_$(1)_nldm_*.lib*)) \
@@ -223,19 +231,19 @@ check-own: check-withdrawn check-slvt check-floorplan check-ir-sum check-clock-s
            check-xcheck check-scan-shift compare-slice-views
 
 check-withdrawn: $(PLATFORM_DIR).done
-	python3 checks/withdrawn_master.py $(SLICE_SYNTH)/synth.v $(ENGINE_SYNTH)/synth.v $(SLICE_LAYOUT) $(ENGINE_LAYOUT) \
-	    $(SIGNOFF_DIR)/fae_slice/layout/final.odb $(SIGNOFF_DIR)/fae_engine/layout/final.odb \
-	    $(SIGNOFF_DIR)/fae_slice/layout/final.v $(SIGNOFF_DIR)/fae_engine/layout/final.v \
-	    $(SLICE_PNR)/fae_slice.lef $(SLICE_PNR)/5_route.gds $(ENGINE_PNR)/final.gds \
+	python3 checks/withdrawn_master.py $(OWN_SLICE_SYNTH) $(ENGINE_SYNTH)/synth.v $(SLICE_LAYOUT) $(ENGINE_LAYOUT) \
+	    $(OWN_SLICE_RUN)/layout/final.odb $(OWN_ENGINE_RUN)/layout/final.odb \
+	    $(OWN_SLICE_RUN)/layout/final.v $(OWN_ENGINE_RUN)/layout/final.v \
+	    $(OWN_SLICE_VIEW_DIR)/fae_slice.lef $(OWN_SLICE_GDS) $(OWN_ENGINE_GDS) \
 	    $(filter-out %_tech_1x_201209.lef,$(OWN_LEFS))
 
 check-slvt:
-	python3 checks/slvt_share.py $(SIGNOFF_DIR)/fae_slice/layout/final.v $(SIGNOFF_DIR)/fae_engine/layout/final.v
+	python3 checks/slvt_share.py $(OWN_SLICE_RUN)/layout/final.v $(OWN_ENGINE_RUN)/layout/final.v
 
 check-floorplan: $(PLATFORM_DIR).done
 	python3 checks/floorplan_targets.py slice $(SLICE_LAYOUT) --lef $(OWN_LEFS) \
 	    --settings flow/fae_slice/floorplan.tcl flow/fae_slice/route.tcl
-	python3 checks/floorplan_targets.py engine $(ENGINE_LAYOUT) --lef $(OWN_LEFS) $(BUILD)/fae_slice/pnr/fae_slice.lef \
+	python3 checks/floorplan_targets.py engine $(ENGINE_LAYOUT) --lef $(OWN_LEFS) $(OWN_SLICE_VIEW_DIR)/fae_slice.lef \
 	    --settings flow/fae_engine/floorplan.tcl flow/fae_engine/route.tcl
 
 # The placed slice against the starting utilization and every other target.
@@ -244,16 +252,17 @@ check-floorplan-placed: $(PLATFORM_DIR).done $(SLICE_PNR)/2_place.def
 	    --settings flow/fae_slice/floorplan.tcl flow/fae_slice/place.tcl
 
 check-ir-sum:
-	python3 checks/ir_sum.py --slice $(SIGNOFF_DIR)/fae_slice/report.json --top $(SIGNOFF_DIR)/fae_engine/report.json
+	python3 checks/ir_sum.py --slice $(OWN_SLICE_RUN)/report.json --top $(OWN_ENGINE_RUN)/report.json
 
 # The timer reads the final netlists and the sign-off parasitics, one mode a run.
 check-clock-slew:
-	@mkdir -p $(BUILD)/checks
-	@for level in fae_slice fae_engine; do for mode in $(OWN_MODES); do \
+	@mkdir -p $(CHECK_DIR)
+	@for level in fae_slice fae_engine; do run=$(OWN_SLICE_RUN); [ $$level = fae_engine ] && run=$(OWN_ENGINE_RUN); \
+	    for mode in $(OWN_MODES); do \
 	    CLOCK_SLEW_MODE=$$level.$$mode CLOCK_SLEW_SDC=constraints/$$level.$$mode.sdc CLOCK_SLEW_CORNERS="$(OWN_CORNERS)" \
-	    CLOCK_SLEW_TOP=$$level CLOCK_SLEW_NETLIST="$$( [ $$level = fae_engine ] && echo $(SIGNOFF_DIR)/fae_slice/layout/final.v) $(SIGNOFF_DIR)/$$level/layout/final.v" \
-	    CLOCK_SLEW_SPEF_SS=$(SIGNOFF_DIR)/$$level/parasitics/SS.spef CLOCK_SLEW_SPEF_TT=$(SIGNOFF_DIR)/$$level/parasitics/TT.spef \
-	    CLOCK_SLEW_SPEF_FF=$(SIGNOFF_DIR)/$$level/parasitics/FF.spef \
+	    CLOCK_SLEW_TOP=$$level CLOCK_SLEW_NETLIST="$$( [ $$level = fae_engine ] && echo $(OWN_SLICE_RUN)/layout/final.v) $$run/layout/final.v" \
+	    CLOCK_SLEW_SPEF_SS=$$run/parasitics/SS.spef CLOCK_SLEW_SPEF_TT=$$run/parasitics/TT.spef \
+	    CLOCK_SLEW_SPEF_FF=$$run/parasitics/FF.spef \
 	    sta -no_splash -threads $(THREADS) -exit checks/clock_slew.tcl > $(CHECK_DIR)/clock_slew.$$level.$$mode.log 2>&1; \
 	    status=$$?; grep "clock_slew" $(CHECK_DIR)/clock_slew.$$level.$$mode.log | tail -n 1; \
 	    [ $$status -eq 0 ] || exit 1; done; done
@@ -265,16 +274,16 @@ $(GATE_LIB_DIR)/%.lib: $(PLATFORM_DIR).done checks/clock_gate_libs.py
 check-flat-timing: $(call gate_libs,SS) $(call gate_libs,FF)
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; for mode in $(OWN_MODES); do \
-	    FLAT_MODE=$$mode FLAT_SDC=constraints/fae_engine.$$mode.sdc \
+	    FLAT_MODE=$$mode FLAT_SDC=constraints/fae_engine.$$mode.sdc FLAT_TOP_RUN=$(OWN_ENGINE_RUN) FLAT_PART_RUN=$(OWN_SLICE_RUN) \
 	    sta -no_splash -threads $(THREADS) -exit checks/flat_timing.tcl > $(CHECK_DIR)/flat_timing.$$mode.log 2>&1; \
 	    status=$$?; grep "flat_timing $$mode" $(CHECK_DIR)/flat_timing.$$mode.log | tail -n 1; \
 	    [ $$status -eq 0 ] && grep -q "^PASS flat_timing $$mode" $(CHECK_DIR)/flat_timing.$$mode.log || failed=1; done; \
 	    exit $$failed
 
 check-scan-shift: $(PLATFORM_DIR).done
-	@for level in fae_slice fae_engine; do \
-	    python3 checks/scan_shift.py --netlist $(SIGNOFF_DIR)/$$level/layout/final.v $(MACRO_MODELS) \
-	        $$( [ $$level = fae_engine ] && echo --part $(SIGNOFF_DIR)/fae_slice/layout/final.v) \
+	@for level in fae_slice fae_engine; do run=$(OWN_SLICE_RUN); [ $$level = fae_engine ] && run=$(OWN_ENGINE_RUN); \
+	    python3 checks/scan_shift.py --netlist $$run/layout/final.v $(MACRO_MODELS) \
+	        $$( [ $$level = fae_engine ] && echo --part $(OWN_SLICE_RUN)/layout/final.v) \
 	        --top $$level --lef $(OWN_LEFS) --out $(CHECK_DIR)/scan_shift/$$level || exit 1; \
 	    $(call simulate_bench,scan_shift_tb,-nospecify -f $(CHECK_DIR)/scan_shift/$$level/scan_shift.f,$(CHECK_DIR)/scan_shift/$$level/run.log) \
 	    || exit 1; done
@@ -291,10 +300,10 @@ view_sessions = rm -rf $(1) && mkdir -p $(1) && \
       grep -h "view_compare" $(1)/view.log $(1)/flat.log; true; }
 
 compare-slice-views: $(call gate_libs,SS) $(call gate_libs,FF)
-	@$(call view_sessions,$(CHECK_DIR)/view_compare,VIEW_NETLIST=$(SIGNOFF_DIR)/fae_slice/layout/final.v \
-	    VIEW_LIB_SS=$(BUILD)/fae_slice/pnr/fae_slice_SS.lib VIEW_LIB_FF=$(BUILD)/fae_slice/pnr/fae_slice_FF.lib, \
-	    VIEW_NETLIST=$(SIGNOFF_DIR)/fae_slice/layout/final.v VIEW_LIBS_SS="$(FLAT_LIBS_SS)" VIEW_LIBS_FF="$(FLAT_LIBS_FF)" \
-	    VIEW_SPEF_SS=$(SIGNOFF_DIR)/fae_slice/parasitics/SS.spef VIEW_SPEF_FF=$(SIGNOFF_DIR)/fae_slice/parasitics/FF.spef)
+	@$(call view_sessions,$(CHECK_DIR)/view_compare,VIEW_NETLIST=$(OWN_SLICE_RUN)/layout/final.v \
+	    VIEW_LIB_SS=$(OWN_SLICE_VIEW_DIR)/fae_slice_SS.lib VIEW_LIB_FF=$(OWN_SLICE_VIEW_DIR)/fae_slice_FF.lib, \
+	    VIEW_NETLIST=$(OWN_SLICE_RUN)/layout/final.v VIEW_LIBS_SS="$(FLAT_LIBS_SS)" VIEW_LIBS_FF="$(FLAT_LIBS_FF)" \
+	    VIEW_SPEF_SS=$(OWN_SLICE_RUN)/parasitics/SS.spef VIEW_SPEF_FF=$(OWN_SLICE_RUN)/parasitics/FF.spef)
 	@python3 checks/view_compare.py --view $(CHECK_DIR)/view_compare/view.tsv --flat $(CHECK_DIR)/view_compare/flat.tsv \
 	    --limit $(VIEW_LIMIT_PS)
 
@@ -440,6 +449,205 @@ runs/slice_layout.png: $(SLICE_PNR)/5_route.def flow/common/picture.tcl
 runs/engine_layout.png: $(ENGINE_PNR)/final.def $(SLICE_PNR)/fae_slice.lef flow/common/picture.tcl
 	$(PICTURE_RUN) DEF_FILE=$< IMAGE_FILE=$@ EXTRA_LEFS=$(SLICE_PNR)/fae_slice.lef $(PICTURE_TOOL) \
 	    > $(BUILD)/picture_engine.log 2>&1
+
+# ECO
+# A functional change of the signed-off slice: the patches under eco/ are applied to a
+# copy of the sources, the patched slice is synthesized as released, and its changed
+# cones are brought into the release's routed database. The release's own files are
+# read as they stand and never rebuilt from here, so the ECO stage takes their content
+# into its sum instead of naming them as prerequisites.
+ECO := $(BUILD_REAL)/eco
+ECO_TREE := $(ECO)/tree
+ECO_SYNTH := $(ECO)/fae_slice/synth
+ECO_PNR := $(ECO)/fae_slice/pnr
+ECO_EQ := $(ECO)/equiv
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FOLDERS := rtl tb model
+ECO_SLICE_RTL := $(addprefix $(ECO_TREE)/,$(SLICE_RTL))
+ECO_START := $(SLICE_PNR)/5_route
+ECO_CORNERS := SS TT FF
+ECO_VIEWS := $(ECO_PNR)/fae_slice.lef $(foreach corner,$(ECO_CORNERS),$(ECO_PNR)/fae_slice_$(corner).lib)
+
+.PHONY: eco-tree eco-synth eco-layout eco-views eco-gds eco-equiv eco-equiv-synth eco-equiv-layout eco
+eco-tree: $(ECO_TREE)/applied
+eco-synth: $(ECO_SYNTH)/synth.v
+eco-layout: $(ECO_PNR)/eco.odb
+eco-views: $(ECO_VIEWS)
+eco-gds: $(ECO_PNR)/eco.gds
+eco-equiv: eco-equiv-synth eco-equiv-layout
+eco-equiv-synth: $(ECO_EQ)/synth/proved
+eco-equiv-layout: $(ECO_EQ)/layout/proved
+eco: eco-views eco-gds eco-equiv eco-except
+
+$(ECO)/tree.sha256: FORCE
+	$(call content_sum,$(ECO_PATCHES) $$(find $(ECO_FOLDERS) -type f | sort),$(ECO_FOLDERS))
+
+$(ECO_TREE)/applied: $(ECO)/tree.sha256
+	rm -rf $(ECO_TREE)
+	@mkdir -p $(ECO_TREE)
+	cp -r $(ECO_FOLDERS) $(ECO_TREE)/
+	@for patch in $(ECO_PATCHES); do echo "patch $$patch"; \
+	    patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -s -i $(CURDIR)/$$patch || exit 1; done
+	@touch $@
+
+# SYNTHESIS OF THE PATCHED SLICE
+$(ECO_SYNTH)/inputs.sha256: $(ECO_TREE)/applied FORCE
+	$(call content_sum,$(ECO_SLICE_RTL) constraints/fae_slice.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS) $(SLICE_MACROS))
+
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/inputs.sha256 $(PLATFORM_DIR).done
+	$(call synthesize,fae_slice,$(ECO_SLICE_RTL),$(call macro_libs,$(SLICE_MACROS)),$(call macro_lefs,$(SLICE_MACROS)),constraints/fae_slice.func.sdc)
+
+# ECO LAYOUT
+# The changed cones are found against the routed netlist and written as edits, which
+# the ECO stage applies to the routed database. The routed netlist is then compared
+# with the new synthesis in the same way, and must show no changed endpoint left.
+ECO_LAYOUT_INPUTS = $(ECO_START).odb $(ECO_START).v constraints/fae_slice.func.sdc flow/common/platform.tcl \
+    flow/common/eco_cones.py flow/fae_slice/eco.tcl $(ECO_STEPS)
+define eco_stage
+	@mkdir -p $(ECO_PNR)
+	@echo "layout stage $(1) of the ECO"
+	@THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_PNR) \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_STEPS=$(LAYOUT_STEPS) ECO_STEPS=$(ECO_STEPS) SDC_FILE=constraints/fae_slice.func.sdc $(2) \
+	$(LAYOUT_RUN) -log $(ECO_PNR)/$(or $(3),$(1)).log flow/fae_slice/$(1).tcl > $(ECO_PNR)/$(or $(3),$(1)).out 2>&1 \
+	    || { tail -n 30 $(ECO_PNR)/$(or $(3),$(1)).out; exit 1; }
+endef
+
+$(ECO_PNR)/eco.sha256: $(ECO_SYNTH)/synth.v FORCE
+	$(call content_sum,$< $(ECO_LAYOUT_INPUTS),$(THREADS))
+$(ECO_PNR)/views.sha256: $(ECO_PNR)/eco.sha256 FORCE
+	$(call content_sum,$< flow/fae_slice/eco_finish.tcl flow/common/extract.tcl $(LAYOUT_HOOKS),$(ECO_CORNERS))
+
+$(ECO_PNR)/eco.odb $(ECO_PNR)/eco.def $(ECO_PNR)/eco.v $(ECO_PNR)/fae_slice.lef &: $(ECO_PNR)/eco.sha256
+	python3 flow/common/eco_cones.py --old $(ECO_START).v --new $(ECO_SYNTH)/synth.v --liberty $(EQ_CELL_LIBS) \
+	    --macro-lef $(call macro_lefs,$(SLICE_MACROS)) --edits $(ECO_PNR)/eco_edits.tcl --report $(ECO_PNR)/eco_cones.txt
+	$(call eco_stage,eco,START_DB=$(ECO_START).odb ECO_EDITS=$(ECO_PNR)/eco_edits.tcl)
+	@grep -E '^eco: (cells|nets|worst|violations)' $(ECO_PNR)/eco.out
+	python3 flow/common/eco_cones.py --check --old $(ECO_PNR)/eco.v --new $(ECO_SYNTH)/synth.v \
+	    --liberty $(EQ_CELL_LIBS) --macro-lef $(call macro_lefs,$(SLICE_MACROS))
+
+$(ECO_PNR)/eco.gds: $(ECO_PNR)/eco.def flow/common/stream_gds.py
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(SLICE_STREAM_LEFS) --gds $(CELL_GDS_ALL) --out $@ > $(ECO_PNR)/stream.log 2>&1 \
+	    || { tail -n 5 $(ECO_PNR)/stream.log; exit 1; }
+	@tail -n 1 $(ECO_PNR)/stream.log
+
+$(ECO_PNR)/fae_slice_%.lib: $(ECO_PNR)/views.sha256 $(ECO_PNR)/eco.odb
+	$(call eco_stage,eco_finish,CORNERS=$*,finish_$*)
+
+# FROZEN EXCEPTIONS
+# The start cells that the ECO removes and the registers that it adds, as the frozen
+# check names them. The list is committed beside the ECO's configuration, and a layout
+# that changes it fails here until the new list is read and committed.
+ECO_EXCEPT := signoff/fae_slice_eco.except.toml
+.PHONY: eco-except
+eco-except: $(ECO_PNR)/frozen_except.toml
+	@cmp -s $< $(ECO_EXCEPT) && echo "PASS eco_except: $(ECO_EXCEPT) names the ECO's removed and added cells" \
+	    || { diff $(ECO_EXCEPT) $< | head -n 20; echo "FAIL eco_except: $(ECO_EXCEPT) differs from the ECO's layout"; exit 1; }
+
+$(ECO_PNR)/frozen_except.toml: $(ECO_PNR)/eco.def flow/common/eco_except.py
+	python3 flow/common/eco_except.py --start $(ECO_START).def --final $< --out $@
+
+# ECO EQUIVALENCE
+# The new synthesis and the ECO's routed netlist, each against the patched RTL.
+$(ECO_EQ)/synth.sha256: $(ECO_SYNTH)/synth.v FORCE
+	$(call content_sum,$< $(ECO_SLICE_RTL) tools/drop_ports.py,$(EQUIV_SETTINGS))
+$(ECO_EQ)/layout.sha256: $(ECO_PNR)/eco.v FORCE
+	$(call content_sum,$< $(ECO_SLICE_RTL) tools/drop_ports.py,$(EQUIV_SETTINGS))
+
+$(ECO_EQ)/synth/proved: $(ECO_EQ)/synth.sha256
+	$(call check_equivalence,fae_slice,$(ECO_SLICE_RTL),$(call macro_libs,$(SLICE_MACROS)),['clk_core'],,$(ECO_SYNTH)/synth.v)
+$(ECO_EQ)/layout/proved: $(ECO_EQ)/layout.sha256
+	$(call check_equivalence,fae_slice,$(ECO_SLICE_RTL),$(call macro_libs,$(SLICE_MACROS)),['clk_core'],,$(ECO_PNR)/eco.v,$(ECO_SYNTH)/stages)
+
+# ECO CHECKS
+# The floorplan and scan targets and the scan shift bench, on the ECO's layout.
+.PHONY: eco-checks eco-floorplan eco-scan-shift
+eco-checks: eco-floorplan eco-scan-shift
+
+eco-floorplan: $(ECO_PNR)/eco.def
+	python3 checks/floorplan_targets.py slice $< --lef $(OWN_LEFS) \
+	    --settings flow/fae_slice/floorplan.tcl flow/fae_slice/route.tcl
+
+eco-scan-shift: $(ECO_PNR)/eco.v
+	python3 checks/scan_shift.py --netlist $< $(MACRO_MODELS) --top fae_slice --lef $(OWN_LEFS) \
+	    --out $(ECO)/checks/scan_shift
+	@$(call simulate_bench,scan_shift_tb,-nospecify -f $(ECO)/checks/scan_shift/scan_shift.f,$(ECO)/checks/scan_shift/run.log)
+
+# ECO OF THE TOP
+# The top's routed database is release 1.3's own. Its GDS is merged again with the ECO's
+# slice, and its timing views are written again from the ECO's slice views. As for the
+# slice, the release's files are read as they stand and enter the sums by content.
+ECO_ENGINE := $(ECO)/fae_engine
+ECO_SLICE_VIEWS = SLICE_LEF=$(ECO_PNR)/fae_slice.lef SLICE_LIB_SS=$(ECO_PNR)/fae_slice_SS.lib \
+    SLICE_LIB_TT=$(ECO_PNR)/fae_slice_TT.lib SLICE_LIB_FF=$(ECO_PNR)/fae_slice_FF.lib
+ECO_ENGINE_STREAM_LEFS = $(CELL_LEFS_ALL) $(call macro_lefs,$(ENGINE_MACROS)) $(ECO_PNR)/fae_slice.lef
+ECO_ENGINE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_ENGINE)/views/fae_engine_$(corner).lib)
+
+.PHONY: eco-engine eco-engine-gds eco-engine-views
+eco-engine: eco-engine-gds
+eco-engine-gds: $(ECO_ENGINE)/final.gds
+eco-engine-views: $(ECO_ENGINE_LIBS)
+
+$(ECO_ENGINE)/gds.sha256: $(ECO_PNR)/eco.gds FORCE
+	$(call content_sum,$(ENGINE_PNR)/final.def $< $(ECO_PNR)/fae_slice.lef flow/common/stream_gds.py,)
+$(ECO_ENGINE)/views.sha256: $(ECO_VIEWS) FORCE
+	$(call content_sum,$(ENGINE_PNR)/final.odb $(ENGINE_PNR)/final.def $(ECO_VIEWS) flow/fae_engine/views.tcl \
+	    flow/fae_engine/setup.tcl flow/common/extract.tcl $(LAYOUT_HOOKS) constraints/fae_engine.func.sdc,)
+
+$(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/gds.sha256
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $(ENGINE_PNR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(ECO_ENGINE_STREAM_LEFS) --gds $(CELL_GDS_ALL) $(ECO_PNR)/eco.gds --out $@ > $(ECO_ENGINE)/stream.log 2>&1 \
+	    || { tail -n 5 $(ECO_ENGINE)/stream.log; exit 1; }
+	@tail -n 1 $(ECO_ENGINE)/stream.log
+
+$(ECO_ENGINE)/views/fae_engine_%.lib: $(ECO_ENGINE)/views.sha256
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ENGINE_PNR) VIEW_DIR=$(@D) CORNERS=$* \
+	    LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	    SDC_FILE=constraints/fae_engine.func.sdc $(ECO_SLICE_VIEWS) \
+	    $(LAYOUT_RUN) flow/fae_engine/views.tcl > $(@D)/views_$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+
+# OWN CHECKS OF THE ECO
+# The same checks as for release 1.3, on the ECO's netlists, layouts and sign-off runs.
+.PHONY: check-own-eco
+check-own-eco: $(ECO_TREE)/applied
+	$(MAKE) -k check-own RTL_DIR=$(ECO_TREE)/rtl CHECK_DIR=$(BUILD)/checks/eco \
+	    SLICE_LAYOUT=$(ECO_PNR)/eco.def OWN_SLICE_SYNTH=$(ECO_SYNTH)/synth.v OWN_SLICE_VIEW_DIR=$(ECO_PNR) \
+	    OWN_SLICE_GDS=$(ECO_PNR)/eco.gds OWN_ENGINE_GDS=$(ECO_ENGINE)/final.gds \
+	    OWN_SLICE_RUN=$(SIGNOFF_DIR)/fae_slice_eco OWN_ENGINE_RUN=$(SIGNOFF_DIR)/fae_engine_eco
+
+# HAND-OFF VIEWS OF THE ECO
+.PHONY: handoff-eco handoff-eco-slice handoff-eco-engine
+handoff-eco: handoff-eco-slice handoff-eco-engine
+
+handoff-eco-slice: $(ECO_VIEWS) $(ECO_PNR)/eco.gds $(ECO_PNR)/eco.odb
+	rm -rf $(HANDOFF)/eco/fae_slice
+	@mkdir -p $(HANDOFF)/eco/fae_slice
+	cp $(ECO_VIEWS) $(HANDOFF)/eco/fae_slice/
+	cp $(ECO_PNR)/eco.gds $(HANDOFF)/eco/fae_slice/fae_slice.gds
+	cp constraints/fae_slice.func.sdc constraints/fae_slice.shift.sdc $(HANDOFF)/eco/fae_slice/
+	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(ECO_PNR)/eco.odb HANDOFF_DIR=$(HANDOFF)/eco/fae_slice TOP=fae_slice \
+	    DEF_FILE=$(ECO_PNR)/eco.def HANDOFF_LEFS="$(SLICE_STREAM_LEFS)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY)" \
+	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/eco/fae_slice.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/eco/fae_slice.log; exit 1; }
+	python3 checks/withdrawn_master.py $(addprefix $(HANDOFF)/eco/fae_slice/fae_slice,.lef .v .pg.v .gds)
+	@$(call handoff_manifest,$(HANDOFF)/eco/fae_slice)
+
+handoff-eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE_LIBS)
+	rm -rf $(HANDOFF)/eco/fae_engine
+	@mkdir -p $(HANDOFF)/eco/fae_engine
+	cp $(ECO_ENGINE)/final.gds $(HANDOFF)/eco/fae_engine/fae_engine.gds
+	cp $(ECO_ENGINE_LIBS) $(HANDOFF)/eco/fae_engine/
+	cp $(ENGINE_PNR)/final.sdc $(HANDOFF)/eco/fae_engine/fae_engine.layout.sdc
+	cp constraints/fae_engine.func.sdc constraints/fae_engine.shift.sdc $(HANDOFF)/eco/fae_engine/
+	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(ENGINE_PNR)/final.odb HANDOFF_DIR=$(HANDOFF)/eco/fae_engine TOP=fae_engine \
+	    DEF_FILE=$(ENGINE_PNR)/final.def HANDOFF_LEFS="$(ECO_ENGINE_STREAM_LEFS)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY)" \
+	    ABSTRACT_LEF=$(HANDOFF)/eco/fae_engine/fae_engine.lef \
+	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/eco/fae_engine.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/eco/fae_engine.log; exit 1; }
+	python3 checks/withdrawn_master.py $(addprefix $(HANDOFF)/eco/fae_engine/fae_engine,.lef .v .pg.v .gds)
+	@$(call handoff_manifest,$(HANDOFF)/eco/fae_engine)
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 .PHONY: ci signoff

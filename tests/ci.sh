@@ -40,6 +40,15 @@ step slice_function signoff_step build/ci/slice_function.out signoff/fae_slice.t
 step engine_function signoff_step build/ci/engine_function.out signoff/fae_engine.toml \
     --only "${CI_ENGINE_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_engine
 
+# FUNCTION OF THE ECO
+# Release 1.4's patches applied to a copy of the sources. The slice, which the patches
+# change, gets the same checks; the top's coverage and mutants run in make signoff.
+step eco_tree make eco-tree
+step eco_slice_function signoff_step build/ci/eco_slice_function.out signoff/fae_slice_eco.toml \
+    --only "${CI_SLICE_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_slice_eco
+step eco_engine_function signoff_step build/ci/eco_engine_function.out signoff/fae_engine_eco.toml \
+    --only "${CI_ECO_ENGINE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_engine_eco
+
 # SLICE THROUGH GLOBAL PLACEMENT
 step slice_placement make place-slice
 step slice_placed_equivalence make equiv-slice-placed

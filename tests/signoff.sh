@@ -32,5 +32,13 @@ step engine_signoff signoff run signoff/fae_engine.toml
 # OWN CHECKS
 step own_checks make -k check-own
 
+# ECO OF RELEASE 1.4
+# The dormancy walk, brought into release 1.3's routed slice by the ECO stage. The top's
+# layout is release 1.3's, merged again with the changed slice.
+step eco_slice_layout make eco eco-engine
+step eco_slice_signoff signoff run signoff/fae_slice_eco.toml
+step eco_engine_signoff signoff run signoff/fae_engine_eco.toml
+step eco_own_checks make -k check-own-eco
+
 echo "signoff: $passed passed, $failed failed"
 [ $failed -eq 0 ]
