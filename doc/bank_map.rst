@@ -26,6 +26,10 @@ Epoch bits  Field
 [31]        Spare, written 0
 ==========  ====================================================================
 
+A dormant record's clear writes its epoch word with no live bit. In release 1.4 the
+scanner, the dormancy walk and the walk's forced visits all write such clears, and no
+other field or macro changes.
+
 Macro instances
 ---------------
 
@@ -38,7 +42,8 @@ as well, so its pins face east into a 3.75 um pin strip of its own beside the po
 
 Positions are lower-left corners in the slice's R0 frame. The table was printed by
 ``python3 flow/common/macro_table.py 5_route.def`` from the routed slice of run R15
-(187 x 81 um). In ``u_slice1`` to ``u_slice3`` the slice's own orientation on the die
+(187 x 81 um). Release 1.4's ECO moves no start cell, and its frozen check holds every
+macro in place. In ``u_slice1`` to ``u_slice3`` the slice's own orientation on the die
 (MX, MY, R180) applies on top.
 
 ===========================  ===================  ===========  ===============

@@ -14,6 +14,21 @@ fae_engine,setup_slack_ns,0.007585
 fae_engine,synth_cells,20866
 fae_engine,timed_endpoints,35328
 fae_engine,wire_length_um,745937
+fae_engine_eco,bench_pass_cycles,2
+fae_engine_eco,bench_updates_per_cycle,2
+fae_engine_eco,cell_area_um2,5790.56
+fae_engine_eco,core_area_um2,75947.5
+fae_engine_eco,die_area_um2,78320
+fae_engine_eco,excepted_endpoints,2412
+fae_engine_eco,exceptions,16
+fae_engine_eco,hold_slack_ns,0.009329
+fae_engine_eco,max_delays_ns,13.5
+fae_engine_eco,period_ns,1
+fae_engine_eco,power_mw,318.814
+fae_engine_eco,setup_slack_ns,0.007585
+fae_engine_eco,synth_cells,20866
+fae_engine_eco,timed_endpoints,35328
+fae_engine_eco,wire_length_um,745937
 fae_slice,bench_port_to_write_cycles,6
 fae_slice,cell_area_um2,2131.84
 fae_slice,core_area_um2,6825.07
@@ -27,3 +42,18 @@ fae_slice,setup_slack_ns,0.020836
 fae_slice,synth_cells,10240
 fae_slice,timed_endpoints,13932
 fae_slice,wire_length_um,205445
+fae_slice_eco,bench_clear_bound_ends,1.05893e+06
+fae_slice_eco,bench_forced_slot_interval_ends,4120
+fae_slice_eco,bench_port_to_write_cycles,6
+fae_slice_eco,cell_area_um2,2185.15
+fae_slice_eco,core_area_um2,6825.07
+fae_slice_eco,die_area_um2,15147
+fae_slice_eco,excepted_endpoints,0
+fae_slice_eco,exceptions,2
+fae_slice_eco,hold_slack_ns,0.009119
+fae_slice_eco,period_ns,1
+fae_slice_eco,power_mw,59.1663
+fae_slice_eco,setup_slack_ns,0.025028
+fae_slice_eco,synth_cells,10565
+fae_slice_eco,timed_endpoints,14044
+fae_slice_eco,wire_length_um,210895
