@@ -544,8 +544,16 @@ eco-except: $(ECO_PNR)/frozen_except.toml
 	@cmp -s $< $(ECO_EXCEPT) && echo "PASS eco_except: $(ECO_EXCEPT) names the ECO's removed and added cells" \
 	    || { diff $(ECO_EXCEPT) $< | head -n 20; echo "FAIL eco_except: $(ECO_EXCEPT) differs from the ECO's layout"; exit 1; }
 
-$(ECO_PNR)/frozen_except.toml: $(ECO_PNR)/eco.def flow/common/eco_except.py
-	python3 flow/common/eco_except.py --start $(ECO_START).def --final $< --out $@
+$(ECO_PNR)/frozen_except.toml $(ECO_PNR)/added_cells.txt &: $(ECO_PNR)/eco.def flow/common/eco_except.py
+	python3 flow/common/eco_except.py --start $(ECO_START).def --final $< --out $(ECO_PNR)/frozen_except.toml \
+	    --added $(ECO_PNR)/added_cells.txt
+
+# The routed slice after the ECO, with the cells that it added in yellow.
+.PHONY: pictures-eco
+pictures-eco: runs/slice_eco_layout.png
+runs/slice_eco_layout.png: $(ECO_PNR)/eco.def $(ECO_PNR)/added_cells.txt flow/common/picture.tcl
+	$(PICTURE_RUN) DEF_FILE=$< IMAGE_FILE=$@ HIGHLIGHT_FILE=$(ECO_PNR)/added_cells.txt $(PICTURE_TOOL) \
+	    > $(BUILD)/picture_slice_eco.log 2>&1
 
 # ECO EQUIVALENCE
 # The new synthesis and the ECO's routed netlist, each against the patched RTL.

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--start", type=Path, required=True)
     parser.add_argument("--final", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--added", type=Path, help="list of every cell added but fill, for the picture")
     args = parser.parse_args()
 
     start = components(args.start)
@@ -54,6 +55,9 @@ def main():
     lines += [f'  "{name}",' for name in added]
     lines.append("]")
     args.out.write_text("\n".join(lines) + "\n")
+    if args.added:
+        cells = sorted(name for name, master in final.items() if name not in start and not FILL.match(master))
+        args.added.write_text("".join(f"{name}\n" for name in cells))
     print(f"eco_except: {len(removed)} start cells removed, {len(added)} registers added")
 
 

@@ -69,12 +69,26 @@ foreach group [$block getGroups] {
 
 # STANDARD CELLS
 # Highlighted cells are drawn at any scale, where plain ones below a pixel are dropped.
-# Group 14 is a dark indigo, so the logic reads as a faint fill.
+# Group 14 is a dark indigo, so the logic reads as a faint fill. Cells named in
+# HIGHLIGHT_FILE, one a line, such as those that an ECO added, go in group 1 (yellow).
+set marked [dict create]
+if {[info exists ::env(HIGHLIGHT_FILE)] && $::env(HIGHLIGHT_FILE) ne ""} {
+  set highlight [open $::env(HIGHLIGHT_FILE)]
+  foreach name [split [read $highlight] "\n"] {
+    if {$name ne ""} {
+      dict set marked $name 1
+    }
+  }
+  close $highlight
+}
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $grouped [$inst getName]]} {
-    gui::highlight_inst [$inst getName] 14
+  set name [$inst getName]
+  if {[dict exists $marked $name]} {
+    gui::highlight_inst $name 1
+  } elseif {[[$inst getMaster] getType] eq "CORE" && ![dict exists $grouped $name]} {
+    gui::highlight_inst $name 14
   }
 }
 
