@@ -7,6 +7,17 @@ its west and east edges, and the export DMA and the AHB-Lite fabric at its south
 These notes give what the chip team needs to place, connect, time and supply it. The
 ports and registers are specified in the Interface specification.
 
+Release 1.4 changes only the slice, by a functional ECO of release 1.3's routed slice
+that adds the dormancy walk (Design plan, Dormancy walk). Its pins, outline, abstract
+LEF and macro places are release 1.3's, and the engine's routed layout is release 1.3's
+own, so floorplan, pins, supply and routing below hold for both releases. What changes
+for the chip is the slice's GDS, netlist and timing views inside the engine, the
+engine's GDS and timing views, and the behaviour stated in the Interface specification:
+a forced dormancy check may take one update slot of a slice in 4,096 cycles when scans
+are abandoned, and at most 2^27 - ``BINS`` ended epochs may wait for export. Release 1.4
+is not signed off: its ECO's size goals and the top's control mutants stay open (Open
+items at hand-off).
+
 Figures that pass through an SRAM or a register file are estimates, because the kit's
 views of these macros have a typical corner only and are used at every corner with a
 10% derate. The figures below come from the layouts of release 1.3 (commit a74445c),
@@ -400,7 +411,9 @@ The engine's views are what the chip uses. The slice's views are the ones the to
 closed against, and the chip needs the slice's GDS, netlist and parasitics beside the
 engine's, because the engine places the slice four times. Each folder's ``MANIFEST``
 gives the commit of the checkout that wrote it and the sum of every file. The views of
-release 1.3 were written at commit a74445c (R27), from the routed databases of R26.
+release 1.3 were written at commit a74445c (R27), from the routed databases of R26. ``make handoff-eco`` writes release 1.4's views in the same form into
+``build/handoff/eco/fae_slice/`` and ``build/handoff/eco/fae_engine/``, from the ECO's
+slice database and the engine's release 1.3 database with the ECO's slice views (R31).
 Before the manifest is written, the withdrawn-master check reads each level's LEF,
 netlists and GDS.
 
@@ -518,17 +531,22 @@ views and through the signed-off netlist and parasitics, and fails on a differen
 Open items at hand-off
 ----------------------
 
-Sign-off has no open item. Both levels end their whole sign-off runs in SIGNOFF PASS
-(R26), and ``signoff/pending`` holds no row.
+Release 1.3 has no open item in sign-off. Both levels end their whole sign-off runs in
+SIGNOFF PASS (R26, and again in R30).
 
-One design weakness stays open (Design review, case 21). Epochs of a few cycles, far
-below the 2,048 cycles needed for lossless export, cut every scan short, so the high
-record indices never have their live bits cleared. After 2^27 such epochs in a row,
-about 0.27 s at two-cycle epochs, the old bins of a record that had no update in that
-time can count as current again. No test covers it. The thinnest margins are the
-engine's worst slew, 314.7 ps at ``u_pass_through.east_stage[267]/D`` against 320 ps,
-and its worst setup slack, 7.6 ps at SS from ``exp_ready`` into the export skid
-register.
+Release 1.4 ends SIGNOFF OPEN on both levels (R30), with four rows in
+``signoff/pending``: the ECO's three size goals (742 cells added against 600, 249
+removed against 200, 1,948 nets rerouted against 1,000, R29) and the top's control
+mutants (13 of 20 caught against 14), whose seven survivors lie in the walk and show at
+the engine's ports only after 2^27 epoch ends. The slice testbench catches four of
+them. The top's levels check stays open with the slice's run.
+
+Release 1.3's design weakness (Design review, case 21), old bins counting as current
+after 2^27 epochs in which scans never reach a record, is closed in release 1.4 and
+stays in release 1.3. The limit that release 1.4 keeps is 2^27 - ``BINS`` ended epochs
+waiting for export. The thinnest margins, the same in both releases, are the engine's
+worst slew, 314.7 ps at ``u_pass_through.east_stage[267]/D`` against 320 ps, and its
+worst setup slack, 7.6 ps at SS from ``exp_ready`` into the export skid register.
 
 Release 1.0 went out from the layout of R17 with two items open, which R20 closed: 19
 pins over the slew limit at the bus's repeaters and second stage (worst 378 ps), and a

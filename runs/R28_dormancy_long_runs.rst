@@ -20,8 +20,8 @@ Runs
 ----
 
 Release 1.3 is the RTL of commit c8e4f9f (``rtl/``). Release 1.4 is the same RTL with
-``eco/rtl.patch`` applied, as committed with this record. Times are wall-clock, one
-thread a run.
+``eco/rtl.patch`` applied as committed in 95379c6, whose RTL differs from the one these
+runs simulated only in comments. Times are wall-clock, one thread a run.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ thread a run.
      - ``+pattern=1 +stall=1``
      - FAIL, old bins, then 2^27 ends of scan missing without an overrun flag, 441 s
        (stopped at 41 errors)
-     - PASS, see below
+     - PASS, 268,437,489 cycles, 1,263 s, every end of scan in order
    * - Round-robin updates over records 0 to 249, 31 ends on each
      - ``+pattern=2``
      - FAIL, no flow record and no free write slot in 8.9 million cycles, old bins,
@@ -76,11 +76,13 @@ reads a record. With 31 ends on each update its lag passes 2^26 after 4.6 millio
 cycles, and the scanner freezes as in pattern 3.
 
 Release 1.4 shows no old bin in any run, every closed epoch gets its end of scan in
-order, and every end whose epoch closed too fast carries ``rec_overrun``.
+order, and every end whose epoch closed too fast carries ``rec_overrun``. These are the
+lines of the run with the credits withheld.
 
 .. code-block:: text
 
-   INFO ends of scan: 134217748 received, 134217725 with overrun, 23 without, 0 without overrun where it was due
+   INFO pattern 1 with credits withheld, L = 1000, 134217748 ends sent, 268437489 cycles
+   INFO ends of scan: 134217748 received, 134217745 with overrun, 3 without, 0 without overrun where it was due
    BENCH PASS
 
 The first patch

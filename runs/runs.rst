@@ -289,6 +289,37 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R26
+   * - R28 long slice runs, 2^27 epoch ends, release 1.3 and the dormancy walk
+     - 6f0fd45
+     - slice
+     - simulation, release 1.3 fails in every pattern, release 1.4 passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R29 ECO stage of the slice, four attempts at a small patch
+     - 9909246
+     - slice
+     - ECO routed, 742 cells added, 249 removed, 0 moved
+     - +25.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - as R26
+   * - R30 ``make signoff`` from a clean checkout, release 1.3 and its ECO
+     - 01f9ebf
+     - both
+     - sign-off, release 1.3 SIGNOFF PASS on both levels, release 1.4 SIGNOFF OPEN on both
+     - 1.3: +20.8, +7.6; 1.4: +25.0, +7.6
+     - 0
+     - 1.3: +9.1, +9.3; 1.4: +9.1, +9.3
+     - 0
+     - 0 (deck)
+     - as R26
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
-routed DEFs by ``make pictures``.
+routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by
+``make pictures-eco``.

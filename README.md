@@ -11,37 +11,65 @@ two `fakeram_256x64` macros for each bin.
 
 ![Engine floorplan: four slices, the spine with its key and export macros, the channels with the pass-through's stage and repeater regions](runs/engine_layout.png)
 
-Both levels are signed off. In run R26, a `make signoff` from a clean checkout of
-commit a74445c, the slice `fae_slice` and the engine `fae_engine` each end their whole
-sign-off run in SIGNOFF PASS, every own check passes, and `signoff/pending` holds no
-row. **Release 1.3** goes out from that commit: its release runs, `signoff run
---release` on both levels, end in SIGNOFF PASS, and `make handoff` built the hand-off
-views (R27, `runs/`). The layouts are those of releases 1.1 and 1.2 (R21, R24), byte for
-byte. Release 1.3 adds to release 1.2 (commit 30fb2f9, R24 and R25) the slice's written
-coverage exclusion of its byte-sum saturation, which no bench run reaches, so that both
-levels' coverage runs count every line and branch. One design weakness stays open: epochs of a few
-cycles, far below the 2,048 needed for lossless export, keep the scan from clearing the
-high records' live bits, so after 2^27 such epochs an idle record's old bins can count as
-current again (Design review, case 21).
+**Release 1.4** adds a dormancy walk to each slice, so that a flow's old bins can no
+longer count as current when the 27-bit epoch number wraps (Design review, case 21).
+It is a functional ECO of release 1.3's routed slice: the RTL and bench changes are
+patches under `eco/`, and a scripted stage (`make eco`) brings the changed logic into
+the routed database with no pin changed and no start cell moved. The top's layout is
+release 1.3's, merged again with the changed slice. In run R30, a `make signoff` from a
+clean checkout of commit 01f9ebf, release 1.3 rebuilds byte for byte and ends SIGNOFF PASS
+on both levels, and the ECO's configurations end SIGNOFF OPEN, **so release 1.4 is not
+signed off**. Every check and locked limit passes on both ECO levels but for four items
+of the ECO's own, which stand in `signoff/pending`, and the top's levels check, which
+stays open while the slice's run is:
+
+- The ECO's size goals, set before its first sign-off run and missed by four attempts
+  (R29): 742 cells added (goal 600), 249 removed (goal 200) and 1,948 nets rerouted
+  (goal 1,000). No start cell moved (goal 0).
+- The top's control mutants, 13 of 20 caught (at least 14): seven survive in the walk,
+  which shows at the top's ports only after 2^27 epoch ends.
+
+The long slice runs of R28 show release 1.3 returning an old bin after exactly 2^27
+epoch ends, and losing 2^27 ends of scan without an overrun flag when the export is
+stalled, and release 1.4 passing the same runs. Release 1.4's hand-off views are built
+by `make handoff-eco` (R31). One limit remains and is stated in the Interface
+specification: while 2^27 - `BINS` or more ended epochs wait for export, their records
+are undefined.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Sustained updates per cycle | at least 2.0 | 2.000 | R26, `fae_engine_tb +test=workload` | a74445c |
-| Pass-through latency | exactly 2 cycles | 2 | R26, every engine bench run | a74445c |
-| Slice port to record write | at most 6 cycles | 6 | R26, `fae_slice_tb` (`bench_port_to_write_cycles`) | a74445c |
-| Setup at SS with OCV | no negative slack | slice +20.8 ps, top +7.6 ps, flat between registers +20.8 ps | R26 | a74445c |
-| Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.3 ps, flat between registers +9.1 ps | R26 | a74445c |
-| Static IR drop | 2.5% per rail, both levels added (0.3% slice, 2.2% top) | VDD 0.14% + 1.50%, VSS 0.14% + 1.77% | R26 | a74445c |
-| Slew at SS | at most 320 ps | slice worst 213.2 ps, top worst 314.7 ps | R26 | a74445c |
-| Clock arrival at port registers | within 50 ps of the mean | slice 13.7 ps (SS), top 29.1 ps (TT), each at its worst corner | R26 | a74445c |
-| SLVT share of cells | at most 28% at each level | slice 5.4%, top 2.6% | R26 | a74445c |
-| Starting utilization of a slice | 53% | 53.3% | R13 | e8ec721 |
-| Outline | slice at most 15,500 um2, die at most 80,000 um2, channels at most 12 um | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47), channels 11.976 um | R26 | a74445c |
-| Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 35,432 after layout | R15, R20 (by class) | 302fbbf, 2f7161b |
-| Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | R26 | a74445c |
-| Withdrawn master | in no sign-off database | in none of 36 netlists, DEFs, databases, LEFs and GDS of either level, nor in the hand-off views | R26, R27 | a74445c |
+Release 1.3 is signed off (R26, commit a74445c) and is what R30 rebuilds. Release 1.4 is
+its ECO, measured in R30 from commit 01f9ebf.
+
+| Target | Specification | Release 1.3 (R26) | Release 1.4 (R30) |
+|---|---|---|---|
+| Sustained updates per cycle | at least 2.0 | 2.000 | 2.000 (`fae_engine_tb +test=workload`) |
+| Pass-through latency | exactly 2 cycles | 2 | 2 (every engine bench run) |
+| Slice port to record write | at most 6 cycles | 6 | 6 (`fae_slice_tb`, `bench_port_to_write_cycles`) |
+| Setup at SS with OCV | no negative slack | slice +20.8 ps, top +7.6 ps, flat between registers +20.8 ps | slice +25.0 ps, top +7.6 ps, flat +25.0 ps |
+| Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.3 ps, flat +9.1 ps | slice +9.1 ps, top +9.3 ps, flat +9.1 ps |
+| Static IR drop | 2.5% per rail, both levels added (0.3% slice, 2.2% top) | VDD 0.14% + 1.50%, VSS 0.14% + 1.77% | VDD 0.14% + 1.56%, VSS 0.14% + 1.84% |
+| Slew at SS | at most 320 ps | slice 213.2 ps, top 314.7 ps | slice 211.7 ps, top 314.7 ps |
+| Clock arrival at port registers | within 50 ps of the mean | slice 13.7 ps (SS), top 29.1 ps (TT) | slice 14.6 ps (SS), top 29.1 ps (TT) |
+| SLVT share of cells | at most 28% at each level | slice 5.4%, top 2.6% | slice 6.7%, top 2.6% |
+| Starting utilization of a slice | 53% | 53.3% (R13, commit e8ec721) | unchanged, the ECO starts from the routed slice |
+| Outline | slice at most 15,500 um2, die at most 80,000 um2, channels at most 12 um | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47), channels 11.976 um | unchanged (frozen outline and pins) |
+| Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 35,432 after layout (R15, R20) | 10,565 per slice at synthesis; 13,625 placed in a slice after the ECO, the top unchanged |
+| Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | 44, none moved |
+| Withdrawn master | in no sign-off database | in none of 36 inputs, nor in the hand-off views (R27) | in none of 36 inputs, nor in the hand-off views (R31) |
+| Dormant records cleared | within 2^21 epoch ends | not met: an old bin returns after 2^27 ends (R28) | 1,058,931 ends in the starvation run (`bench_clear_bound_ends`); long runs pass (R28) |
+
+The ECO's own goals were set before its first sign-off run.
+
+| ECO goal | Target | Release 1.4 (R30) |
+|---|---|---|
+| Start cells moved | 0 | 0 |
+| Cells added | at most 600 | 742, open (R29) |
+| Start cells removed | at most 200 | 249, open (R29) |
+| Nets rerouted | at most 1,000 | 1,948, open (R29) |
+| Dormant record clear bound (slice bench) | at most 2,097,152 epoch ends | 1,058,931 |
+| Interval between forced slots (slice bench) | at least 4,096 epoch ends | 4,120 |
+| Top: cells added, removed | 0 | 0, 0 |
 
 The flat figures come from the project's own check across the hierarchy, which times
 paths between registers and macros through the slices' routed netlists. Port paths are
@@ -58,8 +86,9 @@ export skid register).
 | `rtl/` | The RTL, one module per file, with SRAMs, clock gates and synchronizers behind wrappers |
 | `macros/` | Overwrite models of the three SRAM masters, with the LEF's pins |
 | `model/`, `tb/` | Reference model and the engine and slice testbenches |
+| `eco/` | Release 1.4's patches of the slice RTL and bench, which `make eco` applies to a copy of the sources |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
-| `flow/` | Platform copy without the withdrawn SRAM, and the layout stages of each level |
+| `flow/` | Platform copy without the withdrawn SRAM, the layout stages of each level and the slice's ECO stage |
 | `tools/` | Everything that names the team's tools, with their versions |
 | `signoff/`, `designs/` | Sign-off configurations with the locked limits, and the open items |
 | `checks/`, `tests/` | The project's own checks, their bad inputs, and the CI and sign-off steps |
@@ -71,18 +100,26 @@ export skid register).
 The test command is `make ci`, which `.ci/run` calls on a clean checkout after it has
 installed the Debian packages that the build uses. It runs the
 sign-off command's function checks on both levels (lock, design, bench, coverage,
-mutants), synthesizes and places the slice, proves the placed netlist equal to the RTL,
+mutants), and on release 1.4's patched sources those of the slice and the top's lock,
+design and bench, synthesizes and places the slice, proves the placed netlist equal to the RTL,
 holds the placement to the floorplan and scan targets, runs the sign-off command's
 early constraint checks on both levels and runs every own check on its bad input.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off
-command on the slice and then on the engine, and runs the own checks (`make check-own`);
-run R26 gives its last result from a clean clone.
-`make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each level under
-`build/handoff/`. `make` alone synthesizes both levels and proves them equal to the RTL.
+`make signoff` rebuilds every level of release 1.3 from a clean checkout to GDS, runs
+the sign-off command on the slice and then on the engine and runs the own checks
+(`make check-own`). It then runs release 1.4's ECO (`make eco eco-engine`), the
+sign-off command on the ECO's slice and top (`signoff/fae_slice_eco.toml`,
+`signoff/fae_engine_eco.toml`) and the own checks on the ECO's databases (`make
+check-own-eco`); run R30 gives its last result from a clean clone.
+`make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each level of
+release 1.3 under `build/handoff/`, and `make handoff-eco` those of release 1.4 under
+`build/handoff/eco/`. `make sim-slice-long LONG_ARGS=... LONG_RTL=DIR` runs the long
+slice bench of R28 outside CI. `make` alone synthesizes both levels and proves them
+equal to the RTL.
 
 The project needs the ASAP7 kit and its flow platform (`$FLOW_HOME`), OpenROAD and
-OpenSTA, Yosys, KLayout with its Python module (`$PYTHON_EXE`), Verilator, the sign-off
+OpenSTA, Yosys, KLayout with its Python module (`$PYTHON_EXE`), Verilator, Z3 (for the
+ECO's cone proofs), `patch`, the sign-off
 command `signoff`, and the team's synthesis, layout, simulation and equivalence tools,
 which `tools/README.rst` lists with the step that each one runs. The sign-off command
 is the project's sign-off; the project writes no copy or wrapper of its checks, and
