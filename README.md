@@ -32,7 +32,8 @@ stays open while the slice's run is:
 The long slice runs of R28 show release 1.3 returning an old bin after exactly 2^27
 epoch ends, and losing 2^27 ends of scan without an overrun flag when the export is
 stalled, and release 1.4 passing the same runs. Release 1.4's hand-off views are built
-by `make handoff-eco` (R31). One limit remains and is stated in the Interface
+by `make handoff-eco` (R31). `runs/slice_eco_layout.png` shows the cells that the ECO
+added to the routed slice. One limit remains and is stated in the Interface
 specification: while 2^27 - `BINS` or more ended epochs wait for export, their records
 are undefined.
 
