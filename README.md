@@ -21,7 +21,7 @@ clean checkout of commit 01f9ebf, release 1.3 rebuilds byte for byte and ends SI
 on both levels, and the ECO's configurations end SIGNOFF OPEN, **so release 1.4 is not
 signed off**. Every check and locked limit passes on both ECO levels but for four items
 of the ECO's own, which stand in `signoff/pending`, and the top's levels check, which
-stays open while the slice's run is:
+stays open while the slice's run is open. The four items are these.
 
 - The ECO's size goals, set before its first sign-off run and missed by four attempts
   (R29): 742 cells added (goal 600), 249 removed (goal 200) and 1,948 nets rerouted
