@@ -63,3 +63,7 @@ README names:
   their sign-off runs and own checks (R30 took 73 minutes on 15 cores).
 - ``make handoff-eco`` then writes release 1.4's views under ``build/handoff/eco/``, and
   ``make handoff`` those of release 1.3 under ``build/handoff/``.
+
+``.ci/run`` on a clean clone of 8629fe9, the commit that first carried this record, with
+an empty home folder, passed 13 of 13 steps in 674 s, among them the function checks of
+release 1.4's patched slice and top.
