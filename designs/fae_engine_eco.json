@@ -44,7 +44,7 @@
       "+test=registers",
       "+test=record_read",
       "+test=core_reset,core_reset_phase",
-      "+test=epoch_wrap",
+      "+test=epoch_wrap,dormant",
       "+test=fab_reset,fab_reset_phase,fab_reset_key",
       "+test=sweep_core",
       "+test=sweep_fab",

@@ -749,3 +749,116 @@ diff -ruN a/tb/fae_slice_tb.sv b/tb/fae_slice_tb.sv
      finish_bench();
    end
  
+diff -ruN a/tb/fae_engine_tb.sv b/tb/fae_engine_tb.sv
+--- a/tb/fae_engine_tb.sv
++++ b/tb/fae_engine_tb.sv
+@@ -82,10 +82,11 @@
+   // A run takes one test, or several separated by commas, one after the other.
+   typedef enum int {T_WORKLOAD, T_EPOCH_CLOSE, T_OVERRUN, T_VALUES, T_REGISTERS, T_RECORD_READ, T_CORE_RESET,
+                     T_EPOCH_WRAP, T_FAB_RESET, T_SWEEP_CORE, T_SWEEP_FAB, T_MIN_RESETS, T_CORE_RESET_PHASE,
+-                    T_BACK_PRESSURE, T_FAB_RESET_PHASE, T_FAB_RESET_KEY, T_NONE} test_t;
++                    T_BACK_PRESSURE, T_FAB_RESET_PHASE, T_FAB_RESET_KEY, T_DORMANT, T_NONE} test_t;
+   string test_names [T_NONE] = '{"workload", "epoch_close", "overrun", "values", "registers", "record_read",
+                                  "core_reset", "epoch_wrap", "fab_reset", "sweep_core", "sweep_fab", "min_resets",
+-                                 "core_reset_phase", "back_pressure", "fab_reset_phase", "fab_reset_key"};
++                                 "core_reset_phase", "back_pressure", "fab_reset_phase", "fab_reset_key",
++                                 "dormant"};
+   test_t current_test = T_NONE;
+ 
+   typedef string string_queue_t[$];
+@@ -1569,6 +1570,80 @@
+     core_regs_check("epoch wrap end");
+   endtask
+ 
++  // Dormancy checks with one-tick epochs, seen through a load of EPOCH_NOW
++  // Every flow gets a bin in epoch `start`. Epochs of one tick then end every
++  // cycle with no traffic, so that every scan is abandoned, and a slice that
++  // has completed no check of a record for 4,096 epoch ends must take a slot
++  // for one (interface specification, section Epochs); a check of a record
++  // whose bins are BINS or more epochs old clears them. After DORMANT_ENDS
++  // ends EPOCH_NOW is loaded with the number whose bins share the ring
++  // position of `start`'s, the ring position running on through the load.
++  // This load after traffic lies outside the rule that EPOCH_NOW is written
++  // only before the first update, and the bench uses it only to look into the
++  // slices: a record that still holds its bins of `start` reads them as
++  // current, and a cleared one reads zero. In DORMANT_ENDS ends each slice
++  // must have cleared at least two records. exp_ready is held low from
++  // DORMANT_STALL cycles before the last end until the load, so that no scan
++  // completes, and so clears nothing, in the cycles without ends that the
++  // load takes. The test is last in its run, since the model does not follow
++  // what the load shows.
++  localparam int DORMANT_ENDS = 2 * 4096 + 400;
++  localparam int DORMANT_STALL = 200;
++
++  task automatic test_dormant();
++    epoch_t start = epoch_t'(rng.next());
++    longint first, taken;
++    int k;
++    int cleared [SLICES];
++    int kept [SLICES];
++    bring_up();
++    reg_write(REG_EPOCH_NOW, start);
++    reg_write(REG_EPOCH_LEN, 1);
++    first = m.abs_now;
++    taken = handshakes;
++    spread_flows = FLOWS;
++    spread_next = 0;
++    set_traffic(TR_SPREAD, 100);
++    while (handshakes < taken + FLOWS) wait_core(1);
++    quiet();
++    end_epochs(1);
++
++    m.allow_overrun = 1;
++    tick_mode = TK_EVERY;
++    run_until_epoch_count(m.epochs_ended + DORMANT_ENDS);
++    exp_ready_pct = 0;
++    wait_core(DORMANT_STALL);
++    tick_mode = TK_NONE;
++    wait_core(2);
++    k = int'((m.abs_now - first) % BINS);
++    reg_write(REG_EPOCH_NOW, start + epoch_t'(k));
++    exp_ready_pct = 100;
++
++    foreach (cleared[s]) begin
++      cleared[s] = 0;
++      kept[s] = 0;
++    end
++    for (int flow = 0; flow < FLOWS; flow++) begin
++      logic [31:0] got [5];
++      bin_t old = m.bin_data[flow][first % BINS];
++      longint t0, t1;
++      record_read(flow, k, got, t0, t1);
++      if (got[4] !== {5'b0, start})
++        `FAIL($sformatf("flow %0d at k %0d reads epoch %0d, expected %0d", flow, k, got[4], start))
++      if ({got[3], got[2], got[1], got[0]} === 128'h0) cleared[flow % SLICES]++;
++      else if ({got[3], got[2], got[1], got[0]} === old) kept[flow % SLICES]++;
++      else `FAIL($sformatf("flow %0d at k %0d reads %h %h %h %h, neither zero nor its bin of epoch %0d",
++                           flow, k, got[3], got[2], got[1], got[0], start))
++    end
++    foreach (cleared[s]) begin
++      note($sformatf("slice %0d: %0d records cleared and %0d still live after %0d one-tick epoch ends",
++                     s, cleared[s], kept[s], DORMANT_ENDS));
++      if (cleared[s] < 2)
++        `FAIL($sformatf("slice %0d cleared %0d records in %0d epoch ends, fewer than one per 4,096",
++                        s, cleared[s], DORMANT_ENDS))
++    end
++  endtask
++
+   // AHB reset alone in mid-traffic, with a write inside the reset or in the first
+   // cycle after the release
+   task automatic test_fab_reset();
+@@ -2315,6 +2390,14 @@
+       test_finished = 1'b1;
+     end
+   end
++
++  initial begin
++    wait (current_test == T_DORMANT);
++    if (!finished) begin
++      test_dormant();
++      test_finished = 1'b1;
++    end
++  end
+ 
+   initial begin
+     wait (current_test == T_MIN_RESETS);
