@@ -191,7 +191,8 @@ claim, a cost or a risk that a later step would have found.
        change.
      - Long slice runs R28, failing on release 1.3 and passing on release 1.4, and
        ``fae_slice_tb +test=dormant_idle``, ``+test=dormant_starve``,
-       ``+test=dormant_stall`` in R30
+       ``+test=dormant_stall`` in R30, and at the top ``fae_engine_tb +test=dormant``,
+       which counts the records each slice cleared in 8,592 one-tick epochs
    * - 22
      - The epoch macro at the east end of the slice's logic band fills all but 2 um of the
        band's height, and M1 to M4 cannot cross it, so the 314 port nets on the east edge

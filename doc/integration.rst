@@ -534,12 +534,11 @@ Open items at hand-off
 Release 1.3 has no open item in sign-off. Both levels end their whole sign-off runs in
 SIGNOFF PASS (R26, and again in R30).
 
-Release 1.4 ends SIGNOFF OPEN on both levels (R30), with four rows in
+Release 1.4 ends SIGNOFF OPEN on both levels (R30), with three rows in
 ``signoff/pending``: the ECO's three size goals (742 cells added against 600, 249
-removed against 200, 1,948 nets rerouted against 1,000, R29) and the top's control
-mutants (13 of 20 caught against 14), whose seven survivors lie in the walk and show at
-the engine's ports only after 2^27 epoch ends. The slice testbench catches four of
-them. The top's levels check stays open with the slice's run.
+removed against 200, 1,948 nets rerouted against 1,000, R29). The top's levels check
+stays open with the slice's run. The top's control mutants, open in R30 at 13 of 20,
+pass at 15 of 20 since the top's bench gained its ``dormant`` run.
 
 Release 1.3's design weakness (Design review, case 21), old bins counting as current
 after 2^27 epochs in which scans never reach a record, is closed in release 1.4 and

@@ -19,15 +19,16 @@ the routed database with no pin changed and no start cell moved. The top's layou
 release 1.3's, merged again with the changed slice. In run R30, a `make signoff` from a
 clean checkout of commit 01f9ebf, release 1.3 rebuilds byte for byte and ends SIGNOFF PASS
 on both levels, and the ECO's configurations end SIGNOFF OPEN, **so release 1.4 is not
-signed off**. Every check and locked limit passes on both ECO levels but for four items
-of the ECO's own, which stand in `signoff/pending`, and the top's levels check, which
-stays open while the slice's run is open. The four items are these.
+signed off**. Since R30 the top's bench has a run that shows the walk's forced slots at
+the engine's ports (`fae_engine_tb +test=dormant`), and the top's control mutants pass
+(15 of 20 caught, at least 14, in a function run of the top's ECO configuration on
+commit 65f7426). What keeps release 1.4 open are the ECO's size goals, which stand in
+`signoff/pending`, and the top's levels check, which stays open while the slice's run
+is open.
 
 - The ECO's size goals, set before its first sign-off run and missed by four attempts
   (R29): 742 cells added (goal 600), 249 removed (goal 200) and 1,948 nets rerouted
   (goal 1,000). No start cell moved (goal 0).
-- The top's control mutants, 13 of 20 caught (at least 14): seven survive in the walk,
-  which shows at the top's ports only after 2^27 epoch ends.
 
 The long slice runs of R28 show release 1.3 returning an old bin after exactly 2^27
 epoch ends, and losing 2^27 ends of scan without an overrun flag when the export is
