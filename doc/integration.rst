@@ -532,9 +532,9 @@ Open items at hand-off
 ----------------------
 
 Release 1.3 has no open item in sign-off. Both levels end their whole sign-off runs in
-SIGNOFF PASS (R26, and again in R30).
+SIGNOFF PASS (R26, and again in R30 and R32).
 
-Release 1.4 ends SIGNOFF OPEN on both levels (R30), with three rows in
+Release 1.4 ends SIGNOFF OPEN on both levels (R30, and R32 at commit f6050b5), with three rows in
 ``signoff/pending``: the ECO's three size goals (742 cells added against 600, 249
 removed against 200, 1,948 nets rerouted against 1,000, R29). The top's levels check
 stays open with the slice's run. The top's control mutants, open in R30 at 13 of 20,

@@ -329,6 +329,16 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R26
+   * - R32 ``make signoff`` from a clean checkout, the top's bench with its ``dormant`` run
+     - f6050b5
+     - both
+     - sign-off, release 1.3 SIGNOFF PASS on both levels, release 1.4 SIGNOFF OPEN on its size goals alone
+     - 1.3: +20.8, +7.6; 1.4: +25.0, +7.6
+     - 0
+     - 1.3: +9.1, +9.3; 1.4: +9.1, +9.3
+     - 0
+     - 0 (deck)
+     - as R26
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by

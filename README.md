@@ -16,15 +16,14 @@ longer count as current when the 27-bit epoch number wraps (Design review, case 
 It is a functional ECO of release 1.3's routed slice: the RTL and bench changes are
 patches under `eco/`, and a scripted stage (`make eco`) brings the changed logic into
 the routed database with no pin changed and no start cell moved. The top's layout is
-release 1.3's, merged again with the changed slice. In run R30, a `make signoff` from a
-clean checkout of commit 01f9ebf, release 1.3 rebuilds byte for byte and ends SIGNOFF PASS
+release 1.3's, merged again with the changed slice. In run R32, a `make signoff` from a
+clean checkout of commit f6050b5, release 1.3 rebuilds byte for byte and ends SIGNOFF PASS
 on both levels, and the ECO's configurations end SIGNOFF OPEN, **so release 1.4 is not
-signed off**. Since R30 the top's bench has a run that shows the walk's forced slots at
-the engine's ports (`fae_engine_tb +test=dormant`), and the top's control mutants pass
-(15 of 20 caught, at least 14, in a function run of the top's ECO configuration on
-commit 65f7426). What keeps release 1.4 open are the ECO's size goals, which stand in
-`signoff/pending`, and the top's levels check, which stays open while the slice's run
-is open.
+signed off**. Every check and locked limit passes on both ECO levels, the top's control
+mutants included (15 of 20 caught, at least 14, since the top's bench gained its
+`dormant` run, which shows the walk's forced slots at the engine's ports). What keeps
+release 1.4 open are the ECO's own size goals, which stand in `signoff/pending`, and the
+top's levels check, which stays open while the slice's run is open:
 
 - The ECO's size goals, set before its first sign-off run and missed by four attempts
   (R29): 742 cells added (goal 600), 249 removed (goal 200) and 1,948 nets rerouted
@@ -40,10 +39,11 @@ are undefined.
 
 ## Targets and results
 
-Release 1.3 is signed off (R26, commit a74445c) and is what R30 rebuilds. Release 1.4 is
-its ECO, measured in R30 from commit 01f9ebf.
+Release 1.3 is signed off (R26, commit a74445c) and is what R30 and R32 rebuild. Release
+1.4 is its ECO, measured in R32 from commit f6050b5 with the same figures as in R30 (commit
+01f9ebf), since its databases are the same byte for byte.
 
-| Target | Specification | Release 1.3 (R26) | Release 1.4 (R30) |
+| Target | Specification | Release 1.3 (R26) | Release 1.4 (R32) |
 |---|---|---|---|
 | Sustained updates per cycle | at least 2.0 | 2.000 | 2.000 (`fae_engine_tb +test=workload`) |
 | Pass-through latency | exactly 2 cycles | 2 | 2 (every engine bench run) |
@@ -59,11 +59,12 @@ its ECO, measured in R30 from commit 01f9ebf.
 | Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 35,432 after layout (R15, R20) | 10,565 per slice at synthesis; 13,625 placed in a slice after the ECO, the top unchanged |
 | Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | 44, none moved |
 | Withdrawn master | in no sign-off database | in none of 36 inputs, nor in the hand-off views (R27) | in none of 36 inputs, nor in the hand-off views (R31) |
+| Mutants caught, all and control | at least 26 of 30 and 14 of 20 at each level | slice 27 and 18, top 28 and 16 (R32) | slice 26 and 20, top 27 and 15 |
 | Dormant records cleared | within 2^21 epoch ends | not met: an old bin returns after 2^27 ends (R28) | 1,058,931 ends in the starvation run (`bench_clear_bound_ends`); long runs pass (R28) |
 
 The ECO's own goals were set before its first sign-off run.
 
-| ECO goal | Target | Release 1.4 (R30) |
+| ECO goal | Target | Release 1.4 (R32) |
 |---|---|---|
 | Start cells moved | 0 | 0 |
 | Cells added | at most 600 | 742, open (R29) |
@@ -112,7 +113,7 @@ the sign-off command on the slice and then on the engine and runs the own checks
 (`make check-own`). It then runs release 1.4's ECO (`make eco eco-engine`), the
 sign-off command on the ECO's slice and top (`signoff/fae_slice_eco.toml`,
 `signoff/fae_engine_eco.toml`) and the own checks on the ECO's databases (`make
-check-own-eco`); run R30 gives its last result from a clean clone.
+check-own-eco`); run R32 gives its last result from a clean clone.
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each level of
 release 1.3 under `build/handoff/`, and `make handoff-eco` those of release 1.4 under
 `build/handoff/eco/`. `make sim-slice-long LONG_ARGS=... LONG_RTL=DIR` runs the long
