@@ -339,6 +339,16 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R26
+   * - R33 release 1.4 again, ``--release`` and ``make handoff-eco``
+     - f6050b5
+     - both
+     - release bars fail on the size goals and the top's levels check alone, hand-off views rebuilt, not signed off
+     - +25.0, +7.6
+     - 0
+     - +9.1, +9.3
+     - 0
+     - 0 (deck)
+     - as R26
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by

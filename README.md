@@ -32,7 +32,8 @@ top's levels check, which stays open while the slice's run is open:
 The long slice runs of R28 show release 1.3 returning an old bin after exactly 2^27
 epoch ends, and losing 2^27 ends of scan without an overrun flag when the export is
 stalled, and release 1.4 passing the same runs. Release 1.4's hand-off views are built
-by `make handoff-eco` (R31). `runs/slice_eco_layout.png` shows the cells that the ECO
+by `make handoff-eco` (R31, and again in R33 at commit f6050b5, where its release runs fail on
+the size goals and the top's levels check alone). `runs/slice_eco_layout.png` shows the cells that the ECO
 added to the routed slice. One limit remains and is stated in the Interface
 specification: while 2^27 - `BINS` or more ended epochs wait for export, their records
 are undefined.
@@ -58,7 +59,7 @@ Release 1.3 is signed off (R26, commit a74445c) and is what R30 and R32 rebuild.
 | Outline | slice at most 15,500 um2, die at most 80,000 um2, channels at most 12 um | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47), channels 11.976 um | unchanged (frozen outline and pins) |
 | Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 35,432 after layout (R15, R20) | 10,565 per slice at synthesis; 13,625 placed in a slice after the ECO, the top unchanged |
 | Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | 44, none moved |
-| Withdrawn master | in no sign-off database | in none of 36 inputs, nor in the hand-off views (R27) | in none of 36 inputs, nor in the hand-off views (R31) |
+| Withdrawn master | in no sign-off database | in none of 36 inputs, nor in the hand-off views (R27) | in none of 36 inputs, nor in the hand-off views (R33) |
 | Mutants caught, all and control | at least 26 of 30 and 14 of 20 at each level | slice 27 and 18, top 28 and 16 (R32) | slice 26 and 20, top 27 and 15 |
 | Dormant records cleared | within 2^21 epoch ends | not met: an old bin returns after 2^27 ends (R28) | 1,058,931 ends in the starvation run (`bench_clear_bound_ends`); long runs pass (R28) |
 
