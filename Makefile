@@ -26,6 +26,12 @@ MACRO_MODELS := $(sort $(wildcard macros/*.v))
 SIM_RTL_slice = $(SLICE_RTL)
 SIM_RTL_engine = $(SLICE_RTL) $(ENGINE_RTL)
 
+# The functional constraints of a grade are constraints/LEVEL$(SDC_TAG).func.sdc;
+# release 1.3 has no tag. Shift mode is the same in every grade.
+SDC_TAG :=
+SLICE_FUNC_SDC = constraints/fae_slice$(SDC_TAG).func.sdc
+ENGINE_FUNC_SDC = constraints/fae_engine$(SDC_TAG).func.sdc
+
 # The top sees the slice through its port budgets, counted outside the slice.
 SLICE_PERIOD_PS := 1000
 SLICE_BUDGET_PS := 450
@@ -66,10 +72,10 @@ $(PLATFORM_DIR).sha256: FORCE
 	$(call content_sum,flow/prepare_platform.sh $$(find $(PLATFORM_SOURCE) -type f | sort),$(PLATFORM_SOURCE))
 
 $(SLICE_SYNTH)/inputs.sha256: FORCE
-	$(call content_sum,$(SLICE_RTL) constraints/fae_slice.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS) $(SLICE_MACROS))
+	$(call content_sum,$(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) $(SLICE_MACROS))
 
 $(ENGINE_SYNTH)/inputs.sha256: $(ENGINE_SYNTH)/fae_slice.budget.lib FORCE
-	$(call content_sum,$(ENGINE_RTL) $< constraints/fae_engine.func.sdc tools/synth.tcl,$(SYNTH_SETTINGS) $(ENGINE_MACROS))
+	$(call content_sum,$(ENGINE_RTL) $< $(ENGINE_FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) $(ENGINE_MACROS))
 
 $(ENGINE_SYNTH)/slice_view.sha256: FORCE
 	$(call content_sum,$(SLICE_RTL) tools/budget_view.py,$(SLICE_PERIOD_PS) $(SLICE_BUDGET_PS) $(SLICE_AREA_UM2))
@@ -111,7 +117,7 @@ views-slice: $(SLICE_VIEWS)
 gds-slice: $(SLICE_PNR)/5_route.gds
 
 $(SLICE_PNR)/1_floorplan.sha256: $(SLICE_SYNTH)/synth.v FORCE
-	$(call content_sum,$< constraints/fae_slice.func.sdc flow/common/platform.tcl flow/common/scan_swap.tcl flow/fae_slice/floorplan.tcl,$(THREADS))
+	$(call content_sum,$< $(SLICE_FUNC_SDC) flow/common/platform.tcl flow/common/scan_swap.tcl flow/fae_slice/floorplan.tcl,$(THREADS))
 $(SLICE_PNR)/2_place.sha256: $(SLICE_PNR)/1_floorplan.sha256 FORCE
 	$(call content_sum,$< flow/common/scan_stitch.tcl flow/common/gate_checks.tcl flow/fae_slice/place.tcl $(LAYOUT_STEPS),)
 $(SLICE_PNR)/3_cts.sha256: $(SLICE_PNR)/2_place.sha256 FORCE
@@ -161,7 +167,7 @@ final-engine: $(ENGINE_PNR)/final.odb
 gds-engine: $(ENGINE_PNR)/final.gds
 
 $(ENGINE_PNR)/1_floorplan.sha256: $(ENGINE_SYNTH)/synth.v $(SLICE_VIEWS) FORCE
-	$(call content_sum,$< $(SLICE_VIEWS) constraints/fae_engine.func.sdc constraints/fae_engine.shift.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS_fae_engine))
+	$(call content_sum,$< $(SLICE_VIEWS) $(ENGINE_FUNC_SDC) constraints/fae_engine.shift.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS_fae_engine))
 $(ENGINE_PNR)/2_place.sha256: $(ENGINE_PNR)/1_floorplan.sha256 FORCE
 	$(call content_sum,$< flow/common/gate_checks.tcl flow/common/fanout_tree.tcl flow/fae_engine/place.tcl,)
 $(ENGINE_PNR)/3_cts.sha256: $(ENGINE_PNR)/2_place.sha256 FORCE
@@ -190,6 +196,20 @@ $(ENGINE_PNR)/final.gds: $(ENGINE_PNR)/final.def $(SLICE_PNR)/5_route.gds flow/c
 	    --lef $(ENGINE_STREAM_LEFS) --gds $(CELL_GDS_ALL) $(SLICE_PNR)/5_route.gds --out $@ > $(ENGINE_PNR)/stream.log 2>&1 \
 	    || { tail -n 5 $(ENGINE_PNR)/stream.log; exit 1; }
 	@tail -n 1 $(ENGINE_PNR)/stream.log
+
+# PATH CLASSES
+# The worst setup slack of each named class of paths, on the placed and the clocked
+# databases, to judge a layout before it is routed.
+.PHONY: path-classes path-classes-slice path-classes-engine
+path-classes: path-classes-slice path-classes-engine
+path-classes-slice: $(SLICE_PNR)/2_place_classes.txt $(SLICE_PNR)/3_cts_classes.txt
+path-classes-engine: $(ENGINE_PNR)/2_place_classes.txt $(ENGINE_PNR)/3_cts_classes.txt
+$(SLICE_PNR)/%_classes.txt: $(SLICE_PNR)/%.odb flow/fae_slice/path_classes.tcl flow/common/path_classes.tcl
+	$(call layout_stage,fae_slice,path_classes,PATH_STAGE=$*,path_classes_$*)
+	@cat $@
+$(ENGINE_PNR)/%_classes.txt: $(ENGINE_PNR)/%.odb flow/fae_engine/path_classes.tcl flow/common/path_classes.tcl
+	$(call layout_stage,fae_engine,path_classes,PATH_STAGE=$* $(ENGINE_SLICE_VIEWS),path_classes_$*)
+	@cat $@
 
 # OWN CHECKS
 # Each check prints one PASS or FAIL line and exits non-zero on a failure or when it
@@ -259,7 +279,7 @@ check-clock-slew:
 	@mkdir -p $(CHECK_DIR)
 	@for level in fae_slice fae_engine; do run=$(OWN_SLICE_RUN); [ $$level = fae_engine ] && run=$(OWN_ENGINE_RUN); \
 	    for mode in $(OWN_MODES); do \
-	    CLOCK_SLEW_MODE=$$level.$$mode CLOCK_SLEW_SDC=constraints/$$level.$$mode.sdc CLOCK_SLEW_CORNERS="$(OWN_CORNERS)" \
+	    CLOCK_SLEW_MODE=$$level.$$mode CLOCK_SLEW_SDC=constraints/$$level$$( [ $$mode = func ] && echo '$(SDC_TAG)').$$mode.sdc CLOCK_SLEW_CORNERS="$(OWN_CORNERS)" \
 	    CLOCK_SLEW_TOP=$$level CLOCK_SLEW_NETLIST="$$( [ $$level = fae_engine ] && echo $(OWN_SLICE_RUN)/layout/final.v) $$run/layout/final.v" \
 	    CLOCK_SLEW_SPEF_SS=$$run/parasitics/SS.spef CLOCK_SLEW_SPEF_TT=$$run/parasitics/TT.spef \
 	    CLOCK_SLEW_SPEF_FF=$$run/parasitics/FF.spef \
@@ -274,7 +294,7 @@ $(GATE_LIB_DIR)/%.lib: $(PLATFORM_DIR).done checks/clock_gate_libs.py
 check-flat-timing: $(call gate_libs,SS) $(call gate_libs,FF)
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; for mode in $(OWN_MODES); do \
-	    FLAT_MODE=$$mode FLAT_SDC=constraints/fae_engine.$$mode.sdc FLAT_TOP_RUN=$(OWN_ENGINE_RUN) FLAT_PART_RUN=$(OWN_SLICE_RUN) \
+	    FLAT_MODE=$$mode FLAT_SDC=constraints/fae_engine$$( [ $$mode = func ] && echo '$(SDC_TAG)').$$mode.sdc FLAT_TOP_RUN=$(OWN_ENGINE_RUN) FLAT_PART_RUN=$(OWN_SLICE_RUN) \
 	    sta -no_splash -threads $(THREADS) -exit checks/flat_timing.tcl > $(CHECK_DIR)/flat_timing.$$mode.log 2>&1; \
 	    status=$$?; grep "flat_timing $$mode" $(CHECK_DIR)/flat_timing.$$mode.log | tail -n 1; \
 	    [ $$status -eq 0 ] && grep -q "^PASS flat_timing $$mode" $(CHECK_DIR)/flat_timing.$$mode.log || failed=1; done; \
@@ -300,9 +320,9 @@ view_sessions = rm -rf $(1) && mkdir -p $(1) && \
       grep -h "view_compare" $(1)/view.log $(1)/flat.log; true; }
 
 compare-slice-views: $(call gate_libs,SS) $(call gate_libs,FF)
-	@$(call view_sessions,$(CHECK_DIR)/view_compare,VIEW_NETLIST=$(OWN_SLICE_RUN)/layout/final.v \
+	@$(call view_sessions,$(CHECK_DIR)/view_compare,VIEW_PERIOD=$(SLICE_PERIOD_PS) VIEW_NETLIST=$(OWN_SLICE_RUN)/layout/final.v \
 	    VIEW_LIB_SS=$(OWN_SLICE_VIEW_DIR)/fae_slice_SS.lib VIEW_LIB_FF=$(OWN_SLICE_VIEW_DIR)/fae_slice_FF.lib, \
-	    VIEW_NETLIST=$(OWN_SLICE_RUN)/layout/final.v VIEW_LIBS_SS="$(FLAT_LIBS_SS)" VIEW_LIBS_FF="$(FLAT_LIBS_FF)" \
+	    VIEW_PERIOD=$(SLICE_PERIOD_PS) VIEW_NETLIST=$(OWN_SLICE_RUN)/layout/final.v VIEW_LIBS_SS="$(FLAT_LIBS_SS)" VIEW_LIBS_FF="$(FLAT_LIBS_FF)" \
 	    VIEW_SPEF_SS=$(OWN_SLICE_RUN)/parasitics/SS.spef VIEW_SPEF_FF=$(OWN_SLICE_RUN)/parasitics/FF.spef)
 	@python3 checks/view_compare.py --view $(CHECK_DIR)/view_compare/view.tsv --flat $(CHECK_DIR)/view_compare/flat.tsv \
 	    --limit $(VIEW_LIMIT_PS)
@@ -360,7 +380,7 @@ check-own-selftest: $(PLATFORM_DIR).done
 	    FLAT_LIBS_SS="$(call CASE_LIBS,SS)" FLAT_LIBS_FF="$(call CASE_LIBS,FF)" \
 	    sta -no_splash -threads 1 -exit checks/flat_timing.tcl
 	@$(EXPECT_FAIL) '^FAIL flat_timing func: cannot run, .* is missing' env FLAT_TOP_RUN=$(CHECK_DIR)/missing \
-	    FLAT_SDC=constraints/fae_engine.func.sdc sta -no_splash -threads 1 -exit checks/flat_timing.tcl
+	    FLAT_SDC=$(ENGINE_FUNC_SDC) sta -no_splash -threads 1 -exit checks/flat_timing.tcl
 	@$(EXPECT_FAIL) '^FAIL clock_gate_libs: no clock gate arc with a condition' \
 	    python3 checks/clock_gate_libs.py $(LIB_DIR)/fakeram_256x64.lib $(CHECK_DIR)/selftest/ungated.lib
 	@$(call view_sessions,$(CHECK_DIR)/selftest/view_compare,VIEW_TOP=flat_timing_part VIEW_CLOCK=clk VIEW_CASE=none \
@@ -402,7 +422,7 @@ handoff-slice: $(SLICE_VIEWS) $(SLICE_PNR)/5_route.gds $(SLICE_PNR)/5_route.odb 
 	cp $(SLICE_VIEWS) $(HANDOFF)/fae_slice/
 	cp $(SLICE_PNR)/5_route.gds $(HANDOFF)/fae_slice/fae_slice.gds
 	cp $(SLICE_PNR)/3_cts.sdc $(HANDOFF)/fae_slice/fae_slice.layout.sdc
-	cp constraints/fae_slice.func.sdc constraints/fae_slice.shift.sdc $(HANDOFF)/fae_slice/
+	cp $(SLICE_FUNC_SDC) constraints/fae_slice.shift.sdc $(HANDOFF)/fae_slice/
 	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(SLICE_PNR)/5_route.odb HANDOFF_DIR=$(HANDOFF)/fae_slice TOP=fae_slice \
 	    DEF_FILE=$(SLICE_PNR)/5_route.def HANDOFF_LEFS="$(SLICE_STREAM_LEFS)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY)" \
 	    $(LAYOUT_RUN) flow/common/handoff.tcl > $(HANDOFF)/fae_slice.log 2>&1 \
@@ -413,11 +433,11 @@ handoff-slice: $(SLICE_VIEWS) $(SLICE_PNR)/5_route.gds $(SLICE_PNR)/5_route.odb 
 # The engine's timing views, one corner a session, from its routed database and the
 # slice's views of the same corner.
 $(ENGINE_VIEW_DIR)/fae_engine_%.lib: $(ENGINE_PNR)/final.odb $(SLICE_VIEWS) flow/fae_engine/views.tcl \
-        flow/fae_engine/setup.tcl flow/common/extract.tcl $(LAYOUT_HOOKS) constraints/fae_engine.func.sdc
+        flow/fae_engine/setup.tcl flow/common/extract.tcl $(LAYOUT_HOOKS) $(ENGINE_FUNC_SDC)
 	@mkdir -p $(@D)
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ENGINE_PNR) VIEW_DIR=$(@D) CORNERS=$* \
 	    LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-	    SDC_FILE=constraints/fae_engine.func.sdc $(ENGINE_SLICE_VIEWS) \
+	    SDC_FILE=$(ENGINE_FUNC_SDC) $(ENGINE_SLICE_VIEWS) \
 	    $(LAYOUT_RUN) flow/fae_engine/views.tcl > $(@D)/views_$*.log 2>&1 \
 	    || { tail -n 20 $(@D)/views_$*.log; exit 1; }
 
@@ -427,7 +447,7 @@ handoff-engine: $(ENGINE_PNR)/final.gds $(ENGINE_PNR)/final.odb $(ENGINE_LIBS)
 	cp $(ENGINE_PNR)/final.gds $(HANDOFF)/fae_engine/fae_engine.gds
 	cp $(ENGINE_LIBS) $(HANDOFF)/fae_engine/
 	cp $(ENGINE_PNR)/final.sdc $(HANDOFF)/fae_engine/fae_engine.layout.sdc
-	cp constraints/fae_engine.func.sdc constraints/fae_engine.shift.sdc $(HANDOFF)/fae_engine/
+	cp $(ENGINE_FUNC_SDC) constraints/fae_engine.shift.sdc $(HANDOFF)/fae_engine/
 	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(ENGINE_PNR)/final.odb HANDOFF_DIR=$(HANDOFF)/fae_engine TOP=fae_engine \
 	    DEF_FILE=$(ENGINE_PNR)/final.def HANDOFF_LEFS="$(ENGINE_STREAM_LEFS)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY)" \
 	    ABSTRACT_LEF=$(HANDOFF)/fae_engine/fae_engine.lef \
@@ -656,6 +676,19 @@ handoff-eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE_LIBS)
 	    || { tail -n 20 $(HANDOFF)/eco/fae_engine.log; exit 1; }
 	python3 checks/withdrawn_master.py $(addprefix $(HANDOFF)/eco/fae_engine/fae_engine,.lef .v .pg.v .gds)
 	@$(call handoff_manifest,$(HANDOFF)/eco/fae_engine)
+
+# SPEED GRADE AT 1,100 MHZ
+# Release 1.4's function (the sources with the ECO's patches, as make eco-tree builds
+# them) laid out afresh with clk_core at 909 ps. Every target of release 1.3 above runs
+# for the grade as grade-TARGET, in build/g1100, with the grade's functional constraints,
+# the slice boundary split at 360 ps outside, and SLVT offered to synthesis. Scripts and
+# settings are otherwise release 1.3's.
+GRADE_BUILD := $(BUILD)/g1100
+GRADE_SETTINGS = BUILD=$(GRADE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) RTL_DIR=$(ECO_TREE)/rtl SDC_TAG=_1100 \
+    SLICE_PERIOD_PS=909 SLICE_BUDGET_PS=360 SYNTH_VT="L R SL" \
+    OWN_SLICE_RUN=$(SIGNOFF_DIR)/fae_slice_1100 OWN_ENGINE_RUN=$(SIGNOFF_DIR)/fae_engine_1100
+grade-%: $(ECO_TREE)/applied $(PLATFORM_DIR).done
+	+$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 .PHONY: ci signoff

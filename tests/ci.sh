@@ -61,6 +61,20 @@ step engine_synthesis make synth-engine
 step engine_early signoff_step build/ci/engine_early.out signoff/fae_engine.toml \
     --early build/fae_engine/synth/synth.v --out build/signoff/ci_engine_early
 
+# SPEED GRADE AT 1,100 MHZ
+# The grade's function is release 1.4's, so its bench runs at 909 ps with the grade's lock
+# and design; its placed slice and its synthesized top go through the early check.
+step grade_slice_function signoff_step build/ci/grade_slice_function.out signoff/fae_slice_1100.toml \
+    --only "${CI_GRADE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_slice_1100
+step grade_engine_function signoff_step build/ci/grade_engine_function.out signoff/fae_engine_1100.toml \
+    --only "${CI_GRADE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_engine_1100
+step grade_slice_placement make grade-place-slice
+step grade_slice_early signoff_step build/ci/grade_slice_early.out signoff/fae_slice_1100.toml \
+    --early build/g1100/fae_slice/pnr/2_place.def --out build/signoff/ci_slice_1100_early
+step grade_engine_synthesis make grade-synth-engine
+step grade_engine_early signoff_step build/ci/grade_engine_early.out signoff/fae_engine_1100.toml \
+    --early build/g1100/fae_engine/synth/synth.v --out build/signoff/ci_engine_1100_early
+
 # OWN CHECKS ON BAD INPUTS
 step own_checks_selftest make check-own-selftest
 

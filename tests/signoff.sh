@@ -40,5 +40,13 @@ step eco_slice_signoff signoff run signoff/fae_slice_eco.toml
 step eco_engine_signoff signoff run signoff/fae_engine_eco.toml
 step eco_own_checks make -k check-own-eco
 
+# SPEED GRADE AT 1,100 MHZ
+# Release 1.4's function laid out afresh with clk_core at 909 ps, in build/g1100.
+step grade_slice_layout make grade-views-slice grade-gds-slice
+step grade_engine_layout make grade-final-engine grade-gds-engine
+step grade_slice_signoff signoff run signoff/fae_slice_1100.toml
+step grade_engine_signoff signoff run signoff/fae_engine_1100.toml
+step grade_own_checks make -k grade-check-own
+
 echo "signoff: $passed passed, $failed failed"
 [ $failed -eq 0 ]
