@@ -51,10 +51,10 @@ define synthesize
 endef
 
 $(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha256 $(PLATFORM_DIR).done
-	$(call synthesize,fae_slice,$(SLICE_RTL),$(call macro_libs,$(SLICE_MACROS)),$(call macro_lefs,$(SLICE_MACROS)),constraints/fae_slice.func.sdc)
+	$(call synthesize,fae_slice,$(SLICE_RTL),$(call macro_libs,$(SLICE_MACROS)),$(call macro_lefs,$(SLICE_MACROS)),$(SLICE_FUNC_SDC))
 
 $(ENGINE_SYNTH)/synth.v: $(ENGINE_SYNTH)/inputs.sha256 $(PLATFORM_DIR).done
-	$(call synthesize,fae_engine,$(ENGINE_RTL),$(call macro_libs,$(ENGINE_MACROS)) $(ENGINE_SYNTH)/fae_slice.budget.lib,$(call macro_lefs,$(ENGINE_MACROS)),constraints/fae_engine.func.sdc)
+	$(call synthesize,fae_engine,$(ENGINE_RTL),$(call macro_libs,$(ENGINE_MACROS)) $(ENGINE_SYNTH)/fae_slice.budget.lib,$(call macro_lefs,$(ENGINE_MACROS)),$(ENGINE_FUNC_SDC))
 
 # SLICE BUDGET VIEW
 # The top is synthesized against a Liberty view of the slice that holds only
@@ -150,7 +150,7 @@ define layout_stage
 	@echo "layout stage $(2) of $(1)"
 	@THREADS=$(or $(THREADS_$(1)),$(THREADS)) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD_REAL)/$(1)/pnr \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_STEPS=$(LAYOUT_STEPS) \
-	NETLIST=$(BUILD_REAL)/$(1)/synth/synth.v SDC_FILE=constraints/$(1).func.sdc $(3) \
+	NETLIST=$(BUILD_REAL)/$(1)/synth/synth.v SDC_FILE=constraints/$(1)$(SDC_TAG).func.sdc $(3) \
 	$(LAYPNR) -log $(BUILD_REAL)/$(1)/pnr/$(or $(4),$(2)).log flow/$(1)/$(2).tcl \
 	    > $(BUILD_REAL)/$(1)/pnr/$(or $(4),$(2)).out 2>&1 \
 	    || { tail -n 30 $(BUILD_REAL)/$(1)/pnr/$(or $(4),$(2)).out; exit 1; }
