@@ -462,11 +462,12 @@ handoff-engine: $(ENGINE_PNR)/final.gds $(ENGINE_PNR)/final.odb $(ENGINE_LIBS)
 PICTURE_RUN := QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=900
 PICTURE_TOOL := openroad -no_init -no_splash -exit -gui flow/common/picture.tcl
 
+# A grade's pictures carry its tag: runs/slice_1100_layout.png for the 1,100 MHz grade.
 .PHONY: pictures
-pictures: runs/slice_layout.png runs/engine_layout.png
-runs/slice_layout.png: $(SLICE_PNR)/5_route.def flow/common/picture.tcl
+pictures: runs/slice$(SDC_TAG)_layout.png runs/engine$(SDC_TAG)_layout.png
+runs/slice$(SDC_TAG)_layout.png: $(SLICE_PNR)/5_route.def flow/common/picture.tcl
 	$(PICTURE_RUN) DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE_TOOL) > $(BUILD)/picture_slice.log 2>&1
-runs/engine_layout.png: $(ENGINE_PNR)/final.def $(SLICE_PNR)/fae_slice.lef flow/common/picture.tcl
+runs/engine$(SDC_TAG)_layout.png: $(ENGINE_PNR)/final.def $(SLICE_PNR)/fae_slice.lef flow/common/picture.tcl
 	$(PICTURE_RUN) DEF_FILE=$< IMAGE_FILE=$@ EXTRA_LEFS=$(SLICE_PNR)/fae_slice.lef $(PICTURE_TOOL) \
 	    > $(BUILD)/picture_engine.log 2>&1
 

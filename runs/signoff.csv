@@ -42,6 +42,21 @@ fae_slice,setup_slack_ns,0.020836
 fae_slice,synth_cells,10240
 fae_slice,timed_endpoints,13932
 fae_slice,wire_length_um,205445
+fae_slice_1100,bench_clear_bound_ends,1.05893e+06
+fae_slice_1100,bench_forced_slot_interval_ends,4120
+fae_slice_1100,bench_port_to_write_cycles,6
+fae_slice_1100,cell_area_um2,2182.71
+fae_slice_1100,core_area_um2,6825.07
+fae_slice_1100,die_area_um2,15147
+fae_slice_1100,excepted_endpoints,0
+fae_slice_1100,exceptions,2
+fae_slice_1100,hold_slack_ns,0.0124
+fae_slice_1100,period_ns,0.909
+fae_slice_1100,power_mw,64.9363
+fae_slice_1100,setup_slack_ns,0.026558
+fae_slice_1100,synth_cells,10450
+fae_slice_1100,timed_endpoints,14044
+fae_slice_1100,wire_length_um,217639
 fae_slice_eco,bench_clear_bound_ends,1.05893e+06
 fae_slice_eco,bench_forced_slot_interval_ends,4120
 fae_slice_eco,bench_port_to_write_cycles,6

@@ -27,7 +27,7 @@ proc report_path_classes {file classes} {
     }
     set paths {}
     if {($from eq "" || [llength $from_objects]) && ($to eq "" || [llength $to_objects])} {
-      set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+      set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
     }
     if {![llength $paths]} {
       puts $out [format "%-34s %10s  %s" $name "none" "no path matches"]
