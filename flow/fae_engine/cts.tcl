@@ -76,6 +76,79 @@ foreach name {pass_west pass_east} {
   }
   puts "cts: $moved leaf buffers moved into $name"
 }
+
+# FAR SINKS
+# Where a grade sets CTS_LEAF_SPAN (um), a leaf whose registers lie farther from it than
+# that, in x plus y, hands those registers to a copy of itself placed at their centre. At
+# the 1,100 MHz grade a leaf in the spine, which had no room nearer, clocked five merge
+# registers that placement had put in the west channel, 86 um away, at 67.6 ps of slew at
+# TT (limit 60).
+set leaf_span [flow_setting CTS_LEAF_SPAN 0]
+if {$leaf_span > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$leaf_span * $dbu}]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    # Leaves only: every sink a register or a clock gate
+    set sinks {}
+    set leaf_net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential] && ![string match ICG* [$master getName]]} {
+        set leaf_net 0
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {!$leaf_net} {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set far {}
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y) > $limit} {
+        lappend far $iterm
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set far_net [odb::dbNet_create $block [$net getName]_far]
+    $far_net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_far]
+    $copy setSourceType TIMING
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $copy setLocation [expr {round($x / double([llength $far]))}] [expr {round($y / double([llength $far]))}]
+    $copy setPlacementStatus PLACED
+    puts "cts: [$leaf getName] hands [llength $far] far sinks to [$copy getName]"
+    incr split
+  }
+  puts "cts: $split leaves split for sinks over $leaf_span um away"
+}
 global_connect
 detailed_placement
 
