@@ -61,11 +61,13 @@ clean-synth:
 
 # CONTENT SUMS
 # Each stage depends on a sum file that is rewritten only when the content of
-# the stage's inputs or its settings change, so a new date alone redoes nothing.
+# the stage's inputs or its settings change, so a new date alone redoes nothing. The
+# new sum goes to a file of the writing shell's own, so that two runs of make side by
+# side (make signoff runs the grade's layouts beside release 1.3's) never share one.
 define content_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(strip $(2))'; } > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@ $@.new; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ sha256sum $(1) && echo '$(strip $(2))'; } > $@.new.$$$$ || { rm -f $@.new.$$$$; exit 1; }; \
+	if cmp -s $@ $@.new.$$$$; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 $(PLATFORM_DIR).sha256: FORCE
@@ -156,9 +158,8 @@ export THREADS PLATFORM_DIR
 # The top reads the slice's abstract and its timing view of each corner.
 ENGINE_SLICE_VIEWS = SLICE_LEF=$(SLICE_PNR)/fae_slice.lef SLICE_LIB_SS=$(SLICE_PNR)/fae_slice_SS.lib \
     SLICE_LIB_TT=$(SLICE_PNR)/fae_slice_TT.lib SLICE_LIB_FF=$(SLICE_PNR)/fae_slice_FF.lib
-# Settings of the top's placement and clock tree stages that a grade states, as NAME=VALUE
-ENGINE_PLACE_SETTINGS :=
-ENGINE_CTS_SETTINGS :=
+# Settings of the top's routing stage that a grade states, as NAME=VALUE
+ENGINE_ROUTE_SETTINGS :=
 ENGINE_SETUP := flow/fae_engine/setup.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 
 .PHONY: floorplan-engine place-engine cts-engine route-engine final-engine gds-engine
@@ -172,23 +173,23 @@ gds-engine: $(ENGINE_PNR)/final.gds
 $(ENGINE_PNR)/1_floorplan.sha256: $(ENGINE_SYNTH)/synth.v $(SLICE_VIEWS) FORCE
 	$(call content_sum,$< $(SLICE_VIEWS) $(ENGINE_FUNC_SDC) constraints/fae_engine.shift.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS_fae_engine))
 $(ENGINE_PNR)/2_place.sha256: $(ENGINE_PNR)/1_floorplan.sha256 FORCE
-	$(call content_sum,$< flow/common/gate_checks.tcl flow/common/fanout_tree.tcl flow/fae_engine/place.tcl,$(ENGINE_PLACE_SETTINGS))
+	$(call content_sum,$< flow/common/gate_checks.tcl flow/common/fanout_tree.tcl flow/fae_engine/place.tcl,)
 $(ENGINE_PNR)/3_cts.sha256: $(ENGINE_PNR)/2_place.sha256 FORCE
-	$(call content_sum,$< flow/fae_engine/cts.tcl,$(ENGINE_CTS_SETTINGS))
+	$(call content_sum,$< flow/fae_engine/cts.tcl,)
 $(ENGINE_PNR)/4_route.sha256: $(ENGINE_PNR)/3_cts.sha256 FORCE
-	$(call content_sum,$< flow/fae_engine/route.tcl $(LAYOUT_STEPS),)
+	$(call content_sum,$< flow/fae_engine/route.tcl $(LAYOUT_STEPS),$(ENGINE_ROUTE_SETTINGS))
 $(ENGINE_PNR)/final.sha256: $(ENGINE_PNR)/4_route.sha256 FORCE
 	$(call content_sum,$< flow/fae_engine/finish.tcl,)
 
 $(ENGINE_PNR)/1_floorplan.odb: $(ENGINE_PNR)/1_floorplan.sha256 $(PLATFORM_DIR).done
 	$(call layout_stage,fae_engine,floorplan,$(ENGINE_SLICE_VIEWS))
 $(ENGINE_PNR)/2_place.odb $(ENGINE_PNR)/2_place.def $(ENGINE_PNR)/2_place.v &: $(ENGINE_PNR)/2_place.sha256 $(ENGINE_PNR)/1_floorplan.odb
-	$(call layout_stage,fae_engine,place,$(ENGINE_SLICE_VIEWS) $(ENGINE_PLACE_SETTINGS))
+	$(call layout_stage,fae_engine,place,$(ENGINE_SLICE_VIEWS))
 	$(call no_unmatched_constraints,$(ENGINE_PNR)/floorplan.out $(ENGINE_PNR)/place.out)
 $(ENGINE_PNR)/3_cts.odb: $(ENGINE_PNR)/3_cts.sha256 $(ENGINE_PNR)/2_place.odb
-	$(call layout_stage,fae_engine,cts,$(ENGINE_SLICE_VIEWS) $(ENGINE_CTS_SETTINGS))
+	$(call layout_stage,fae_engine,cts,$(ENGINE_SLICE_VIEWS))
 $(ENGINE_PNR)/4_route.odb: $(ENGINE_PNR)/4_route.sha256 $(ENGINE_PNR)/3_cts.odb
-	$(call layout_stage,fae_engine,route,$(ENGINE_SLICE_VIEWS))
+	$(call layout_stage,fae_engine,route,$(ENGINE_SLICE_VIEWS) $(ENGINE_ROUTE_SETTINGS))
 $(ENGINE_PNR)/final.odb $(ENGINE_PNR)/final.def &: $(ENGINE_PNR)/final.sha256 $(ENGINE_PNR)/4_route.odb
 	$(call layout_stage,fae_engine,finish,$(ENGINE_SLICE_VIEWS))
 
@@ -685,15 +686,16 @@ handoff-eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE_LIBS)
 # Release 1.4's function (the sources with the ECO's patches, as make eco-tree builds
 # them) laid out afresh with clk_core at 909 ps. Every target of release 1.3 above runs
 # for the grade as grade-TARGET, in build/g1100, with the grade's functional constraints,
-# the slice boundary split at 360 ps outside, SLVT offered to synthesis, and every buffer
-# of the top's scan enable tree kept from placement on (KEEP_ENABLE_TREE), and registers
-# over 50 um from their leaf in the top's tree given a leaf of their own (CTS_LEAF_SPAN). Scripts and
+# the slice boundary split at 360 ps outside, SLVT offered to synthesis, and two edits in
+# the top's routing stage after its repair: delay cells in the scan enable's tree made
+# buffers again (ENABLE_TREE_BUFFERS), and registers over 50 um from their clock leaf given
+# a leaf of their own (LEAF_SPAN). Scripts and
 # settings are otherwise release 1.3's.
 GRADE_BUILD := $(BUILD)/g1100
 GRADE_SETTINGS = BUILD=$(GRADE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) RTL_DIR=$(ECO_TREE)/rtl SDC_TAG=_1100 \
     SLICE_PERIOD_PS=909 SLICE_BUDGET_PS=360 SYNTH_VT="L R SL" \
     OWN_SLICE_RUN=$(SIGNOFF_DIR)/fae_slice_1100 OWN_ENGINE_RUN=$(SIGNOFF_DIR)/fae_engine_1100 \
-    ENGINE_PLACE_SETTINGS=KEEP_ENABLE_TREE=1 ENGINE_CTS_SETTINGS=CTS_LEAF_SPAN=50
+    ENGINE_ROUTE_SETTINGS="ENABLE_TREE_BUFFERS=BUFx12f_ASAP7_75t_R LEAF_SPAN=50"
 grade-%: $(ECO_TREE)/applied $(PLATFORM_DIR).done
 	+$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
 

@@ -20,6 +20,16 @@ step() {
     grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures)' "build/signoff_logs/$name.log" | tail -n 40
 }
 
+# The platform copy and the patched sources come first, since both layouts below read them.
+step platform make platform eco-tree
+
+# The 1,100 MHz grade's layouts read none of release 1.3's files, so they run beside them.
+grade_layout() {
+    make grade-views-slice grade-gds-slice && make grade-final-engine grade-gds-engine
+}
+grade_layout > build/signoff_logs/grade_layout_run.log 2>&1 &
+grade_layout_pid=$!
+
 # LAYOUTS
 step slice_layout make views-slice gds-slice
 step engine_layout make final-engine gds-engine
@@ -42,8 +52,7 @@ step eco_own_checks make -k check-own-eco
 
 # SPEED GRADE AT 1,100 MHZ
 # Release 1.4's function laid out afresh with clk_core at 909 ps, in build/g1100.
-step grade_slice_layout make grade-views-slice grade-gds-slice
-step grade_engine_layout make grade-final-engine grade-gds-engine
+step grade_layout wait $grade_layout_pid
 step grade_slice_signoff signoff run signoff/fae_slice_1100.toml
 step grade_engine_signoff signoff run signoff/fae_engine_1100.toml
 step grade_own_checks make -k grade-check-own

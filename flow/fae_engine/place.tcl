@@ -293,36 +293,6 @@ read_constraints
 # buffers into delay cells (733 ps of slew at SS after routing).
 set_dont_touch [get_cells {scan_en_tree* pass_drive_* pass_repeat_*}]
 set_dont_touch [get_nets scan_en_tree*]
-# With KEEP_ENABLE_TREE set, the buffers that the repair above put into the enable's tree
-# keep their cells too, and so do their nets. At the 1,100 MHz grade, later repair turned
-# three of them into delay cells, whose slew reached 461 ps at SS after routing.
-if {[flow_setting KEEP_ENABLE_TREE 0]} {
-  set tree_cells {}
-  set tree_nets {}
-  set nets [list [$block findNet scan_en]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL"} {
-        lappend tree_cells [$inst getName]
-        lappend tree_nets [$out getName]
-        lappend nets $out
-      }
-    }
-  }
-  set_dont_touch [get_cells $tree_cells]
-  set_dont_touch [get_nets $tree_nets]
-  puts "place: [llength $tree_cells] buffers of the enable's tree keep their cells"
-}
 detailed_placement
 check_placement -verbose
 

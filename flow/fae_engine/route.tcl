@@ -36,6 +36,118 @@ repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# GRADE EDITS
+# Two edits that a grade may set, made after the repair so that everything before them is
+# as in release 1.3, where both are off.
+set block [ord::get_db_block]
+set edited 0
+# With ENABLE_TREE_BUFFERS set, a delay cell that repair put into the scan enable's tree
+# becomes a buffer again. The enable is constant in both modes, so repair sees no timing
+# on it: at the 1,100 MHz grade it had made delay cells of three buffers that placement's
+# repair had put between the tree's levels, and their slew reached 461 ps at SS.
+set enable_buffer [flow_setting ENABLE_TREE_BUFFERS ""]
+if {$enable_buffer ne ""} {
+  set master [[ord::get_db] findMaster $enable_buffer]
+  set nets [list [$block findNet scan_en]]
+  set swapped 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[string match HB* [[$inst getMaster] getName]]} {
+        $inst swapMaster $master
+        incr swapped
+      }
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  puts "route: $swapped delay cells of the enable's tree made $enable_buffer"
+  incr edited $swapped
+}
+# With LEAF_SPAN set (um), a leaf of a clock tree whose registers lie farther from it than
+# that, in x plus y, hands those registers to a copy of itself placed at their centre. At
+# the 1,100 MHz grade a leaf in the spine, with no room nearer, clocked five merge
+# registers that placement had put in the west channel, 86 um away, at 67.6 ps of slew
+# at TT (limit 60).
+set leaf_span [flow_setting LEAF_SPAN 0]
+if {$leaf_span > 0} {
+  set limit [expr {$leaf_span * [$block getDbUnitsPerMicron]}]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    # Leaves only: every sink a register or a clock gate
+    set sinks {}
+    set leaf_net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || (![$master isSequential] && ![string match ICG* [$master getName]])} {
+        set leaf_net 0
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {!$leaf_net} {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set far {}
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y) > $limit} {
+        lappend far $iterm
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set far_net [odb::dbNet_create $block [$net getName]_far]
+    $far_net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_far]
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $copy setLocation [expr {round($x / double([llength $far]))}] [expr {round($y / double([llength $far]))}]
+    $copy setPlacementStatus PLACED
+    puts "route: [$leaf getName] hands [llength $far] far sinks to [$copy getName]"
+    incr split
+  }
+  puts "route: $split clock leaves split for sinks over $leaf_span um away"
+  incr edited $split
+}
+if {$edited} {
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
