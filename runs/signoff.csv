@@ -14,6 +14,21 @@ fae_engine,setup_slack_ns,0.007585
 fae_engine,synth_cells,20866
 fae_engine,timed_endpoints,35328
 fae_engine,wire_length_um,745937
+fae_engine_1100,bench_pass_cycles,2
+fae_engine_1100,bench_updates_per_cycle,2
+fae_engine_1100,cell_area_um2,5715.1
+fae_engine_1100,core_area_um2,75947.5
+fae_engine_1100,die_area_um2,78320
+fae_engine_1100,excepted_endpoints,2412
+fae_engine_1100,exceptions,16
+fae_engine_1100,hold_slack_ns,0.005009
+fae_engine_1100,max_delays_ns,13.409
+fae_engine_1100,period_ns,0.909
+fae_engine_1100,power_mw,348.717
+fae_engine_1100,setup_slack_ns,0.011991
+fae_engine_1100,synth_cells,20740
+fae_engine_1100,timed_endpoints,35328
+fae_engine_1100,wire_length_um,702854
 fae_engine_eco,bench_pass_cycles,2
 fae_engine_eco,bench_updates_per_cycle,2
 fae_engine_eco,cell_area_um2,5790.56
