@@ -43,7 +43,9 @@ as well, so its pins face east into a 3.75 um pin strip of its own beside the po
 Positions are lower-left corners in the slice's R0 frame. The table was printed by
 ``python3 flow/common/macro_table.py 5_route.def`` from the routed slice of run R15
 (187 x 81 um). Release 1.4's ECO moves no start cell, and its frozen check holds every
-macro in place. In ``u_slice1`` to ``u_slice3`` the slice's own orientation on the die
+macro in place. Release 1.5, the 1,100 MHz grade, is a new layout on release 1.3's
+floorplan, and the same script prints the same table from its routed slice (R35). The
+bank map is the same in all three releases. In ``u_slice1`` to ``u_slice3`` the slice's own orientation on the die
 (MX, MY, R180) applies on top.
 
 ===========================  ===================  ===========  ===============

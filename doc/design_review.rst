@@ -12,7 +12,8 @@ a layout. Cases 22 and 23 come from the first placements. Cases 24 to 27 come fr
 plan's revision after the first full pass through layout and sign-off. Cases 28 to 32
 come from the review of the plan for the dormancy walk of release 1.4, and cases 33 to
 35 from a review of that plan with its RTL change, in which case 33 was also found by
-the slice testbench.
+the slice testbench. Cases 36 to 39 come from the review of the plan for the 1,100 MHz
+grade (Design plan, Faster speed grade).
 A case counts as covered once the test or run named beside it passes, and the run table
 in ``runs/`` records that.
 
@@ -336,3 +337,42 @@ claim, a cost or a risk that a later step would have found.
        alters the slice's output. The Interface specification states the limit as ended
        epochs waiting for export.
      - Not covered: a stated limit
+   * - 36
+     - At 909 ps a slice port budget of 450 ps outside leaves the slice 429 ps, so its
+       ``rst_core_n`` input (494.8 ps used at 1.0 GHz) misses by about 66 ps and
+       ``epoch_value[0]`` (about 437 ps) by about 8 ps, while the same paths read flat
+       have hundreds of picoseconds to spare.
+     - Serious
+     - The grade splits the slice boundary at 360 ps outside in both directions, in the
+       slice's constraints and configuration and in the top's synthesis view of the
+       slice.
+     - Grade sign-off runs of ``fae_slice_1100`` (R35, slice inputs +22.3 ps after the
+       tree in R34) and the flat timing check on the grade's databases (R35)
+   * - 37
+     - ``exp_ready`` enables the clock gate of ``exp_data``, whose clock leads its
+       registers by about 200 ps, which leaves the enable about 129 ps at 909 ps. A path
+       of that form missed by 0.5 ps at 1.0 GHz.
+     - Serious
+     - The first placement reports that enable's slack; cloning the gate comes first,
+       then an output stage of two registers used in turn, with every cycle count kept.
+     - Run R34 (+185.6 ps placed, +4.8 ps after the tree) and the grade's sign-off run of
+       ``fae_engine_1100``, where it is the top's worst path (R35); no RTL change was
+       needed
+   * - 38
+     - The read and merge cycle estimates did not hold: synthesis left releases 1.3 and
+       1.4 110 and 130 ps short at 1.0 GHz, so at 909 ps it would start about 200 ps
+       short, and the merge loop cannot take a second cycle.
+     - Minor
+     - The first synthesis and placement are the decision point, with the merge loop's,
+       the scanner's and the export gate's slack reported, and an in-cycle change of the
+       merge sum named should Vt and sizing not close it.
+     - Run R34: synthesis 120 ps short, the merge sum +65.5 ps placed and +31.2 ps after
+       the tree, the scanner +37.1 ps
+   * - 39
+     - ``set_max_delay 1000`` on ``rst_core_n`` is one period at 1.0 GHz; at 909 ps it
+       would no longer back the Interface specification's edge count for a reset.
+     - Minor
+     - Every bound written as one ``clk_core`` period follows the grade's period, the
+       crossings and ``rst_core_n`` included; ``rst_fab_n`` keeps 2,500 ps.
+     - The grade's sign-off ``sdc`` and ``exceptions`` checks and the engine bench's
+       reset runs at 909 ps (``min_resets``, ``core_reset_phase``) in R35

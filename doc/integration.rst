@@ -18,6 +18,14 @@ are abandoned, and at most 2^27 - ``BINS`` ended epochs may wait for export. Rel
 is not signed off: its ECO's size goals and the top's control mutants stay open (Open
 items at hand-off).
 
+Release 1.5 is a faster grade of the same engine, for chips whose ingress pipelines run
+``clk_core`` at 1,100 MHz (Design plan, Faster speed grade). It has release 1.4's
+function, ports and cycle behaviour, laid out afresh with release 1.3's outline, macro
+places, pins, channels and grid, so floorplan, pins, supply and routing below hold for
+it too. Its databases are its own (``build/g1100``, section 1,100 MHz grade below), and a
+chip takes either the 1.0 GHz engine of release 1.3 or 1.4 or the 1,100 MHz engine of
+release 1.5, never a mix of their slices and tops.
+
 Figures that pass through an SRAM or a register file are estimates, because the kit's
 views of these macros have a typical corner only and are used at every corner with a
 10% derate. The figures below come from the layouts of release 1.3 (commit a74445c),
@@ -230,6 +238,73 @@ them. The north edge holds 151 pins and the south edge 476, all over the spine.
 
 The lane ready outputs get the lane's 400 ps, because the flow lookup that takes them
 adjoins the north edge. The scan budgets are 30% of their clock's period.
+
+1,100 MHz grade
+---------------
+
+Release 1.5 is the engine for ``clk_core`` at 1,100 MHz. It has release 1.4's ports,
+function and cycle counts, and release 1.3's outline, pins, macro places, channels and
+supply grid, so every section above holds for it but for what follows. Its databases
+and views come from ``build/g1100``, and ``make grade-handoff`` writes its views into
+``build/g1100/handoff/fae_slice/`` and ``build/g1100/handoff/fae_engine/`` in the form
+of the next section. Which database serves which chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``
+     - Release
+     - Slice
+     - Top
+     - Sign-off configurations
+   * - 1.0 GHz, without the dormancy walk
+     - 1.3
+     - ``build/fae_slice/pnr``
+     - ``build/fae_engine/pnr``
+     - ``fae_slice``, ``fae_engine``: SIGNOFF PASS
+   * - 1.0 GHz, with the walk
+     - 1.4
+     - ``build/eco/fae_slice/pnr`` (ECO of 1.3's slice)
+     - 1.3's, merged with the ECO's slice
+     - ``fae_slice_eco``, ``fae_engine_eco``: OPEN on the ECO's size goals
+   * - 1,100 MHz, with the walk
+     - 1.5
+     - ``build/g1100/fae_slice/pnr``
+     - ``build/g1100/fae_engine/pnr``
+     - ``fae_slice_1100``, ``fae_engine_1100``: SIGNOFF PASS (R35)
+
+A grade's slice and top go together. The 1,100 MHz slice is a new layout, whose
+netlist, GDS and timing views differ from the 1.0 GHz slice's, though its abstract has
+the same pins.
+
+What the grade changes for the chip:
+
+- ``clk_core`` has a period of 909 ps in the functional mode, with the same uncertainty
+  of 30 ps for setup and 8 ps for hold. ``clk_fab`` stays at 2.5 ns and both clocks at
+  10 ns in the shift mode. The sign-off run of R35 reads the mean arrival at the
+  registers at SS as 503 ps for ``clk_core`` and 199 ps for ``clk_fab``.
+- The port delays outside the engine are the requirements' own, unscaled: 400 ps at the
+  lanes, ``epoch_tick`` and lane ready, 450 ps at the pass-through, 550 ps at the export
+  port and 1.0 ns at the AHB ports. The engine's own share at each port is 91 ps
+  smaller than at 1.0 GHz. The scan budgets of chains 0 to 62 and of ``scan_en`` and
+  ``scan_mode`` on ``clk_core`` are 272.7 ps, 30% of the period.
+- The assertion of ``rst_core_n`` and both crossing bounds between the clocks are one
+  ``clk_core`` period, 909 ps. ``rst_fab_n`` keeps 2.5 ns. The minimum reset lengths
+  are the same counts of edges, so 8 ``clk_core`` cycles are 7.3 ns.
+- Inside the engine the slice boundary is split at 360 ps outside the slice in both
+  directions, in place of 450 ps, which leaves the slice 519 ps and the top about
+  225 ps. The slice's timing views hold that split; a chip that reads the slice's views
+  must read the grade's own.
+- Power scales with the clock. The macros' figures for static IR drop are 1.1 times
+  the requirements' (3.85 mW for each ``fakeram_256x64``, 2.2 mW for each
+  ``fakeram7_256x32``, 2.75 mW for each ``fakeregfile_64x64``), and the worst drop is
+  VSS at 0.18% in a slice and 2.01% at the top, 2.2% together against 2.5%. The
+  workload's power is 348.7 mW at the top and 64.9 mW in a slice, against 318.8 and
+  59.2 mW in release 1.4.
+- The grade's thinnest margins are the top's worst setup slack, 12.0 ps at SS into the
+  export macro's write data (an estimate, since the path ends at an SRAM), the port
+  clock arrival, 39.9 ps against 45.5 ps at the pass-through's first stage, and the
+  top's worst hold slack, 5.0 ps at FF.
 
 Pass-through
 ------------
@@ -532,7 +607,8 @@ Open items at hand-off
 ----------------------
 
 Release 1.3 has no open item in sign-off. Both levels end their whole sign-off runs in
-SIGNOFF PASS (R26, and again in R30 and R32).
+SIGNOFF PASS (R26, and again in R30 and R32). Release 1.5, the 1,100 MHz grade, has none
+either: both its levels end SIGNOFF PASS (R35).
 
 Release 1.4 ends SIGNOFF OPEN on both levels (R30, and R32 at commit f6050b5), with three rows in
 ``signoff/pending``: the ECO's three size goals (742 cells added against 600, 249

@@ -349,7 +349,31 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R26
+   * - R34 1,100 MHz grade: synthesis, placement and the tree
+     - d0c8f7a
+     - both
+     - synthesis, placement and the clock tree, with every class of paths closing; no RTL
+       change
+     - synthesis slice -120.2, top -50.6; placed slice +65.5; after the tree slice +19.2,
+       top +1.3
+     - 0
+     - after the tree slice +15.2, top +10.1
+     - 0
+     -
+     - placed 7,976 (slice, 53.7% starting), 69,698 (top)
+   * - R35 1,100 MHz grade: routing and sign-off
+     - 1068c73 (layouts), 67a5db7 (recorded)
+     - both
+     - SIGNOFF PASS on ``fae_slice_1100`` and ``fae_engine_1100`` after four top attempts;
+       every own check passes
+     - slice +26.6, top +12.0, flat +12.0
+     - 0
+     - slice +12.4, top +5.0, flat +5.0
+     - 0
+     - 0 (deck)
+     - cells 2,182.7 (slice), 5,715.1 (top)
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by
-``make pictures-eco``.
+``make pictures-eco``, and those of the 1,100 MHz grade (``slice_1100_layout.png``,
+``engine_1100_layout.png``) by ``make grade-pictures``.

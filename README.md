@@ -38,30 +38,44 @@ added to the routed slice. One limit remains and is stated in the Interface
 specification: while 2^27 - `BINS` or more ended epochs wait for export, their records
 are undefined.
 
+**Release 1.5** is a faster grade of the engine, for chips whose ingress pipelines run
+`clk_core` at 1,100 MHz (Design plan, Faster speed grade). It is release 1.4's function,
+dormancy walk included, laid out afresh at a 909 ps period with release 1.3's outlines,
+macro and pin places, channels and grid, and its own configurations and limits
+(`signoff/fae_slice_1100.toml`, `signoff/fae_engine_1100.toml`). The port delays outside
+the engine are the requirements' own, and the slice's boundary is split at 360 ps outside.
+Every class of paths closed with placement, sizing and Vt, so the grade has no RTL change
+of its own (R34). In R35 both grade levels end SIGNOFF PASS and every own check passes on
+their databases; run R36, a `make signoff` from a clean checkout that builds releases 1.3,
+1.4 and 1.5, gives its verdicts and time below, and R37 its release runs and hand-off views.
+
+![Engine at 1,100 MHz: the same floorplan, laid out afresh](runs/engine_1100_layout.png)
+
 ## Targets and results
 
 Release 1.3 is signed off (R26, commit a74445c) and is what R30 and R32 rebuild. Release
 1.4 is its ECO, measured in R32 from commit f6050b5 with the same figures as in R30 (commit
 01f9ebf), since its databases are the same byte for byte.
 
-| Target | Specification | Release 1.3 (R26) | Release 1.4 (R32) |
-|---|---|---|---|
-| Sustained updates per cycle | at least 2.0 | 2.000 | 2.000 (`fae_engine_tb +test=workload`) |
-| Pass-through latency | exactly 2 cycles | 2 | 2 (every engine bench run) |
-| Slice port to record write | at most 6 cycles | 6 | 6 (`fae_slice_tb`, `bench_port_to_write_cycles`) |
-| Setup at SS with OCV | no negative slack | slice +20.8 ps, top +7.6 ps, flat between registers +20.8 ps | slice +25.0 ps, top +7.6 ps, flat +25.0 ps |
-| Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.3 ps, flat +9.1 ps | slice +9.1 ps, top +9.3 ps, flat +9.1 ps |
-| Static IR drop | 2.5% per rail, both levels added (0.3% slice, 2.2% top) | VDD 0.14% + 1.50%, VSS 0.14% + 1.77% | VDD 0.14% + 1.56%, VSS 0.14% + 1.84% |
-| Slew at SS | at most 320 ps | slice 213.2 ps, top 314.7 ps | slice 211.7 ps, top 314.7 ps |
-| Clock arrival at port registers | within 50 ps of the mean | slice 13.7 ps (SS), top 29.1 ps (TT) | slice 14.6 ps (SS), top 29.1 ps (TT) |
-| SLVT share of cells | at most 28% at each level | slice 5.4%, top 2.6% | slice 6.7%, top 2.6% |
-| Starting utilization of a slice | 53% | 53.3% (R13, commit e8ec721) | unchanged, the ECO starts from the routed slice |
-| Outline | slice at most 15,500 um2, die at most 80,000 um2, channels at most 12 um | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47), channels 11.976 um | unchanged (frozen outline and pins) |
-| Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 35,432 after layout (R15, R20) | 10,565 per slice at synthesis; 13,625 placed in a slice after the ECO, the top unchanged |
-| Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | 44, none moved |
-| Withdrawn master | in no sign-off database | in none of 36 inputs, nor in the hand-off views (R27) | in none of 36 inputs, nor in the hand-off views (R33) |
-| Mutants caught, all and control | at least 26 of 30 and 14 of 20 at each level | slice 27 and 18, top 28 and 16 (R32) | slice 26 and 20, top 27 and 15 |
-| Dormant records cleared | within 2^21 epoch ends | not met: an old bin returns after 2^27 ends (R28) | 1,058,931 ends in the starvation run (`bench_clear_bound_ends`); long runs pass (R28) |
+| Target | Specification | Release 1.3 (R26) | Release 1.4 (R32) | Release 1.5, 1,100 MHz (R35) |
+|---|---|---|---|---|
+| Sustained updates per cycle | at least 2.0 | 2.000 | 2.000 (`fae_engine_tb +test=workload`) | 2.000, bench at 909 ps |
+| Pass-through latency | exactly 2 cycles | 2 | 2 (every engine bench run) | 2 |
+| Slice port to record write | at most 6 cycles | 6 | 6 (`fae_slice_tb`, `bench_port_to_write_cycles`) | 6 |
+| Setup at SS with OCV | no negative slack | slice +20.8 ps, top +7.6 ps, flat between registers +20.8 ps | slice +25.0 ps, top +7.6 ps, flat +25.0 ps | slice +26.6 ps, top +12.0 ps, flat +12.0 ps |
+| Hold at SS and FF | no negative slack | slice +9.1 ps, top +9.3 ps, flat +9.1 ps | slice +9.1 ps, top +9.3 ps, flat +9.1 ps | slice +12.4 ps, top +5.0 ps, flat +5.0 ps |
+| Static IR drop | 2.5% per rail, both levels added (0.3% slice, 2.2% top) | VDD 0.14% + 1.50%, VSS 0.14% + 1.77% | VDD 0.14% + 1.56%, VSS 0.14% + 1.84% | VDD 0.16% + 1.71%, VSS 0.18% + 2.01% (macro power scaled by 1.1) |
+| Slew at SS | at most 320 ps | slice 213.2 ps, top 314.7 ps | slice 211.7 ps, top 314.7 ps | slice 223.8 ps, top 292.2 ps |
+| Clock arrival at port registers | within 50 ps of the mean | slice 13.7 ps (SS), top 29.1 ps (TT) | slice 14.6 ps (SS), top 29.1 ps (TT) | slice 12.8 ps, top 39.9 ps, both at SS, against 45.5 ps at 909 ps |
+| SLVT share of cells | at most 28% at each level | slice 5.4%, top 2.6% | slice 6.7%, top 2.6% | slice 5.2%, top 5.2% |
+| Starting utilization of a slice | 53% | 53.3% (R13, commit e8ec721) | unchanged, the ECO starts from the routed slice | 53.7% (R34) |
+| Outline | slice at most 15,500 um2, die at most 80,000 um2, channels at most 12 um | 187 x 81 um (15,147 um2), 440 x 178 um (78,320 um2, aspect 2.47), channels 11.976 um | unchanged (frozen outline and pins) | unchanged, laid out afresh in the same outlines |
+| Cells | 22,000 per slice, 13,000 at the top (estimates) | 10,240 per slice and 20,866 at the top at synthesis; 13,887 and 35,432 after layout (R15, R20) | 10,565 per slice at synthesis; 13,625 placed in a slice after the ECO, the top unchanged | 10,450 per slice and 20,740 at the top at synthesis; 13,488 and 32,895 placed |
+| Macros | 44 | 44 (8 + 1 in each slice, 8 at the top) | 44, none moved | 44, in release 1.3's places |
+| Withdrawn master | in no sign-off database | in none of 36 inputs, nor in the hand-off views (R27) | in none of 36 inputs, nor in the hand-off views (R33) | in none of 36 inputs (R35), nor in the hand-off views (R37) |
+| Mutants caught, all and control | at least 26 of 30 and 14 of 20 at each level | slice 27 and 18, top 28 and 16 (R32) | slice 26 and 20, top 27 and 15 | slice 26 and 20, top 27 and 15 |
+| Power on the workload (sign-off, macros at the level's figures) | none set | slice 56.8 mW, top 309.4 mW (R32) | slice 59.2 mW (cells 3.5), top 318.8 mW (cells 24.8) | slice 64.9 mW (cells 3.9), top 348.7 mW (cells 26.0), with the macros' figures scaled by 1.1 |
+| Dormant records cleared | within 2^21 epoch ends | not met: an old bin returns after 2^27 ends (R28) | 1,058,931 ends in the starvation run (`bench_clear_bound_ends`); long runs pass (R28) | 1,058,931 ends (`bench_clear_bound_ends`) |
 
 The ECO's own goals were set before its first sign-off run.
 
@@ -86,12 +100,12 @@ export skid register).
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `rtl/` | The RTL, one module per file, with SRAMs, clock gates and synchronizers behind wrappers |
 | `macros/` | Overwrite models of the three SRAM masters, with the LEF's pins |
 | `model/`, `tb/` | Reference model and the engine and slice testbenches |
 | `eco/` | Release 1.4's patches of the slice RTL and bench, which `make eco` applies to a copy of the sources |
-| `constraints/` | SDC of each level in the `func` and `shift` modes |
+| `constraints/` | SDC of each level in the `func` and `shift` modes, and the `func` mode of the 1,100 MHz grade (`*_1100.func.sdc`) |
 | `flow/` | Platform copy without the withdrawn SRAM, the layout stages of each level and the slice's ECO stage |
 | `tools/` | Everything that names the team's tools, with their versions |
 | `signoff/`, `designs/` | Sign-off configurations with the locked limits, and the open items |
@@ -107,17 +121,25 @@ sign-off command's function checks on both levels (lock, design, bench, coverage
 mutants), and on release 1.4's patched sources those of the slice and the top's lock,
 design and bench, synthesizes and places the slice, proves the placed netlist equal to the RTL,
 holds the placement to the floorplan and scan targets, runs the sign-off command's
-early constraint checks on both levels and runs every own check on its bad input.
+early constraint checks on both levels, runs the 1,100 MHz grade's lock, design and bench
+checks at 909 ps and its early checks on the grade's placed slice and synthesized top,
+and runs every own check on its bad input.
 
 `make signoff` rebuilds every level of release 1.3 from a clean checkout to GDS, runs
 the sign-off command on the slice and then on the engine and runs the own checks
 (`make check-own`). It then runs release 1.4's ECO (`make eco eco-engine`), the
 sign-off command on the ECO's slice and top (`signoff/fae_slice_eco.toml`,
 `signoff/fae_engine_eco.toml`) and the own checks on the ECO's databases (`make
-check-own-eco`); run R32 gives its last result from a clean clone.
+check-own-eco`). The 1,100 MHz grade's layouts run beside release 1.3's, and its
+sign-off runs (`signoff/fae_slice_1100.toml`, `signoff/fae_engine_1100.toml`) and own
+checks (`make grade-check-own`) come last; run R36 gives its result and time from a
+clean clone. Every target of release 1.3 runs for the grade as `grade-TARGET` (such as
+`make grade-final-engine` or `make grade-path-classes`), in `build/g1100`, with the
+grade's constraints and settings.
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each level of
-release 1.3 under `build/handoff/`, and `make handoff-eco` those of release 1.4 under
-`build/handoff/eco/`. `make sim-slice-long LONG_ARGS=... LONG_RTL=DIR` runs the long
+release 1.3 under `build/handoff/`, `make handoff-eco` those of release 1.4 under
+`build/handoff/eco/`, and `make grade-handoff` those of release 1.5 under
+`build/g1100/handoff/`. `make sim-slice-long LONG_ARGS=... LONG_RTL=DIR` runs the long
 slice bench of R28 outside CI. `make` alone synthesizes both levels and proves them
 equal to the RTL.
 
