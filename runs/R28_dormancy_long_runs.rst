@@ -47,11 +47,11 @@ runs simulated only in comments. Times are wall-clock, one thread a run.
    * - Credits withheld for 2^26 + 2^20 ends, then returned
      - ``+pattern=3``
      - FAIL, 4 ends of scan after the stall, then 2^27 missing without a flag, 225 s
-     - not repeated on the final patch (PASS, 757 s, on the first one)
+     - PASS on the final patch, 136,418,389 cycles, 968 s (R35); PASS, 757 s, on the first one
    * - Round-robin updates with 2 ends on each, so the ends of scan keep pace
      - ``+pattern=2 +close=2``
      - FAIL, the same old bins as pattern 1, 1,087 s
-     - not repeated on the final patch (PASS, 1,125 s, on the first one)
+     - PASS on the final patch, 134,295,995 cycles, 1,420 s (R35); PASS, 1,125 s, on the first one
 
 Release 1.3 shows the old bin of epoch L at k = 0 in epoch L + 2^27, and the first update
 of that epoch adds to it, so the mixed bin shows at k = 1 to 3 and in the export.
@@ -93,8 +93,8 @@ record against the oldest unwritten epoch when the visit was asked for (Design r
 case 33). A throwaway bench with a probe inside the slice showed it clearing a record
 that an update had just written, and losing that bin. The long runs cannot show it,
 since they never read the round-robin records. ``fae_slice_tb +test=walk_hazard`` now
-covers it. The runs in the table's last column were repeated on the final patch, except
-patterns 3 and ``+close=2``, whose results on the first patch are given.
+covers it. The runs in the table's last column were repeated on the final patch, patterns
+3 and ``+close=2`` in R35.
 
 A stall of 2^27 - ``BINS`` epoch ends or more is beyond the epoch number. A run with 16
 more ends than ``+pattern=1 +stall=1`` (``+ends=134217744``) lost 2^27 ends of scan
