@@ -489,6 +489,10 @@ gives the commit of the checkout that wrote it and the sum of every file. The vi
 release 1.3 were written at commit a74445c (R27), from the routed databases of R26. ``make handoff-eco`` writes release 1.4's views in the same form into
 ``build/handoff/eco/fae_slice/`` and ``build/handoff/eco/fae_engine/``, from the ECO's
 slice database and the engine's release 1.3 database with the ECO's slice views (R31).
+``make grade-handoff`` writes release 1.5's views in the same form into
+``build/g1100/handoff/fae_slice/`` and ``build/g1100/handoff/fae_engine/``, with the
+grade's functional constraints (``LEVEL_1100.func.sdc``) and timing views at 909 ps
+(R37, commit 67a5db7).
 Before the manifest is written, the withdrawn-master check reads each level's LEF,
 netlists and GDS.
 

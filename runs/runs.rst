@@ -372,6 +372,28 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - cells 2,182.7 (slice), 5,715.1 (top)
+   * - R36 ``make signoff`` from a clean checkout: releases 1.3, 1.4 and 1.5
+     - 67a5db7
+     - both
+     - 14 of 14 steps in 7,583 s; SIGNOFF PASS on 1.3 and 1.5 at both levels, 1.4 as in R32,
+       every own check passes; DEFs of 1.3, 1.4 and 1.5 byte for byte R32's and R35's
+     - 1.3: +20.8, +7.6; 1.5: +26.6, +12.0
+     - 0
+     - 1.3: +9.1, +9.3; 1.5: +12.4, +5.0
+     - 0
+     - 0 (deck)
+     - as R26 and R35
+   * - R37 release 1.5, ``--release`` and ``make grade-handoff``
+     - 67a5db7
+     - both
+     - release bars pass on both grade levels (SIGNOFF PASS, 449 s and 1,031 s); hand-off
+       views built in 250 s
+     - +26.6, +12.0
+     - 0
+     - +12.4, +5.0
+     - 0
+     - 0 (deck)
+     - as R35
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by

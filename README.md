@@ -6,7 +6,7 @@ hardened slices, which keep byte, packet, latency and queue-depth bins for 256 f
 each in SRAM. When an epoch ends, the slices scan their completed bins and the top
 merges them in epoch order, appends each flow's key and queues 256-bit export records.
 A 544-bit parser bus passes through in exactly two cycles. The block is closed in ASAP7
-at 1.0 GHz on a memory release without `fakeram_256x128`, which the design replaces by
+at 1.0 GHz, and as a faster grade (release 1.5) at 1,100 MHz, on a memory release without `fakeram_256x128`, which the design replaces by
 two `fakeram_256x64` macros for each bin.
 
 ![Engine floorplan: four slices, the spine with its key and export macros, the channels with the pass-through's stage and repeater regions](runs/engine_layout.png)
@@ -45,19 +45,25 @@ macro and pin places, channels and grid, and its own configurations and limits
 (`signoff/fae_slice_1100.toml`, `signoff/fae_engine_1100.toml`). The port delays outside
 the engine are the requirements' own, and the slice's boundary is split at 360 ps outside.
 Every class of paths closed with placement, sizing and Vt, so the grade has no RTL change
-of its own (R34). In R35 both grade levels end SIGNOFF PASS and every own check passes on
-their databases; run R36, a `make signoff` from a clean checkout that builds releases 1.3,
-1.4 and 1.5, gives its verdicts and time below, and R37 its release runs and hand-off views.
+of its own (R34). **Release 1.5 is signed off**: in run R36, a `make signoff` from a clean
+checkout of commit 67a5db7 (126 minutes on 15 cores), both grade configurations end
+SIGNOFF PASS with every own check passing on their databases, release 1.3 still ends
+SIGNOFF PASS on both levels with its routed DEFs byte for byte R26's, and release 1.4's
+ECO database is R32's with the same verdicts. In R37 the grade's release runs pass and
+its hand-off views are built (`make grade-handoff`). Its margins are thin at the top:
+setup +12.0 ps, hold +5.0 ps and the port clock arrival 39.9 ps of 45.5 ps (R35, R36).
 
 ![Engine at 1,100 MHz: the same floorplan, laid out afresh](runs/engine_1100_layout.png)
 
 ## Targets and results
 
-Release 1.3 is signed off (R26, commit a74445c) and is what R30 and R32 rebuild. Release
+Release 1.3 is signed off (R26, commit a74445c) and is what R30, R32 and R36 rebuild. Release
 1.4 is its ECO, measured in R32 from commit f6050b5 with the same figures as in R30 (commit
-01f9ebf), since its databases are the same byte for byte.
+01f9ebf), since its databases are the same byte for byte, as they are in R36. Release 1.5
+is the 1,100 MHz grade, measured in R35 (layouts of commit 1068c73) and again in R36 from
+a clean checkout of commit 67a5db7, whose routed DEFs are R35's byte for byte.
 
-| Target | Specification | Release 1.3 (R26) | Release 1.4 (R32) | Release 1.5, 1,100 MHz (R35) |
+| Target | Specification | Release 1.3 (R26) | Release 1.4 (R32) | Release 1.5, 1,100 MHz (R35; R36 at 67a5db7) |
 |---|---|---|---|---|
 | Sustained updates per cycle | at least 2.0 | 2.000 | 2.000 (`fae_engine_tb +test=workload`) | 2.000, bench at 909 ps |
 | Pass-through latency | exactly 2 cycles | 2 | 2 (every engine bench run) | 2 |
