@@ -121,7 +121,7 @@ gds-slice: $(SLICE_PNR)/5_route.gds
 $(SLICE_PNR)/1_floorplan.sha256: $(SLICE_SYNTH)/synth.v FORCE
 	$(call content_sum,$< $(SLICE_FUNC_SDC) flow/common/platform.tcl flow/common/scan_swap.tcl flow/fae_slice/floorplan.tcl,$(THREADS))
 $(SLICE_PNR)/2_place.sha256: $(SLICE_PNR)/1_floorplan.sha256 FORCE
-	$(call content_sum,$< flow/common/scan_stitch.tcl flow/common/gate_checks.tcl flow/fae_slice/place.tcl $(LAYOUT_STEPS),)
+	$(call content_sum,$< flow/common/scan_stitch.tcl flow/common/gate_checks.tcl flow/common/macro_gates.tcl flow/fae_slice/place.tcl $(LAYOUT_STEPS),)
 $(SLICE_PNR)/3_cts.sha256: $(SLICE_PNR)/2_place.sha256 FORCE
 	$(call content_sum,$< flow/fae_slice/cts.tcl $(LAYOUT_STEPS),)
 $(SLICE_PNR)/5_route.sha256: $(SLICE_PNR)/3_cts.sha256 FORCE
@@ -173,7 +173,7 @@ gds-engine: $(ENGINE_PNR)/final.gds
 $(ENGINE_PNR)/1_floorplan.sha256: $(ENGINE_SYNTH)/synth.v $(SLICE_VIEWS) FORCE
 	$(call content_sum,$< $(SLICE_VIEWS) $(ENGINE_FUNC_SDC) constraints/fae_engine.shift.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS_fae_engine))
 $(ENGINE_PNR)/2_place.sha256: $(ENGINE_PNR)/1_floorplan.sha256 FORCE
-	$(call content_sum,$< flow/common/gate_checks.tcl flow/common/fanout_tree.tcl flow/fae_engine/place.tcl,)
+	$(call content_sum,$< flow/common/gate_checks.tcl flow/common/fanout_tree.tcl flow/common/macro_gates.tcl flow/fae_engine/place.tcl,)
 $(ENGINE_PNR)/3_cts.sha256: $(ENGINE_PNR)/2_place.sha256 FORCE
 	$(call content_sum,$< flow/fae_engine/cts.tcl,)
 $(ENGINE_PNR)/4_route.sha256: $(ENGINE_PNR)/3_cts.sha256 FORCE
@@ -466,12 +466,14 @@ handoff-engine: $(ENGINE_PNR)/final.gds $(ENGINE_PNR)/final.odb $(ENGINE_LIBS)
 PICTURE_RUN := QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=900
 PICTURE_TOOL := openroad -no_init -no_splash -exit -gui flow/common/picture.tcl
 
-# A grade's pictures carry its tag: runs/slice_1100_layout.png for the 1,100 MHz grade.
+# A grade's or release's pictures carry its tag: runs/slice_1100_layout.png for the
+# 1,100 MHz grade.
+PICTURE_TAG = $(SDC_TAG)
 .PHONY: pictures
-pictures: runs/slice$(SDC_TAG)_layout.png runs/engine$(SDC_TAG)_layout.png
-runs/slice$(SDC_TAG)_layout.png: $(SLICE_PNR)/5_route.def flow/common/picture.tcl
+pictures: runs/slice$(PICTURE_TAG)_layout.png runs/engine$(PICTURE_TAG)_layout.png
+runs/slice$(PICTURE_TAG)_layout.png: $(SLICE_PNR)/5_route.def flow/common/picture.tcl
 	$(PICTURE_RUN) DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE_TOOL) > $(BUILD)/picture_slice.log 2>&1
-runs/engine$(SDC_TAG)_layout.png: $(ENGINE_PNR)/final.def $(SLICE_PNR)/fae_slice.lef flow/common/picture.tcl
+runs/engine$(PICTURE_TAG)_layout.png: $(ENGINE_PNR)/final.def $(SLICE_PNR)/fae_slice.lef flow/common/picture.tcl
 	$(PICTURE_RUN) DEF_FILE=$< IMAGE_FILE=$@ EXTRA_LEFS=$(SLICE_PNR)/fae_slice.lef $(PICTURE_TOOL) \
 	    > $(BUILD)/picture_engine.log 2>&1
 
@@ -698,6 +700,35 @@ GRADE_SETTINGS = BUILD=$(GRADE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) RTL_DIR=$(ECO
     ENGINE_ROUTE_SETTINGS="ENABLE_TREE_BUFFERS=BUFx12f_ASAP7_75t_R LEAF_SPAN=50"
 grade-%: $(ECO_TREE)/applied $(PLATFORM_DIR).done
 	+$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
+
+# POWER RECOVERY AT 1.0 GHZ (RELEASE 1.6)
+# Release 1.4's function with the patches under lp/ applied after the ECO's, laid out
+# afresh at 1.0 GHz with release 1.3's constraints, floorplan and slice boundary. Every
+# release 1.3 target above runs for it as lp-TARGET, in build/lp. An operation enables
+# only the macros that it uses, and every macro clock pin is gated by its enable.
+LP := $(BUILD_REAL)/lp
+LP_TREE := $(LP)/tree
+LP_PATCHES := $(sort $(wildcard lp/*.patch))
+LP_BUILD := $(BUILD)/lp
+LP_SETTINGS = BUILD=$(LP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) RTL_DIR=$(LP_TREE)/rtl \
+    OWN_SLICE_RUN=$(SIGNOFF_DIR)/fae_slice_lp OWN_ENGINE_RUN=$(SIGNOFF_DIR)/fae_engine_lp PICTURE_TAG=_lp
+
+.PHONY: lp-tree
+lp-tree: $(LP_TREE)/applied
+
+$(LP)/tree.sha256: FORCE
+	$(call content_sum,$(ECO_PATCHES) $(LP_PATCHES) $$(find $(ECO_FOLDERS) -type f | sort),$(ECO_FOLDERS))
+
+$(LP_TREE)/applied: $(LP)/tree.sha256
+	rm -rf $(LP_TREE)
+	@mkdir -p $(LP_TREE)
+	cp -r $(ECO_FOLDERS) $(LP_TREE)/
+	@for patch in $(ECO_PATCHES) $(LP_PATCHES); do echo "patch $$patch"; \
+	    patch -d $(LP_TREE) -p1 --no-backup-if-mismatch -s -i $(CURDIR)/$$patch || exit 1; done
+	@touch $@
+
+lp-%: $(LP_TREE)/applied $(PLATFORM_DIR).done
+	+$(MAKE) --no-print-directory $* $(LP_SETTINGS)
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 .PHONY: ci signoff

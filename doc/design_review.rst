@@ -13,7 +13,8 @@ plan's revision after the first full pass through layout and sign-off. Cases 28 
 come from the review of the plan for the dormancy walk of release 1.4, and cases 33 to
 35 from a review of that plan with its RTL change, in which case 33 was also found by
 the slice testbench. Cases 36 to 39 come from the review of the plan for the 1,100 MHz
-grade (Design plan, Faster speed grade).
+grade (Design plan, Faster speed grade), and cases 40 to 43 from the review of the plan
+for power recovery at 1.0 GHz (Design plan, Power recovery after release 1.5).
 A case counts as covered once the test or run named beside it passes, and the run table
 in ``runs/`` records that.
 
@@ -356,8 +357,8 @@ claim, a cost or a risk that a later step would have found.
      - The first placement reports that enable's slack; cloning the gate comes first,
        then an output stage of two registers used in turn, with every cycle count kept.
      - Run R34 (+185.6 ps placed, +4.8 ps after the tree) and the grade's sign-off run of
-       ``fae_engine_1100``, where it is the top's worst path (R35); no RTL change was
-       needed
+       ``fae_engine_1100`` (R35), where it passes; the top's worst path there is +12.0 ps
+       into the export macro's write data. No RTL change was needed
    * - 38
      - The read and merge cycle estimates did not hold: synthesis left releases 1.3 and
        1.4 110 and 130 ps short at 1.0 GHz, so at 909 ps it would start about 200 ps
@@ -376,3 +377,42 @@ claim, a cost or a risk that a later step would have found.
        crossings and ``rst_core_n`` included; ``rst_fab_n`` keeps 2,500 ps.
      - The grade's sign-off ``sdc`` and ``exceptions`` checks and the engine bench's
        reset runs at 909 ps (``min_resets``, ``core_reset_phase``) in R35
+   * - 40
+     - With only the current pair read, a bin that was not read holds in its result
+       register the last word that its pair read for another record. A record read two
+       cycles after an update of the same record forwards that word, so the response
+       carries the other record's sums.
+     - Serious
+     - Forwarding is per bin: a bin takes the preceding update's result only where that
+       update wrote it (``forward`` and the bin's write enable, both known in the read
+       cycle and registered with the data), and the macro's data otherwise, which the
+       operation's own pair enable has read.
+     - ``fae_slice_tb +test=mgmt`` and ``+test=random``, which send record reads 0 to 8
+       cycles after updates of the same record. Both pass on release 1.6's sources and
+       both fail with the forwarding left as in release 1.4 (R39)
+   * - 41
+     - The named power run ``+test=stale,scan_full`` is mostly idle in ``stale``, so the
+       gates alone would bring its average under the slice's goal (about 46.8 mW) and the
+       goal would not test the read change.
+     - Serious
+     - The slice's power workload is ``+test=scan_full`` alone, a run of its own in
+       release 1.6's slice design, with ``stale`` moved into the run
+       ``+test=stale,scan_short,mgmt``. Release 1.4's figure is measured again on it.
+     - The slice's sign-off ``power`` figure against its goal, and the baseline in R38
+   * - 42
+     - The epoch macro's estimate left out the dormancy walk, which reads epoch words in
+       free write slots, so at full rate the epoch macro is enabled in about 87.5% of
+       cycles (2.4 mW, not 2.1 mW).
+     - Minor
+     - The plan's table carries 2.4 mW and a slice estimate of about 44.3 mW.
+     - The slice's sign-off ``power`` figure, and the enabled shares in R38 and R39
+   * - 43
+     - A sign-off testbench sees only ports, so it cannot see which macros an operation
+       enables, and the mutants check sets aside a mutant whose only effect is on an idle
+       macro's pins.
+     - Minor
+     - The Interface specification states which macros each operation enables, and the
+       project's own simulation check of macro enables compares every macro's enable and
+       clock-pin edges with that statement on the slice's and the top's runs.
+     - ``make lp-check-enables`` in ``make signoff``, and its self-test on release 1.4's
+       sources, which it fails

@@ -711,3 +711,80 @@ abandoned.
 
 When ``rst_core_n`` is released the slice writes all 256 epoch words, one a cycle, and
 then raises ``ready``. While ``ready`` is low it takes no entry and sends no record.
+
+Memory accesses
+---------------
+
+This section states which memory macros each operation enables. Releases 1.3 to 1.5
+enable every bin macro of a slice in every read slot that issues an operation. From
+release 1.6 an operation enables only the macros that it uses, and the clock pin of
+every macro is gated by that macro's enable, so that a macro's clock pin sees a rising
+edge only in a cycle in which its enable is high. ``scan_en`` opens every gate in
+shift mode, where the macros' enables are not constrained.
+
+Each slice holds one pair of bin macros for each of its ``BINS`` bins (the low and the
+high half of the bin) and one epoch macro. Bin ``b`` of a record is the ring position
+``b``; an update's current bin is the ring position of its epoch.
+
+.. list-table:: Macros enabled in a slice, from release 1.6
+   :header-rows: 1
+
+   * - Operation
+     - Cycle
+     - Bin pairs enabled
+     - Epoch macro
+   * - Update
+     - Read slot in which it issues
+     - Its current bin's pair
+     - Enabled (read)
+   * - Record read
+     - Read slot in which it issues
+     - The pair ``offset`` ring positions behind the ring position of "now", and
+       none for an offset of ``BINS`` or more
+     - Enabled (read)
+   * - Forced visit of the dormancy check
+     - Read slot in which it issues
+     - None
+     - Enabled (read)
+   * - Update, write
+     - Write slot three cycles after its issue
+     - Its current bin's pair, and the pair of every live bin found stale, which is
+       written as zeros without having been read
+     - Enabled when the update changes its epoch word
+   * - Forced visit, write
+     - Write slot three cycles after its issue
+     - None
+     - Enabled when the visit clears the record's live bins
+   * - Scan
+     - Write slot that the scanner takes
+     - The pair of the bin that it scans
+     - Enabled (read)
+   * - Dormancy check read
+     - Write slot left free by the update pipe and the scanner
+     - None
+     - Enabled (read)
+   * - Sweep after reset
+     - Each of the 256 cycles of the sweep
+     - None
+     - Enabled (written with zeros)
+
+In any other cycle no macro of the slice is enabled, and no operation enables a macro
+that the table does not name for it.
+
+.. list-table:: Macros enabled at the top, from release 1.6
+   :header-rows: 1
+
+   * - Macro
+     - Enabled in a cycle in which
+   * - Key macro of slice ``s``
+     - the merge reads a key of slice ``s``, or a key command for slice ``s`` is granted
+   * - Export register file, write port (``wclk``)
+     - a record is written into the export queue
+   * - Export register file, read port (``rclk``)
+     - the queue issues a read, which it decides from registers alone: some record
+       is queued and not both the skid register and the read output are full.
+       ``exp_ready`` reaches no macro's enable or clock gate.
+
+The project's own simulation check of macro enables (``make check-enables``) compares
+every macro's enable and every rising edge at its clock pins with these tables, cycle
+by cycle, on the slice's and the top's testbench runs.

@@ -13,7 +13,17 @@ estimate_parasitics -placement
 
 set slice_inputs {get_pins -of_objects [get_cells {u_slice*}] -filter "direction == input"}
 set slice_outputs {get_pins -of_objects [get_cells {u_slice*}] -filter "direction == output"}
-report_path_classes $result_dir/${stage}_classes.txt [list \
+# Gates in front of the macros' clock pins, where the design has them
+set macro_gate_classes {}
+if {[llength [get_pins -quiet {u_key_table.*u_ram_gate.u_icg/ENA}]]} {
+  set macro_gate_classes {
+    {"key macro gate enables" {} {get_pins {u_key_table.*u_ram_gate.u_icg/ENA}}}
+    {"export write gate enables" {} {get_pins {u_export_queue.*u_write_gate.u_icg/ENA}}}
+    {"export read gate enables" {} {get_pins {u_export_queue.*u_read_gate.u_icg/ENA}}}
+  }
+}
+
+report_path_classes $result_dir/${stage}_classes.txt [concat $macro_gate_classes [list \
   {"exp_ready to skid register" {get_ports exp_ready} {get_cells {u_export_queue.skid*}}} \
   {"exp_ready to output gate enable" {get_ports exp_ready} {get_pins {u_export_queue.u_out_gate.u_icg/ENA}}} \
   {"exp_ready, any" {get_ports exp_ready} {}} \
@@ -26,4 +36,4 @@ report_path_classes $result_dir/${stage}_classes.txt [list \
   [list "into the slices" {} $slice_inputs] \
   [list "out of the slices" $slice_outputs {}] \
   {"any" {} {}} \
-]
+]]

@@ -278,6 +278,7 @@ puts "place: 544 bus bits with one driver and three repeaters each"
 # margin.
 source $flow_dir/../common/fanout_tree.tcl
 build_fanout_tree scan_en {BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 16 40 1.5
+source $flow_dir/../common/macro_gates.tcl
 
 # REPAIR AND LEGALIZATION
 # The scan enable and test mode are constants in both modes' constraints, so repair would

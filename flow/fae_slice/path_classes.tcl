@@ -18,7 +18,16 @@ if {$stage ne "2_place"} {
 }
 estimate_parasitics -placement
 
-report_path_classes $result_dir/${stage}_classes.txt {
+# Gates in front of the macros' clock pins, where the design has them
+set macro_gate_classes {}
+if {[llength [get_pins -quiet {*u_ram_gate.u_icg/ENA}]]} {
+  set macro_gate_classes {
+    {"bin macro gate enables" {} {get_pins {gen_bin*u_ram_gate.u_icg/ENA}}}
+    {"epoch macro gate enable" {} {get_pins {u_epoch.u_ram_gate.u_icg/ENA}}}
+  }
+}
+
+report_path_classes $result_dir/${stage}_classes.txt [concat $macro_gate_classes {
   {"merge sum with forwarding" {} {get_cells {gen_bin*u_merge.result*}}}
   {"merge clear and epoch write" {} {get_cells {gen_bin*u_merge.clear_bin* u_read.merge_epoch_write*}}}
   {"scanner epoch increment" {} {get_cells {u_scanner.scan_epoch*}}}
@@ -26,4 +35,4 @@ report_path_classes $result_dir/${stage}_classes.txt {
   {"slice reset input" {get_ports rst_core_n} {}}
   {"slice outputs" {} {all_outputs}}
   {"any" {} {}}
-}
+}]

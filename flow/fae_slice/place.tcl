@@ -37,6 +37,7 @@ set_dont_touch [get_cells $output_buffers]
 # REPAIR AND LEGALIZATION
 # The stitched chains and scan_en move few cells, so placement goes on from where it is.
 global_placement -timing_driven -incremental -density $density
+source [file join [file dirname [info script]] .. common macro_gates.tcl]
 estimate_parasitics -placement
 repair_design
 detailed_placement
