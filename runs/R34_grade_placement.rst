@@ -90,8 +90,9 @@ Placement: 69,698 um2 with the slices and macros (92% of the core). The stage's 
 report after placement reads -102.3 ps, from ``u_merge.stage_slice[1]`` to the export
 macro's ``wdata_in``, before the tree's repair; after the tree the stage reports +1.3 ps
 setup and +10.1 ps hold. The class table reopens the clocked database and reads the
-input ``exp_ready`` 13 ps worse than the stage did, at -11.8 ps; routing's repair and
-extraction take it to +16.7 ps at sign-off (R35).
+input ``exp_ready`` 13 ps worse than the stage did, at -11.8 ps. In the signed-off
+layout (R35, attempt 4) the top's worst setup path is +12.0 ps, into the export macro's
+write data.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +132,11 @@ extraction take it to +16.7 ps at sign-off (R35).
      - +57.5
 
 The export gate's enable has the gate's lead over its registers once the tree is built:
-+185.6 ps with ideal clocks, +4.8 ps after the tree, and it is the top's worst path at
-sign-off (+16.7 ps, R35). ``exp_ready`` into the skid register reads -11.4 ps in the
-reopened database and +26.3 ps at sign-off.
++185.6 ps with ideal clocks and +4.8 ps after the tree. It was the top's worst path
+(+16.7 ps) in the first sign-off attempt of R35, whose layout was not kept, and it is not
+the worst path in the signed-off layout, where the top's worst setup path is +12.0 ps into
+the export macro's write data. ``exp_ready`` into the skid register reads -11.4 ps in the
+reopened database and +26.3 ps at the first attempt's sign-off.
 
 Decision
 --------

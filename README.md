@@ -106,11 +106,12 @@ export skid register).
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `rtl/` | The RTL, one module per file, with SRAMs, clock gates and synchronizers behind wrappers |
 | `macros/` | Overwrite models of the three SRAM masters, with the LEF's pins |
 | `model/`, `tb/` | Reference model and the engine and slice testbenches |
 | `eco/` | Release 1.4's patches of the slice RTL and bench, which `make eco` applies to a copy of the sources |
+| `lp/` | Release 1.6's patch of the RTL, applied after release 1.4's to a copy of the sources (`make lp-tree`) |
 | `constraints/` | SDC of each level in the `func` and `shift` modes, and the `func` mode of the 1,100 MHz grade (`*_1100.func.sdc`) |
 | `flow/` | Platform copy without the withdrawn SRAM, the layout stages of each level and the slice's ECO stage |
 | `tools/` | Everything that names the team's tools, with their versions |
