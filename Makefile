@@ -730,6 +730,72 @@ $(LP_TREE)/applied: $(LP)/tree.sha256
 lp-%: $(LP_TREE)/applied $(PLATFORM_DIR).done
 	+$(MAKE) --no-print-directory $* $(LP_SETTINGS)
 
+# MACRO ENABLES (RELEASE 1.6)
+# Every macro enable and every rising edge at a macro clock pin, cycle by cycle, against the
+# Interface specification's tables, on the locked benches of release 1.6's tree. Each run
+# writes its share table and the kinds of operation that it saw to ENABLES_DIR, and the runs
+# of a level must together see every kind, or the level cannot run. Under lp-check-enables
+# the trees stay this make's, not build/lp's own.
+ENABLES_LP_TREE ?= $(LP_TREE)
+ENABLES_ECO_TREE ?= $(ECO_TREE)
+export ENABLES_LP_TREE ENABLES_ECO_TREE
+ENABLES_DIR := $(CHECK_DIR)/enables
+ENABLES_JOBS := 4
+ENABLES_SEED := 1
+ENABLES_SLICE_TESTS := scan_full mgmt random walk_hazard
+ENABLES_ENGINE_TESTS := workload record_read back_pressure registers
+ENABLES_SLICE_KINDS := update record_read record_read_beyond forced_visit update_write update_write_stale \
+    update_write_same_word visit_write_clear visit_write_no_clear scan dormancy_read sweep dormant_clear
+ENABLES_ENGINE_KINDS := merge_key_read key_command_read key_command_write key_command_waiting export_write \
+    export_read export_read_ready_low export_hold_ready_high
+ENABLES_RUNS := $(addprefix enables-slice-,$(ENABLES_SLICE_TESTS)) $(addprefix enables-engine-,$(ENABLES_ENGINE_TESTS))
+# $(1) tree: the sources of each level's check, read from the tree when the run starts
+enables_slice_sources = $(1)/model/fae_model_pkg.sv $(MACRO_MODELS) $(sort $(wildcard $(1)/rtl/fae_slice*.v)) \
+    $(1)/rtl/fae_bin_ram.v $(1)/rtl/fae_epoch_ram.v $(1)/rtl/fae_clock_gate.v $(1)/tb/fae_slice_tb.sv \
+    checks/macro_enables_slice.sv
+enables_engine_sources = $(1)/model/fae_model_pkg.sv $(MACRO_MODELS) $(sort $(wildcard $(1)/rtl/*.v)) \
+    $(1)/tb/fae_engine_tb.sv checks/macro_enables_slice.sv checks/macro_enables_engine.sv
+
+# $(1) level, $(2) tests, $(3) kinds that the level's runs must see together
+enables_summary = failed=; first=; for test in $(2); do log=$(ENABLES_DIR)/$(1)_$$test.log; \
+        tail -n 1 $$log 2>/dev/null | grep -q '^ENABLES PASS $(1): ' && continue; failed="$$failed $$test"; \
+        [ -n "$$first" ] || first=$$(grep -h '^ENABLES FAIL $(1): ' $$log 2>/dev/null | tail -n 1 | cut -d' ' -f4-); done; \
+    if [ -n "$$failed" ]; then echo "ENABLES FAIL $(1): failing runs$$failed; first: $${first:-no verdict}"; exit 1; fi; \
+    counts=$$(for test in $(2); do grep -h "^ENABLES KINDS $(1) $$test:" $(ENABLES_DIR)/$(1)_$$test.log; done \
+        | awk -v need='$(strip $(3))' '{ for (i = 5; i <= NF; i++) { split($$i, pair, "="); sum[pair[1]] += pair[2] } } \
+          END { n = split(need, kind, " "); for (i = 1; i <= n; i++) printf "%s%s=%d", (i > 1 ? " " : ""), kind[i], sum[kind[i]] }'); \
+    missing=$$(printf '%s\n' $$counts | sed -n 's/=0$$//p' | paste -sd ' '); \
+    if [ -z "$$counts" ] || [ -n "$$missing" ]; then \
+        echo "ENABLES FAIL $(1): cannot run, never seen in runs $(strip $(2)): $${missing:-no kind counted}"; exit 1; fi; \
+    echo "ENABLES PASS $(1): runs $(strip $(2)) pass and see every kind of the table: $$counts"
+
+.PHONY: check-enables check-enables-selftest $(ENABLES_RUNS)
+check-enables: $(ENABLES_LP_TREE)/applied
+	@mkdir -p $(ENABLES_DIR)
+	@rm -f $(ENABLES_DIR)/slice_*.log $(ENABLES_DIR)/engine_*.log
+	@$(MAKE) --no-print-directory -k -j$(ENABLES_JOBS) $(ENABLES_RUNS) || true
+	@status=0; \
+	    ( $(call enables_summary,slice,$(ENABLES_SLICE_TESTS),$(ENABLES_SLICE_KINDS)) ) || status=1; \
+	    ( $(call enables_summary,engine,$(ENABLES_ENGINE_TESTS),$(ENABLES_ENGINE_KINDS)) ) || status=1; \
+	    exit $$status
+
+$(addprefix enables-slice-,$(ENABLES_SLICE_TESTS)): enables-slice-%: $(ENABLES_LP_TREE)/applied
+	@$(call simulate_enables,macro_enables_slice,$(call enables_slice_sources,$(ENABLES_LP_TREE)) +test=$* +seed=$(ENABLES_SEED),$(ENABLES_DIR)/slice_$*.log,slice)
+
+$(addprefix enables-engine-,$(ENABLES_ENGINE_TESTS)): enables-engine-%: $(ENABLES_LP_TREE)/applied
+	@$(call simulate_enables,macro_enables_engine,$(call enables_engine_sources,$(ENABLES_LP_TREE)) +test=$* +seed=$(ENABLES_SEED),$(ENABLES_DIR)/engine_$*.log,engine)
+
+# Release 1.4's slice, where every read slot that issues enables every bin macro and no
+# macro clock is gated, must fail the check with mismatches of both kinds.
+ENABLES_SELFTEST_VERDICT := ^ENABLES FAIL slice: at .* [1-9][0-9]* enable and [1-9][0-9]* clock pin mismatches
+expect_enables_fail = if ( $(call simulate_enables,$(2),$(3),$(4),$(5)) ) > /dev/null; then \
+    echo "FAIL selftest: the enables check passed on its bad input"; exit 1; \
+    elif grep -q -e '$(1)' $(4); then echo "PASS selftest: $$(grep -e '$(1)' $(4) | tail -n 1)"; \
+    else tail -n 5 $(4); echo "FAIL selftest: the enables check ended without '$(1)'"; exit 1; fi
+
+check-enables-selftest: $(ENABLES_ECO_TREE)/applied
+	@$(call expect_enables_fail,$(ENABLES_SELFTEST_VERDICT),macro_enables_slice,$(call enables_slice_sources,$(ENABLES_ECO_TREE)) +test=scan_full +seed=$(ENABLES_SEED),$(ENABLES_DIR)/selftest/slice_eco_scan_full.log,slice)
+
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 .PHONY: ci signoff
 ci:

@@ -414,5 +414,5 @@ claim, a cost or a risk that a later step would have found.
      - The Interface specification states which macros each operation enables, and the
        project's own simulation check of macro enables compares every macro's enable and
        clock-pin edges with that statement on the slice's and the top's runs.
-     - ``make lp-check-enables`` in ``make signoff``, and its self-test on release 1.4's
-       sources, which it fails
+     - ``make check-enables`` in ``make signoff``, and its self-test on release 1.4's
+       sources, which it fails (``make check-enables-selftest``)

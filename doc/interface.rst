@@ -750,7 +750,8 @@ high half of the bin) and one epoch macro. Bin ``b`` of a record is the ring pos
      - Write slot three cycles after its issue
      - Its current bin's pair, and the pair of every live bin found stale, which is
        written as zeros without having been read
-     - Enabled when the update changes its epoch word
+     - Enabled when the update writes its epoch word, which it does unless the word
+       already names its epoch with its current bin live
    * - Forced visit, write
      - Write slot three cycles after its issue
      - None
@@ -762,7 +763,12 @@ high half of the bin) and one epoch macro. Bin ``b`` of a record is the ring pos
    * - Dormancy check read
      - Write slot left free by the update pipe and the scanner
      - None
-     - Enabled (read)
+     - Enabled (read). In a slot that the check selects and then yields to an end of
+       scan, the epoch macro is enabled all the same and its word is not used
+   * - Clear of a dormant record by the scanner
+     - Write slot in which the clear is written
+     - None
+     - Enabled (written)
    * - Sweep after reset
      - Each of the 256 cycles of the sweep
      - None
