@@ -31,8 +31,54 @@ signoff_step() {
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PARTIAL|PASS|OPEN)'
 }
 
-# TOOLS
+# TOOLS AND TREES
+# The platform copy and the patched trees come first, since the groups that run side by
+# side below all read them.
 step tools make tools-check
+step trees make platform eco-tree lp-tree
+
+# The 1,100 MHz grade and release 1.6 each run as a group of steps beside the main
+# sequence, with its output kept apart and counted when both have ended.
+grade_group() {
+    # The grade's function is release 1.4's, so its bench runs at 909 ps with the grade's
+    # lock and design; its placed slice and its synthesized top go through the early check.
+    step grade_slice_function signoff_step build/ci/grade_slice_function.out signoff/fae_slice_1100.toml \
+        --only "${CI_GRADE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_slice_1100
+    step grade_engine_function signoff_step build/ci/grade_engine_function.out signoff/fae_engine_1100.toml \
+        --only "${CI_GRADE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_engine_1100
+    step grade_slice_placement make grade-place-slice
+    step grade_slice_early signoff_step build/ci/grade_slice_early.out signoff/fae_slice_1100.toml \
+        --early build/g1100/fae_slice/pnr/2_place.def --out build/signoff/ci_slice_1100_early
+    step grade_engine_synthesis make grade-synth-engine
+    step grade_engine_early signoff_step build/ci/grade_engine_early.out signoff/fae_engine_1100.toml \
+        --early build/g1100/fae_engine/synth/synth.v --out build/signoff/ci_engine_1100_early
+}
+
+lp_group() {
+    # Release 1.6 changes the slice and the top, so both get the function checks, and its
+    # macro enable check runs on the locked benches.
+    step lp_slice_function signoff_step build/ci/lp_slice_function.out signoff/fae_slice_lp.toml \
+        --only "${CI_SLICE_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_slice_lp
+    step lp_engine_function signoff_step build/ci/lp_engine_function.out signoff/fae_engine_lp.toml \
+        --only "${CI_LP_ENGINE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_engine_lp
+    step lp_enables make check-enables CHECK_DIR=build/ci/checks
+    step lp_slice_placement make lp-place-slice
+    step lp_slice_early signoff_step build/ci/lp_slice_early.out signoff/fae_slice_lp.toml \
+        --early build/lp/fae_slice/pnr/2_place.def --out build/signoff/ci_slice_lp_early
+    step lp_engine_synthesis make lp-synth-engine
+    step lp_engine_early signoff_step build/ci/lp_engine_early.out signoff/fae_engine_lp.toml \
+        --early build/lp/fae_engine/synth/synth.v --out build/signoff/ci_engine_lp_early
+}
+
+group_status() {
+    passed=$((passed + $(grep -Ec '^PASS [a-z0-9_]+ \([0-9]+ s\)$' "$1")))
+    failed=$((failed + $(grep -Ec '^FAIL [a-z0-9_]+ \([0-9]+ s\)$' "$1")))
+}
+
+grade_group > build/ci/grade_group.out 2>&1 &
+grade_pid=$!
+lp_group > build/ci/lp_group.out 2>&1 &
+lp_pid=$!
 
 # FUNCTION
 step slice_function signoff_step build/ci/slice_function.out signoff/fae_slice.toml \
@@ -61,22 +107,17 @@ step engine_synthesis make synth-engine
 step engine_early signoff_step build/ci/engine_early.out signoff/fae_engine.toml \
     --early build/fae_engine/synth/synth.v --out build/signoff/ci_engine_early
 
-# SPEED GRADE AT 1,100 MHZ
-# The grade's function is release 1.4's, so its bench runs at 909 ps with the grade's lock
-# and design; its placed slice and its synthesized top go through the early check.
-step grade_slice_function signoff_step build/ci/grade_slice_function.out signoff/fae_slice_1100.toml \
-    --only "${CI_GRADE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_slice_1100
-step grade_engine_function signoff_step build/ci/grade_engine_function.out signoff/fae_engine_1100.toml \
-    --only "${CI_GRADE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_engine_1100
-step grade_slice_placement make grade-place-slice
-step grade_slice_early signoff_step build/ci/grade_slice_early.out signoff/fae_slice_1100.toml \
-    --early build/g1100/fae_slice/pnr/2_place.def --out build/signoff/ci_slice_1100_early
-step grade_engine_synthesis make grade-synth-engine
-step grade_engine_early signoff_step build/ci/grade_engine_early.out signoff/fae_engine_1100.toml \
-    --early build/g1100/fae_engine/synth/synth.v --out build/signoff/ci_engine_1100_early
+# GROUPS
+wait $grade_pid
+cat build/ci/grade_group.out
+group_status build/ci/grade_group.out
+wait $lp_pid
+cat build/ci/lp_group.out
+group_status build/ci/lp_group.out
 
 # OWN CHECKS ON BAD INPUTS
 step own_checks_selftest make check-own-selftest
+step enables_selftest make check-enables-selftest CHECK_DIR=build/ci/checks
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -20,15 +20,33 @@ step() {
     grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures)' "build/signoff_logs/$name.log" | tail -n 40
 }
 
-# The platform copy and the patched sources come first, since both layouts below read them.
-step platform make platform eco-tree
+# The platform copy and the patched sources come first, since every layout below reads them.
+step platform make platform eco-tree lp-tree
 
-# The 1,100 MHz grade's layouts read none of release 1.3's files, so they run beside them.
+# The layouts of the 1,100 MHz grade and of release 1.6 read none of release 1.3's files, so
+# they run beside them, one after the other. Each leaves its exit status in a file.
 grade_layout() {
     make grade-views-slice grade-gds-slice && make grade-final-engine grade-gds-engine
 }
-grade_layout > build/signoff_logs/grade_layout_run.log 2>&1 &
-grade_layout_pid=$!
+lp_layout() {
+    make lp-views-slice lp-gds-slice && make lp-final-engine lp-gds-engine
+}
+rm -f build/signoff_logs/grade_layout.status build/signoff_logs/lp_layout.status
+{
+    grade_layout > build/signoff_logs/grade_layout_run.log 2>&1
+    echo $? > build/signoff_logs/grade_layout.status
+    lp_layout > build/signoff_logs/lp_layout_run.log 2>&1
+    echo $? > build/signoff_logs/lp_layout.status
+} &
+background_pid=$!
+
+layout_result() {
+    while [ ! -f "build/signoff_logs/$1.status" ] && kill -0 $background_pid 2> /dev/null; do
+        sleep 10
+    done
+    tail -n 20 "build/signoff_logs/$1_run.log"
+    [ "$(cat "build/signoff_logs/$1.status" 2> /dev/null)" = 0 ]
+}
 
 # LAYOUTS
 step slice_layout make views-slice gds-slice
@@ -52,10 +70,19 @@ step eco_own_checks make -k check-own-eco
 
 # SPEED GRADE AT 1,100 MHZ
 # Release 1.4's function laid out afresh with clk_core at 909 ps, in build/g1100.
-step grade_layout wait $grade_layout_pid
+step grade_layout layout_result grade_layout
 step grade_slice_signoff signoff run signoff/fae_slice_1100.toml
 step grade_engine_signoff signoff run signoff/fae_engine_1100.toml
 step grade_own_checks make -k grade-check-own
+
+# RELEASE 1.6
+# Release 1.4's function with fewer SRAM accesses and gated macro clocks, laid out afresh at
+# 1.0 GHz in build/lp. The macro enable check runs on its sources.
+step lp_layout layout_result lp_layout
+step lp_slice_signoff signoff run signoff/fae_slice_lp.toml
+step lp_engine_signoff signoff run signoff/fae_engine_lp.toml
+step lp_own_checks make -k lp-check-own check-enables
+wait $background_pid
 
 echo "signoff: $passed passed, $failed failed"
 [ $failed -eq 0 ]
