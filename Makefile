@@ -705,13 +705,17 @@ grade-%: $(ECO_TREE)/applied $(PLATFORM_DIR).done
 # Release 1.4's function with the patches under lp/ applied after the ECO's, laid out
 # afresh at 1.0 GHz with release 1.3's constraints, floorplan and slice boundary. Every
 # release 1.3 target above runs for it as lp-TARGET, in build/lp. An operation enables
-# only the macros that it uses, and every macro clock pin is gated by its enable.
+# only the macros that it uses, and every macro clock pin is gated by its enable. The
+# scripts and settings are release 1.3's but for one edit in the top's routing stage after
+# its repair, as in the 1,100 MHz grade: delay cells in the scan enable's tree made buffers
+# again (ENABLE_TREE_BUFFERS).
 LP := $(BUILD_REAL)/lp
 LP_TREE := $(LP)/tree
 LP_PATCHES := $(sort $(wildcard lp/*.patch))
 LP_BUILD := $(BUILD)/lp
 LP_SETTINGS = BUILD=$(LP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) RTL_DIR=$(LP_TREE)/rtl \
-    OWN_SLICE_RUN=$(SIGNOFF_DIR)/fae_slice_lp OWN_ENGINE_RUN=$(SIGNOFF_DIR)/fae_engine_lp PICTURE_TAG=_lp
+    OWN_SLICE_RUN=$(SIGNOFF_DIR)/fae_slice_lp OWN_ENGINE_RUN=$(SIGNOFF_DIR)/fae_engine_lp PICTURE_TAG=_lp \
+    ENGINE_ROUTE_SETTINGS="ENABLE_TREE_BUFFERS=BUFx12f_ASAP7_75t_R"
 
 .PHONY: lp-tree
 lp-tree: $(LP_TREE)/applied
