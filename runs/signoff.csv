@@ -44,6 +44,21 @@ fae_engine_eco,setup_slack_ns,0.007585
 fae_engine_eco,synth_cells,20866
 fae_engine_eco,timed_endpoints,35328
 fae_engine_eco,wire_length_um,745937
+fae_engine_lp,bench_pass_cycles,2
+fae_engine_lp,bench_updates_per_cycle,2
+fae_engine_lp,cell_area_um2,5692.8
+fae_engine_lp,core_area_um2,75947.5
+fae_engine_lp,die_area_um2,78320
+fae_engine_lp,excepted_endpoints,2428
+fae_engine_lp,exceptions,16
+fae_engine_lp,hold_slack_ns,0.009818
+fae_engine_lp,max_delays_ns,13.5
+fae_engine_lp,period_ns,1
+fae_engine_lp,power_mw,231.545
+fae_engine_lp,setup_slack_ns,0.063507
+fae_engine_lp,synth_cells,20891
+fae_engine_lp,timed_endpoints,35352
+fae_engine_lp,wire_length_um,728180
 fae_slice,bench_port_to_write_cycles,6
 fae_slice,cell_area_um2,2131.84
 fae_slice,core_area_um2,6825.07
@@ -87,3 +102,18 @@ fae_slice_eco,setup_slack_ns,0.025028
 fae_slice_eco,synth_cells,10565
 fae_slice_eco,timed_endpoints,14044
 fae_slice_eco,wire_length_um,210895
+fae_slice_lp,bench_clear_bound_ends,1.05893e+06
+fae_slice_lp,bench_forced_slot_interval_ends,4120
+fae_slice_lp,bench_port_to_write_cycles,6
+fae_slice_lp,cell_area_um2,2161.57
+fae_slice_lp,core_area_um2,6825.07
+fae_slice_lp,die_area_um2,15147
+fae_slice_lp,excepted_endpoints,0
+fae_slice_lp,exceptions,2
+fae_slice_lp,hold_slack_ns,0.012835
+fae_slice_lp,period_ns,1
+fae_slice_lp,power_mw,42.8079
+fae_slice_lp,setup_slack_ns,0.023884
+fae_slice_lp,synth_cells,10474
+fae_slice_lp,timed_endpoints,14062
+fae_slice_lp,wire_length_um,206928
