@@ -394,8 +394,43 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R35
+   * - R38 release 1.4's power at 1.0 GHz on full-rate runs
+     - 67a5db7 (R36's databases)
+     - both
+     - scratch ``--only power`` runs: slice 59.89 mW on ``scan_full``, engine 321.70 mW on
+       ``workload`` (top alone 82.15 mW)
+     - as R32
+     -
+     - as R32
+     -
+     -
+     - as R32
+   * - R39 release 1.6: patch, checks, synthesis, placement and the tree
+     - d06fee3
+     - both
+     - bench, coverage, mutants, equivalence and the enable check pass; every macro gate's
+       enable closes after the tree; no RTL change
+     - synthesis slice -135.9, top -162.8; after the tree slice +1.3 (reset input), top
+       +32.0
+     - 0
+     - after the tree slice +15.0, top +10.0
+     - 0
+     -
+     - placed 7,975 (slice, 53.7% starting), 69,704 (top)
+   * - R40 release 1.6: routing and sign-off
+     - d06fee3 (slice), 545acbf (top), 2e7ec00 (recorded)
+     - both
+     - SIGNOFF PASS on ``fae_slice_lp`` and ``fae_engine_lp`` after two top attempts; power
+       42.81 and 231.54 mW against 47.0 and 255.0
+     - slice +23.9, top +63.5
+     - 0
+     - slice +12.8, top +9.8
+     - 0
+     - 0 (deck)
+     - cells 2,161.6 (slice), 5,692.8 (top)
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by
 ``make pictures-eco``, and those of the 1,100 MHz grade (``slice_1100_layout.png``,
-``engine_1100_layout.png``) by ``make grade-pictures``.
+``engine_1100_layout.png``) by ``make grade-pictures``, and those of release 1.6
+(``slice_lp_layout.png``, ``engine_lp_layout.png``) by ``make lp-pictures``.
