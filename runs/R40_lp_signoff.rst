@@ -89,6 +89,30 @@ Figures
      - 42.81 mW on ``scan_full`` (goal 47.0)
      - 231.54 mW on ``workload`` (goal 255.0)
 
+Own checks
+----------
+
+``make lp-check-own`` on these databases and sign-off runs, and ``make check-enables`` on
+release 1.6's sources, pass:
+
+::
+
+    PASS withdrawn_master: fakeram_256x128 in 0 of 36 inputs
+    PASS slvt_share: worst 8.5% (at most 28%): final.v 8.5% (1136 of 13373); final.v 2.2% (691 of 31767)
+    PASS floorplan_targets slice: 17 of 17 items, utilization 54.9%
+    PASS floorplan_targets engine: 17 of 17 items, utilization 92.3%
+    PASS ir_sum: worst VSS 1.43% (at most 2.5%): VDD 0.0999 + 1.13 = 1.23%, VSS 0.101 + 1.33 = 1.43%
+    PASS clock_slew fae_engine.func: the SDC sets no clock-path slew limit (...)
+    PASS flat_timing func: worst slack setup SS 63.51, hold SS 31.83, hold FF 11.57 ps
+    PASS flat_timing shift: worst slack setup SS 9063.51, hold SS 31.83, hold FF 11.57 ps
+    XCHECK PASS: 0 unknown control outputs in 407 clk_core and 162 clk_fab samples
+    SCAN PASS: 64 chains, longest 387, 7185 bits compared
+    PASS view_compare: 8 arc groups within 5 ps
+
+The clock slew check reads the constraints of each level and mode and passes because they
+set no clock-path slew limit, as in every release. The sign-off ``clocks`` check measures
+clock slew against its own limit of 60 ps (25.5 ps in the slice, 36.9 ps at the top).
+
 Power against release 1.4
 -------------------------
 
