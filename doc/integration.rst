@@ -272,6 +272,15 @@ of the next section. Which database serves which chip:
      - ``build/g1100/fae_slice/pnr``
      - ``build/g1100/fae_engine/pnr``
      - ``fae_slice_1100``, ``fae_engine_1100``: SIGNOFF PASS (R35)
+   * - 1.0 GHz, with the walk, fewer SRAM accesses and gated macro clocks
+     - 1.6
+     - ``build/lp/fae_slice/pnr``
+     - ``build/lp/fae_engine/pnr``
+     - ``fae_slice_lp``, ``fae_engine_lp``: SIGNOFF PASS (R40)
+
+A chip at 1.0 GHz that needs the dormancy walk takes release 1.6, and a chip at 1,100 MHz
+takes release 1.5. Release 1.4 stays for reference, since its ECO is open on its size
+goals.
 
 A grade's slice and top go together. The 1,100 MHz slice is a new layout, whose
 netlist, GDS and timing views differ from the 1.0 GHz slice's, though its abstract has
@@ -305,6 +314,32 @@ What the grade changes for the chip:
   export macro's write data (an estimate, since the path ends at an SRAM), the port
   clock arrival, 39.9 ps against 45.5 ps at the pass-through's first stage, and the
   top's worst hold slack, 5.0 ps at FF.
+
+Release 1.6
+-----------
+
+Release 1.6 is the engine for ``clk_core`` at 1.0 GHz with the dormancy walk. It has
+release 1.4's ports, function and cycle counts and release 1.3's constraints, outline,
+pins, macro places, channels and supply grid, so every section above holds for it but for
+what follows. Its databases and views come from ``build/lp``, and ``make lp-handoff``
+writes its views into ``build/lp/handoff/fae_slice/`` and ``build/lp/handoff/fae_engine/``
+in the form of the section on hand-off views.
+
+- Every SRAM clock pin is driven by a clock gate of its own (``ICGx1``), placed beside
+  the pin, whose enable is the macro's enable: the bin and epoch macros in each slice, the
+  four key macros, and the write and read clocks of each export register file. The gates'
+  test enable is ``scan_en``, which opens every gate in shift mode. A chip that fills the
+  empty SRAM cells with compiled SRAMs must keep the gates. Its SRAMs then see a clock
+  edge only in a cycle that accesses them, so each SRAM must take a clock that stops for
+  any number of cycles, as compiled SRAMs do.
+- The Interface specification (Memory accesses) states which macros each operation
+  enables. ``exp_ready`` reaches no macro enable or gate.
+- Power on the workloads, at TT on the kit's typical-only SRAM views: 42.81 mW in a slice
+  on its bench's run ``scan_full`` and 231.54 mW for the engine on ``workload``, against
+  59.89 and 321.70 mW for release 1.4 on the same runs (R38, R40). The static IR drop is
+  VDD 0.10% + 1.13% and VSS 0.10% + 1.33%, 1.43% together against 2.5%.
+- Its thinnest margins are the slice's worst setup slack, 23.9 ps at SS from
+  ``rst_core_n``, and the top's worst hold slack, 9.8 ps at FF.
 
 Pass-through
 ------------
@@ -444,7 +479,11 @@ from its bumps to the slices' M5 pins. The chip's own drop up to the bumps comes
 The top's worst drops are at the slices' M5 pins nearest the die's east and west edges,
 on VDD at ``u_slice2`` and on VSS at ``u_slice3``, and the slice's at its bin macros. The
 engine draws 309.4 mW on the workload at TT (R20), 227 mW of it in the four slices, each
-counted with the 56.8 mW of the slice's own run.
+counted with the 56.8 mW of the slice's own run. In releases 1.3 to 1.5 a slice's figure
+comes from its bench's first run, ``+test=latency,back_to_back``, which is mostly idle,
+and the engine's from ``+test=workload`` with each slice at that figure. Release 1.6
+measures its slice on the full-rate run ``+test=scan_full`` (42.81 mW) and its engine on
+``+test=workload`` (231.54 mW).
 
 Routing layers
 --------------
@@ -492,7 +531,9 @@ slice database and the engine's release 1.3 database with the ECO's slice views 
 ``make grade-handoff`` writes release 1.5's views in the same form into
 ``build/g1100/handoff/fae_slice/`` and ``build/g1100/handoff/fae_engine/``, with the
 grade's functional constraints (``LEVEL_1100.func.sdc``) and timing views at 909 ps
-(R37, commit 67a5db7).
+(R37, commit 67a5db7). ``make lp-handoff`` writes release 1.6's views in the same form
+into ``build/lp/handoff/fae_slice/`` and ``build/lp/handoff/fae_engine/``, with release
+1.3's constraints (R42, commit 2e7ec00).
 Before the manifest is written, the withdrawn-master check reads each level's LEF,
 netlists and GDS.
 
@@ -612,7 +653,8 @@ Open items at hand-off
 
 Release 1.3 has no open item in sign-off. Both levels end their whole sign-off runs in
 SIGNOFF PASS (R26, and again in R30 and R32). Release 1.5, the 1,100 MHz grade, has none
-either: both its levels end SIGNOFF PASS (R35).
+either: both its levels end SIGNOFF PASS (R35). Release 1.6 has none: both its levels end
+SIGNOFF PASS with their power goals (R40).
 
 Release 1.4 ends SIGNOFF OPEN on both levels (R30, and R32 at commit f6050b5), with three rows in
 ``signoff/pending``: the ECO's three size goals (742 cells added against 600, 249

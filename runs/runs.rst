@@ -428,6 +428,28 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - cells 2,161.6 (slice), 5,692.8 (top)
+   * - R41 ``make signoff`` from a clean checkout: releases 1.3, 1.4, 1.5 and 1.6
+     - 2e7ec00
+     - both
+     - 18 of 18 steps in 10,319 s; SIGNOFF PASS on 1.3, 1.5 and 1.6 at both levels, 1.4 as in
+       R32, every own check and the enable check pass; every routed DEF byte for byte R36's
+       and R40's
+     - 1.6: +23.9, +63.5
+     - 0
+     - 1.6: +12.8, +9.8
+     - 0
+     - 0 (deck)
+     - as R26, R35 and R40
+   * - R42 release 1.6, ``--release`` and ``make lp-handoff``
+     - 2e7ec00
+     - both
+     - release bars pass on both levels; hand-off views built in 275 s
+     - +23.9, +63.5
+     - 0
+     - +12.8, +9.8
+     - 0
+     - 0 (deck)
+     - as R40
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by
