@@ -54,7 +54,9 @@ ECO database is R32's with the same verdicts. In R37 the grade's release runs pa
 its hand-off views are built (`make grade-handoff`). Its margins are thin at the top:
 setup +12.0 ps, hold +5.0 ps and the port clock arrival 39.9 ps of 45.5 ps (R35, R36).
 
-**Release 1.6** recovers power at 1.0 GHz (Design plan, Power recovery). It is release
+![Engine at 1,100 MHz: the same floorplan, laid out afresh](runs/engine_1100_layout.png)
+
+**Release 1.6** recovers power at 1.0 GHz (Design plan, Power recovery (release 1.6)). It is release
 1.4's function, dormancy walk included, with a further patch under `lp/`: an update
 enables only its current bin pair and the epoch macro, a record read only the pair that it
 reads, forwarding is per bin, and every SRAM clock pin is gated by that macro's own enable
@@ -70,8 +72,8 @@ clean checkout of commit 2e7ec00 (172 minutes on 15 cores), both release 1.6
 configurations end SIGNOFF PASS with their power goals and every own check and the enable
 check passing, releases 1.3 and 1.5 end SIGNOFF PASS with their routed DEFs byte for byte
 R36's, and release 1.4's ECO database is R36's with the same verdicts. In R42 its release
-runs pass and its hand-off views are built (`make lp-handoff`). Every power figure rests on the kit's
-typical-only SRAM views, which book the same energy on every clock-pin edge, so it is an
+runs pass and its hand-off views are built (`make lp-handoff`). Every power figure rests
+on the kit's typical-only SRAM views, which book the same energy on every clock-pin edge, so it is an
 estimate. With a compiled SRAM whose clock power follows its enable, the gates would save
 less and the narrower reads about the same.
 
@@ -89,8 +91,6 @@ less and the narrower reads about the same.
 | Top alone, key macros from the views | 11.30 mW | 1.80 mW |
 | Top alone, fixed macro figures | 24.00 mW | 24.00 mW |
 | **Engine on `workload`, four slices at their own figure** | **321.70 mW** | **231.54 mW** |
-
-![Engine at 1,100 MHz: the same floorplan, laid out afresh](runs/engine_1100_layout.png)
 
 ## Targets and results
 
