@@ -173,7 +173,7 @@ runs release 1.6's function checks (the slice's lock, design, bench, coverage an
 the top's lock, design and bench), its macro enable check and its early checks on its
 placed slice and synthesized top, and runs every own check on its bad input. The grade's
 and release 1.6's steps run as two groups beside the others. On a clean clone of commit
-545acbf with an empty HOME, `.ci/run` passed 28 of 28 steps in 871 s.
+e73e014 with an empty HOME, `.ci/run` passed 28 of 28 steps in 969 s.
 
 `make signoff` rebuilds every level of release 1.3 from a clean checkout to GDS, runs
 the sign-off command on the slice and then on the engine and runs the own checks
