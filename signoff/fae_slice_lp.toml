@@ -19,8 +19,8 @@ name = "shift"
 sdc = ["constraints/fae_slice.shift.sdc"]
 
 # PORT BUDGETS
-# The grade's split of the slice boundary, 360 ps outside in both directions (Design
-# plan, Faster speed grade after release 1.4), as in constraints/fae_slice.func.sdc.
+# Release 1.3's split of the slice boundary, 450 ps outside in both directions (Design
+# plan, Budgets), as in constraints/fae_slice.func.sdc.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
