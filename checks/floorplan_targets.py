@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import os
 import re
 import sys
 from pathlib import Path
@@ -21,6 +22,7 @@ SLICE = {
     "top_layer": "M5",
     "channel": 10.0,
     "chains": 8,
+    "bins": 4,
 }
 ENGINE = {
     "die": (440.0, 178.0),
@@ -39,6 +41,20 @@ ENGINE = {
              ("south", {"M5", "M7"}, r"exp_.*|ahb_.*|scan_.*|clk_fab|rst_fab_n")],
 }
 CHAIN_MAX = 400
+
+# The three-bin derivative (release 1.7) has its own outline and three bin pairs a slice.
+RELEASES = {
+    "4bin": {"slice": {}, "engine": {}},
+    "3bin": {
+        "slice": {"die": (143.848, 84.0), "bins": 3},
+        "engine": {
+            "die": (353.696, 184.0),
+            "spine": (148.848, 204.848),
+            "slices": {"u_slice0": ((2.0, 97.968), "N"), "u_slice1": ((2.0, 2.0), "FS"),
+                       "u_slice2": ((207.848, 97.968), "FN"), "u_slice3": ((207.848, 2.0), "S")},
+        },
+    },
+}
 
 
 class Verdict:
@@ -278,6 +294,8 @@ def judge_macros_slice(verdict, design, library):
         gap = high[0] - low[2]
         if abs(gap - SLICE["channel"]) > GRID or abs(low[1] - high[1]) > GRID:
             wrong.append(f"bin {number} pair is {gap:.3f} um apart, not facing a {SLICE['channel']:g} um channel")
+    if len(bins) != SLICE["bins"]:
+        wrong.append(f"{len(bins)} bin pairs, planned {SLICE['bins']}")
     verdict.add("macros/pairs", bool(bins) and not wrong,
                 f"{len(bins)} bin pairs" + (f": {'; '.join(wrong[:3])}" if wrong else ", low halves mirrored, facing"))
     # The epoch macro ends the row at its east end, pins east into its own strip.
@@ -423,10 +441,12 @@ def judge_settings(verdict, paths, target):
                 seen = True
                 verdict.add(f"settings/{kind}", metal_index(top) <= metal_index(target["top_layer"]),
                             f"{path.name} routes {kind} up to {top} (at most {target['top_layer']})")
-        for match in re.finditer(r"-die_area\s+\{\s*0\s+0\s+([0-9.]+)\s+([0-9.]+)\s*\}", text):
+        # The die is a setting with a default, which the environment overrides as in the flow.
+        for name, width, height in re.findall(r"flow_setting\s+(\w+_DIE)\s+\{([0-9.]+),([0-9.]+)\}", text):
             seen = True
-            size = (float(match.group(1)), float(match.group(2)))
-            verdict.add("settings/die", size == target["die"], f"{path.name} die {size[0]:g} x {size[1]:g} um "
+            value = os.environ.get(name) or f"{width},{height}"
+            size = tuple(float(part) for part in value.split(","))
+            verdict.add("settings/die", size == tuple(target["die"]), f"{path.name} die {size[0]:g} x {size[1]:g} um "
                         f"(planned {target['die'][0]:g} x {target['die'][1]:g})")
     if paths and not seen:
         verdict.add("settings", False, "no routing layer or die setting read in the given files")
@@ -441,7 +461,10 @@ def main():
     parser.add_argument("--settings", nargs="*", type=Path, default=[], help="flow scripts whose settings are judged")
     parser.add_argument("--start", action="store_true", help="the DEF is the floorplan's, so utilization is judged")
     parser.add_argument("--no-scan", action="store_true", help="the layout has no chains yet")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="4bin", help="whose outline is judged")
     args = parser.parse_args()
+    SLICE.update(RELEASES[args.release]["slice"])
+    ENGINE.update(RELEASES[args.release]["engine"])
     target = SLICE if args.level == "slice" else ENGINE
 
     lefs = args.lef or sorted(glob.glob("build/platform/asap7/lef/*.lef")) + ["build/fae_slice/pnr/fae_slice.lef"] * (args.level == "engine")

@@ -9,12 +9,20 @@ source $platform_dir/setRC.tcl
 
 # DIE, ROWS AND TRACKS
 # The core holds the slices and starts on a whole row and site, so the rails meet the M2
-# track pattern.
-set die_width 440.0
-set die_height 178.0
+# track pattern. The outline is the four-bin releases' unless a release states its own:
+# ENGINE_DIE=WIDTH,HEIGHT and ENGINE_CORE=LEFT,BOTTOM,RIGHT,TOP, the slices' east column
+# and north row (ENGINE_SLICE_EAST_X, ENGINE_SLICE_NORTH_Y), the spine's west edge
+# (SPINE_LEFT) and the key macros' rows (KEY_ROWS=UPPER,LOWER).
+lassign [split [flow_setting ENGINE_DIE {440.0,178.0}] ,] die_width die_height
+set core_area [split [flow_setting ENGINE_CORE {1.944,1.89,438.048,176.04}] ,]
+lassign $core_area core_left core_bottom core_right core_top
+set slice_east_x [flow_setting ENGINE_SLICE_EAST_X 251]
+set slice_north_y [flow_setting ENGINE_SLICE_NORTH_Y 94.992]
+set spine_left [flow_setting SPINE_LEFT 192]
+lassign [split [flow_setting KEY_ROWS {103.50,60.50}] ,] key_upper_y key_lower_y
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area {1.944 1.89 438.048 176.04}
+  -core_area $core_area
 source $platform_dir/openRoad/make_tracks.tcl
 
 # SCAN FLOPS
@@ -29,12 +37,12 @@ source $flow_dir/../common/scan_swap.tcl
 # at 94.992 and the south pair lands at 2.016, which keeps the channels at 11.976 um. At 95
 # the north pair landed at 95.04 and the channels were 12.024 um wide.
 set block [ord::get_db_block]
-foreach {name x y orient} {
-  u_slice0   2  94.992 R0
-  u_slice1   2   2 MX
-  u_slice2 251  94.992 MY
-  u_slice3 251   2 R180
-} {
+foreach {name x y orient} [list \
+  u_slice0              2  $slice_north_y R0 \
+  u_slice1              2  2              MX \
+  u_slice2 $slice_east_x  $slice_north_y MY \
+  u_slice3 $slice_east_x  2              R180 \
+] {
   if {[$block findInst $name] eq "NULL"} {
     error "floorplan: no slice instance $name"
   }
@@ -60,22 +68,24 @@ if {[llength $key_macros] != 4 || [llength $queue_macros] != 4} {
 }
 
 # key table, two facing columns with the merge between them
-foreach name $key_macros {x y orient} {
-  192.00 103.50 MY
-  192.00  60.50 MY
-  231.28 103.50 R0
-  231.28  60.50 R0
-} {
+set key_east_x [expr {$spine_left + 39.28}]
+foreach name $key_macros {x y orient} [list \
+  $spine_left $key_upper_y MY \
+  $spine_left $key_lower_y MY \
+  $key_east_x $key_upper_y R0 \
+  $key_east_x $key_lower_y R0 \
+] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
 # export queue, two facing pairs stacked on the south edge
-foreach name $queue_macros {x y orient} {
-  192.00  2.16 MY
-  210.64  2.16 R0
-  192.00 30.66 MY
-  210.64 30.66 R0
-} {
+set queue_east_x [expr {$spine_left + 18.64}]
+foreach name $queue_macros {x y orient} [list \
+  $spine_left  2.16 MY \
+  $queue_east_x 2.16 R0 \
+  $spine_left  30.66 MY \
+  $queue_east_x 30.66 R0 \
+] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
@@ -111,9 +121,9 @@ set channel_top [expr {[[[$block findInst u_slice0] getBBox] yMin] / double($dbu
 set stage_length 80.0
 foreach {name cells x0 x1} [list \
   pass_west [stage_flops [get_fanout -from [get_ports pass_in*] -endpoints_only -only_cells]] \
-    1.944 [expr {1.944 + $stage_length}] \
+    $core_left [expr {$core_left + $stage_length}] \
   pass_east [stage_flops [get_fanin -to [get_ports pass_out*] -startpoints_only -only_cells]] \
-    [expr {438.048 - $stage_length}] 438.048] {
+    [expr {$core_right - $stage_length}] $core_right] {
   if {[llength $cells] != 544} {
     error "floorplan: $name holds [llength $cells] flops, not 544"
   }
@@ -156,11 +166,12 @@ for {set bit 0} {$bit < $bus_width} {incr bit} {
 }
 
 # lanes, timebase and core clock over the distributor
-set_io_pin_constraint -region top:193-247 -pin_names \
+set spine_pins [expr {$spine_left + 1}]-[expr {$spine_left + 55}]
+set_io_pin_constraint -region top:$spine_pins -pin_names \
   [concat [get_ports {upd0_* upd1_*}] [get_ports {epoch_tick clk_core rst_core_n}]]
 
 # export, bus slave, scan and fabric clock over the south of the spine
-set_io_pin_constraint -region bottom:193-247 -pin_names \
+set_io_pin_constraint -region bottom:$spine_pins -pin_names \
   [get_ports {exp_* ahb_* scan_* clk_fab rst_fab_n}]
 
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2

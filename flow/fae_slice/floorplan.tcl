@@ -11,10 +11,13 @@ source $platform_dir/setRC.tcl
 
 # DIE, CORE AND TRACKS
 # The core keeps ten sites and two rows clear of the edge for the pins and the top's wires.
+# The die is 187 x 81 um with four bins; a release with another outline states it as
+# SLICE_DIE=WIDTH,HEIGHT.
 set site asap7sc7p5t
+lassign [split [flow_setting SLICE_DIE {187,81}] ,] die_width die_height
 initialize_floorplan -site $site \
-  -die_area {0 0 187 81} \
-  -core_area {0.54 0.54 186.46 80.46}
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0.54 0.54 [expr {$die_width - 0.54}] [expr {$die_height - 0.54}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
@@ -146,7 +149,7 @@ set_io_pin_constraint -group -pin_names [lsort -dictionary $scan_ports]
 set_io_pin_constraint -group -pin_names [lsort -dictionary $input_ports]
 set_io_pin_constraint -group -pin_names [lsort -dictionary $record_ports]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
-  -exclude top:* -exclude bottom:* -exclude left:* -exclude right:36.5-81
+  -exclude top:* -exclude bottom:* -exclude left:* -exclude right:36.5-$die_height
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] .. common scan_swap.tcl]
