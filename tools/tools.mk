@@ -178,16 +178,25 @@ tools-check:
 	@echo "tools: synthesis, equivalence, simulation and layout tools found"
 
 # MACRO ENABLE CHECKS
-# $(1) check top, $(2) sources and options, $(3) log, $(4) level. Each run takes one thread,
-# since the simulator otherwise builds on a thread of its own beside the simulating one.
+# $(1) check top, $(2) sources and options, $(3) log, $(4) level, $(5) parameters of the
+# check top as NAME=VALUE. Each run takes one thread, since the simulator otherwise builds
+# on a thread of its own beside the simulating one.
 # Passes on exit 0 with BENCH PASS and the check's ENABLES PASS last. A run with no verdict,
 # a crash or a time-out prints a FAIL line of its own.
 SIM_ENABLES_THREADS := 1
 SIM_ENABLES_BUILD_THREADS := 0
 SIM_ENABLES_TIMEOUT_S := 900
 simulate_enables = mkdir -p $(dir $(3)) && { timeout $(SIM_ENABLES_TIMEOUT_S) $(POPPY) sim --threads $(SIM_ENABLES_THREADS) \
-    --build-threads $(SIM_ENABLES_BUILD_THREADS) --seed 1 --top $(1) -v $(ICG_MODEL) $(2) > $(3) 2>&1; status=$$?; \
+    --build-threads $(SIM_ENABLES_BUILD_THREADS) --seed 1 --top $(1) $(addprefix -G ,$(5)) -v $(ICG_MODEL) $(2) \
+    > $(3) 2>&1; status=$$?; \
     line=$$(grep -E '^ENABLES (PASS|FAIL) $(4): ' $(3) | tail -n 1); \
     if [ -n "$$line" ]; then echo "$$line"; \
     else tail -n 5 $(3); echo "ENABLES FAIL $(4): cannot run, no verdict in $(3) (exit $$status$$( [ $$status -eq 124 ] && echo ', timed out'))"; fi; \
     [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(3) && tail -n 1 $(3) | grep -q '^ENABLES PASS $(4): '; }
+
+# A bench run whose log a checker judges afterwards, with one thread and the time-out above.
+# $(1) top, $(2) sources and options, $(3) log, $(4) file that gets the simulator's exit
+# status as one line ending "(exit N)", or "(exit 124, timed out)".
+simulate_timed = mkdir -p $(dir $(3)) && { timeout $(SIM_ENABLES_TIMEOUT_S) $(POPPY) sim --threads $(SIM_ENABLES_THREADS) \
+    --build-threads $(SIM_ENABLES_BUILD_THREADS) --seed 1 --top $(1) -v $(ICG_MODEL) $(2) > $(3) 2>&1; status=$$?; \
+    echo "simulation ended (exit $$status$$( [ $$status -eq 124 ] && echo ', timed out'))" > $(4); }
