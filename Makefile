@@ -119,7 +119,7 @@ views-slice: $(SLICE_VIEWS)
 gds-slice: $(SLICE_PNR)/5_route.gds
 
 $(SLICE_PNR)/1_floorplan.sha256: $(SLICE_SYNTH)/synth.v FORCE
-	$(call content_sum,$< $(SLICE_FUNC_SDC) flow/common/platform.tcl flow/common/scan_swap.tcl flow/fae_slice/floorplan.tcl,$(THREADS))
+	$(call content_sum,$< $(SLICE_FUNC_SDC) flow/common/platform.tcl flow/common/scan_swap.tcl flow/fae_slice/floorplan.tcl,$(THREADS) $(SLICE_FLOORPLAN_SETTINGS))
 $(SLICE_PNR)/2_place.sha256: $(SLICE_PNR)/1_floorplan.sha256 FORCE
 	$(call content_sum,$< flow/common/scan_stitch.tcl flow/common/gate_checks.tcl flow/common/macro_gates.tcl flow/fae_slice/place.tcl $(LAYOUT_STEPS),)
 $(SLICE_PNR)/3_cts.sha256: $(SLICE_PNR)/2_place.sha256 FORCE
@@ -130,7 +130,7 @@ $(SLICE_PNR)/views.sha256: $(SLICE_PNR)/5_route.sha256 FORCE
 	$(call content_sum,$< flow/fae_slice/finish.tcl flow/common/extract.tcl $(LAYOUT_HOOKS),$(SLICE_CORNERS))
 
 $(SLICE_PNR)/1_floorplan.odb: $(SLICE_PNR)/1_floorplan.sha256 $(PLATFORM_DIR).done
-	$(call layout_stage,fae_slice,floorplan)
+	$(call layout_stage,fae_slice,floorplan,$(SLICE_FLOORPLAN_SETTINGS))
 $(SLICE_PNR)/2_place.odb $(SLICE_PNR)/2_place.def $(SLICE_PNR)/2_place.v &: $(SLICE_PNR)/2_place.sha256 $(SLICE_PNR)/1_floorplan.odb
 	$(call layout_stage,fae_slice,place)
 	$(call no_unmatched_constraints,$(SLICE_PNR)/floorplan.out $(SLICE_PNR)/place.out)
@@ -160,6 +160,9 @@ ENGINE_SLICE_VIEWS = SLICE_LEF=$(SLICE_PNR)/fae_slice.lef SLICE_LIB_SS=$(SLICE_P
     SLICE_LIB_TT=$(SLICE_PNR)/fae_slice_TT.lib SLICE_LIB_FF=$(SLICE_PNR)/fae_slice_FF.lib
 # Settings of the top's routing stage that a grade states, as NAME=VALUE
 ENGINE_ROUTE_SETTINGS :=
+# The outline's settings of a release that states its own, as NAME=VALUE
+SLICE_FLOORPLAN_SETTINGS :=
+ENGINE_FLOORPLAN_SETTINGS :=
 ENGINE_SETUP := flow/fae_engine/setup.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 
 .PHONY: floorplan-engine place-engine cts-engine route-engine final-engine gds-engine
@@ -171,7 +174,7 @@ final-engine: $(ENGINE_PNR)/final.odb
 gds-engine: $(ENGINE_PNR)/final.gds
 
 $(ENGINE_PNR)/1_floorplan.sha256: $(ENGINE_SYNTH)/synth.v $(SLICE_VIEWS) FORCE
-	$(call content_sum,$< $(SLICE_VIEWS) $(ENGINE_FUNC_SDC) constraints/fae_engine.shift.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS_fae_engine))
+	$(call content_sum,$< $(SLICE_VIEWS) $(ENGINE_FUNC_SDC) constraints/fae_engine.shift.sdc $(ENGINE_SETUP) flow/fae_engine/floorplan.tcl flow/fae_engine/power_grid.tcl,$(THREADS_fae_engine) $(ENGINE_FLOORPLAN_SETTINGS))
 $(ENGINE_PNR)/2_place.sha256: $(ENGINE_PNR)/1_floorplan.sha256 FORCE
 	$(call content_sum,$< flow/common/gate_checks.tcl flow/common/fanout_tree.tcl flow/common/macro_gates.tcl flow/fae_engine/place.tcl,)
 $(ENGINE_PNR)/3_cts.sha256: $(ENGINE_PNR)/2_place.sha256 FORCE
@@ -182,7 +185,7 @@ $(ENGINE_PNR)/final.sha256: $(ENGINE_PNR)/4_route.sha256 FORCE
 	$(call content_sum,$< flow/fae_engine/finish.tcl,)
 
 $(ENGINE_PNR)/1_floorplan.odb: $(ENGINE_PNR)/1_floorplan.sha256 $(PLATFORM_DIR).done
-	$(call layout_stage,fae_engine,floorplan,$(ENGINE_SLICE_VIEWS))
+	$(call layout_stage,fae_engine,floorplan,$(ENGINE_SLICE_VIEWS) $(ENGINE_FLOORPLAN_SETTINGS))
 $(ENGINE_PNR)/2_place.odb $(ENGINE_PNR)/2_place.def $(ENGINE_PNR)/2_place.v &: $(ENGINE_PNR)/2_place.sha256 $(ENGINE_PNR)/1_floorplan.odb
 	$(call layout_stage,fae_engine,place,$(ENGINE_SLICE_VIEWS))
 	$(call no_unmatched_constraints,$(ENGINE_PNR)/floorplan.out $(ENGINE_PNR)/place.out)
@@ -213,6 +216,14 @@ $(SLICE_PNR)/%_classes.txt: $(SLICE_PNR)/%.odb flow/fae_slice/path_classes.tcl f
 	@cat $@
 $(ENGINE_PNR)/%_classes.txt: $(ENGINE_PNR)/%.odb flow/fae_engine/path_classes.tcl flow/common/path_classes.tcl
 	$(call layout_stage,fae_engine,path_classes,PATH_STAGE=$* $(ENGINE_SLICE_VIEWS),path_classes_$*)
+	@cat $@
+
+# The pass-through bus's slew at SS on the clocked database's global routes, to judge the
+# repeater plan before routing.
+.PHONY: bus-estimate-engine
+bus-estimate-engine: $(ENGINE_PNR)/3_cts_bus.txt
+$(ENGINE_PNR)/3_cts_bus.txt: $(ENGINE_PNR)/3_cts.odb flow/fae_engine/bus_estimate.tcl
+	$(call layout_stage,fae_engine,bus_estimate,$(ENGINE_SLICE_VIEWS))
 	@cat $@
 
 # OWN CHECKS
@@ -264,16 +275,20 @@ check-withdrawn: $(PLATFORM_DIR).done
 check-slvt:
 	python3 checks/slvt_share.py $(OWN_SLICE_RUN)/layout/final.v $(OWN_ENGINE_RUN)/layout/final.v
 
+# A release with its own outline states its targets and settings as FLOORPLAN_TARGET and
+# the floorplan settings, which the check reads as the flow does.
+FLOORPLAN_TARGET := 4bin
 check-floorplan: $(PLATFORM_DIR).done
-	python3 checks/floorplan_targets.py slice $(SLICE_LAYOUT) --lef $(OWN_LEFS) \
-	    --settings flow/fae_slice/floorplan.tcl flow/fae_slice/route.tcl
-	python3 checks/floorplan_targets.py engine $(ENGINE_LAYOUT) --lef $(OWN_LEFS) $(OWN_SLICE_VIEW_DIR)/fae_slice.lef \
+	env $(SLICE_FLOORPLAN_SETTINGS) python3 checks/floorplan_targets.py slice $(SLICE_LAYOUT) --lef $(OWN_LEFS) \
+	    --release $(FLOORPLAN_TARGET) --settings flow/fae_slice/floorplan.tcl flow/fae_slice/route.tcl
+	env $(ENGINE_FLOORPLAN_SETTINGS) python3 checks/floorplan_targets.py engine $(ENGINE_LAYOUT) --lef $(OWN_LEFS) \
+	    $(OWN_SLICE_VIEW_DIR)/fae_slice.lef --release $(FLOORPLAN_TARGET) \
 	    --settings flow/fae_engine/floorplan.tcl flow/fae_engine/route.tcl
 
 # The placed slice against the starting utilization and every other target.
 check-floorplan-placed: $(PLATFORM_DIR).done $(SLICE_PNR)/2_place.def
-	python3 checks/floorplan_targets.py slice $(SLICE_PNR)/2_place.def --start --lef $(OWN_LEFS) \
-	    --settings flow/fae_slice/floorplan.tcl flow/fae_slice/place.tcl
+	env $(SLICE_FLOORPLAN_SETTINGS) python3 checks/floorplan_targets.py slice $(SLICE_PNR)/2_place.def --start \
+	    --lef $(OWN_LEFS) --release $(FLOORPLAN_TARGET) --settings flow/fae_slice/floorplan.tcl flow/fae_slice/place.tcl
 
 check-ir-sum:
 	python3 checks/ir_sum.py --slice $(OWN_SLICE_RUN)/report.json --top $(OWN_ENGINE_RUN)/report.json
@@ -799,6 +814,59 @@ expect_enables_fail = if ( $(call simulate_enables,$(2),$(3),$(4),$(5)) ) > /dev
 
 check-enables-selftest: $(ENABLES_ECO_TREE)/applied
 	@$(call expect_enables_fail,$(ENABLES_SELFTEST_VERDICT),macro_enables_slice,$(call enables_slice_sources,$(ENABLES_ECO_TREE)) +test=scan_full +seed=$(ENABLES_SEED),$(ENABLES_DIR)/selftest/slice_eco_scan_full.log,slice)
+
+# THREE-BIN DERIVATIVE (RELEASE 1.7)
+# Release 1.6's function with BINS = 3 as the default of fae_engine and fae_slice, laid out
+# afresh at 1.0 GHz in a smaller outline with release 1.6's constraints and slice boundary.
+# Its tree is release 1.6's with the patches under 3bin/ applied after the ECO's and release
+# 1.6's: bench.patch writes two numbers of the locked benches that stand for BINS = 4 as
+# expressions in BINS, bins.patch sets BINS = 3 in the model and the slice benches, and
+# rtl.patch sets the two defaults. Every release 1.3 target above runs for it as
+# 3bin-TARGET, in build/3bin. The scripts are release 1.6's; the settings that differ are
+# the outline's (SLICE_FLOORPLAN_SETTINGS, ENGINE_FLOORPLAN_SETTINGS, derived in the Design
+# plan, Three-bin derivative), the floorplan targets judged (FLOORPLAN_TARGET), and the
+# enable check's BINS.
+BIN3 := $(BUILD_REAL)/3bin
+BIN3_TREE := $(BIN3)/tree
+BIN3_BENCH_TREE := $(BIN3)/bench4
+BIN3_BUILD := $(BUILD)/3bin
+BIN3_BENCH_PATCH := 3bin/bench.patch
+BIN3_PATCHES := $(BIN3_BENCH_PATCH) 3bin/bins.patch 3bin/rtl.patch
+BIN3_SLICE_OUTLINE := SLICE_DIE=143.848,84
+BIN3_ENGINE_OUTLINE := ENGINE_DIE=353.696,184 ENGINE_CORE=1.944,1.89,351.702,181.98 ENGINE_SLICE_EAST_X=207.848 \
+    ENGINE_SLICE_NORTH_Y=97.968 SPINE_LEFT=148.848 KEY_ROWS=106.50,63.50
+BIN3_SETTINGS = BUILD=$(BIN3_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) RTL_DIR=$(BIN3_TREE)/rtl \
+    OWN_SLICE_RUN=$(SIGNOFF_DIR)/fae_slice_3bin OWN_ENGINE_RUN=$(SIGNOFF_DIR)/fae_engine_3bin PICTURE_TAG=_3bin \
+    ENGINE_ROUTE_SETTINGS="ENABLE_TREE_BUFFERS=BUFx12f_ASAP7_75t_R" \
+    SLICE_FLOORPLAN_SETTINGS="$(BIN3_SLICE_OUTLINE)" ENGINE_FLOORPLAN_SETTINGS="$(BIN3_ENGINE_OUTLINE)" \
+    FLOORPLAN_TARGET=3bin ENABLES_BINS=3 ENABLES_LP_TREE=$(BIN3_TREE)
+
+.PHONY: 3bin-tree 3bin-bench-tree
+3bin-tree: $(BIN3_TREE)/applied
+3bin-bench-tree: $(BIN3_BENCH_TREE)/applied
+
+$(BIN3)/tree.sha256: FORCE
+	$(call content_sum,$(ECO_PATCHES) $(LP_PATCHES) $(BIN3_PATCHES) $$(find $(ECO_FOLDERS) -type f | sort),$(ECO_FOLDERS))
+
+# $(1) tree, $(2) patches after the ECO's and release 1.6's
+define patched_tree
+	rm -rf $(1)
+	@mkdir -p $(1)
+	cp -r $(ECO_FOLDERS) $(1)/
+	@for patch in $(ECO_PATCHES) $(LP_PATCHES) $(2); do echo "patch $$patch"; \
+	    patch -d $(1) -p1 --no-backup-if-mismatch -s -i $(CURDIR)/$$patch || exit 1; done
+	@touch $(1)/applied
+endef
+
+$(BIN3_TREE)/applied: $(BIN3)/tree.sha256
+	$(call patched_tree,$(BIN3_TREE),$(BIN3_PATCHES))
+
+# Release 1.6's tree with the bench patch alone, so at BINS = 4.
+$(BIN3_BENCH_TREE)/applied: $(BIN3)/tree.sha256
+	$(call patched_tree,$(BIN3_BENCH_TREE),$(BIN3_BENCH_PATCH))
+
+3bin-%: $(BIN3_TREE)/applied $(PLATFORM_DIR).done
+	+$(MAKE) --no-print-directory $* $(BIN3_SETTINGS)
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 .PHONY: ci signoff
