@@ -754,10 +754,12 @@ lp-%: $(LP_TREE)/applied $(PLATFORM_DIR).done
 # Interface specification's tables, on the locked benches of release 1.6's tree. Each run
 # writes its share table and the kinds of operation that it saw to ENABLES_DIR, and the runs
 # of a level must together see every kind, or the level cannot run. Under lp-check-enables
-# the trees stay this make's, not build/lp's own.
+# the trees stay this make's, not build/lp's own. ENABLES_BINS is the BINS of the trees,
+# which each run compares at time zero with the bench's, the model's and the design's.
 ENABLES_LP_TREE ?= $(LP_TREE)
 ENABLES_ECO_TREE ?= $(ECO_TREE)
 export ENABLES_LP_TREE ENABLES_ECO_TREE
+ENABLES_BINS := 4
 ENABLES_DIR := $(CHECK_DIR)/enables
 ENABLES_JOBS := 4
 ENABLES_SEED := 1
@@ -775,18 +777,7 @@ enables_slice_sources = $(1)/model/fae_model_pkg.sv $(MACRO_MODELS) $(sort $(wil
 enables_engine_sources = $(1)/model/fae_model_pkg.sv $(MACRO_MODELS) $(sort $(wildcard $(1)/rtl/*.v)) \
     $(1)/tb/fae_engine_tb.sv checks/macro_enables_slice.sv checks/macro_enables_engine.sv
 
-# $(1) level, $(2) tests, $(3) kinds that the level's runs must see together
-enables_summary = failed=; first=; for test in $(2); do log=$(ENABLES_DIR)/$(1)_$$test.log; \
-        tail -n 1 $$log 2>/dev/null | grep -q '^ENABLES PASS $(1): ' && continue; failed="$$failed $$test"; \
-        [ -n "$$first" ] || first=$$(grep -h '^ENABLES FAIL $(1): ' $$log 2>/dev/null | tail -n 1 | cut -d' ' -f4-); done; \
-    if [ -n "$$failed" ]; then echo "ENABLES FAIL $(1): failing runs$$failed; first: $${first:-no verdict}"; exit 1; fi; \
-    counts=$$(for test in $(2); do grep -h "^ENABLES KINDS $(1) $$test:" $(ENABLES_DIR)/$(1)_$$test.log; done \
-        | awk -v need='$(strip $(3))' '{ for (i = 5; i <= NF; i++) { split($$i, pair, "="); sum[pair[1]] += pair[2] } } \
-          END { n = split(need, kind, " "); for (i = 1; i <= n; i++) printf "%s%s=%d", (i > 1 ? " " : ""), kind[i], sum[kind[i]] }'); \
-    missing=$$(printf '%s\n' $$counts | sed -n 's/=0$$//p' | paste -sd ' '); \
-    if [ -z "$$counts" ] || [ -n "$$missing" ]; then \
-        echo "ENABLES FAIL $(1): cannot run, never seen in runs $(strip $(2)): $${missing:-no kind counted}"; exit 1; fi; \
-    echo "ENABLES PASS $(1): runs $(strip $(2)) pass and see every kind of the table: $$counts"
+ENABLES_SUMMARY := python3 checks/enables_summary.py
 
 .PHONY: check-enables check-enables-selftest $(ENABLES_RUNS)
 check-enables: $(ENABLES_LP_TREE)/applied
@@ -794,26 +785,41 @@ check-enables: $(ENABLES_LP_TREE)/applied
 	@rm -f $(ENABLES_DIR)/slice_*.log $(ENABLES_DIR)/engine_*.log
 	@$(MAKE) --no-print-directory -k -j$(ENABLES_JOBS) $(ENABLES_RUNS) || true
 	@status=0; \
-	    ( $(call enables_summary,slice,$(ENABLES_SLICE_TESTS),$(ENABLES_SLICE_KINDS)) ) || status=1; \
-	    ( $(call enables_summary,engine,$(ENABLES_ENGINE_TESTS),$(ENABLES_ENGINE_KINDS)) ) || status=1; \
+	    $(ENABLES_SUMMARY) slice --logs $(ENABLES_DIR) --tests $(ENABLES_SLICE_TESTS) --kinds $(ENABLES_SLICE_KINDS) || status=1; \
+	    $(ENABLES_SUMMARY) engine --logs $(ENABLES_DIR) --tests $(ENABLES_ENGINE_TESTS) --kinds $(ENABLES_ENGINE_KINDS) || status=1; \
 	    exit $$status
 
 $(addprefix enables-slice-,$(ENABLES_SLICE_TESTS)): enables-slice-%: $(ENABLES_LP_TREE)/applied
-	@$(call simulate_enables,macro_enables_slice,$(call enables_slice_sources,$(ENABLES_LP_TREE)) +test=$* +seed=$(ENABLES_SEED),$(ENABLES_DIR)/slice_$*.log,slice)
+	@$(call simulate_enables,macro_enables_slice,$(call enables_slice_sources,$(ENABLES_LP_TREE)) +test=$* +seed=$(ENABLES_SEED),$(ENABLES_DIR)/slice_$*.log,slice,BINS=$(ENABLES_BINS))
 
 $(addprefix enables-engine-,$(ENABLES_ENGINE_TESTS)): enables-engine-%: $(ENABLES_LP_TREE)/applied
-	@$(call simulate_enables,macro_enables_engine,$(call enables_engine_sources,$(ENABLES_LP_TREE)) +test=$* +seed=$(ENABLES_SEED),$(ENABLES_DIR)/engine_$*.log,engine)
+	@$(call simulate_enables,macro_enables_engine,$(call enables_engine_sources,$(ENABLES_LP_TREE)) +test=$* +seed=$(ENABLES_SEED),$(ENABLES_DIR)/engine_$*.log,engine,BINS=$(ENABLES_BINS))
 
 # Release 1.4's slice, where every read slot that issues enables every bin macro and no
-# macro clock is gated, must fail the check with mismatches of both kinds.
+# macro clock is gated, must fail the check with mismatches of both kinds. A run whose BINS
+# is not its tree's must stop at time zero, and the summary must fail on a failing run, an
+# unseen kind, a missing log and a cut-off kinds line.
 ENABLES_SELFTEST_VERDICT := ^ENABLES FAIL slice: at .* [1-9][0-9]* enable and [1-9][0-9]* clock pin mismatches
-expect_enables_fail = if ( $(call simulate_enables,$(2),$(3),$(4),$(5)) ) > /dev/null; then \
+ENABLES_WRONG_BINS := $(if $(filter 3,$(ENABLES_BINS)),4,3)
+ENABLES_SUMMARY_CASE := $(CASES)/enables_summary_bad
+# $(1) verdict pattern, $(2) check top, $(3) sources, $(4) log, $(5) level, $(6) BINS
+expect_enables_fail = if ( $(call simulate_enables,$(2),$(3),$(4),$(5),BINS=$(6)) ) > /dev/null; then \
     echo "FAIL selftest: the enables check passed on its bad input"; exit 1; \
     elif grep -q -e '$(1)' $(4); then echo "PASS selftest: $$(grep -e '$(1)' $(4) | tail -n 1)"; \
     else tail -n 5 $(4); echo "FAIL selftest: the enables check ended without '$(1)'"; exit 1; fi
 
-check-enables-selftest: $(ENABLES_ECO_TREE)/applied
-	@$(call expect_enables_fail,$(ENABLES_SELFTEST_VERDICT),macro_enables_slice,$(call enables_slice_sources,$(ENABLES_ECO_TREE)) +test=scan_full +seed=$(ENABLES_SEED),$(ENABLES_DIR)/selftest/slice_eco_scan_full.log,slice)
+check-enables-selftest: $(ENABLES_ECO_TREE)/applied $(ENABLES_LP_TREE)/applied
+	@$(call expect_enables_fail,$(ENABLES_SELFTEST_VERDICT),macro_enables_slice,$(call enables_slice_sources,$(ENABLES_ECO_TREE)) +test=scan_full +seed=$(ENABLES_SEED),$(ENABLES_DIR)/selftest/slice_eco_scan_full.log,slice,$(ENABLES_BINS))
+	@$(call expect_enables_fail,^ENABLES FAIL slice: cannot run$(comma) BINS is $(ENABLES_WRONG_BINS) in the build,macro_enables_slice,$(call enables_slice_sources,$(ENABLES_LP_TREE)) +test=scan_full +seed=$(ENABLES_SEED),$(ENABLES_DIR)/selftest/slice_wrong_bins.log,slice,$(ENABLES_WRONG_BINS))
+	@$(call expect_enables_fail,^ENABLES FAIL engine: cannot run$(comma) BINS is $(ENABLES_WRONG_BINS) in the build,macro_enables_engine,$(call enables_engine_sources,$(ENABLES_LP_TREE)) +test=workload +seed=$(ENABLES_SEED),$(ENABLES_DIR)/selftest/engine_wrong_bins.log,engine,$(ENABLES_WRONG_BINS))
+	@$(EXPECT_FAIL) '^ENABLES FAIL slice: failing runs eco_scan_full; first: at 2.0 ns' $(ENABLES_SUMMARY) slice \
+	    --logs $(ENABLES_SUMMARY_CASE) --tests scan_full eco_scan_full --kinds $(ENABLES_SLICE_KINDS)
+	@$(EXPECT_FAIL) '^ENABLES FAIL slice: cannot run, never seen in runs scan_full mgmt: forced_visit update_write_stale' \
+	    $(ENABLES_SUMMARY) slice --logs $(ENABLES_SUMMARY_CASE) --tests scan_full mgmt --kinds $(ENABLES_SLICE_KINDS)
+	@$(EXPECT_FAIL) '^ENABLES FAIL slice: cannot run, no log of runs random' $(ENABLES_SUMMARY) slice \
+	    --logs $(ENABLES_SUMMARY_CASE) --tests scan_full random --kinds $(ENABLES_SLICE_KINDS)
+	@$(EXPECT_FAIL) "^ENABLES FAIL engine: cannot run, unparsed count 'export_hold_ready_hi'" $(ENABLES_SUMMARY) engine \
+	    --logs $(ENABLES_SUMMARY_CASE) --tests workload --kinds $(ENABLES_ENGINE_KINDS)
 
 # THREE-BIN DERIVATIVE (RELEASE 1.7)
 # Release 1.6's function with BINS = 3 as the default of fae_engine and fae_slice, laid out
@@ -867,6 +873,28 @@ $(BIN3_BENCH_TREE)/applied: $(BIN3)/tree.sha256
 
 3bin-%: $(BIN3_TREE)/applied $(PLATFORM_DIR).done
 	+$(MAKE) --no-print-directory $* $(BIN3_SETTINGS)
+
+# MACRO ENABLES AT THREE BINS
+# Release 1.4's function at BINS = 3, the bad input of the enable check's self-test at
+# three bins: the ECO's patches and those under 3bin/, without release 1.6's.
+BIN3_ECO_TREE := $(BIN3)/eco_tree
+
+.PHONY: 3bin-eco-tree 3bin-check-enables-selftest
+3bin-eco-tree: $(BIN3_ECO_TREE)/applied
+
+$(BIN3)/eco_tree.sha256: FORCE
+	$(call content_sum,$(ECO_PATCHES) $(BIN3_PATCHES) $$(find $(ECO_FOLDERS) -type f | sort),$(ECO_FOLDERS))
+
+$(BIN3_ECO_TREE)/applied: $(BIN3)/eco_tree.sha256
+	rm -rf $(BIN3_ECO_TREE)
+	@mkdir -p $(BIN3_ECO_TREE)
+	cp -r $(ECO_FOLDERS) $(BIN3_ECO_TREE)/
+	@for patch in $(ECO_PATCHES) $(BIN3_PATCHES); do echo "patch $$patch"; \
+	    patch -d $(BIN3_ECO_TREE) -p1 --no-backup-if-mismatch -s -i $(CURDIR)/$$patch || exit 1; done
+	@touch $@
+
+3bin-check-enables-selftest: $(BIN3_TREE)/applied $(BIN3_ECO_TREE)/applied
+	+$(MAKE) --no-print-directory check-enables-selftest $(BIN3_SETTINGS) ENABLES_ECO_TREE=$(BIN3_ECO_TREE)
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 .PHONY: ci signoff

@@ -254,11 +254,16 @@ endmodule
 
 // TOP OF THE TOP'S CHECK
 // The locked bench runs as it stands, with its test chosen by +test= as for sim-engine.
-module macro_enables_engine;
+module macro_enables_engine #(
+    parameter int BINS = 4                // the build's, ENABLES_BINS in the Makefile
+);
+
+    // ENABLES_SLICE_MONITOR comes from checks/macro_enables_slice.sv, which is read first.
+    localparam int GATHERED = (BINS < fae_model_pkg::BINS) ? BINS : fae_model_pkg::BINS;
+    localparam int SLICE_MACROS = 4 * (2 * BINS + 1);
 
     fae_engine_tb u_tb ();
 
-    // ENABLES_SLICE_PORTS comes from checks/macro_enables_slice.sv, which is read first.
     `define ENABLES_KEY(S) u_tb.dut.u_key_table.g_ram[S].u_ram.u_macro
     `define ENABLES_EXPORT(B) u_tb.dut.u_export_queue.g_ram[B].u_ram.u_macro
 
@@ -288,10 +293,25 @@ module macro_enables_engine;
                     `ENABLES_EXPORT(0).rclk})
     );
 
-    fae_enables_slice_monitor #(.BINS(4)) u_slice0 (`ENABLES_SLICE_PORTS(u_tb.dut.u_slice0));
-    fae_enables_slice_monitor #(.BINS(4)) u_slice1 (`ENABLES_SLICE_PORTS(u_tb.dut.u_slice1));
-    fae_enables_slice_monitor #(.BINS(4)) u_slice2 (`ENABLES_SLICE_PORTS(u_tb.dut.u_slice2));
-    fae_enables_slice_monitor #(.BINS(4)) u_slice3 (`ENABLES_SLICE_PORTS(u_tb.dut.u_slice3));
+    `ENABLES_SLICE_MONITOR(u_slice0, u_tb.dut.u_slice0);
+    `ENABLES_SLICE_MONITOR(u_slice1, u_tb.dut.u_slice1);
+    `ENABLES_SLICE_MONITOR(u_slice2, u_tb.dut.u_slice2);
+    `ENABLES_SLICE_MONITOR(u_slice3, u_tb.dut.u_slice3);
+
+    // BINS OF THE BUILD
+    // The slices are hardened with their own default BINS, so each is compared as well as
+    // the top's. A run of another BINS stops at time zero and cannot pass.
+    string setting_error = "";
+
+    initial begin
+        if (BINS != fae_model_pkg::BINS || BINS != u_tb.dut.BINS || BINS != u_tb.dut.u_slice0.BINS
+            || BINS != u_tb.dut.u_slice1.BINS || BINS != u_tb.dut.u_slice2.BINS || BINS != u_tb.dut.u_slice3.BINS) begin
+            setting_error = $sformatf("BINS is %0d in the build, %0d in the model and the bench, %0d in fae_engine and %0d %0d %0d %0d in its slices",
+                                      BINS, fae_model_pkg::BINS, u_tb.dut.BINS, u_tb.dut.u_slice0.BINS,
+                                      u_tb.dut.u_slice1.BINS, u_tb.dut.u_slice2.BINS, u_tb.dut.u_slice3.BINS);
+            $finish;
+        end
+    end
 
     final begin
         string   test;
@@ -304,19 +324,21 @@ module macro_enables_engine;
         bit      failed;
 
         if (!$value$plusargs("test=%s", test)) test = "workload";
-        u_top.print_shares({"engine ", test});
-        u_slice0.print_shares({"engine ", test, " u_slice0"});
-        u_slice1.print_shares({"engine ", test, " u_slice1"});
-        u_slice2.print_shares({"engine ", test, " u_slice2"});
-        u_slice3.print_shares({"engine ", test, " u_slice3"});
+        if (setting_error == "") begin
+            u_top.print_shares({"engine ", test});
+            u_slice0.print_shares({"engine ", test, " u_slice0"});
+            u_slice1.print_shares({"engine ", test, " u_slice1"});
+            u_slice2.print_shares({"engine ", test, " u_slice2"});
+            u_slice3.print_shares({"engine ", test, " u_slice3"});
 
-        // the kinds of the top's table, and those of the slices inside it, summed
-        foreach (slice_total[k])
-            slice_total[k] = u_slice0.kinds[k] + u_slice1.kinds[k] + u_slice2.kinds[k] + u_slice3.kinds[k];
-        slice_kinds = "";
-        foreach (slice_total[k]) slice_kinds = {slice_kinds, $sformatf(" %s=%0d", u_slice0.kind_name(k), slice_total[k])};
-        $display("ENABLES KINDS engine %s:%s", test, u_top.kind_list());
-        $display("ENABLES SLICE_KINDS engine %s:%s", test, slice_kinds);
+            // the kinds of the top's table, and those of the slices inside it, summed
+            foreach (slice_total[k])
+                slice_total[k] = u_slice0.kinds[k] + u_slice1.kinds[k] + u_slice2.kinds[k] + u_slice3.kinds[k];
+            slice_kinds = "";
+            foreach (slice_total[k]) slice_kinds = {slice_kinds, $sformatf(" %s=%0d", u_slice0.kind_name(k), slice_total[k])};
+            $display("ENABLES KINDS engine %s:%s", test, u_top.kind_list());
+            $display("ENABLES SLICE_KINDS engine %s:%s", test, slice_kinds);
+        end
 
         // the earliest first mismatch of the five checkers
         first = "";
@@ -344,7 +366,9 @@ module macro_enables_engine;
         slice_mismatches = u_slice0.mismatches + u_slice1.mismatches + u_slice2.mismatches + u_slice3.mismatches;
 
         failed = 1'b1;
-        if (u_tb.errors != 0)
+        if (setting_error != "")
+            verdict = $sformatf("ENABLES FAIL engine: cannot run, %s", setting_error);
+        else if (u_tb.errors != 0)
             verdict = $sformatf("ENABLES FAIL engine: cannot run, the bench ended with %0d errors in test %s",
                                 u_tb.errors, test);
         else if (first != "")
@@ -359,8 +383,8 @@ module macro_enables_engine;
             verdict = $sformatf("ENABLES FAIL engine: cannot run, no operation of the top's table seen in test %s", test);
         else begin
             failed = 1'b0;
-            verdict = $sformatf("ENABLES PASS engine: test %s, %0d cycles, 12 macro ports at the top and 36 macros in the slices, every enable and clock edge as the tables state, %0d of 8 kinds seen at the top",
-                                test, u_top.cycles, u_top.seen_kinds());
+            verdict = $sformatf("ENABLES PASS engine: test %s, %0d cycles, 12 macro ports at the top and %0d macros in the slices, every enable and clock edge as the tables state, %0d of 8 kinds seen at the top",
+                                test, u_top.cycles, SLICE_MACROS, u_top.seen_kinds());
         end
         $display("%s", verdict);
         if (failed) $error("macro enables of the top: %s", verdict);

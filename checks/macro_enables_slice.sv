@@ -3,8 +3,8 @@
 // Macro enables of the slice against the Interface specification's table, cycle by cycle.
 
 // CHECKER OF ONE SLICE
-// Used by this file's top and, four times, by the top's check. The ports take the signals
-// of one fae_slice instance through hierarchical references.
+// Used by this file's top and, four times, by the top's check, each time through
+// ENABLES_SLICE_MONITOR below.
 module fae_enables_slice_monitor #(
     parameter int BINS = 4
 ) (
@@ -406,13 +406,24 @@ module fae_enables_slice_monitor #(
 
 endmodule
 
-// TOP OF THE SLICE CHECK
-// The locked bench runs as it stands, with its test chosen by +test= as for sim-slice.
-module macro_enables_slice;
-
-    fae_slice_tb u_tb ();
-
-    `define ENABLES_SLICE_PORTS(S) \
+// ONE SLICE'S MONITOR
+// NAME is the monitor's instance on the fae_slice instance S. The bin macros' pins are
+// gathered bin by bin for the first GATHERED bins, which the top sets to the smaller of
+// its BINS and the model's, so that a build of the wrong BINS still elaborates on a
+// consistent tree and stops at time zero with its own verdict.
+`define ENABLES_SLICE_MONITOR(NAME, S) \
+    logic [BINS-1:0] NAME``_low_ce, NAME``_low_clk, NAME``_high_ce, NAME``_high_clk; \
+    for (genvar b = 0; b < BINS; b++) begin : NAME``_bins \
+        if (b < GATHERED) begin : gen_pins \
+            assign NAME``_low_ce[b] = S.gen_bin[b].u_low.u_ram.ce_in; \
+            assign NAME``_low_clk[b] = S.gen_bin[b].u_low.u_ram.clk; \
+            assign NAME``_high_ce[b] = S.gen_bin[b].u_high.u_ram.ce_in; \
+            assign NAME``_high_clk[b] = S.gen_bin[b].u_high.u_ram.clk; \
+        end else begin : gen_missing \
+            assign {NAME``_low_ce[b], NAME``_low_clk[b], NAME``_high_ce[b], NAME``_high_clk[b]} = 'x; \
+        end \
+    end \
+    fae_enables_slice_monitor #(.BINS(BINS)) NAME ( \
         .clk            (S.clk_core), \
         .scan_en        (S.scan_en), \
         .rst            (S.rst), \
@@ -435,28 +446,52 @@ module macro_enables_slice;
         .walk_read      (S.u_scanner.walk_read), \
         .sweeping       (S.u_scanner.sweeping), \
         .epoch_clear    (S.u_scanner.epoch_clear), \
-        .low_ce   ({S.gen_bin[3].u_low.u_ram.ce_in, S.gen_bin[2].u_low.u_ram.ce_in, \
-                    S.gen_bin[1].u_low.u_ram.ce_in, S.gen_bin[0].u_low.u_ram.ce_in}), \
-        .low_clk  ({S.gen_bin[3].u_low.u_ram.clk, S.gen_bin[2].u_low.u_ram.clk, \
-                    S.gen_bin[1].u_low.u_ram.clk, S.gen_bin[0].u_low.u_ram.clk}), \
-        .high_ce  ({S.gen_bin[3].u_high.u_ram.ce_in, S.gen_bin[2].u_high.u_ram.ce_in, \
-                    S.gen_bin[1].u_high.u_ram.ce_in, S.gen_bin[0].u_high.u_ram.ce_in}), \
-        .high_clk ({S.gen_bin[3].u_high.u_ram.clk, S.gen_bin[2].u_high.u_ram.clk, \
-                    S.gen_bin[1].u_high.u_ram.clk, S.gen_bin[0].u_high.u_ram.clk}), \
+        .low_ce         (NAME``_low_ce), \
+        .low_clk        (NAME``_low_clk), \
+        .high_ce        (NAME``_high_ce), \
+        .high_clk       (NAME``_high_clk), \
         .epoch_ce       (S.u_epoch.u_ram.ce_in), \
-        .epoch_clk      (S.u_epoch.u_ram.clk)
+        .epoch_clk      (S.u_epoch.u_ram.clk))
 
-    fae_enables_slice_monitor #(.BINS(4)) u_slice (`ENABLES_SLICE_PORTS(u_tb.dut));
+// TOP OF THE SLICE CHECK
+// The locked bench runs as it stands, with its test chosen by +test= as for sim-slice.
+module macro_enables_slice #(
+    parameter int BINS = 4                // the build's, ENABLES_BINS in the Makefile
+);
+
+    localparam int GATHERED = (BINS < fae_model_pkg::BINS) ? BINS : fae_model_pkg::BINS;
+    localparam int MACROS = 2 * BINS + 1;
+
+    fae_slice_tb u_tb ();
+
+    `ENABLES_SLICE_MONITOR(u_slice, u_tb.dut);
+
+    // BINS OF THE BUILD
+    // A run whose BINS differs from the bench's, the model's or the design's would check
+    // another set of macros than the design has, so it stops at time zero and cannot pass.
+    string setting_error = "";
+
+    initial begin
+        if (BINS != u_tb.BINS || BINS != fae_model_pkg::BINS || BINS != u_tb.dut.BINS) begin
+            setting_error = $sformatf("BINS is %0d in the build, %0d in the bench, %0d in the model and %0d in the design",
+                                      BINS, u_tb.BINS, fae_model_pkg::BINS, u_tb.dut.BINS);
+            $finish;
+        end
+    end
 
     final begin
         string test;
         string verdict;
         bit    failed;
         if (!$value$plusargs("test=%s", test)) test = "latency";
-        u_slice.print_shares({"slice ", test});
-        $display("ENABLES KINDS slice %s:%s", test, u_slice.kind_list());
+        if (setting_error == "") begin
+            u_slice.print_shares({"slice ", test});
+            $display("ENABLES KINDS slice %s:%s", test, u_slice.kind_list());
+        end
         failed = 1'b1;
-        if (u_tb.errors != 0)
+        if (setting_error != "")
+            verdict = $sformatf("ENABLES FAIL slice: cannot run, %s", setting_error);
+        else if (u_tb.errors != 0)
             verdict = $sformatf("ENABLES FAIL slice: cannot run, the bench ended with %0d errors in test %s",
                                 u_tb.errors, test);
         else if (u_slice.failed)
@@ -470,8 +505,8 @@ module macro_enables_slice;
             verdict = $sformatf("ENABLES FAIL slice: cannot run, no operation seen in test %s", test);
         else begin
             failed = 1'b0;
-            verdict = $sformatf("ENABLES PASS slice: test %s, %0d cycles, 9 macros, every enable and clock edge as the table states, %0d of 13 kinds seen",
-                                test, u_slice.cycles, u_slice.seen_kinds());
+            verdict = $sformatf("ENABLES PASS slice: test %s, %0d cycles, %0d macros, every enable and clock edge as the table states, %0d of 13 kinds seen",
+                                test, u_slice.cycles, MACROS, u_slice.seen_kinds());
         end
         $display("%s", verdict);
         if (failed) $error("macro enables of the slice: %s", verdict);
