@@ -874,6 +874,64 @@ $(BIN3_BENCH_TREE)/applied: $(BIN3)/tree.sha256
 3bin-%: $(BIN3_TREE)/applied $(PLATFORM_DIR).done
 	+$(MAKE) --no-print-directory $* $(BIN3_SETTINGS)
 
+# BENCH PATCH AT FOUR BINS
+# The bench patch may only write a number that stands for BINS = 4 as the expression in
+# BINS that equals it at 4. Every bench run of release 1.6's sign-off designs runs on
+# release 1.6's tree and on the same tree with the bench patch alone, and each pair must
+# draw the same stimulus (a digest of the DUT's inputs at every rising clock edge) and print
+# the same figures and verdict. The runs are read from the designs when the check starts.
+BENCH_PATCH_DIR := $(CHECK_DIR)/bench_patch
+BENCH_PATCH_DESIGNS := designs/fae_slice_lp.json designs/fae_engine_lp.json
+BENCH_PATCH_JOBS := 4
+BENCH_PATCH_TIMEOUT_S := 300
+BENCH_PATCH_BAD := $(CASES)/bench_patch_bad.patch
+BENCH_COMPARE := python3 checks/bench_compare.py
+BENCH_TREE_lp = $(LP_TREE)
+BENCH_TREE_bench4 = $(BIN3_BENCH_TREE)
+BENCH_TREE_bad = $(BENCH_PATCH_DIR)/bad_tree
+BENCH_PATCH_OUT = $(BENCH_PATCH_DIR)/runs
+
+# $(1) tree, $(2) level
+bench_patch_sources = $(1)/model/fae_model_pkg.sv $(MACRO_MODELS) \
+    $(if $(filter slice,$(2)),$(sort $(wildcard $(1)/rtl/fae_slice*.v)) $(1)/rtl/fae_bin_ram.v \
+        $(1)/rtl/fae_epoch_ram.v $(1)/rtl/fae_clock_gate.v,$(sort $(wildcard $(1)/rtl/*.v))) \
+    $(1)/tb/fae_$(2)_tb.sv checks/bench_stimulus.sv
+
+# One run on one tree, as bench-patch-run-TREE.RUN, such as bench-patch-run-lp.engine-2. The
+# run's .sim file keeps the simulator's exit status for the comparison.
+bench_tree = $(firstword $(subst ., ,$*))
+bench_run = $(lastword $(subst ., ,$*))
+bench_level = $(firstword $(subst -, ,$(bench_run)))
+
+bench-patch-run-%: SIM_ENABLES_TIMEOUT_S = $(BENCH_PATCH_TIMEOUT_S)
+bench-patch-run-%:
+	@args=$$($(BENCH_COMPARE) args $(BENCH_PATCH_DESIGNS) --run $(bench_run)) || { echo "$$args"; exit 1; }; \
+	    $(call simulate_timed,bench_stimulus_$(bench_level),$(call bench_patch_sources,$(BENCH_TREE_$(bench_tree)),$(bench_level)) \
+	        $$args,$(BENCH_PATCH_OUT)/$(bench_tree)/$(bench_run).log,$(BENCH_PATCH_OUT)/$(bench_tree)/$(bench_run).sim)
+
+# $(1) the two trees, $(2) folder of the logs, $(3) options of the run list
+define run_bench_pairs
+	@rm -rf $(2)
+	@runs=$$($(BENCH_COMPARE) runs $(BENCH_PATCH_DESIGNS) $(3)) || { echo "$$runs"; exit 1; }; \
+	    echo "bench runs on $(1): $$runs"; \
+	    $(MAKE) --no-print-directory -k -j$(BENCH_PATCH_JOBS) BENCH_PATCH_OUT=$(2) \
+	        $$(for run in $$runs; do for tree in $(1); do echo bench-patch-run-$$tree.$$run; done; done) || true
+endef
+
+.PHONY: check-bench-patch check-bench-patch-selftest
+check-bench-patch: $(LP_TREE)/applied $(BIN3_BENCH_TREE)/applied
+	$(call run_bench_pairs,lp bench4,$(BENCH_PATCH_DIR)/runs)
+	@$(BENCH_COMPARE) compare $(BENCH_PATCH_DESIGNS) --dir $(BENCH_PATCH_DIR)/runs --trees lp bench4
+
+# A copy of the bench patch with BINS - 2 in place of BINS - 1 changes what epoch_close draws.
+$(BENCH_TREE_bad)/applied: $(BIN3)/tree.sha256 $(BENCH_PATCH_BAD)
+	$(call patched_tree,$(BENCH_TREE_bad),$(BENCH_PATCH_BAD))
+
+check-bench-patch-selftest: $(LP_TREE)/applied $(BENCH_TREE_bad)/applied
+	$(call run_bench_pairs,lp bad,$(BENCH_PATCH_DIR)/selftest,--test epoch_close)
+	@$(EXPECT_FAIL) '^FAIL bench_patch: .*epoch_close.* stimulus differs' $(BENCH_COMPARE) compare \
+	    $(BENCH_PATCH_DESIGNS) --test epoch_close --dir $(BENCH_PATCH_DIR)/selftest --trees lp bad
+
 # MACRO ENABLES AT THREE BINS
 # Release 1.4's function at BINS = 3, the bad input of the enable check's self-test at
 # three bins: the ECO's patches and those under 3bin/, without release 1.6's.
