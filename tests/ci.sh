@@ -35,10 +35,10 @@ signoff_step() {
 # The platform copy and the patched trees come first, since the groups that run side by
 # side below all read them.
 step tools make tools-check
-step trees make platform eco-tree lp-tree
+step trees make platform eco-tree lp-tree 3bin-tree
 
-# The 1,100 MHz grade and release 1.6 each run as a group of steps beside the main
-# sequence, with its output kept apart and counted when both have ended.
+# The 1,100 MHz grade, release 1.6 and the three-bin derivative each run as a group of steps
+# beside the main sequence, with its output kept apart and counted when all have ended.
 grade_group() {
     # The grade's function is release 1.4's, so its bench runs at 909 ps with the grade's
     # lock and design; its placed slice and its synthesized top go through the early check.
@@ -70,6 +70,22 @@ lp_group() {
         --early build/lp/fae_engine/synth/synth.v --out build/signoff/ci_engine_lp_early
 }
 
+three_bin_group() {
+    # The derivative's function is release 1.6's at BINS = 3, so the slice gets the function
+    # checks with coverage and mutants and the top its bench, and the enable check runs at 3.
+    step three_bin_slice_function signoff_step build/ci/three_bin_slice_function.out signoff/fae_slice_3bin.toml \
+        --only "${CI_SLICE_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_slice_3bin
+    step three_bin_engine_function signoff_step build/ci/three_bin_engine_function.out signoff/fae_engine_3bin.toml \
+        --only "${CI_THREE_BIN_ENGINE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_engine_3bin
+    step three_bin_enables make 3bin-check-enables CHECK_DIR=build/ci/checks_3bin
+    step three_bin_slice_placement make 3bin-place-slice
+    step three_bin_slice_early signoff_step build/ci/three_bin_slice_early.out signoff/fae_slice_3bin.toml \
+        --early build/3bin/fae_slice/pnr/2_place.def --out build/signoff/ci_slice_3bin_early
+    step three_bin_engine_synthesis make 3bin-synth-engine
+    step three_bin_engine_early signoff_step build/ci/three_bin_engine_early.out signoff/fae_engine_3bin.toml \
+        --early build/3bin/fae_engine/synth/synth.v --out build/signoff/ci_engine_3bin_early
+}
+
 group_status() {
     passed=$((passed + $(grep -Ec '^PASS [a-z0-9_]+ \([0-9]+ s\)$' "$1")))
     failed=$((failed + $(grep -Ec '^FAIL [a-z0-9_]+ \([0-9]+ s\)$' "$1")))
@@ -79,6 +95,8 @@ grade_group > build/ci/grade_group.out 2>&1 &
 grade_pid=$!
 lp_group > build/ci/lp_group.out 2>&1 &
 lp_pid=$!
+three_bin_group > build/ci/three_bin_group.out 2>&1 &
+three_bin_pid=$!
 
 # FUNCTION
 step slice_function signoff_step build/ci/slice_function.out signoff/fae_slice.toml \
@@ -114,6 +132,9 @@ group_status build/ci/grade_group.out
 wait $lp_pid
 cat build/ci/lp_group.out
 group_status build/ci/lp_group.out
+wait $three_bin_pid
+cat build/ci/three_bin_group.out
+group_status build/ci/three_bin_group.out
 
 # OWN CHECKS ON BAD INPUTS
 step own_checks_selftest make check-own-selftest

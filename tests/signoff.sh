@@ -21,22 +21,29 @@ step() {
 }
 
 # The platform copy and the patched sources come first, since every layout below reads them.
-step platform make platform eco-tree lp-tree
+step platform make platform eco-tree lp-tree 3bin-tree 3bin-bench-tree
 
-# The layouts of the 1,100 MHz grade and of release 1.6 read none of release 1.3's files, so
-# they run beside them, one after the other. Each leaves its exit status in a file.
+# The layouts of the 1,100 MHz grade, of release 1.6 and of the three-bin derivative read none
+# of release 1.3's files, so they run beside them, one after the other. Each leaves its exit
+# status in a file.
 grade_layout() {
     make grade-views-slice grade-gds-slice && make grade-final-engine grade-gds-engine
 }
 lp_layout() {
     make lp-views-slice lp-gds-slice && make lp-final-engine lp-gds-engine
 }
-rm -f build/signoff_logs/grade_layout.status build/signoff_logs/lp_layout.status
+three_bin_layout() {
+    make 3bin-views-slice 3bin-gds-slice && make 3bin-final-engine 3bin-gds-engine
+}
+rm -f build/signoff_logs/grade_layout.status build/signoff_logs/lp_layout.status \
+    build/signoff_logs/three_bin_layout.status
 {
     grade_layout > build/signoff_logs/grade_layout_run.log 2>&1
     echo $? > build/signoff_logs/grade_layout.status
     lp_layout > build/signoff_logs/lp_layout_run.log 2>&1
     echo $? > build/signoff_logs/lp_layout.status
+    three_bin_layout > build/signoff_logs/three_bin_layout_run.log 2>&1
+    echo $? > build/signoff_logs/three_bin_layout.status
 } &
 background_pid=$!
 
@@ -82,6 +89,15 @@ step lp_layout layout_result lp_layout
 step lp_slice_signoff signoff run signoff/fae_slice_lp.toml
 step lp_engine_signoff signoff run signoff/fae_engine_lp.toml
 step lp_own_checks make -k lp-check-own check-enables
+
+# RELEASE 1.7
+# Release 1.6's function at BINS = 3 in the derivative's outline, laid out in build/3bin. The
+# macro enable check runs on its sources, and the bench patch is shown to change nothing at
+# BINS = 4.
+step three_bin_layout layout_result three_bin_layout
+step three_bin_slice_signoff signoff run signoff/fae_slice_3bin.toml
+step three_bin_engine_signoff signoff run signoff/fae_engine_3bin.toml
+step three_bin_own_checks make -k 3bin-check-own 3bin-check-enables check-bench-patch
 wait $background_pid
 
 echo "signoff: $passed passed, $failed failed"
