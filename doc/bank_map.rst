@@ -61,3 +61,33 @@ Instance                     Master               Orientation  Lower left (um)
 ``gen_bin[3].u_high.u_ram``  ``fakeram_256x64``   R0           157.580, 38.448
 ``u_epoch.u_ram``            ``fakeram7_256x32``  MY           174.300, 38.448
 ===========================  ===================  ===========  ===============
+
+Three-bin derivative (release 1.7)
+----------------------------------
+
+At ``BINS`` = 3 a slice keeps its records in seven macros, three bin pairs and the epoch
+macro. Each bin is split over its pair as in the table above. In the epoch word the
+live bits of bins 0 to 2 take bits [29:27], and bits [31:30] are spare and written 0.
+
+The instances keep their names, ``gen_bin[0]`` to ``gen_bin[2]`` with ``u_low`` and
+``u_high`` and the epoch macro ``u_epoch``. The three facing pairs stand along the north
+edge from the west, low half mirrored (MY), each around its 10 um pin channel. The epoch
+macro ends the row at its east end, also mirrored, with its pins facing east into a pin
+strip of 4.04 um. The row stands at y = 41.424 um, the highest multiple of the 0.048 um
+track pitch at which the 42 um macros fit under the core's top edge.
+
+Positions are lower-left corners in the R0 frame of the 143.848 x 84 um slice, as the
+slice's floorplan printed them in run R43. In ``u_slice1`` to ``u_slice3`` the slice's
+orientation on the die (MX, MY, R180) applies on top.
+
+===========================  ===================  ===========  ===============
+Instance                     Master               Orientation  Lower left (um)
+===========================  ===================  ===========  ===============
+``gen_bin[0].u_low.u_ram``   ``fakeram_256x64``   MY           0.540, 41.424
+``gen_bin[0].u_high.u_ram``  ``fakeram_256x64``   R0           27.260, 41.424
+``gen_bin[1].u_low.u_ram``   ``fakeram_256x64``   MY           43.980, 41.424
+``gen_bin[1].u_high.u_ram``  ``fakeram_256x64``   R0           70.700, 41.424
+``gen_bin[2].u_low.u_ram``   ``fakeram_256x64``   MY           87.420, 41.424
+``gen_bin[2].u_high.u_ram``  ``fakeram_256x64``   R0           114.140, 41.424
+``u_epoch.u_ram``            ``fakeram7_256x32``  MY           130.860, 41.424
+===========================  ===================  ===========  ===============

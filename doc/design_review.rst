@@ -416,3 +416,58 @@ claim, a cost or a risk that a later step would have found.
        clock-pin edges with that statement on the slice's and the top's runs.
      - ``make check-enables`` in ``make signoff``, and its self-test on release 1.4's
        sources, which it fails (``make check-enables-selftest``)
+
+Three-bin derivative
+--------------------
+
+Cases 44 to 47 come from the review of the plan for release 1.7 (Design plan,
+Three-bin derivative (release 1.7)), read with the project's RTL, patches, model,
+benches, enable check, limits and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 44
+     - The engine run ``epoch_close`` sets ``EPOCH_LEN`` to 1, allows no overrun and
+       stacks two or three epoch ends on one queued entry (``rng.range(2, 3)``), and one
+       to three against a full queue (``rng.range(1, 3)``). At ``BINS`` = 3 three ends in
+       one count take a slice from E to E+3, which abandons the scan of E as the
+       specification requires, so the run fails on a correct engine. The plan let only the
+       ``BINS`` declarations change.
+     - Minor
+     - The derivative's bench patch may only write a number that stands for ``BINS`` = 4
+       as the expression in ``BINS`` that equals it at 4, here ``BINS - 1``. A make step
+       runs the patched benches at 4 and shows the locked benches' stimulus and figures.
+     - The derivative engine's sign-off bench (R43, R44), and ``make check-bench-patch``
+       (R43)
+   * - 45
+     - The macro enable check's monitors are built with ``BINS`` of 4 and name
+       ``gen_bin[3]`` down to ``gen_bin[0]``, and the engine check counts nine macros a
+       slice, so at 3 the check does not elaborate.
+     - Minor
+     - The monitors take ``BINS`` from the build, and the self-test and the hand mutants
+       run again at 3.
+     - ``make 3bin-check-enables`` in ``make signoff`` (R43, R45)
+   * - 46
+     - On ``scan_full`` at 3, gated clocks with release 1.4's reads enable every pair in
+       66% of cycles, which gives a slice of about 41.5 mW and an engine of about
+       226 mW. The first goals of 40.0 and 220.0 mW let that pass, and four slices at
+       40.0 mW with R40's top of 60.3 mW already make 220.3 mW, so the goals did not test
+       the read change.
+     - Serious
+     - Goals of 37.5 mW for the slice and 212.0 mW for the engine, against estimates of
+       about 35.5 and 202 mW. The plan states the gating-alone figures beside them.
+     - Both levels' sign-off ``power`` figures against these goals (R44)
+   * - 47
+     - A slice about 144 um wide that meets its goal of 12,500 um2 can be 86.8 um tall,
+       which gives a die of about 354 x 189.6 um (67,120 um2), over the engine's first
+       goal of 67,000 um2. The goals did not nest.
+     - Minor
+     - The engine's goal is 67,500 um2.
+     - Both levels' ``die_area_um2`` goals (R44)

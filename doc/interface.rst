@@ -16,7 +16,8 @@ Conventions
   and its data stay unchanged until that transfer completes.
 - Cycle numbers count rising edges of ``clk_core``. "Cycle n" is the clock period that
   ends with edge n.
-- ``BINS`` is the number of bins per record, 4 in this build (accepted range 3 to 5).
+- ``BINS`` is the number of bins per record (accepted range 3 to 5). It is 4 in releases
+  1.3 to 1.6 and 3 in release 1.7, whose figures are given under Three-bin derivative.
 
 Engine ports
 ------------
@@ -794,3 +795,69 @@ that the table does not name for it.
 The project's own simulation check of macro enables (``make check-enables``) compares
 every macro's enable and every rising edge at its clock pins with these tables, cycle
 by cycle, on the slice's and the top's testbench runs.
+
+Three-bin derivative (release 1.7)
+----------------------------------
+
+Release 1.7 is built with ``BINS`` = 3, for chips whose collector drains the export
+stream every epoch and needs three epochs of history. Its ports, widths, clocks, modes,
+registers and cycle counts are those given above, and ``ID`` reads the same value. Every
+rule written in ``BINS`` holds with 3 in its place, and the figures that differ are
+these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - ``BINS`` = 4
+     - Release 1.7
+   * - Epochs whose bins a record holds (Epochs)
+     - The last 4
+     - The last 3
+   * - Distance behind the current epoch at which a bin is gone, and at which a record's
+       live bins are cleared (Epochs, Slice partition)
+     - 4 epochs or more
+     - 3 epochs or more
+   * - ``RECORD_READ`` offsets k that return a bin, and offsets that return zeros in all
+       five response words (Commands)
+     - 0 to 3, and 4 to 7
+     - 0 to 2, and 3 to 7
+   * - Epoch end by which the scan of epoch E must have ended, or it is abandoned with
+       the overrun flag (Epochs, Slice partition)
+     - The end of E+3, which opens E+4
+     - The end of E+2, which opens E+3
+   * - Ended epochs that may wait for their end-of-epoch record or end of scan (Epochs,
+       Slice partition)
+     - Fewer than 2^27 - 4
+     - Fewer than 2^27 - 3
+   * - Bin macros of a slice (Memory accesses)
+     - Pairs 0 to 3, eight macros
+     - Pairs 0 to 2, six macros
+
+A stall of ``exp_ready`` for 2^27 - 3 one-cycle epochs still takes about 0.13 s.
+
+The minimum epoch for lossless export at full load stays 2,048 cycles, because it is set
+by the start of the following epoch and not by ``BINS``. With all 1,024 flows active,
+each of a slice's 256 records takes its first update of the new epoch within the
+epoch's first 512 cycles, and each such update writes the record's epoch word, so the
+scan of the epoch just ended gets no slot until about cycle 512. The scan then reads
+one record every two cycles and ends about cycle 1,024. The four slices' records leave
+the port at one a cycle, from about cycle 512 to about cycle 1,536. The epoch after
+that again holds the scans off for its first 512 cycles, so every epoch's export must
+end within the following epoch, or the backlog grows each epoch until a scan is
+abandoned. An epoch of 2,048 cycles meets this with about 500 cycles to spare for
+stalls of ``exp_ready``. ``BINS`` sets only how late a scan is abandoned, so a backlog
+left by such stalls is abandoned one epoch sooner than at four bins.
+
+The dormancy walk's bounds do not depend on ``BINS``. A record whose last update lies
+3 or more epochs behind has its live bins cleared within 2^21 epoch ends, and a slice
+takes a forced slot at most once in 4,096 epoch ends, never with epochs of at least
+2,048 cycles.
+
+The tables under Memory accesses hold for release 1.7 as for release 1.6, with three
+pairs (0 to 2) of ``fakeram_256x64`` macros and the epoch macro in each slice. Ring
+positions count modulo 3, so a record read with offset k enables the pair at
+(p - k) modulo 3 for k of 0 to 2, where p is the ring position of "now", and no pair
+for k of 3 to 7. An update's write zeros at most the two pairs other than its current
+one. The macros at the top are unchanged. The check of macro enables runs on release
+1.7's sources as ``make 3bin-check-enables``.
