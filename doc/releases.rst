@@ -1,0 +1,462 @@
+Release notes
+=============
+
+Every release of ``fae_engine`` is the same block of four ``fae_slice`` placements and a
+top. Releases 1.1 to 1.6 share one floorplan: the 440 x 178 um die, the 187 x 81 um
+slices, the pins, the macro places, the 11.976 um channels and the supply grid. Release
+1.4 changes release 1.3's routed slice by a functional ECO, and releases 1.5 and 1.6 lay
+out release 1.4's function afresh. Each run named below has its record under ``runs/``,
+and the run table gives its commit.
+
+Flat timing figures come from the project's own check across the hierarchy, which times
+paths between registers and macros through the slices' routed netlists. Port paths are
+judged by each level's sign-off run. Figures that pass through an SRAM or a register file
+are estimates, because the kit's views of these macros have a typical corner only and are
+used at every corner with a 10% derate. Power figures rest on the same views, which book
+the same energy on every clock-pin edge whether the macro is enabled or not.
+
+Release 1.7
+-----------
+
+Release 1.7, the three-bin derivative, is in progress. It is release 1.6's function at
+``BINS`` = 3 in a smaller outline, for chips whose collector drains the export stream
+every epoch. Its goals are a slice outline of at most 12,500 um2 and at most 37.5 mW on
+``scan_full``, and an engine outline of at most 67,500 um2 and at most 212.0 mW on
+``workload``. Its figures will be added with its runs.
+
+Release 1.6
+-----------
+
+Release 1.6 recovers power at 1.0 GHz (Design plan, Power recovery (release 1.6)). It
+has release 1.4's function, dormancy walk included, with a further patch under ``lp/``
+that ``make lp-tree`` applies after the ECO's patches:
+
+- an update enables only its current bin pair and the epoch macro,
+- a record read enables only the pair that it reads,
+- forwarding is per bin,
+- every SRAM clock pin is gated by its macro's own enable through the clock-gate wrapper.
+
+The Interface specification (Memory accesses) states which macros each operation
+enables, and ``make check-enables`` compares every enable and clock edge with it in
+simulation. Both levels are laid out afresh at 1.0 GHz in release 1.3's outlines, macro
+and pin places, channels and grid, with their own configurations
+(``signoff/fae_slice_lp.toml``, ``signoff/fae_engine_lp.toml``) and locked power goals of
+47.0 mW for the slice on ``scan_full`` and 255.0 mW for the engine on ``workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - R39
+     - d06fee3
+     - The patch passes the slice bench, coverage, mutants, equivalence and the enable
+       check. Every macro gate's enable closes after the tree, and a slice starts at 53.7%
+       utilization.
+   * - R40
+     - d06fee3 (slice), 545acbf (top), 2e7ec00 (recorded)
+     - Both levels end SIGNOFF PASS, the top after two attempts.
+   * - R41
+     - 2e7ec00
+     - A ``make signoff`` from a clean checkout runs 18 of 18 steps in 172 minutes on 15
+       cores. Both release 1.6 configurations end SIGNOFF PASS with their power goals,
+       every own check and the enable check. Releases 1.3 and 1.5 end SIGNOFF PASS with
+       their routed DEFs byte for byte R36's, and release 1.4's ECO database is R36's
+       with the same verdicts.
+   * - R42
+     - 2e7ec00
+     - The release runs pass and ``make lp-handoff`` builds the hand-off views.
+
+The top's first sign-off in R40 failed only the slew limit, at 7 pins of the scan enable
+tree (up to 407 ps against 320 ps) behind two ``HB1xp67`` delay cells that the routing
+stage's repair had put in the tree. We made that tree's delay cells buffers again after
+the repair (``ENABLE_TREE_BUFFERS``, commit 545acbf), as the 1,100 MHz grade does, and the
+second attempt passed.
+
+Power by level and group at 1.0 GHz, at TT from the sign-off runs, against release 1.4
+on the same runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and group
+     - Release 1.4 (R38)
+     - Release 1.6 (R40)
+   * - Slice, cells
+     - 4.18 mW
+     - 3.48 mW
+   * - Slice, bin macros from the views
+     - 22.89 mW
+     - 6.90 mW
+   * - Slice, epoch macro from the view
+     - 2.83 mW
+     - 2.43 mW
+   * - Slice, fixed macro figures
+     - 30.00 mW
+     - 30.00 mW
+   * - **Slice on scan_full**
+     - **59.89 mW**
+     - **42.81 mW**
+   * - Top alone, cells
+     - 24.79 mW
+     - 24.02 mW
+   * - Top alone, export register files from the views
+     - 22.06 mW
+     - 10.49 mW
+   * - Top alone, key macros from the views
+     - 11.30 mW
+     - 1.80 mW
+   * - Top alone, fixed macro figures
+     - 24.00 mW
+     - 24.00 mW
+   * - **Engine on workload, four slices at their own figure**
+     - **321.70 mW**
+     - **231.54 mW**
+
+The slice's cells also take less, since the read registers of the bins that are not read
+see no new data. The export register files keep about half their view power, because
+each port is enabled in 46% of the workload's cycles. With a compiled SRAM whose clock
+power follows its enable, the gates would save less and the narrower reads about the
+same.
+
+Figures of release 1.6 (R40, and again in R41 at 2e7ec00, whose routed DEFs are R40's
+byte for byte):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - Updates per cycle, pass-through, port to record write
+     - 2.000, 2 cycles, 6 cycles
+   * - Setup at SS with OCV
+     - slice +23.9 ps (from ``rst_core_n``), top +63.5 ps, flat +63.5 ps
+   * - Hold at SS and FF
+     - slice +12.8 ps, top +9.8 ps, flat +11.6 ps
+   * - Static IR drop, slice + top
+     - VDD 0.10% + 1.13%, VSS 0.10% + 1.33%
+   * - Slew at SS
+     - slice 243.6 ps, top 275.9 ps
+   * - Clock arrival at port registers
+     - slice 9.8 ps, top 22.5 ps, both at SS
+   * - SLVT share of cells
+     - slice 8.5%, top 2.2%
+   * - Starting utilization of a slice
+     - 53.7% (R39)
+   * - Cells at synthesis
+     - 10,474 per slice, 20,891 at the top
+   * - Macros
+     - 44 in release 1.3's places, each clock pin behind its own gate
+   * - Withdrawn master
+     - in none of 36 inputs (R40)
+   * - Mutants caught, all and control
+     - slice 26 and 20, top 27 and 16
+   * - Power
+     - slice 42.81 mW on ``scan_full`` (cells 3.48), engine 231.54 mW on ``workload``
+       (cells 24.02)
+   * - Dormant records cleared
+     - within 1,058,931 epoch ends (``bench_clear_bound_ends``)
+
+The top's mutant survivors in R40 are R32's list at new numbers, and R32's survivor 109 is
+caught. Survivor 96 holds the epoch macro's enable high in every cycle, which no port
+shows, and the enable check catches it.
+
+Release 1.5
+-----------
+
+Release 1.5 is a faster grade of the engine, for chips whose ingress pipelines run
+``clk_core`` at 1,100 MHz (Design plan, Faster speed grade). It has release 1.4's
+function, dormancy walk included, laid out afresh at a 909 ps period with release 1.3's
+outlines, macro and pin places, channels and grid. Its configurations and limits are its
+own (``signoff/fae_slice_1100.toml``, ``signoff/fae_engine_1100.toml``). The port delays
+outside the engine are the requirements' own, and the slice's boundary is split at 360 ps
+outside the slice. Every class of paths closed with placement, sizing and Vt, so the
+grade has no RTL change of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - R34
+     - d0c8f7a
+     - Synthesis, placement and the clock tree close every class of paths with no RTL
+       change. A slice starts at 53.7% utilization.
+   * - R35
+     - 1068c73 (layouts), 67a5db7 (recorded)
+     - Both levels end SIGNOFF PASS, the top after four attempts, and every own check
+       passes.
+   * - R36
+     - 67a5db7
+     - A ``make signoff`` from a clean checkout runs 14 of 14 steps in 126 minutes on 15
+       cores. Both grade configurations end SIGNOFF PASS with every own check passing on
+       their databases. Release 1.3 still ends SIGNOFF PASS on both levels with its
+       routed DEFs byte for byte R26's, and release 1.4's ECO database is R32's with the
+       same verdicts.
+   * - R37
+     - 67a5db7
+     - The grade's release runs pass and ``make grade-handoff`` builds its hand-off views.
+
+The top's first sign-off in R35 failed on slew (5 pins of the scan enable tree at up to
+461 ps, behind repair buffers that had become delay cells) and on clock slew (67.6 ps at
+TT against 60 ps, on five merge registers 86 um from their leaf). Made in placement and
+after the tree, the edits changed the routing stage's repair, and the detailed router then
+left 975 violations. Both edits were moved after the routing stage's repair
+(``ENABLE_TREE_BUFFERS``, ``LEAF_SPAN``), where they leave everything before them as
+release 1.3 makes it, and the fourth attempt passed. Release 1.3 leaves both off.
+
+``runs/engine_1100_layout.png`` shows the grade's engine. Its margins are thin at the
+top: setup +12.0 ps into the export macro's write data, hold +5.0 ps, and the port clock
+arrival 39.9 ps of the 45.5 ps allowed at 909 ps (R35, R36).
+
+Figures of release 1.5 (R35, and again in R36 and R41 from clean checkouts, whose routed
+DEFs are R35's byte for byte):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - Updates per cycle, pass-through, port to record write
+     - 2.000 (bench at 909 ps), 2 cycles, 6 cycles
+   * - Setup at SS with OCV
+     - slice +26.6 ps, top +12.0 ps, flat +12.0 ps
+   * - Hold at SS and FF
+     - slice +12.4 ps, top +5.0 ps, flat +5.0 ps
+   * - Static IR drop, slice + top
+     - VDD 0.16% + 1.71%, VSS 0.18% + 2.01%, with the macros' power scaled by 1.1
+   * - Slew at SS
+     - slice 223.8 ps, top 292.2 ps
+   * - Clock arrival at port registers
+     - slice 12.8 ps, top 39.9 ps, both at SS, against 45.5 ps
+   * - SLVT share of cells
+     - slice 5.2%, top 5.2%
+   * - Starting utilization of a slice
+     - 53.7% (R34)
+   * - Cells
+     - 10,450 per slice and 20,740 at the top at synthesis, 13,488 and 32,895 placed
+   * - Macros
+     - 44, in release 1.3's places
+   * - Withdrawn master
+     - in none of 36 inputs (R35), nor in the hand-off views (R37)
+   * - Mutants caught, all and control
+     - slice 26 and 20, top 27 and 15
+   * - Power, slice on ``latency,back_to_back``, top on ``workload``
+     - slice 64.9 mW (cells 3.9), top 348.7 mW (cells 26.0), with the macros' figures
+       scaled by 1.1
+   * - Dormant records cleared
+     - within 1,058,931 epoch ends (``bench_clear_bound_ends``)
+
+Release 1.4
+-----------
+
+Release 1.4 adds a dormancy walk to each slice, so that a flow's old bins can no longer
+count as current when the 27-bit epoch number wraps (Design review, case 21). It is a
+functional ECO of release 1.3's routed slice. The RTL and bench changes are patches under
+``eco/``, and a scripted stage (``make eco``) brings the changed logic into the routed
+database with no pin changed and no start cell moved. The top's layout is release 1.3's,
+merged again with the changed slice. **Release 1.4 is not signed off.**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - R28
+     - 6f0fd45
+     - Long slice runs. Release 1.3 returns an old bin after exactly 2^27 epoch ends, and
+       loses 2^27 ends of scan without an overrun flag when the export is stalled.
+       Release 1.4 passes the same runs.
+   * - R29
+     - 9909246
+     - The ECO stage, four attempts at a small patch. 742 cells added, 249 removed,
+       1,948 nets rerouted, no start cell moved.
+   * - R30
+     - 01f9ebf
+     - A ``make signoff`` from a clean checkout. Release 1.3 ends SIGNOFF PASS on both
+       levels and the ECO's configurations end SIGNOFF OPEN, with the top's control
+       mutants open at 13 of 20.
+   * - R31
+     - 01f9ebf
+     - The release runs fail on the open items, and ``make handoff-eco`` builds the
+       hand-off views.
+   * - R32
+     - f6050b5
+     - A ``make signoff`` from a clean checkout. Release 1.3 rebuilds byte for byte and
+       ends SIGNOFF PASS on both levels. The ECO's configurations end SIGNOFF OPEN on the
+       size goals alone, and every check and locked limit passes on both ECO levels.
+   * - R33
+     - f6050b5
+     - The release runs fail on the size goals and the top's levels check alone, and the
+       hand-off views are built again.
+
+What keeps release 1.4 open are the ECO's own size goals, which stand in
+``signoff/pending``, and the top's levels check, which stays open while the slice's run
+is open. The goals were set before the ECO's first sign-off run, and four attempts
+missed them (R29).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO goal
+     - Target
+     - Release 1.4 (R32)
+   * - Start cells moved
+     - 0
+     - 0
+   * - Cells added
+     - at most 600
+     - 742, open (R29)
+   * - Start cells removed
+     - at most 200
+     - 249, open (R29)
+   * - Nets rerouted
+     - at most 1,000
+     - 1,948, open (R29)
+   * - Dormant record clear bound (slice bench)
+     - at most 2,097,152 epoch ends
+     - 1,058,931
+   * - Interval between forced slots (slice bench)
+     - at least 4,096 epoch ends
+     - 4,120
+   * - Top: cells added, removed
+     - 0
+     - 0, 0
+
+The top's control mutants pass at 15 of 20 caught (at least 14) since the top's bench
+gained its ``dormant`` run (``fae_engine_tb +test=dormant``), which shows the walk's
+forced slots at the engine's ports. ``runs/slice_eco_layout.png`` shows the cells that
+the ECO added to the routed slice. One limit remains and is stated in the Interface
+specification: while 2^27 - ``BINS`` or more ended epochs wait for export, their records
+are undefined.
+
+Release 1.4 is measured in R32 from commit f6050b5 with the same figures as in R30
+(commit 01f9ebf), since its databases are the same byte for byte, as they are in R36 and
+R41.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - Updates per cycle
+     - 2.000 (``fae_engine_tb +test=workload``)
+   * - Pass-through latency
+     - 2 cycles (every engine bench run)
+   * - Slice port to record write
+     - 6 cycles (``fae_slice_tb``, ``bench_port_to_write_cycles``)
+   * - Setup at SS with OCV
+     - slice +25.0 ps, top +7.6 ps, flat +25.0 ps
+   * - Hold at SS and FF
+     - slice +9.1 ps, top +9.3 ps, flat +9.1 ps
+   * - Static IR drop, slice + top
+     - VDD 0.14% + 1.56%, VSS 0.14% + 1.84%
+   * - Slew at SS
+     - slice 211.7 ps, top 314.7 ps
+   * - Clock arrival at port registers
+     - slice 14.6 ps (SS), top 29.1 ps (TT)
+   * - SLVT share of cells
+     - slice 6.7%, top 2.6%
+   * - Starting utilization of a slice
+     - unchanged, the ECO starts from the routed slice
+   * - Outline
+     - unchanged (frozen outline and pins)
+   * - Cells
+     - 10,565 per slice at synthesis, 13,625 placed in a slice after the ECO, the top
+       unchanged
+   * - Macros
+     - 44, none moved
+   * - Withdrawn master
+     - in none of 36 inputs, nor in the hand-off views (R33)
+   * - Mutants caught, all and control
+     - slice 26 and 20, top 27 and 15
+   * - Power, slice on ``latency,back_to_back``, top on ``workload``
+     - slice 59.2 mW (cells 3.5), top 318.8 mW (cells 24.8)
+   * - Power on ``scan_full`` and ``workload`` (R38, at 67a5db7 on R36's databases)
+     - slice 59.89 mW, engine 321.70 mW (top alone 82.15 mW)
+   * - Dormant records cleared
+     - within 1,058,931 epoch ends in the starvation run (``bench_clear_bound_ends``).
+       Long runs pass (R28)
+
+Release 1.3
+-----------
+
+Release 1.3 is signed off at commit a74445c on both levels. ``make signoff`` from a clean
+checkout took 40 minutes on 15 cores and ended SIGNOFF PASS on both levels with every own
+check passing (R26). The release runs passed and ``make handoff`` built the views in the
+same clone (R27). Its layouts are those of releases 1.1 and 1.2, byte for byte. The
+slice's layout has not changed since commit 302fbbf and the engine's since 2f7161b.
+Against release 1.2 it adds the slice's written coverage exclusion of the byte sum's
+saturation, the one point that no bench run reaches, so the coverage runs of both levels
+count every line and branch that is not excluded with its reason. R30, R32, R36 and R41
+rebuild it byte for byte.
+
+Release 1.3 keeps the design weakness of Design review, case 21. Old bins count as
+current after 2^27 epochs in which scans never reach a record, and the long runs of R28
+show an old bin returned after exactly 2^27 epoch ends. Release 1.4 and its successors
+close it. ``runs/engine_layout.png`` shows release 1.3's engine. The thinnest margins of
+release 1.3, the same in release 1.4, are the engine's worst slew, 314.7 ps at
+``u_pass_through.east_stage[267]/D`` against 320 ps, and its worst setup slack, 7.6 ps at
+SS from ``exp_ready`` into the export skid register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result (R26)
+   * - Updates per cycle, pass-through, port to record write
+     - 2.000, 2 cycles, 6 cycles
+   * - Setup at SS with OCV
+     - slice +20.8 ps, top +7.6 ps, flat between registers +20.8 ps
+   * - Hold at SS and FF
+     - slice +9.1 ps, top +9.3 ps, flat +9.1 ps
+   * - Static IR drop, slice + top
+     - VDD 0.14% + 1.50%, VSS 0.14% + 1.77%
+   * - Slew at SS
+     - slice 213.2 ps, top 314.7 ps
+   * - Clock arrival at port registers
+     - slice 13.7 ps (SS), top 29.1 ps (TT)
+   * - SLVT share of cells
+     - slice 5.4%, top 2.6%
+   * - Starting utilization of a slice
+     - 53.3% (R13, commit e8ec721)
+   * - Outline
+     - slice 187 x 81 um (15,147 um2), die 440 x 178 um (78,320 um2, aspect 2.47),
+       channels 11.976 um
+   * - Cells
+     - 10,240 per slice and 20,866 at the top at synthesis, 13,887 and 35,432 after layout
+       (R15, R20)
+   * - Macros
+     - 44 (8 + 1 in each slice, 8 at the top)
+   * - Withdrawn master
+     - in none of 36 inputs, nor in the hand-off views (R27)
+   * - Mutants caught, all and control
+     - slice 27 and 18, top 28 and 16 (R32)
+   * - Power, slice on ``latency,back_to_back``, top on ``workload``
+     - slice 56.8 mW, top 309.4 mW (R32)
+   * - Dormant records cleared within 2^21 epoch ends
+     - not met, an old bin returns after 2^27 ends (R28)
+
+Releases 1.0 to 1.2
+-------------------
+
+Release 1.2 is signed off at commit 30fb2f9 on both levels (R24, 53 minutes on 15 cores,
+and the release runs of R25). Its layouts are release 1.1's, byte for byte. It adds the
+engine bench test ``fab_reset_key``, a SPEF for each corner among the hand-off views, the
+withdrawn-master check of the hand-off views and of the slice's abstract and both GDS in
+``make check-own``, and the installation of the Debian packages that ``.ci/run`` uses.
+
+Release 1.1 is signed off at commit 8d817b7 on both levels (R21, R22). Against release
+1.0 the engine's layout changed in its M9 grid, a 10 um pitch that puts two straps of its
+rail under every bump, and in the pass-through bus, which gained a third repeater for
+each bit in the spine's middle and is held to M6 and M7 (R20, commit 2f7161b). The RTL,
+the constraints and the slice are unchanged.
+
+Release 1.0 went out at commit abb4c5f from the layout of R17 (commit 0ae003d), with the
+slice signed off and the engine not (R18, R19). Two items were open on the engine: 19
+pins over the slew limit at the bus's repeaters and second stage (worst 377.8 ps against
+320 ps), and a VSS drop of 2.219% against the top's 2.2% share at
+``u_export_queue.g_ram[1]``. R20 closed both.
