@@ -69,18 +69,6 @@ sources.VDD = [
   ["M9", 309.744, 104.5], ["M9", 309.744, 110.5], ["M9", 309.744, 116.5], ["M9", 319.744, 104.5],
   ["M9", 319.744, 110.5], ["M9", 319.744, 116.5], ["M9", 309.744, 154.5], ["M9", 309.744, 160.5],
   ["M9", 309.744, 166.5], ["M9", 319.744, 154.5], ["M9", 319.744, 160.5], ["M9", 319.744, 166.5],
-  ["M9", 359.744, 4.5], ["M9", 359.744, 10.5], ["M9", 359.744, 16.5], ["M9", 369.744, 4.5],
-  ["M9", 369.744, 10.5], ["M9", 369.744, 16.5], ["M9", 359.744, 54.5], ["M9", 359.744, 60.5],
-  ["M9", 359.744, 66.5], ["M9", 369.744, 54.5], ["M9", 369.744, 60.5], ["M9", 369.744, 66.5],
-  ["M9", 359.744, 104.5], ["M9", 359.744, 110.5], ["M9", 359.744, 116.5], ["M9", 369.744, 104.5],
-  ["M9", 369.744, 110.5], ["M9", 369.744, 116.5], ["M9", 359.744, 154.5], ["M9", 359.744, 160.5],
-  ["M9", 359.744, 166.5], ["M9", 369.744, 154.5], ["M9", 369.744, 160.5], ["M9", 369.744, 166.5],
-  ["M9", 409.744, 4.5], ["M9", 409.744, 10.5], ["M9", 409.744, 16.5], ["M9", 419.744, 4.5],
-  ["M9", 419.744, 10.5], ["M9", 419.744, 16.5], ["M9", 409.744, 54.5], ["M9", 409.744, 60.5],
-  ["M9", 409.744, 66.5], ["M9", 419.744, 54.5], ["M9", 419.744, 60.5], ["M9", 419.744, 66.5],
-  ["M9", 409.744, 104.5], ["M9", 409.744, 110.5], ["M9", 409.744, 116.5], ["M9", 419.744, 104.5],
-  ["M9", 419.744, 110.5], ["M9", 419.744, 116.5], ["M9", 409.744, 154.5], ["M9", 409.744, 160.5],
-  ["M9", 409.744, 166.5], ["M9", 419.744, 154.5], ["M9", 419.744, 160.5], ["M9", 419.744, 166.5],
 ]
 
 sources.VSS = [
@@ -115,11 +103,7 @@ sources.VSS = [
   ["M9", 344.744, 35.5], ["M9", 344.744, 41.5], ["M9", 334.744, 79.5], ["M9", 334.744, 85.5],
   ["M9", 334.744, 91.5], ["M9", 344.744, 79.5], ["M9", 344.744, 85.5], ["M9", 344.744, 91.5],
   ["M9", 334.744, 129.5], ["M9", 334.744, 135.5], ["M9", 334.744, 141.5], ["M9", 344.744, 129.5],
-  ["M9", 344.744, 135.5], ["M9", 344.744, 141.5], ["M9", 384.744, 29.5], ["M9", 384.744, 35.5],
-  ["M9", 384.744, 41.5], ["M9", 394.744, 29.5], ["M9", 394.744, 35.5], ["M9", 394.744, 41.5],
-  ["M9", 384.744, 79.5], ["M9", 384.744, 85.5], ["M9", 384.744, 91.5], ["M9", 394.744, 79.5],
-  ["M9", 394.744, 85.5], ["M9", 394.744, 91.5], ["M9", 384.744, 129.5], ["M9", 384.744, 135.5],
-  ["M9", 384.744, 141.5], ["M9", 394.744, 129.5], ["M9", 394.744, 135.5], ["M9", 394.744, 141.5],
+  ["M9", 344.744, 135.5], ["M9", 344.744, 141.5],
 ]
 
 
