@@ -29,6 +29,21 @@ fae_engine_1100,setup_slack_ns,0.011991
 fae_engine_1100,synth_cells,20740
 fae_engine_1100,timed_endpoints,35328
 fae_engine_1100,wire_length_um,702854
+fae_engine_3bin,bench_pass_cycles,2
+fae_engine_3bin,bench_updates_per_cycle,2
+fae_engine_3bin,cell_area_um2,5609.42
+fae_engine_3bin,core_area_um2,62987.9
+fae_engine_3bin,die_area_um2,65080.1
+fae_engine_3bin,excepted_endpoints,2428
+fae_engine_3bin,exceptions,16
+fae_engine_3bin,hold_slack_ns,0.011455
+fae_engine_3bin,max_delays_ns,13.5
+fae_engine_3bin,period_ns,1
+fae_engine_3bin,power_mw,197.836
+fae_engine_3bin,setup_slack_ns,0.088781
+fae_engine_3bin,synth_cells,20864
+fae_engine_3bin,timed_endpoints,35352
+fae_engine_3bin,wire_length_um,582604
 fae_engine_eco,bench_pass_cycles,2
 fae_engine_eco,bench_updates_per_cycle,2
 fae_engine_eco,cell_area_um2,5790.56
