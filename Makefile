@@ -379,6 +379,9 @@ check-own-selftest: $(PLATFORM_DIR).done
 	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --lef $(OWN_LEFS)
 	@$(EXPECT_FAIL) '^FAIL floorplan_targets slice: .*utilization 19.6%, failed die, utilization, halos' \
 	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --start --lef $(OWN_LEFS)
+	@$(EXPECT_FAIL) 'FAIL settings/die: floorplan.tcl die 187 x 81 um (planned 143.848 x 84)' env SLICE_DIE=187,81 \
+	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --release 3bin --lef $(OWN_LEFS) \
+	    --settings flow/fae_slice/floorplan.tcl
 	@$(EXPECT_FAIL) '^FAIL ir_sum: worst VDD' \
 	    python3 checks/ir_sum.py --slice $(CASES)/ir_sum_slice.json --top $(CASES)/ir_sum_top_bad.json
 	@$(EXPECT_FAIL) '^FAIL ir_sum: cannot run.*ir check' \

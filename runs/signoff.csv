@@ -102,6 +102,21 @@ fae_slice_1100,setup_slack_ns,0.026558
 fae_slice_1100,synth_cells,10450
 fae_slice_1100,timed_endpoints,14044
 fae_slice_1100,wire_length_um,217639
+fae_slice_3bin,bench_clear_bound_ends,1.05893e+06
+fae_slice_3bin,bench_forced_slot_interval_ends,4120
+fae_slice_3bin,bench_port_to_write_cycles,6
+fae_slice_3bin,cell_area_um2,1894.18
+fae_slice_3bin,core_area_um2,5664.64
+fae_slice_3bin,die_area_um2,12083.2
+fae_slice_3bin,excepted_endpoints,0
+fae_slice_3bin,exceptions,2
+fae_slice_3bin,hold_slack_ns,0.011468
+fae_slice_3bin,period_ns,1
+fae_slice_3bin,power_mw,35.0132
+fae_slice_3bin,setup_slack_ns,0.028651
+fae_slice_3bin,synth_cells,9136
+fae_slice_3bin,timed_endpoints,12700
+fae_slice_3bin,wire_length_um,150616
 fae_slice_eco,bench_clear_bound_ends,1.05893e+06
 fae_slice_eco,bench_forced_slot_interval_ends,4120
 fae_slice_eco,bench_port_to_write_cycles,6
