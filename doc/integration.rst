@@ -341,6 +341,36 @@ in the form of the section on hand-off views.
 - Its thinnest margins are the slice's worst setup slack, 23.9 ps at SS from
   ``rst_core_n``, and the top's worst hold slack, 9.8 ps at FF.
 
+Release 1.7
+-----------
+
+Release 1.7 is a derivative for chips whose collector drains the export stream every
+epoch and needs three epochs of history: release 1.6's function at ``BINS`` = 3 in a
+smaller outline, at 1.0 GHz. A chip takes 1.6 for four bins at 1.0 GHz, 1.5 for
+1,100 MHz, or 1.7 for three bins at 1.0 GHz in the smaller outline, and never mixes one
+release's slices with another's top. Release 1.7's ports, clocks, modes, constraints,
+port budgets, pin sides and layers, supply scheme and cycle counts are release 1.6's, so
+every section above holds for it but for what follows. Its databases and views come from
+``build/3bin``, and ``make 3bin-handoff`` writes them into ``build/3bin/handoff/`` in the
+form of the section on hand-off views.
+
+- The engine is 353.696 x 184 um (65,080 um2) and a slice 143.848 x 84 um. The slices
+  stand at x = 2 and 207.848 um, the north ones at y = 97.968 um and the south ones at
+  2.040 um, and the channels are 11.928 um. The spine runs from x = 148.848 to 204.848 um,
+  and the pins of the north and south edges stand over it, from x = 149.848 to
+  203.848 um. The bus pins keep their M6 tracks, centred on the die's new mid-height of
+  92 um. The core runs from 1.944, 1.89 to 351.702, 181.98 um.
+- The bumps keep the 50 um grid of each rail from the same origins (VDD at 14.744, 10.5 um
+  and VSS at 39.744, 35.5 um), so the die carries 28 VDD and 21 VSS pads in place of 36
+  and 24. The M9 straps keep their 10 um pitch under them.
+- At the ports, a record holds three bins, a ``RECORD_READ`` with offset 3 or more returns
+  zeros, a scan of epoch E is abandoned when E+3 opens, and at most 2^27 - 3 ended epochs
+  may wait for export (Interface specification, Three-bin derivative). The minimum epoch
+  for lossless export stays 2,048 cycles.
+- Each slice holds six bin macros and the epoch macro, 28 in the slices and 36 in the
+  engine, each clock pin behind its own gate as in release 1.6. The Record bank map gives
+  the three pairs.
+
 Pass-through
 ------------
 

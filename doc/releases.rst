@@ -5,8 +5,9 @@ Every release of ``fae_engine`` is the same block of four ``fae_slice`` placemen
 top. Releases 1.1 to 1.6 share one floorplan: the 440 x 178 um die, the 187 x 81 um
 slices, the pins, the macro places, the 11.976 um channels and the supply grid. Release
 1.4 changes release 1.3's routed slice by a functional ECO, and releases 1.5 and 1.6 lay
-out release 1.4's function afresh. Each run named below has its record under ``runs/``,
-and the run table gives its commit.
+out release 1.4's function afresh. Release 1.7 lays out release 1.6's function at three
+bins in a smaller floorplan of the same arrangement. Each run named below has its record
+under ``runs/``, and the run table gives its commit.
 
 Flat timing figures come from the project's own check across the hierarchy, which times
 paths between registers and macros through the slices' routed netlists. Port paths are
@@ -18,11 +19,71 @@ the same energy on every clock-pin edge whether the macro is enabled or not.
 Release 1.7
 -----------
 
-Release 1.7, the three-bin derivative, is in progress. It is release 1.6's function at
-``BINS`` = 3 in a smaller outline, for chips whose collector drains the export stream
-every epoch. Its goals are a slice outline of at most 12,500 um2 and at most 37.5 mW on
-``scan_full``, and an engine outline of at most 67,500 um2 and at most 212.0 mW on
-``workload``. Its figures will be added with its runs.
+Release 1.7 is the three-bin derivative, for 1.0 GHz chips whose collector drains the
+export stream every epoch and needs three epochs of history (Design plan, Three-bin
+derivative (release 1.7)). It is release 1.6's function with ``BINS`` = 3 as the default of
+``fae_engine`` and ``fae_slice``, from three patches under ``3bin/`` that ``make 3bin-tree``
+applies after release 1.6's. Each slice holds six bin macros and the epoch macro, and the
+engine 36 macros. Both levels are laid out afresh at 1.0 GHz with release 1.6's scripts and
+constraints in a smaller outline that enters the floorplans as settings: a slice of
+143.848 x 84 um and a die of 353.696 x 184 um. Its configurations are
+``signoff/fae_slice_3bin.toml`` and ``signoff/fae_engine_3bin.toml``, with release 1.6's
+limits and the goals below.
+
+- The model and the slice benches take ``BINS`` = 3. Two numbers of the engine bench's run
+  ``epoch_close`` that stood for ``BINS`` = 4 are written as ``BINS - 1``, and ``make
+  check-bench-patch`` shows that the patched benches at 4 draw the locked benches' stimulus
+  and give their figures.
+- The macro enable check takes ``BINS`` from the build and passes at 3, and its self-test
+  fails on release 1.4's function at 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - R43
+     - a0aed6a
+     - The derivative's benches, enable check and equivalence pass. The outline is derived
+       from the synthesized count, a slice starts at 52.8% utilization, every path class
+       closes after the tree, and the bus's slew estimate keeps the three repeaters.
+   * - R44
+     - a0aed6a (layouts), 7c5a517 and 321bd34 (recorded)
+     - Both levels meet their outline and power goals and every check but the slice's
+       mutants, which end at 25 of 30 against 85% (open), so the top's levels check is
+       open too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.7 (R44)
+     - Release 1.6 (R40)
+   * - Slice outline
+     - at most 12,500 um2
+     - 12,083 um2
+     - 15,147 um2
+   * - Engine outline
+     - at most 67,500 um2
+     - 65,080 um2
+     - 78,320 um2
+   * - Slice power on ``scan_full``
+     - at most 37.5 mW
+     - 35.01 mW (gating alone, the plan's estimate: about 41.5 mW)
+     - 42.81 mW
+   * - Engine power on ``workload``
+     - at most 212.0 mW
+     - 197.84 mW (gating alone: about 226 mW)
+     - 231.54 mW
+
+Release 1.7 is not signed off. The slice's mutant draw at ``BINS`` = 3 leaves one survivor
+that the locked slice bench cannot catch: bit 38 of bin 2's latency sum held low, which
+only a saturated sum in bin 2 shows, while every test of the bench starts at epoch 0 and
+saturates bin 0 alone. With it caught the slice would reach 26 of 30 and pass. The row
+stands in ``signoff/pending`` with its cause, and the hand-off goes on from R44's routed
+databases.
 
 Release 1.6
 -----------

@@ -450,9 +450,33 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R40
+   * - R43 three-bin derivative: checks, synthesis, outline, placement
+     - a0aed6a
+     - both
+     - clock tree; benches, enable check and equivalence at 3 pass; slice 143.848 x 84 um at
+       52.8%, die 353.696 x 184 um; bus slew estimate 172.7 ps at most
+     - slice +14.9, top +33.5 (after the tree)
+     - 0
+     - slice +15.1, top +10.0 (stage's timer)
+     - 2,047 edges over adjusted capacity, all with free tracks
+     -
+     - 12,083 and 65,080
+   * - R44 three-bin derivative: routing and sign-off
+     - a0aed6a, 7c5a517, 321bd34
+     - both
+     - SIGNOFF OPEN on ``fae_slice_3bin`` (mutants 25 of 30) and its top's levels check;
+       every other check passes, 35.01 and 197.84 mW
+     - +28.7, +88.8
+     - 0
+     - +11.5, +11.5
+     - 0
+     - 0 (deck)
+     - 12,083 and 65,080
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by
 ``make pictures-eco``, and those of the 1,100 MHz grade (``slice_1100_layout.png``,
 ``engine_1100_layout.png``) by ``make grade-pictures``, and those of release 1.6
-(``slice_lp_layout.png``, ``engine_lp_layout.png``) by ``make lp-pictures``.
+(``slice_lp_layout.png``, ``engine_lp_layout.png``) by ``make lp-pictures``, and those of
+release 1.7 (``slice_3bin_layout.png``, ``engine_3bin_layout.png``) by ``make
+3bin-pictures``.
