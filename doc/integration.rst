@@ -563,7 +563,10 @@ slice database and the engine's release 1.3 database with the ECO's slice views 
 grade's functional constraints (``LEVEL_1100.func.sdc``) and timing views at 909 ps
 (R37, commit 67a5db7). ``make lp-handoff`` writes release 1.6's views in the same form
 into ``build/lp/handoff/fae_slice/`` and ``build/lp/handoff/fae_engine/``, with release
-1.3's constraints (R42, commit 2e7ec00).
+1.3's constraints (R42, commit 2e7ec00). ``make 3bin-handoff`` writes release 1.7's views in
+the same form into ``build/3bin/handoff/fae_slice/`` and ``build/3bin/handoff/fae_engine/``
+from R44's routed databases (commit f5a8462), and its bank map is the Record bank map's
+section on the three-bin derivative.
 Before the manifest is written, the withdrawn-master check reads each level's LEF,
 netlists and GDS.
 
@@ -685,6 +688,13 @@ Release 1.3 has no open item in sign-off. Both levels end their whole sign-off r
 SIGNOFF PASS (R26, and again in R30 and R32). Release 1.5, the 1,100 MHz grade, has none
 either: both its levels end SIGNOFF PASS (R35). Release 1.6 has none: both its levels end
 SIGNOFF PASS with their power goals (R40).
+
+Release 1.7 is not signed off. Its slice ends SIGNOFF OPEN on mutants, 25 of 30 caught
+against 85% (R44), and its top OPEN on the levels check that reads the slice's run. The
+survivor that the draw at three bins adds needs a saturated latency sum in bin 2, which
+the locked slice bench never reaches, since each of its tests starts at epoch 0. Its
+release run fails on that item alone (R46). Every other check, both area and power goals
+and every own check pass, and its views are built from R44's databases.
 
 Release 1.4 ends SIGNOFF OPEN on both levels (R30, and R32 at commit f6050b5), with three rows in
 ``signoff/pending``: the ECO's three size goals (742 cells added against 600, 249
