@@ -53,6 +53,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# The locked bench saturates only the bin of epoch 0, so this one saturates each ring position in turn.
+[[extra_bench]]
+top = "fae_slice_saturate_tb"
+files = ["build/3bin/tree/model/fae_model_pkg.sv", "tests/fae_slice_saturate_tb.sv"]
+plusargs = ["+bin=0", "+bin=1", "+bin=2"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "fae_slice_merge"
