@@ -147,8 +147,9 @@ draw at ``BINS`` = 3 differs from release 1.6's in two places. Its survivors are
   caught. The own macro enable check fails on it at once (``ENABLES FAIL slice: at 1.5 ns
   ... gen_bin[0].u_low.u_ram enable expected 0 seen 1``, every run of both levels).
 
-The slice's mutants stay in ``signoff/pending`` with this cause, so release 1.7's slice
-ends SIGNOFF OPEN and its top OPEN on the levels check.
+The slice's mutants stood in ``signoff/pending`` with this cause, so release 1.7's slice
+ended SIGNOFF OPEN and its top OPEN on the levels check. R46 answers survivor 29 with an
+extra bench that saturates every bin.
 
 Own checks
 ----------

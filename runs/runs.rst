@@ -472,6 +472,17 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - 12,083 and 65,080
+   * - R46 release 1.7: saturation bench, slice release run, hand-off views
+     - 3738298, 13e50bb, f5a8462
+     - both
+     - slice mutants 26 of 30 with the extra bench (25 of 30 at a release); ``--release`` on
+       the slice fails on mutants alone; hand-off views built in 227 s
+     - as R44
+     - 0
+     - as R44
+     - 0
+     - 0 (deck)
+     - as R44
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by
