@@ -689,12 +689,14 @@ SIGNOFF PASS (R26, and again in R30 and R32). Release 1.5, the 1,100 MHz grade, 
 either: both its levels end SIGNOFF PASS (R35). Release 1.6 has none: both its levels end
 SIGNOFF PASS with their power goals (R40).
 
-Release 1.7 is not signed off. Its slice ends SIGNOFF OPEN on mutants, 25 of 30 caught
-against 85% (R44), and its top OPEN on the levels check that reads the slice's run. The
+Release 1.7 is not signed off. In R44 its slice ended SIGNOFF OPEN on mutants, 25 of 30
+caught against 85%, and its top OPEN on the levels check that reads the slice's run. The
 survivor that the draw at three bins adds needs a saturated latency sum in bin 2, which
-the locked slice bench never reaches, since each of its tests starts at epoch 0. Its
-release run fails on that item alone (R46). Every other check, both area and power goals
-and every own check pass, and its views are built from R44's databases.
+the locked slice bench never reaches, since each of its tests starts at epoch 0. An extra
+bench that saturates every bin catches it (26 of 30, R46), but a release run counts the
+locked bench alone, and the slice's release run fails on that item alone (R46). Every
+other check, both area and power goals and every own check pass, and its views are built
+from R44's databases.
 
 Release 1.4 ends SIGNOFF OPEN on both levels (R30, and R32 at commit f6050b5), with three rows in
 ``signoff/pending``: the ECO's three size goals (742 cells added against 600, 249

@@ -53,6 +53,10 @@ limits and the goals below.
      - Both levels meet their outline and power goals and every check but the slice's
        mutants, which end at 25 of 30 against 85% (open), so the top's levels check is
        open too.
+   * - R46
+     - 3738298, 13e50bb, f5a8462
+     - The extra saturation bench brings the slice's draw to 26 of 30. The slice's release
+       run fails on the mutant bar alone, and the hand-off views are built.
 
 .. list-table::
    :header-rows: 1
@@ -78,12 +82,14 @@ limits and the goals below.
      - 197.84 mW (gating alone: about 226 mW)
      - 231.54 mW
 
-Release 1.7 is not signed off. The slice's mutant draw at ``BINS`` = 3 leaves one survivor
+Release 1.7 is not signed off. The slice's mutant draw at ``BINS`` = 3 left one survivor
 that the locked slice bench cannot catch: bit 38 of bin 2's latency sum held low, which
 only a saturated sum in bin 2 shows, while every test of the bench starts at epoch 0 and
-saturates bin 0 alone. With it caught the slice would reach 26 of 30 and pass. The row
-stands in ``signoff/pending`` with its cause, and the hand-off goes on from R44's routed
-databases.
+saturates bin 0 alone. An extra bench of the slice, ``tests/fae_slice_saturate_tb.sv``,
+saturates the latency sum in each ring position in turn and catches it, so the draw
+reaches 26 of 30 in a sign-off run (R46, commit 3738298). A release run counts the locked
+bench alone, 25 of 30, and the slice's release run fails on that bar (R46). The hand-off
+views are built from R44's routed databases.
 
 Release 1.6
 -----------

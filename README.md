@@ -21,7 +21,7 @@ figures.
 
 | Release | What it is | Serves | State | Commit | Run |
 |---|---|---|---|---|---|
-| 1.7 | Release 1.6's function at `BINS` = 3 in a smaller outline (slice 143.848 x 84 um, die 353.696 x 184 um) | 1.0 GHz chips whose collector drains the export stream every epoch | Not signed off: the slice's mutants stay open at 25 of 30, every other check passes | 321bd34 | R43, R44 |
+| 1.7 | Release 1.6's function at `BINS` = 3 in a smaller outline (slice 143.848 x 84 um, die 353.696 x 184 um) | 1.0 GHz chips whose collector drains the export stream every epoch | Not signed off: every check passes in R44 but the slice's mutants (25 of 30), which an extra bench brings to 26 of 30 (R46); its release run fails on that bar, which counts the locked bench alone | 3738298 | R43, R44, R46 |
 | 1.6 | Release 1.4's function with fewer SRAM accesses and gated macro clocks | 1.0 GHz chips that need the dormancy walk | Signed off | 2e7ec00 | R40, R41, R42 |
 | 1.5 | Release 1.4's function at 909 ps | 1,100 MHz chips | Signed off | 67a5db7 | R35, R36, R37 |
 | 1.4 | Dormancy walk by an ECO of release 1.3's slice | Reference only | Not signed off, open on the ECO's size goals | f6050b5 | R32, R33 |
@@ -47,7 +47,7 @@ release 1.5's in R36 and R41, and release 1.6's in R41.
 | Cells at synthesis (slice, top) | 22,000 and 13,000 (estimates) | 10,240, 20,866 | 10,450, 20,740 | 10,474, 20,891 | 9,136, 20,864 |
 | Macros | 44 | 44 | 44 | 44, each clock pin gated | 36 (three bins), each clock pin gated |
 | Withdrawn master | in no sign-off database | none (R27) | none (R35, R37) | none (R40) | none (R44) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | slice 27, 18; top 28, 16 (R32) | slice 26, 20; top 27, 15 | slice 26, 20; top 27, 16 | slice 25 (open), 20; top 27, 16 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | slice 27, 18; top 28, 16 (R32) | slice 26, 20; top 27, 15 | slice 26, 20; top 27, 16 | slice 25, 20 (26 with the extra bench, R46); top 27, 16 |
 | Power (slice, engine) | 1.6: 47.0, 255.0 mW | 56.8, 309.4 mW (R32) | 64.9, 348.7 mW | 42.81, 231.54 mW | 35.01, 197.84 mW (goals 37.5, 212.0) |
 | Dormant records cleared | within 2^21 epoch ends | not met (R28) | 1,058,931 ends | 1,058,931 ends | 1,058,932 ends |
 
@@ -60,13 +60,13 @@ the report line that asked for it.
 
 ## Open items
 
-- Release 1.7 is not signed off. Its slice ends SIGNOFF OPEN on mutants at 25 of 30
-  against 85% (R44), and its top OPEN on the levels check that reads the slice's run;
-  every other check of both levels, the area and power goals and every own check pass.
-  One survivor of the draw at three bins needs a saturated latency sum in bin 2, which
-  the locked slice bench never reaches, since each of its tests starts at epoch 0 and
-  saturates bin 0 alone; with it caught the slice would pass at 26 of 30
-  (`signoff/pending`).
+- Release 1.7 is not signed off. In R44 every check of both levels, the area and power
+  goals and every own check pass but the slice's mutants, 25 of 30 against 85%. One
+  survivor of the draw at three bins needs a saturated latency sum in bin 2, which the
+  locked slice bench never reaches, since each of its tests starts at epoch 0. An extra
+  bench, `tests/fae_slice_saturate_tb.sv`, saturates every bin and brings the draw to 26
+  of 30 (R46), but a release run counts the locked bench alone, so the slice's release
+  run fails on that bar until the locked bench saturates another bin.
 - Release 1.4 is not signed off. Both ECO levels end SIGNOFF OPEN (R32) on the ECO's size
   goals in `signoff/pending`: 742 cells added (goal 600), 249 removed (goal 200) and
   1,948 nets rerouted (goal 1,000) after four attempts (R29). The top's levels check stays
