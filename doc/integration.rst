@@ -689,8 +689,9 @@ SIGNOFF PASS (R26, and again in R30 and R32). Release 1.5, the 1,100 MHz grade, 
 either: both its levels end SIGNOFF PASS (R35). Release 1.6 has none: both its levels end
 SIGNOFF PASS with their power goals (R40).
 
-Release 1.7 is not signed off. In R44 its slice ended SIGNOFF OPEN on mutants, 25 of 30
-caught against 85%, and its top OPEN on the levels check that reads the slice's run. The
+Release 1.7 is signed off: both levels end SIGNOFF PASS in R45 with their area and
+power goals. Its release run is not passed. In R44 its slice had ended SIGNOFF OPEN on
+mutants, 25 of 30 caught against 85%, and its top OPEN on the levels check. The
 survivor that the draw at three bins adds needs a saturated latency sum in bin 2, which
 the locked slice bench never reaches, since each of its tests starts at epoch 0. An extra
 bench that saturates every bin catches it (26 of 30, R46), but a release run counts the

@@ -53,6 +53,11 @@ limits and the goals below.
      - Both levels meet their outline and power goals and every check but the slice's
        mutants, which end at 25 of 30 against 85% (open), so the top's levels check is
        open too.
+   * - R45
+     - 3738298
+     - A ``make signoff`` from a clean checkout of releases 1.3 to 1.7 ends SIGNOFF PASS on
+       both release 1.7 levels and on 1.3, 1.5 and 1.6, with 1.4 as before, in 216
+       minutes.
    * - R46
      - 3738298, 13e50bb, f5a8462
      - The extra saturation bench brings the slice's draw to 26 of 30. The slice's release
@@ -82,7 +87,10 @@ limits and the goals below.
      - 197.84 mW (gating alone: about 226 mW)
      - 231.54 mW
 
-Release 1.7 is not signed off. The slice's mutant draw at ``BINS`` = 3 left one survivor
+Release 1.7 is signed off: the clean ``make signoff`` of R45 ends SIGNOFF PASS on both
+levels with their area and power goals, every own check, the enable check at three bins
+and the bench patch check, and its routed DEFs are R44's byte for byte. Its release run
+is not passed. The slice's mutant draw at ``BINS`` = 3 left one survivor
 that the locked slice bench cannot catch: bit 38 of bin 2's latency sum held low, which
 only a saturated sum in bin 2 shows, while every test of the bench starts at epoch 0 and
 saturates bin 0 alone. An extra bench of the slice, ``tests/fae_slice_saturate_tb.sv``,

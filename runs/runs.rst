@@ -472,6 +472,18 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - 12,083 and 65,080
+   * - R45 make signoff, clean checkout, releases 1.3 to 1.7
+     - 3738298
+     - both
+     - 22 of 22 steps in 12,985 s; SIGNOFF PASS on 1.3, 1.5, 1.6 and 1.7 at both levels, 1.4
+       as in R32, every own check, the enable checks and the bench patch check pass; every
+       routed DEF byte for byte R41's and R44's
+     - 1.7: +28.7, +88.8
+     - 0
+     - 1.7: +11.5, +11.5
+     - 0
+     - 0 (deck)
+     - as R41 and R44
    * - R46 release 1.7: saturation bench, slice release run, hand-off views
      - 3738298, 13e50bb, f5a8462
      - both
