@@ -61,7 +61,8 @@ limits and the goals below.
    * - R46
      - 3738298, 13e50bb, f5a8462
      - The extra saturation bench brings the slice's draw to 26 of 30. The slice's release
-       run fails on the mutant bar alone, and the hand-off views are built.
+       run fails on the mutant bar alone, the top's release run passes, and the hand-off
+       views are built.
 
 .. list-table::
    :header-rows: 1

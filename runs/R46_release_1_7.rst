@@ -54,8 +54,23 @@ bench (commit 13e50bb's configuration):
 
 Every release bar but the mutants passes, the record among them. The extra bench cannot
 change this bar, so release 1.7's slice cannot pass ``--release`` until the locked slice
-bench saturates a bin other than bin 0. The top's release run was not made in this run,
-since its levels bar reads the slice's run.
+bench saturates a bin other than bin 0.
+
+Release run of the top
+----------------------
+
+``signoff run signoff/fae_engine_3bin.toml --release`` on R45's databases, in its clean
+clone of commit 3738298, with its levels bar reading R45's slice run:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1094 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fae_engine_3bin: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top passes every release bar.
 
 Hand-off views
 --------------

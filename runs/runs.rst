@@ -487,8 +487,9 @@ deck's where the row says so.
    * - R46 release 1.7: saturation bench, slice release run, hand-off views
      - 3738298, 13e50bb, f5a8462
      - both
-     - slice mutants 26 of 30 with the extra bench (25 of 30 at a release); ``--release`` on
-       the slice fails on mutants alone; hand-off views built in 227 s
+     - slice mutants 26 of 30 with the extra bench (25 of 30 at a release); ``--release``
+       fails on the slice on mutants alone and passes on the top; hand-off views built in
+       227 s
      - as R44
      - 0
      - as R44

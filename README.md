@@ -22,7 +22,7 @@ figures.
 
 | Release | What it is | Serves | State | Commit | Run |
 |---|---|---|---|---|---|
-| 1.7 | Release 1.6's function at `BINS` = 3 in a smaller outline (slice 143.848 x 84 um, die 353.696 x 184 um) | 1.0 GHz chips whose collector drains the export stream every epoch | Signed off (R45); its release run fails on the slice's mutant bar, which counts the locked bench alone (25 of 30) | 3738298 | R43, R44, R45, R46 |
+| 1.7 | Release 1.6's function at `BINS` = 3 in a smaller outline (slice 143.848 x 84 um, die 353.696 x 184 um) | 1.0 GHz chips whose collector drains the export stream every epoch | Signed off (R45); the top's release run passes, the slice's fails on the mutant bar, which counts the locked bench alone (25 of 30) | 3738298 | R43, R44, R45, R46 |
 | 1.6 | Release 1.4's function with fewer SRAM accesses and gated macro clocks | 1.0 GHz chips that need the dormancy walk | Signed off | 2e7ec00 | R40, R41, R42 |
 | 1.5 | Release 1.4's function at 909 ps | 1,100 MHz chips | Signed off | 67a5db7 | R35, R36, R37 |
 | 1.4 | Dormancy walk by an ECO of release 1.3's slice | Reference only | Not signed off, open on the ECO's size goals | f6050b5 | R32, R33 |
