@@ -249,7 +249,7 @@ diff -ruN a/tb/fae_slice_tb.sv b/tb/fae_slice_tb.sv
      if (int'(rec_record) != read_record)
        fail($sformatf("record read response for record %0d, read was of record %0d", rec_record, read_record));
      expect_read();
-@@ -541,6 +597,29 @@
+@@ -544,6 +600,29 @@
      end
    endfunction
  
@@ -279,7 +279,7 @@ diff -ruN a/tb/fae_slice_tb.sv b/tb/fae_slice_tb.sv
    // MONITOR
    // Runs once a cycle at the rising edge, before the stimulus changes the
    // inputs, so it sees what the slice samples and what it drove.
-@@ -578,15 +657,24 @@
+@@ -581,15 +660,24 @@
        if (in_credits > 4) fail("more than four input credits returned");
      end
      if (wr_done === 1'b1) take_write();
@@ -307,7 +307,7 @@ diff -ruN a/tb/fae_slice_tb.sv b/tb/fae_slice_tb.sv
      end
  
      // retire what every later read must see
-@@ -1257,6 +1345,333 @@
+@@ -1261,6 +1349,333 @@
      $display("INFO %0d flow records, %0d scans, %0d reads, %0d overruns", flow_records, scans_ended, reads_done, overruns);
    endtask
  
@@ -641,7 +641,7 @@ diff -ruN a/tb/fae_slice_tb.sv b/tb/fae_slice_tb.sv
    // WATCHDOG
    initial begin
      real watchdog_period;
-@@ -1270,18 +1685,9 @@
+@@ -1274,18 +1689,9 @@
    end
  
    // MAIN
@@ -663,7 +663,7 @@ diff -ruN a/tb/fae_slice_tb.sv b/tb/fae_slice_tb.sv
      lossless = 1'b0;
      credit_mode = 0;
      credit_delay_max = 0;
-@@ -1293,30 +1699,69 @@
+@@ -1297,30 +1703,69 @@
      scans_total = 0;
      reads_done = 0;
      reads_exact = 0;
@@ -752,21 +752,21 @@ diff -ruN a/tb/fae_slice_tb.sv b/tb/fae_slice_tb.sv
 diff -ruN a/tb/fae_engine_tb.sv b/tb/fae_engine_tb.sv
 --- a/tb/fae_engine_tb.sv
 +++ b/tb/fae_engine_tb.sv
-@@ -82,10 +82,11 @@
-   // A run takes one test, or several separated by commas, one after the other.
+@@ -83,11 +83,11 @@
    typedef enum int {T_WORKLOAD, T_EPOCH_CLOSE, T_OVERRUN, T_VALUES, T_REGISTERS, T_RECORD_READ, T_CORE_RESET,
                      T_EPOCH_WRAP, T_FAB_RESET, T_SWEEP_CORE, T_SWEEP_FAB, T_MIN_RESETS, T_CORE_RESET_PHASE,
--                    T_BACK_PRESSURE, T_FAB_RESET_PHASE, T_FAB_RESET_KEY, T_NONE} test_t;
-+                    T_BACK_PRESSURE, T_FAB_RESET_PHASE, T_FAB_RESET_KEY, T_DORMANT, T_NONE} test_t;
+                     T_BACK_PRESSURE, T_FAB_RESET_PHASE, T_FAB_RESET_KEY, T_RECORD_READ_STALL, T_EPOCH_NOW_RACE,
+-                    T_WRITE_RESPONSE, T_NONE} test_t;
++                    T_WRITE_RESPONSE, T_DORMANT, T_NONE} test_t;
    string test_names [T_NONE] = '{"workload", "epoch_close", "overrun", "values", "registers", "record_read",
                                   "core_reset", "epoch_wrap", "fab_reset", "sweep_core", "sweep_fab", "min_resets",
--                                 "core_reset_phase", "back_pressure", "fab_reset_phase", "fab_reset_key"};
-+                                 "core_reset_phase", "back_pressure", "fab_reset_phase", "fab_reset_key",
-+                                 "dormant"};
+                                  "core_reset_phase", "back_pressure", "fab_reset_phase", "fab_reset_key",
+-                                 "record_read_stall", "epoch_now_race", "write_response"};
++                                 "record_read_stall", "epoch_now_race", "write_response", "dormant"};
    test_t current_test = T_NONE;
  
    typedef string string_queue_t[$];
-@@ -1569,6 +1570,80 @@
+@@ -1571,6 +1571,80 @@
      core_regs_check("epoch wrap end");
    endtask
  
@@ -847,7 +847,7 @@ diff -ruN a/tb/fae_engine_tb.sv b/tb/fae_engine_tb.sv
    // AHB reset alone in mid-traffic, with a write inside the reset or in the first
    // cycle after the release
    task automatic test_fab_reset();
-@@ -2315,6 +2390,14 @@
+@@ -2471,6 +2545,14 @@
        test_finished = 1'b1;
      end
    end

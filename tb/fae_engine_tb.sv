@@ -82,10 +82,12 @@ module fae_engine_tb;
   // A run takes one test, or several separated by commas, one after the other.
   typedef enum int {T_WORKLOAD, T_EPOCH_CLOSE, T_OVERRUN, T_VALUES, T_REGISTERS, T_RECORD_READ, T_CORE_RESET,
                     T_EPOCH_WRAP, T_FAB_RESET, T_SWEEP_CORE, T_SWEEP_FAB, T_MIN_RESETS, T_CORE_RESET_PHASE,
-                    T_BACK_PRESSURE, T_FAB_RESET_PHASE, T_FAB_RESET_KEY, T_NONE} test_t;
+                    T_BACK_PRESSURE, T_FAB_RESET_PHASE, T_FAB_RESET_KEY, T_RECORD_READ_STALL, T_EPOCH_NOW_RACE,
+                    T_WRITE_RESPONSE, T_NONE} test_t;
   string test_names [T_NONE] = '{"workload", "epoch_close", "overrun", "values", "registers", "record_read",
                                  "core_reset", "epoch_wrap", "fab_reset", "sweep_core", "sweep_fab", "min_resets",
-                                 "core_reset_phase", "back_pressure", "fab_reset_phase", "fab_reset_key"};
+                                 "core_reset_phase", "back_pressure", "fab_reset_phase", "fab_reset_key",
+                                 "record_read_stall", "epoch_now_race", "write_response"};
   test_t current_test = T_NONE;
 
   typedef string string_queue_t[$];
@@ -2194,6 +2196,160 @@ module fae_engine_tb;
     drain();
     core_regs_check("back pressure end");
   endtask
+
+  // A record read ends while the export port is stalled, after the slices' record
+  // buffers in the top have filled, because its response needs no room in them
+  task automatic test_record_read_stall();
+    logic [31:0] st;
+    logic [31:0] got [5];
+    bit [31:0] want [5];
+    longint t0, t1;
+    int f, k, polls;
+    bring_up();
+    reg_write(REG_EPOCH_LEN, 400);
+    m.allow_overrun = 1;
+    spread_flows = FLOWS;
+    spread_next = 0;
+    set_traffic(TR_SPREAD, 90);
+    tick_mode = TK_EVERY;
+    exp_ready_pct = 0;
+    wait_core(EPOCH_LEN_RESET + 6000);
+    quiet();
+    tick_mode = TK_NONE;
+    wait_core(20);
+    for (int rep = 0; rep < 4; rep++) begin
+      f = rng.below(FLOWS);
+      k = rng.below(BINS);
+      ahb_acquire();
+      cmd_start(OP_RECORD_READ, {19'h0, k[2:0], f[9:0]}, 32'h0, 32'h0, 1'b0, t0);
+      polls = 0;
+      do begin
+        ahb_read(ADDR_STATUS, st);
+        polls++;
+      end while (st[0] !== 1'b0 && polls < 200);
+      if (st[0] !== 1'b0) begin
+        `FAIL("RECORD_READ still busy after 200 polls of STATUS while exp_ready is held low")
+        exp_ready_pct = 100;
+        cmd_wait(t1);
+        exp_ready_pct = 0;
+      end
+      read_resp(5, got);
+      ahb_release();
+      m.record_read(f, k, want);
+      for (int i = 0; i < 5; i++)
+        if (got[i] !== want[i]) begin
+          `FAIL($sformatf("stalled port: RECORD_READ flow %0d k %0d RESP%0d %h, expected %h", f, k, i, got[i], want[i]))
+          break;
+        end
+      reg_check(REG_EPOCH_NOW, "stalled port");
+    end
+    exp_ready_pct = 100;
+    drain();
+    core_regs_check("record read stall end");
+  endtask
+
+  // An EPOCH_NOW load after a core reset and before any update, with one epoch end
+  // placed in turn in each cycle around the load. The top and every slice must take
+  // the end and the load in one order. exp_ready is held low until EPOCH_NOW has been
+  // read, which tells the order, so that the model can follow it before any record
+  // leaves.
+  task automatic test_epoch_now_race();
+    logic [31:0] now;
+    longint t0, t1;
+    epoch_t v;
+    int first = 0;
+    int later = 0;
+    for (int d = 0; d < 40; d++) begin
+      bring_up();
+      reg_write(REG_EPOCH_LEN, 1);
+      end_epochs(1);
+      v = epoch_t'(rng.next());
+      exp_ready_pct = 0;
+      sv_t_start = 0;
+      fork
+        begin
+          ahb_acquire();
+          cmd_run(OP_REG_WRITE, {28'h0, REG_EPOCH_NOW}, {5'h0, v}, 32'h0, 1'b1, t0, t1);
+          ahb_release();
+        end
+        begin
+          wait (sv_t_start != 0);
+          wait_core(d);
+          tick_req = 1;
+        end
+      join
+      wait (tick_req == 0);
+      wait_core(4);
+      reg_read(REG_EPOCH_NOW, now);
+      if (now[26:0] == v + epoch_t'(1)) begin
+        // the end followed the load, so it ended epoch v
+        m.pending[m.pending.size() - 1].epoch = v;
+        later++;
+      end else if (now[26:0] == v) begin
+        // the end came first, and the load dropped its scan
+        void'(m.pending.pop_back());
+        first++;
+      end else
+        `FAIL($sformatf("EPOCH_NOW %0d after loading %0d with one end around the load", now[26:0], v))
+      m.epoch_now = now[26:0];
+      exp_ready_pct = 100;
+      wait_core(1200);
+      flow_set = '{rng.below(FLOWS)};
+      set_traffic(TR_SET, 100);
+      wait_core(2);
+      quiet();
+      end_epochs(1);
+      core_regs_check($sformatf("end %0d cycles into the load", d));
+    end
+    note($sformatf("%0d ends came before the load and %0d after it", first, later));
+    if (first == 0 || later == 0) `FAIL("the placements of the end did not straddle the load")
+  endtask
+
+  // A write command defines no response word, so all five read 0 after it
+  task automatic test_write_response();
+    logic [31:0] resp [5];
+    logic [63:0] key;
+    int f;
+    bring_up();
+    for (int rep = 0; rep < 6; rep++) begin
+      f = rng.below(FLOWS);
+      if (rep % 2 == 0) reg_write(REG_EPOCH_LEN, 32'(rng.range(2048, 4000)));
+      else key_write(f, rng.next());
+      read_resp(5, resp);
+      for (int i = 0; i < 5; i++)
+        if (resp[i] !== 32'h0) begin
+          `FAIL($sformatf("RESP%0d %h after a %s command", i, resp[i], rep % 2 == 0 ? "REG_WRITE" : "KEY_WRITE"))
+          break;
+        end
+      if (rep % 2 == 0) key_read(f, key);
+      else reg_check(REG_EPOCH_LEN, "response before a write command");
+    end
+    core_regs_check("write response end");
+  endtask
+
+  initial begin
+    wait (current_test == T_RECORD_READ_STALL);
+    if (!finished) begin
+      test_record_read_stall();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (current_test == T_EPOCH_NOW_RACE);
+    if (!finished) begin
+      test_epoch_now_race();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (current_test == T_WRITE_RESPONSE);
+    if (!finished) begin
+      test_write_response();
+      test_finished = 1'b1;
+    end
+  end
 
   // One process a test keeps each sequence in a routine of its own
   initial begin

@@ -435,9 +435,12 @@ module fae_slice_long_tb;
   endfunction
 
   function automatic void take_record();
-    if (out_credits == 0) fail("record sent without an output credit");
-    else out_credits--;
-    credits_owed++;
+    // A record read response needs no place in the top's record buffer, so it takes no credit
+    if (rec_kind != 2'd2) begin
+      if (out_credits == 0) fail("record sent without an output credit");
+      else out_credits--;
+      credits_owed++;
+    end
     if (rec_kind != 2'd1 && rec_overrun !== 1'b0)
       fail($sformatf("record of kind %0d carries overrun", rec_kind));
     case (rec_kind)

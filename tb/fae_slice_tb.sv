@@ -501,9 +501,12 @@ module fae_slice_tb;
   endfunction
 
   function automatic void take_record();
-    if (out_credits == 0) fail("record sent without an output credit");
-    else out_credits--;
-    credits_owed++;
+    // A record read response needs no place in the top's record buffer, so it takes no credit
+    if (rec_kind != 2'd2) begin
+      if (out_credits == 0) fail("record sent without an output credit");
+      else out_credits--;
+      credits_owed++;
+    end
     if (rec_kind != 2'd1 && rec_overrun !== 1'b0)
       fail($sformatf("record of kind %0d carries overrun, which only an end of scan may", rec_kind));
     case (rec_kind)
@@ -790,9 +793,10 @@ module fae_slice_tb;
 
   task automatic drain();
     int unsigned start;
+    // Held credits are released first, since the scans cannot end without them
+    if (credit_mode == 2) credit_mode = 0;
     wait_quiet();
     wait_scans(model.now);
-    if (credit_mode == 2) credit_mode = 0;
     start = cyc;
     while (credits_owed > 0 || out_credits != 4 || in_credits != 4) begin
       cycle();
