@@ -38,11 +38,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=epoch_close",
+      "+test=epoch_close,epoch_now_race",
       "+test=overrun,back_pressure",
       "+test=values",
-      "+test=registers",
-      "+test=record_read",
+      "+test=registers,write_response",
+      "+test=record_read,record_read_stall",
       "+test=core_reset,core_reset_phase",
       "+test=epoch_wrap,dormant",
       "+test=fab_reset,fab_reset_phase,fab_reset_key",

@@ -693,7 +693,7 @@ A record read request waits for the next read slot ahead of waiting updates and 
 every update that entered the issue stage before it, and "now" is the slice's epoch
 number in the cycle ``mgmt_valid`` is high, before any end that arrives in that cycle. The top sends a record read only after the
 response to the previous one, and a response may go ahead of queued flow and
-end-of-scan records. ``rec_valid`` is high for one cycle for each record. With an end
+end-of-scan records. A response takes no credit, and the top returns none for it. ``rec_valid`` is high for one cycle for each record. With an end
 of scan, ``rec_record`` and ``rec_bin`` are 0.
 
 After the end of epoch E, the slice sends a flow record for every record with a bin in

@@ -261,7 +261,8 @@ module fae_command_unit #(
   wire load_reg = start_reg_read;
   wire load_key = wait_key_data & key_read_done;
   wire load_record = wait_record & record_done;
-  wire load_response = rst_n & (load_reg | load_key | load_record | start_zero);
+  wire load_response = rst_n & (load_reg | load_key | load_record | start_zero |
+                              start_reg_write | key_write_done);
 
   // The bank loads in one cycle of a known state, so the state selects its data
   // and the done pulses only open the clock gate.

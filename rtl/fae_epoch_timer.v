@@ -81,9 +81,11 @@ module fae_epoch_timer (
       epoch_high <= 14'd0;
       low_full <= 1'b0;
     end else if (load) begin
-      epoch_low <= load_value[12:0];
-      epoch_high <= load_value[26:13];
-      low_full <= &load_value[12:0];
+      // An end in the load's cycle counts from the loaded value, as in the slices,
+      // which see it in the cycle of slice_load.
+      epoch_low <= load_value[12:0] + {12'd0, ending};
+      epoch_high <= load_value[26:13] + {13'd0, ending & (&load_value[12:0])};
+      low_full <= ending ? (load_value[12:0] == 13'h1ffe) : (&load_value[12:0]);
     end else if (ending) begin
       epoch_low <= epoch_low + 13'd1;
       if (low_full) begin

@@ -48,7 +48,6 @@ module fae_merge (
       reg             head_flow;       // head entry is a flow record
       reg             head_end;        // head entry is an end of scan
       reg [3:0]       filled;          // entries held, as a thermometer code
-      reg [3:0]       owed;            // credits owed, as a thermometer code
 
       wire push = rec_valid[s] & ~rec_kind[2*s+1];
       wire push_eos = rec_kind[2*s];
@@ -102,8 +101,9 @@ module fae_merge (
       wire       next_held = pop[s] ? step_held : stay_held;
       wire       next_eos = pop[s] ? step_eos : stay_eos;
 
-      // One credit a cycle goes back, so a pop and a response together leave one owed.
-      wire credit_send = pop[s] | response[s] | owed[0];
+      // Each pop frees a place and returns its credit. A record read response takes
+      // no place and gets no credit back.
+      wire credit_send = pop[s];
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -113,7 +113,6 @@ module fae_merge (
           head_flow <= 1'b0;
           head_end <= 1'b0;
           filled <= 4'd0;
-          owed <= 4'd0;
           rec_credit[s] <= 1'b0;
         end else begin
           write_ptr <= write_ptr + {1'b0, push};
@@ -127,11 +126,6 @@ module fae_merge (
             filled <= {filled[2:0], 1'b1};
           end else if (pop[s] & ~push) begin
             filled <= {1'b0, filled[3:1]};
-          end
-          if (pop[s] & response[s]) begin
-            owed <= {owed[2:0], 1'b1};
-          end else if (~pop[s] & ~response[s]) begin
-            owed <= {1'b0, owed[3:1]};
           end
           rec_credit[s] <= credit_send;
         end

@@ -100,11 +100,12 @@ module fae_slice_output #(
     end
 
     // SEND
-    // A pending response goes ahead of the scan queue.
+    // A pending response goes ahead of the scan queue. It takes no credit, since it
+    // needs no place in the top's record buffer.
     reg  [2:0] credits;
-    wire       send = (credits != 3'd0) & (response_pending | (queue_count != 3'd0));
-    wire       send_response = send & response_pending;
-    wire       pop = send & ~response_pending;
+    wire       send_response = response_pending;
+    wire       pop = (credits != 3'd0) & (queue_count != 3'd0) & ~response_pending;
+    wire       send = send_response | pop;
 
     always @(posedge clk_core) begin
         if (rst) begin
@@ -116,7 +117,7 @@ module fae_slice_output #(
             rec_valid <= 1'b0;
         end else begin
             response_pending <= response_load | (response_pending & ~send_response);
-            credits <= credits - {2'b00, send} + {2'b00, rec_credit};
+            credits <= credits - {2'b00, pop} + {2'b00, rec_credit};
             write_pointer <= write_pointer + {1'b0, push};
             read_pointer <= read_pointer + {1'b0, pop};
             queue_count <= queue_count + {2'b00, push} - {2'b00, pop};
