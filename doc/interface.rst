@@ -176,8 +176,9 @@ Each lane is a valid/ready interface. ``updN_ready`` is driven from registers an
 high while every slice queue of the distributor has room for two more entries, so both
 lanes are either ready together or not ready. When both lanes transfer in one cycle,
 lane 0's update is ordered before lane 1's. The engine sustains two updates per cycle
-when flows are spread evenly over the slices, and also when both lanes send to one
-slice for at most three cycles in a row between even stretches.
+when every slice is sent one update in every two cycles. Updates beyond that wait in the
+slice's queue, which drains only while the slice is sent less than one update every two
+cycles, and lane ready falls while a queue is full.
 
 Epochs
 ------
@@ -283,7 +284,7 @@ and the order between slices is free.
      - 1
    * - [24]
      - 0
-     - Overrun: some slice lost records of E
+     - Overrun: some slice abandoned its scan of E, so records of E may be lost
    * - [23:0]
      - 0
      - 0
@@ -311,8 +312,8 @@ Registers
 
 The AHB-Lite slave answers with zero wait states outside reset, and ``ahb_hresp`` is
 always OKAY. Only 32-bit accesses are meaningful: ``ahb_hsize`` is ignored and every
-access reads or writes the whole word. Reads of unmapped addresses return 0 and writes
-to them are ignored.
+access reads or writes the whole word. Address bits [1:0] are ignored. Reads of unmapped
+addresses return 0 and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -332,19 +333,20 @@ to them are ignored.
      - RO
      - 0, or 1 while an acknowledge is still high
      - [0] busy: a command is executing. [1] refused: a write to ``CMD``, ``ARG`` or
-       ``DATA0``/``DATA1`` came while busy and was ignored; cleared by the next accepted
-       ``CMD`` write. [2] bad opcode of the last command
+       ``DATA0``/``DATA1`` came while busy and was ignored; cleared by the next ``CMD``
+       write while not busy, whatever its opcode. [2] bad opcode of the last command
    * - 0x008
      - ``CMD``
      - WO
      -
-     - [3:0] opcode. A write of a valid opcode while not busy starts the command,
-       sets busy and clears bit 2 of ``STATUS``. Reads return 0
+     - [3:0] opcode, [31:4] are ignored. A write of a valid opcode while not busy starts
+       the command, sets busy and clears bit 2 of ``STATUS``. A write while busy sets only
+       bit 1 of ``STATUS``, whatever its opcode. Reads return 0
    * - 0x00C
      - ``ARG``
      - RW
      - 0
-     - [9:0] flow, or register index in [3:0]. [12:10] bin offset
+     - [9:0] flow, or register index in [3:0]. [12:10] bin offset. [31:13] read as 0
    * - 0x010
      - ``DATA0``
      - RW
@@ -402,7 +404,8 @@ Any other opcode sets ``STATUS`` bit 2, does not set busy and does nothing else.
 Response words that a command does not define read as 0. Every command is idempotent, so running it twice
 gives the result of running it once.
 
-``RECORD_READ`` returns zeros for a flow that has no bin in epoch (now - k). It sees
+``RECORD_READ`` returns zeros in ``RESP0`` to ``RESP3``, and the epoch number in
+``RESP4``, for a flow that has no bin in epoch (now - k). It sees
 every update that had reached its slice's issue stage when the read was issued, and
 none after. Updates still queued in the distributor or in the slice's input buffer
 may or may not be seen, so the order between a record read and updates in flight is
@@ -435,15 +438,17 @@ domain, so a core reset returns them to their reset values.
      - ``EPOCH_LEN``
      - RW
      - 2048
-     - [23:0] ticks per epoch. A write of 0 is taken as 1. A written length is taken
-       at the next epoch end and sets the length of the epochs that follow it
+     - [23:0] ticks per epoch. A write of 0 is taken as 1 and reads back as 1. A written
+       length is taken at the next epoch end and sets the length of the epochs that
+       follow it
    * - 2
      - ``EPOCH_NOW``
      - RW
      - 0
      - [26:0] current epoch number. A write loads it in the top and all slices. It is
        only allowed after a core reset and before the first update, otherwise the
-       records' bin positions are undefined
+       records' bin positions are undefined. A load drops the scans still pending, and
+       the epochs whose scans it drops get no end-of-epoch record
    * - 3
      - ``EXPORTED``
      - RO
@@ -465,6 +470,8 @@ domain, so a core reset returns them to their reset values.
      - RO
      - 0
      - [31:0] updates accepted at the lanes, wrapping
+
+Indices 7 to 15 read as 0 and ignore writes.
 
 Resets
 ------
@@ -514,7 +521,9 @@ is dropped with the rest of the core's state, and so is an epoch end counted at 
 edges. A record taken at edge 1 or 2 is a whole record in its place in the stream, and
 the records that are still queued after edge 2 are lost. A pin that falls within a
 setup time before an edge may first be seen at the next edge, which moves every one of
-these edges one cycle later.
+these edges one cycle later. After the pin rises, with R1 the first ``clk_core`` edge
+after it, ``epoch_tick`` is counted from edge R5 on, or from R6 when the pin rises within
+a setup time before an edge.
 
 The AHB reset pin may also fall at any time. The slave sees it through its own
 synchronizer and two register stages, like the core, and no transfer completes unserved.
