@@ -6,8 +6,11 @@ for log in "$@"; do
     fi
 done
 
-# The timer's warnings that a port, pin, cell, net or clock was not found
-if grep -E '\[WARNING STA-0(36[0-9]|138)\]' "$@"; then
+# The timer's warnings that an object named in a constraint was not found (port, pin,
+# net, instance, clock, library) or that a command was left with no valid objects, as
+# the router's sessions print them and as the timer alone prints them
+ids='(138|349|351|353|36[0-9]|47[1-3])'
+if grep -E "\[WARNING STA-0*$ids\]|^Warning 0*$ids: |no valid objects|\.sdc line [0-9]+, .*not found" "$@"; then
     echo "FAIL constraints: objects named in $* match nothing"
     exit 1
 fi
