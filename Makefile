@@ -118,6 +118,14 @@ route-slice: $(SLICE_PNR)/5_route.odb
 views-slice: $(SLICE_VIEWS)
 gds-slice: $(SLICE_PNR)/5_route.gds
 
+# The flow reads only the functional SDC, so the placed netlist is read again with both
+# modes' SDC, for the constraint gate: $(call read_both_modes,TOP,NETLIST,LIBS,FUNC,SHIFT,LOG)
+define read_both_modes
+	@MODES_TOP=$(1) MODES_NETLIST="$(2)" MODES_LIBS="$(3)" MODES_FUNC_SDC=$(4) MODES_SHIFT_SDC=$(5) \
+	    sta -no_splash -threads 1 -exit checks/constraint_modes.tcl > $(6) 2>&1 \
+	    && grep -q '^constraint_modes: $(1) read with' $(6) || { grep -E 'FAIL|Error' $(6) | tail -n 5; exit 1; }
+endef
+
 $(SLICE_PNR)/1_floorplan.sha256: $(SLICE_SYNTH)/synth.v FORCE
 	$(call content_sum,$< $(SLICE_FUNC_SDC) flow/common/platform.tcl flow/common/scan_swap.tcl flow/fae_slice/floorplan.tcl,$(THREADS) $(SLICE_FLOORPLAN_SETTINGS))
 $(SLICE_PNR)/2_place.sha256: $(SLICE_PNR)/1_floorplan.sha256 FORCE
@@ -133,7 +141,8 @@ $(SLICE_PNR)/1_floorplan.odb: $(SLICE_PNR)/1_floorplan.sha256 $(PLATFORM_DIR).do
 	$(call layout_stage,fae_slice,floorplan,$(SLICE_FLOORPLAN_SETTINGS))
 $(SLICE_PNR)/2_place.odb $(SLICE_PNR)/2_place.def $(SLICE_PNR)/2_place.v &: $(SLICE_PNR)/2_place.sha256 $(SLICE_PNR)/1_floorplan.odb
 	$(call layout_stage,fae_slice,place)
-	$(call no_unmatched_constraints,$(SLICE_PNR)/floorplan.out $(SLICE_PNR)/place.out)
+	$(call read_both_modes,fae_slice,$(SLICE_PNR)/2_place.v,$(call own_libs,SS),$(SLICE_FUNC_SDC),constraints/fae_slice.shift.sdc,$(SLICE_PNR)/constraint_modes.log)
+	$(call no_unmatched_constraints,$(SLICE_PNR)/floorplan.out $(SLICE_PNR)/place.out $(SLICE_PNR)/constraint_modes.log)
 $(SLICE_PNR)/3_cts.odb: $(SLICE_PNR)/3_cts.sha256 $(SLICE_PNR)/2_place.odb
 	$(call layout_stage,fae_slice,cts)
 $(SLICE_PNR)/5_route.odb $(SLICE_PNR)/5_route.def $(SLICE_PNR)/fae_slice.lef &: $(SLICE_PNR)/5_route.sha256 $(SLICE_PNR)/3_cts.odb
@@ -188,7 +197,8 @@ $(ENGINE_PNR)/1_floorplan.odb: $(ENGINE_PNR)/1_floorplan.sha256 $(PLATFORM_DIR).
 	$(call layout_stage,fae_engine,floorplan,$(ENGINE_SLICE_VIEWS) $(ENGINE_FLOORPLAN_SETTINGS))
 $(ENGINE_PNR)/2_place.odb $(ENGINE_PNR)/2_place.def $(ENGINE_PNR)/2_place.v &: $(ENGINE_PNR)/2_place.sha256 $(ENGINE_PNR)/1_floorplan.odb
 	$(call layout_stage,fae_engine,place,$(ENGINE_SLICE_VIEWS))
-	$(call no_unmatched_constraints,$(ENGINE_PNR)/floorplan.out $(ENGINE_PNR)/place.out)
+	$(call read_both_modes,fae_engine,$(ENGINE_PNR)/2_place.v,$(call own_libs,SS) $(SLICE_PNR)/fae_slice_SS.lib,$(ENGINE_FUNC_SDC),constraints/fae_engine.shift.sdc,$(ENGINE_PNR)/constraint_modes.log)
+	$(call no_unmatched_constraints,$(ENGINE_PNR)/floorplan.out $(ENGINE_PNR)/place.out $(ENGINE_PNR)/constraint_modes.log)
 $(ENGINE_PNR)/3_cts.odb: $(ENGINE_PNR)/3_cts.sha256 $(ENGINE_PNR)/2_place.odb
 	$(call layout_stage,fae_engine,cts,$(ENGINE_SLICE_VIEWS))
 $(ENGINE_PNR)/4_route.odb: $(ENGINE_PNR)/4_route.sha256 $(ENGINE_PNR)/3_cts.odb
@@ -374,7 +384,12 @@ check-own-selftest: $(PLATFORM_DIR).done
 	    GATE_LEFS="$(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_256x32.lef)" \
 	    GATE_LIBS="$(call CASE_LIBS,SS)" $(LAYOUT_RUN) -log $(CHECK_DIR)/selftest/gate_checks.log $(CASES)/gate_checks_bad.tcl
 	@$(EXPECT_FAIL) '^FAIL constraints: objects named in' $(UNMATCHED_CHECK) $(CHECK_DIR)/selftest/gate_checks.log
+	@$(EXPECT_FAIL) "STA-0351\] clock 'clk_cor' not found" $(UNMATCHED_CHECK) $(CHECK_DIR)/selftest/gate_checks.log
+	@$(EXPECT_FAIL) "STA-0349\] instance 'no_such_instance' not found" $(UNMATCHED_CHECK) $(CHECK_DIR)/selftest/gate_checks.log
 	@$(EXPECT_FAIL) '^FAIL constraints: cannot run' $(UNMATCHED_CHECK) $(CHECK_DIR)/missing.out
+	$(call read_both_modes,scan_shift_stuck_enable,$(CASES)/scan_shift_stuck_enable.v,$(call own_libs,SS),$(CASES)/constraint_modes_func.sdc,$(CASES)/constraint_modes_shift_bad.sdc,$(CHECK_DIR)/selftest/constraint_modes.log)
+	@$(EXPECT_FAIL) "constraint_modes_shift_bad.sdc line 3, clock 'clk_cor' not found" $(UNMATCHED_CHECK) $(CHECK_DIR)/selftest/constraint_modes.log
+	@$(EXPECT_FAIL) "constraint_modes_shift_bad.sdc line 4, instance 'no_such_instance' not found" $(UNMATCHED_CHECK) $(CHECK_DIR)/selftest/constraint_modes.log
 	@$(EXPECT_FAIL) '^FAIL floorplan_targets slice: .*halos, pins, macros/pairs, macros/epoch, layers/nets, layers/pins, scan/count, scan/domain, scan/ends' \
 	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --lef $(OWN_LEFS)
 	@$(EXPECT_FAIL) '^FAIL floorplan_targets slice: .*utilization 19.6%, failed die, utilization, halos' \

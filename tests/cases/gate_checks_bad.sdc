@@ -1,3 +1,5 @@
 create_clock -name clk -period 1000 [get_ports clk]
 set_input_delay 100 -clock clk [get_ports din]
 set_input_delay 100 -clock clk [get_ports no_such_port]
+set_clock_uncertainty -setup 30 [get_clocks clk_cor]
+set_multicycle_path 2 -setup -from [get_cells no_such_instance]
