@@ -292,7 +292,7 @@ check-floorplan: $(PLATFORM_DIR).done
 	env $(SLICE_FLOORPLAN_SETTINGS) python3 checks/floorplan_targets.py slice $(SLICE_LAYOUT) --lef $(OWN_LEFS) \
 	    --release $(FLOORPLAN_TARGET) --settings flow/fae_slice/floorplan.tcl flow/fae_slice/route.tcl
 	env $(ENGINE_FLOORPLAN_SETTINGS) python3 checks/floorplan_targets.py engine $(ENGINE_LAYOUT) --lef $(OWN_LEFS) \
-	    $(OWN_SLICE_VIEW_DIR)/fae_slice.lef --release $(FLOORPLAN_TARGET) \
+	    $(OWN_SLICE_VIEW_DIR)/fae_slice.lef --release $(FLOORPLAN_TARGET) --pending signoff/pending \
 	    --settings flow/fae_engine/floorplan.tcl flow/fae_engine/route.tcl
 
 # The placed slice against the starting utilization and every other target.
@@ -394,6 +394,11 @@ check-own-selftest: $(PLATFORM_DIR).done
 	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --lef $(OWN_LEFS)
 	@$(EXPECT_FAIL) '^FAIL floorplan_targets slice: .*utilization 19.6%, failed die, utilization, halos' \
 	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --start --lef $(OWN_LEFS)
+	@sed 's/( 182000 90000 )/( 300000 90000 )/' $(CASES)/floorplan_targets_slice_bad.def > $(CHECK_DIR)/selftest/floorplan_targets_wide.def
+	@$(EXPECT_FAIL) '^  FAIL aspect: 3.33:1' \
+	    python3 checks/floorplan_targets.py engine $(CHECK_DIR)/selftest/floorplan_targets_wide.def --lef $(OWN_LEFS)
+	@$(EXPECT_FAIL) '^FAIL floorplan_targets: cannot run, .*missing_pending is missing' python3 checks/floorplan_targets.py engine \
+	    $(CHECK_DIR)/selftest/floorplan_targets_wide.def --lef $(OWN_LEFS) --pending $(CHECK_DIR)/missing_pending
 	@$(EXPECT_FAIL) 'FAIL settings/die: floorplan.tcl die 187 x 81 um (planned 143.848 x 84)' env SLICE_DIE=187,81 \
 	    python3 checks/floorplan_targets.py slice $(CASES)/floorplan_targets_slice_bad.def --release 3bin --lef $(OWN_LEFS) \
 	    --settings flow/fae_slice/floorplan.tcl

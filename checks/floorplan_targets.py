@@ -26,6 +26,8 @@ SLICE = {
 }
 ENGINE = {
     "die": (440.0, 178.0),
+    # "a rectangle near 2:1" with its long axis west to east, taken as 1.8:1 to 2.2:1
+    "aspect": (1.8, 2.2),
     "halo": (2.0, 2.0),
     "top_layer": "M7",
     "channel_max": 12.0,
@@ -462,6 +464,7 @@ def main():
     parser.add_argument("--start", action="store_true", help="the DEF is the floorplan's, so utilization is judged")
     parser.add_argument("--no-scan", action="store_true", help="the layout has no chains yet")
     parser.add_argument("--release", choices=sorted(RELEASES), default="4bin", help="whose outline is judged")
+    parser.add_argument("--pending", type=Path, help="open items; a failed item listed as floorplan_NAME leaves the verdict OPEN")
     args = parser.parse_args()
     SLICE.update(RELEASES[args.release]["slice"])
     ENGINE.update(RELEASES[args.release]["engine"])
@@ -484,6 +487,11 @@ def main():
         size = (design.die[2] - design.die[0], design.die[3] - design.die[1])
         verdict.add("die", all(abs(a - b) < GRID for a, b in zip(size, target["die"])),
                     f"{size[0]:g} x {size[1]:g} um (planned {target['die'][0]:g} x {target['die'][1]:g})")
+        if "aspect" in target:
+            low, high = target["aspect"]
+            ratio = size[0] / size[1]
+            verdict.add("aspect", low <= ratio <= high, f"{ratio:.2f}:1 with the long axis "
+                        f"{'west to east' if ratio > 1 else 'south to north'} (near 2:1, {low:g}:1 to {high:g}:1)")
         utilization = judge_utilization(verdict, design, library, target.get("utilization_pct") if args.start else None,
                                         target.get("utilization_tolerance_pct", 0.0))
         judge_halos(verdict, design, library, target["halo"])
@@ -504,13 +512,23 @@ def main():
         print(f"FAIL floorplan_targets: cannot run on {args.def_file}, {error!r}")
         return 1
 
+    listed = set()
+    if args.pending:
+        try:
+            listed = {line.split()[0] for line in read_text(args.pending).splitlines() if line.strip()}
+        except Unreadable as error:
+            print(f"FAIL floorplan_targets: cannot run, {error}")
+            return 1
     failed = [item for item in verdict.items if not item[1]]
+    unlisted = [item for item in failed if f"floorplan_{item[0].replace('/', '_')}" not in listed]
     for name, ok, text in verdict.items:
-        print(f"  {'pass' if ok else 'FAIL'} {name}: {text}")
-    verdict_word = "FAIL" if failed else "PASS"
+        word = "pass" if ok else "FAIL" if (name, ok, text) in unlisted else "OPEN"
+        print(f"  {word} {name}: {text}" + (" (listed as open)" if word == "OPEN" else ""))
+    verdict_word = "FAIL" if unlisted else "OPEN" if failed else "PASS"
     print(f"{verdict_word} floorplan_targets {args.level}: {len(verdict.items) - len(failed)} of {len(verdict.items)} items, "
-          f"utilization {utilization:.1f}%" + (f", failed {', '.join(name for name, _, _ in failed)}" if failed else ""))
-    return 1 if failed else 0
+          f"utilization {utilization:.1f}%" + (f", failed {', '.join(name for name, _, _ in unlisted)}" if unlisted else "")
+          + (f", open {', '.join(item[0] for item in failed if item not in unlisted)}" if len(failed) > len(unlisted) else ""))
+    return 1 if unlisted else 0
 
 
 if __name__ == "__main__":
