@@ -41,12 +41,15 @@ step trees make platform eco-tree lp-tree 3bin-tree
 # beside the main sequence, with its output kept apart and counted when all have ended.
 grade_group() {
     # The grade's function is release 1.4's, so its bench runs at 909 ps with the grade's
-    # lock and design; its placed slice and its synthesized top go through the early check.
+    # lock and design. Its placed slice is proved equal to the RTL and held to the
+    # floorplan targets, and it and the synthesized top go through the early check.
     step grade_slice_function signoff_step build/ci/grade_slice_function.out signoff/fae_slice_1100.toml \
         --only "${CI_GRADE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_slice_1100
     step grade_engine_function signoff_step build/ci/grade_engine_function.out signoff/fae_engine_1100.toml \
         --only "${CI_GRADE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_engine_1100
     step grade_slice_placement make grade-place-slice
+    step grade_slice_placed_equivalence make grade-equiv-slice-placed
+    step grade_slice_floorplan_targets make grade-check-floorplan-placed
     step grade_slice_early signoff_step build/ci/grade_slice_early.out signoff/fae_slice_1100.toml \
         --early build/g1100/fae_slice/pnr/2_place.def --out build/signoff/ci_slice_1100_early
     step grade_engine_synthesis make grade-synth-engine
@@ -63,6 +66,8 @@ lp_group() {
         --only "${CI_LP_ENGINE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_engine_lp
     step lp_enables make check-enables CHECK_DIR=build/ci/checks
     step lp_slice_placement make lp-place-slice
+    step lp_slice_placed_equivalence make lp-equiv-slice-placed
+    step lp_slice_floorplan_targets make lp-check-floorplan-placed
     step lp_slice_early signoff_step build/ci/lp_slice_early.out signoff/fae_slice_lp.toml \
         --early build/lp/fae_slice/pnr/2_place.def --out build/signoff/ci_slice_lp_early
     step lp_engine_synthesis make lp-synth-engine
@@ -79,6 +84,8 @@ three_bin_group() {
         --only "${CI_THREE_BIN_ENGINE_FUNCTION:-lock,design,bench}" --out build/signoff/ci_engine_3bin
     step three_bin_enables make 3bin-check-enables CHECK_DIR=build/ci/checks_3bin
     step three_bin_slice_placement make 3bin-place-slice
+    step three_bin_slice_placed_equivalence make 3bin-equiv-slice-placed
+    step three_bin_slice_floorplan_targets make 3bin-check-floorplan-placed
     step three_bin_slice_early signoff_step build/ci/three_bin_slice_early.out signoff/fae_slice_3bin.toml \
         --early build/3bin/fae_slice/pnr/2_place.def --out build/signoff/ci_slice_3bin_early
     step three_bin_engine_synthesis make 3bin-synth-engine
