@@ -20,6 +20,18 @@ step() {
     grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures)' "build/signoff_logs/$name.log" | tail -n 40
 }
 
+# The own checks of a release read only its databases and sign-off folders, so each runs
+# beside the next release's steps, and its result is counted at the end.
+check_pids=""
+check_names=""
+checks_step() {
+    local name=$1
+    shift
+    step "$name" "$@" > "build/signoff_logs/$name.step" 2>&1 &
+    check_pids="$check_pids $!"
+    check_names="$check_names $name"
+}
+
 # The platform copy and the patched sources come first, since every layout below reads them.
 step platform make platform eco-tree lp-tree 3bin-tree 3bin-bench-tree
 
@@ -65,7 +77,7 @@ step slice_signoff signoff run signoff/fae_slice.toml
 step engine_signoff signoff run signoff/fae_engine.toml
 
 # OWN CHECKS
-step own_checks make -k check-own
+checks_step own_checks make -k check-own
 
 # ECO OF RELEASE 1.4
 # The dormancy walk, brought into release 1.3's routed slice by the ECO stage. The top's
@@ -73,14 +85,14 @@ step own_checks make -k check-own
 step eco_slice_layout make eco eco-engine
 step eco_slice_signoff signoff run signoff/fae_slice_eco.toml
 step eco_engine_signoff signoff run signoff/fae_engine_eco.toml
-step eco_own_checks make -k check-own-eco
+checks_step eco_own_checks make -k check-own-eco
 
 # SPEED GRADE AT 1,100 MHZ
 # Release 1.4's function laid out afresh with clk_core at 909 ps, in build/g1100.
 step grade_layout layout_result grade_layout
 step grade_slice_signoff signoff run signoff/fae_slice_1100.toml
 step grade_engine_signoff signoff run signoff/fae_engine_1100.toml
-step grade_own_checks make -k grade-check-own
+checks_step grade_own_checks make -k grade-check-own
 
 # RELEASE 1.6
 # Release 1.4's function with fewer SRAM accesses and gated macro clocks, laid out afresh at
@@ -88,7 +100,7 @@ step grade_own_checks make -k grade-check-own
 step lp_layout layout_result lp_layout
 step lp_slice_signoff signoff run signoff/fae_slice_lp.toml
 step lp_engine_signoff signoff run signoff/fae_engine_lp.toml
-step lp_own_checks make -k lp-check-own check-enables
+checks_step lp_own_checks make -k lp-check-own check-enables
 
 # RELEASE 1.7
 # Release 1.6's function at BINS = 3 in the derivative's outline, laid out in build/3bin. The
@@ -99,6 +111,17 @@ step three_bin_slice_signoff signoff run signoff/fae_slice_3bin.toml
 step three_bin_engine_signoff signoff run signoff/fae_engine_3bin.toml
 step three_bin_own_checks make -k 3bin-check-own 3bin-check-enables check-bench-patch
 wait $background_pid
+
+# OWN CHECKS RUN ALONGSIDE
+for pid in $check_pids; do
+    wait "$pid"
+done
+for name in $check_names; do
+    cat "build/signoff_logs/$name.step"
+    passed=$((passed + $(grep -Ec "^PASS $name \([0-9]+ s\)$" "build/signoff_logs/$name.step")))
+    failed=$((failed + $(grep -Ec "^FAIL $name \([0-9]+ s\)$" "build/signoff_logs/$name.step")))
+    grep -Eq "^(PASS|FAIL) $name \([0-9]+ s\)$" "build/signoff_logs/$name.step" || failed=$((failed + 1))
+done
 
 echo "signoff: $passed passed, $failed failed"
 [ $failed -eq 0 ]
