@@ -3,255 +3,247 @@
 # old cones, and the registers that it adds to the clock tree.
 [frozen]
 except = [
-  "_11365_",
-  "_11371_",
-  "_11372_",
-  "_11373_",
-  "_11386_",
-  "_11391_",
-  "_11392_",
-  "_11397_",
-  "_11402_",
-  "_11407_",
-  "_11412_",
-  "_11417_",
-  "_11422_",
-  "_11551_",
-  "_11552_",
-  "_11553_",
-  "_11554_",
-  "_11555_",
-  "_11556_",
-  "_11557_",
-  "_11558_",
-  "_11559_",
-  "_11560_",
-  "_11561_",
-  "_11562_",
-  "_11692_",
-  "_11693_",
-  "_11694_",
-  "_11695_",
-  "_11696_",
-  "_11697_",
-  "_11698_",
-  "_11699_",
-  "_11700_",
-  "_11701_",
-  "_11702_",
-  "_11832_",
-  "_11833_",
-  "_11834_",
-  "_11835_",
-  "_11836_",
-  "_11837_",
-  "_11838_",
-  "_11839_",
-  "_11840_",
-  "_11841_",
-  "_11842_",
-  "_11843_",
-  "_11844_",
-  "_12052_",
-  "_12053_",
+  "_11224_",
+  "_11398_",
+  "_11403_",
+  "_11404_",
+  "_11418_",
+  "_11423_",
+  "_11424_",
+  "_11429_",
+  "_11434_",
+  "_11439_",
+  "_11444_",
+  "_11449_",
+  "_11454_",
+  "_11583_",
+  "_11584_",
+  "_11585_",
+  "_11586_",
+  "_11587_",
+  "_11589_",
+  "_11590_",
+  "_11591_",
+  "_11592_",
+  "_11593_",
+  "_11594_",
+  "_11595_",
+  "_11724_",
+  "_11725_",
+  "_11726_",
+  "_11727_",
+  "_11728_",
+  "_11729_",
+  "_11730_",
+  "_11731_",
+  "_11732_",
+  "_11733_",
+  "_11734_",
+  "_11735_",
+  "_11736_",
+  "_11737_",
+  "_11738_",
+  "_11739_",
+  "_11740_",
+  "_11869_",
+  "_11870_",
+  "_11871_",
+  "_11872_",
+  "_11873_",
+  "_11874_",
+  "_11875_",
+  "_11876_",
+  "_11877_",
+  "_11878_",
+  "_11879_",
+  "_11880_",
   "_12054_",
+  "_12055_",
+  "_12056_",
+  "_12057_",
+  "_12058_",
   "_12059_",
   "_12060_",
-  "_12061_",
   "_12062_",
   "_12063_",
-  "_12064_",
   "_12065_",
-  "_12067_",
+  "_12066_",
   "_12068_",
-  "_12070_",
+  "_12069_",
   "_12071_",
-  "_12073_",
+  "_12072_",
   "_12074_",
-  "_12076_",
+  "_12075_",
   "_12077_",
+  "_12078_",
   "_12079_",
   "_12080_",
-  "_12158_",
-  "_12423_",
-  "_12425_",
-  "_12427_",
-  "_12429_",
-  "_12431_",
-  "_12433_",
-  "_12435_",
-  "_12437_",
-  "_13228_",
-  "_13229_",
-  "_13232_",
-  "_13234_",
-  "_13270_",
-  "_13849_",
-  "_15678_",
-  "_15679_",
-  "_15680_",
-  "_15681_",
-  "_15684_",
-  "_15687_",
-  "_15690_",
-  "_15693_",
-  "_15696_",
-  "_15699_",
-  "_15702_",
-  "_15705_",
-  "_15708_",
-  "_15709_",
-  "_15710_",
-  "_15711_",
-  "_15712_",
-  "_15714_",
-  "_15715_",
-  "_15716_",
-  "_15717_",
-  "_15718_",
-  "_15719_",
-  "_15720_",
-  "_15721_",
-  "_15722_",
-  "_15723_",
-  "_15724_",
-  "_15725_",
-  "_15726_",
-  "_15727_",
-  "_15728_",
-  "_15729_",
-  "_15730_",
-  "_15731_",
-  "_15732_",
-  "_15733_",
-  "_15734_",
-  "_15735_",
-  "_15736_",
-  "_15737_",
-  "_15738_",
-  "_15739_",
-  "_15740_",
-  "_15741_",
-  "_15742_",
-  "_15743_",
-  "_15744_",
-  "_15745_",
-  "_15746_",
-  "_15747_",
-  "_15748_",
-  "_15749_",
-  "_15750_",
-  "_15751_",
-  "_15752_",
-  "_15753_",
-  "_15754_",
-  "_15756_",
-  "_15757_",
-  "_15758_",
-  "_15759_",
-  "_15760_",
-  "_16707_",
-  "_16749_",
-  "_16750_",
-  "_16751_",
-  "_16752_",
-  "_16753_",
-  "_16754_",
-  "_16755_",
-  "_16756_",
-  "_16889_",
-  "_16890_",
-  "_16891_",
-  "_16892_",
-  "_16893_",
-  "_16894_",
-  "_16895_",
-  "_16896_",
-  "_16897_",
-  "_16898_",
-  "_16899_",
-  "_16900_",
-  "_16901_",
-  "_16902_",
-  "_16903_",
-  "_16904_",
-  "_16905_",
-  "_16906_",
-  "_16907_",
-  "_16908_",
-  "_16909_",
-  "_16910_",
-  "_16911_",
-  "_16912_",
-  "_16913_",
-  "_16914_",
-  "_16915_",
-  "_17696_",
-  "_17697_",
-  "_17698_",
-  "_17699_",
-  "_17700_",
-  "_17701_",
-  "_17851_",
-  "_17853_",
-  "_17854_",
-  "_17855_",
-  "_17867_",
-  "_17871_",
-  "_17875_",
-  "_17876_",
-  "_17906_",
-  "_17907_",
-  "_17908_",
-  "_17910_",
-  "_17913_",
-  "_17914_",
-  "_17915_",
-  "_17916_",
-  "_17917_",
-  "_17918_",
-  "_17920_",
-  "_17921_",
-  "_17922_",
-  "_17923_",
-  "_17924_",
-  "_17925_",
-  "_17926_",
-  "hold2107",
-  "hold3157",
-  "hold3178",
-  "hold3259",
-  "hold3260",
-  "hold3261",
-  "hold3262",
-  "hold3295",
-  "hold3296",
-  "rebuffer1596",
-  "rebuffer1816",
-  "rebuffer237",
-  "rebuffer238",
-  "rebuffer239",
-  "rebuffer250",
-  "rebuffer261",
-  "rebuffer414",
-  "rebuffer607",
-  "rebuffer827",
-  "rebuffer858",
-  "rebuffer877",
-  "rebuffer878",
-  "rebuffer879",
-  "rebuffer880",
-  "rebuffer881",
-  "rebuffer882",
-  "rebuffer883",
-  "rebuffer884",
-  "rebuffer885",
-  "rebuffer886",
-  "rebuffer887",
-  "rebuffer888",
-  "rebuffer889",
-  "rebuffer890",
-  "rebuffer897",
+  "_12081_",
+  "_12082_",
+  "_12159_",
+  "_12306_",
+  "_12308_",
+  "_12310_",
+  "_12312_",
+  "_12314_",
+  "_12316_",
+  "_12318_",
+  "_12320_",
+  "_13104_",
+  "_13106_",
+  "_13112_",
+  "_13142_",
+  "_15975_",
+  "_15976_",
+  "_15977_",
+  "_15978_",
+  "_15981_",
+  "_15984_",
+  "_15987_",
+  "_15990_",
+  "_15993_",
+  "_15994_",
+  "_15996_",
+  "_15999_",
+  "_16002_",
+  "_16005_",
+  "_16006_",
+  "_16007_",
+  "_16008_",
+  "_16009_",
+  "_16010_",
+  "_16011_",
+  "_16012_",
+  "_16013_",
+  "_16014_",
+  "_16015_",
+  "_16017_",
+  "_16018_",
+  "_16019_",
+  "_16020_",
+  "_16021_",
+  "_16022_",
+  "_16023_",
+  "_16024_",
+  "_16025_",
+  "_16026_",
+  "_16027_",
+  "_16028_",
+  "_16029_",
+  "_16031_",
+  "_16032_",
+  "_16033_",
+  "_16034_",
+  "_16035_",
+  "_16036_",
+  "_16037_",
+  "_16038_",
+  "_16039_",
+  "_16040_",
+  "_16041_",
+  "_16042_",
+  "_16043_",
+  "_16044_",
+  "_16045_",
+  "_16046_",
+  "_16047_",
+  "_16048_",
+  "_16049_",
+  "_16050_",
+  "_16051_",
+  "_16052_",
+  "_16054_",
+  "_16055_",
+  "_16056_",
+  "_16057_",
+  "_16058_",
+  "_17123_",
+  "_17124_",
+  "_17126_",
+  "_17127_",
+  "_17128_",
+  "_17129_",
+  "_17131_",
+  "_17132_",
+  "_17269_",
+  "_17270_",
+  "_17271_",
+  "_17272_",
+  "_17273_",
+  "_17274_",
+  "_17275_",
+  "_17276_",
+  "_17277_",
+  "_17278_",
+  "_17279_",
+  "_17280_",
+  "_17281_",
+  "_17282_",
+  "_17283_",
+  "_17284_",
+  "_17285_",
+  "_17286_",
+  "_17287_",
+  "_17288_",
+  "_17289_",
+  "_17290_",
+  "_17291_",
+  "_17292_",
+  "_17293_",
+  "_17294_",
+  "_17295_",
+  "_18071_",
+  "_18072_",
+  "_18073_",
+  "_18074_",
+  "_18075_",
+  "_18076_",
+  "_18220_",
+  "_18222_",
+  "_18223_",
+  "_18225_",
+  "_18237_",
+  "_18245_",
+  "_18247_",
+  "_18304_",
+  "_18305_",
+  "_18306_",
+  "_18307_",
+  "_18308_",
+  "_18309_",
+  "_18310_",
+  "_18311_",
+  "_18312_",
+  "hold2144",
+  "hold2145",
+  "hold2174",
+  "hold2176",
+  "hold2346",
+  "hold2355",
+  "hold2658",
+  "hold3086",
+  "hold3167",
+  "hold3168",
+  "rebuffer1535",
+  "rebuffer1725",
+  "rebuffer1886",
+  "rebuffer234",
+  "rebuffer235",
+  "rebuffer269",
+  "rebuffer276",
+  "rebuffer573",
+  "rebuffer713",
+  "rebuffer796",
+  "rebuffer797",
+  "rebuffer798",
+  "rebuffer799",
+  "rebuffer800",
+  "rebuffer801",
+  "rebuffer802",
+  "rebuffer803",
+  "rebuffer805",
+  "remap1780",
+  "remap1784",
   "u_read.op_visit$_SDFF_PP0_",
   "u_read.request_visit$_SDFF_PP0_",
   "u_scanner.capture_walk$_SDFF_PP0_",
