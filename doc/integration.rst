@@ -542,7 +542,9 @@ specification.
 - Rewrite a flow's key between epochs. A ``KEY_WRITE`` made after ``EXPORTED`` shows
   epoch E and before epoch E+1 ends labels every record from epoch E+1 on.
 - Keep ``exp_ready`` high as much as possible. The export queue holds 64 records and its
-  port stage three more, and a long stall makes the slices' scans overrun.
+  port stage three more, and a long stall makes the slices' scans overrun. Commands,
+  record reads included, still complete while it is low, so ``OVR_STATUS`` and
+  ``EXPORTED`` can be read during a stall.
 - After a reset of the AHB side, poll busy before the first command, because a command
   that was crossing may still be finishing.
 
