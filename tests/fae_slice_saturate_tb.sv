@@ -196,10 +196,14 @@ module fae_slice_saturate_tb;
       if (written > sent) fail($sformatf("wr_done for record %0d with no update outstanding", wr_record));
       else if (wr_record !== 8'(RECORD)) fail($sformatf("wr_done for record %0d, expected %0d", wr_record, RECORD));
     end
+    // A record read response takes no output credit
     if (rec_valid === 1'b1) begin
-      credits_owed++;
-      if (rec_kind === 2'd2) take_response();
-      else take_export();
+      if (rec_kind === 2'd2) begin
+        take_response();
+      end else begin
+        credits_owed++;
+        take_export();
+      end
     end
     if (in_valid === 1'b1) begin
       sent++;
