@@ -156,6 +156,25 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $result_dir/route_drc.rpt -verbose 0
+# A further call goes on from the wires of the one before. At the 1,100 MHz grade the first
+# call left 67 shorts and spacing faults on M6 where the bus's repeaters and the merge pass
+# the key macros' corners, with more nets than tracks, and later calls cleared them. The
+# calls stop when the count of violations no longer falls.
+proc route_violations {report} {
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+set drc_report $result_dir/route_drc.rpt
+set left -1
+for {set call 1} {$call <= 6} {incr call} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 0
+  set before $left
+  set left [route_violations $drc_report]
+  puts "route: detailed routing call $call left $left violations"
+  if {$left == 0 || ($before >= 0 && $left >= $before)} {
+    break
+  }
+}
 save_stage 4_route
