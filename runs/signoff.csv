@@ -6,14 +6,14 @@ fae_engine,core_area_um2,75947.5
 fae_engine,die_area_um2,78320
 fae_engine,excepted_endpoints,2412
 fae_engine,exceptions,16
-fae_engine,hold_slack_ns,0.009329
+fae_engine,hold_slack_ns,0.009929
 fae_engine,max_delays_ns,13.5
 fae_engine,period_ns,1
 fae_engine,power_mw,309.427
-fae_engine,setup_slack_ns,0.007585
+fae_engine,setup_slack_ns,0.045874
 fae_engine,synth_cells,20866
 fae_engine,timed_endpoints,35328
-fae_engine,wire_length_um,745937
+fae_engine,wire_length_um,724139
 fae_engine_1100,bench_pass_cycles,2
 fae_engine_1100,bench_updates_per_cycle,2
 fae_engine_1100,cell_area_um2,5715.1
@@ -21,14 +21,14 @@ fae_engine_1100,core_area_um2,75947.5
 fae_engine_1100,die_area_um2,78320
 fae_engine_1100,excepted_endpoints,2412
 fae_engine_1100,exceptions,16
-fae_engine_1100,hold_slack_ns,0.005009
+fae_engine_1100,hold_slack_ns,0.01066
 fae_engine_1100,max_delays_ns,13.409
 fae_engine_1100,period_ns,0.909
 fae_engine_1100,power_mw,348.717
-fae_engine_1100,setup_slack_ns,0.011991
+fae_engine_1100,setup_slack_ns,9.6e-05
 fae_engine_1100,synth_cells,20740
 fae_engine_1100,timed_endpoints,35328
-fae_engine_1100,wire_length_um,702854
+fae_engine_1100,wire_length_um,733067
 fae_engine_3bin,bench_pass_cycles,2
 fae_engine_3bin,bench_updates_per_cycle,2
 fae_engine_3bin,cell_area_um2,5609.42
@@ -51,14 +51,14 @@ fae_engine_eco,core_area_um2,75947.5
 fae_engine_eco,die_area_um2,78320
 fae_engine_eco,excepted_endpoints,2412
 fae_engine_eco,exceptions,16
-fae_engine_eco,hold_slack_ns,0.009329
+fae_engine_eco,hold_slack_ns,0.009929
 fae_engine_eco,max_delays_ns,13.5
 fae_engine_eco,period_ns,1
 fae_engine_eco,power_mw,318.814
-fae_engine_eco,setup_slack_ns,0.007585
+fae_engine_eco,setup_slack_ns,0.045874
 fae_engine_eco,synth_cells,20866
 fae_engine_eco,timed_endpoints,35328
-fae_engine_eco,wire_length_um,745937
+fae_engine_eco,wire_length_um,724139
 fae_engine_lp,bench_pass_cycles,2
 fae_engine_lp,bench_updates_per_cycle,2
 fae_engine_lp,cell_area_um2,5692.8
@@ -66,14 +66,14 @@ fae_engine_lp,core_area_um2,75947.5
 fae_engine_lp,die_area_um2,78320
 fae_engine_lp,excepted_endpoints,2428
 fae_engine_lp,exceptions,16
-fae_engine_lp,hold_slack_ns,0.009818
+fae_engine_lp,hold_slack_ns,0.007656
 fae_engine_lp,max_delays_ns,13.5
 fae_engine_lp,period_ns,1
 fae_engine_lp,power_mw,231.545
-fae_engine_lp,setup_slack_ns,0.063507
+fae_engine_lp,setup_slack_ns,0.0352
 fae_engine_lp,synth_cells,20891
 fae_engine_lp,timed_endpoints,35352
-fae_engine_lp,wire_length_um,728180
+fae_engine_lp,wire_length_um,733806
 fae_slice,bench_port_to_write_cycles,6
 fae_slice,cell_area_um2,2131.84
 fae_slice,core_area_um2,6825.07
@@ -95,13 +95,13 @@ fae_slice_1100,core_area_um2,6825.07
 fae_slice_1100,die_area_um2,15147
 fae_slice_1100,excepted_endpoints,0
 fae_slice_1100,exceptions,2
-fae_slice_1100,hold_slack_ns,0.0124
+fae_slice_1100,hold_slack_ns,0.012879
 fae_slice_1100,period_ns,0.909
 fae_slice_1100,power_mw,64.9363
-fae_slice_1100,setup_slack_ns,0.026558
+fae_slice_1100,setup_slack_ns,0.006988
 fae_slice_1100,synth_cells,10450
 fae_slice_1100,timed_endpoints,14044
-fae_slice_1100,wire_length_um,217639
+fae_slice_1100,wire_length_um,212691
 fae_slice_3bin,bench_clear_bound_ends,1.05893e+06
 fae_slice_3bin,bench_forced_slot_interval_ends,4120
 fae_slice_3bin,bench_port_to_write_cycles,6
