@@ -496,6 +496,18 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - as R44
+   * - R47 repairs: benches, working layouts, route closure at the grade's top
+     - eab9032 to 27b9ad6
+     - both
+     - every release routed in the working build; partial sign-off runs of the figure
+       checks on every level; the grade's top closed by further detailed routing calls
+       (67, 36, 0 violations); records renewed
+     - slices +21.0 (1.3), +7.0 (1.5); tops +45.9 (1.3), +0.1 (1.5)
+     - 0
+     - slices +12.1, +12.9; tops +9.9, +10.7
+     - 0
+     - 0 after the closure
+     - as R45
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by
