@@ -354,9 +354,10 @@ for {set round 0} {$round < 12} {incr round} {
 # CLOCKS OF THE NEW REGISTERS
 # A register's group is the clock gate behind its clock pin, or the clock port. A new
 # register takes the clock and scan enable nets of the nearest register of its group
-# whose clock net feeds no clock gate and has taken fewer than two new registers.
-# Loaded further, a leaf in front of a clock gate moved the gated registers' clock and
-# with it the timing views of the slice's ports.
+# whose clock net feeds no clock gate and has taken no new register yet. A leaf in front
+# of a clock gate moved the gated registers' clock and with it the timing views of the
+# slice's ports, and on the repaired slice a leaf that took two new registers reached
+# 63.5 ps of clock slew at TT against 60 ps.
 proc clock_group {net} {
   global group_of_net
   if {[info exists group_of_net($net)]} {
@@ -407,7 +408,7 @@ proc feeds_clock_gate {net} {
   return 0
 }
 
-set leaf_limit 2
+set leaf_limit 1
 array set leaf_added {}
 foreach entry $new_registers {
   lassign $entry register group
