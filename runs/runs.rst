@@ -508,6 +508,29 @@ deck's where the row says so.
      - 0
      - 0 after the closure
      - as R45
+   * - R48 make signoff from a clean checkout, every release with the repairs
+     - 27b9ad6
+     - both
+     - 19 of 22 steps in 8,158 s; SIGNOFF PASS on 1.3, 1.6 and 1.7 at both levels and on
+       the 1,100 MHz slice; FAIL on the grade's top (port clock skew, slew) and on 1.4's
+       slice (clock slew) and top (levels); every own check passes; every routed DEF as
+       in R47
+     - 1.3: +21.0, +45.9; 1.5 top +0.1
+     - 0
+     - 1.3: +12.1, +9.9
+     - 0
+     - 0 (deck)
+     - as R45
+   * - R49 release 1.4's ECO with one new register a clock leaf
+     - ce3653a
+     - ``fae_slice_eco``, ``fae_engine_eco``
+     - ECO again in R48's clone; SIGNOFF OPEN on both levels (size goals, levels); every own check passes
+     - slice +16.6, top +45.9
+     - 0
+     - slice +8.6, top +9.9
+     - 0
+     - 0 (deck)
+     - 13,748 cells placed in the slice
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by
