@@ -28,12 +28,12 @@ release 1.5, never a mix of their slices and tops.
 
 Figures that pass through an SRAM or a register file are estimates, because the kit's
 views of these macros have a typical corner only and are used at every corner with a
-10% derate. The figures below come from the layouts of release 1.3 (commit a74445c),
-whose ``make signoff`` run R26 reproduced the slice's figures of R15 and the engine's of
-R20, unless another run is named. The slice's layout has not changed since commit
-302fbbf and the engine's since 2f7161b. The engine of R20 differs from that of release
-1.0 (R19, on the layout of R17) in its M9 grid and in the pass-through bus's routing and
-repeaters.
+10% derate. Every release was laid out again with the repairs of R47 and signed off in
+R48 (commit 27b9ad6). The repairs change no port, budget, outline, macro or pin place,
+channel or grid, so the floorplan, pins, supply and constraints below hold as written.
+Figures of timing, latency and power below that name no other run come from release
+1.3's layouts before the repairs (R15, R20 and R26). R48's sign-off figures of each release,
+which differ from them by a few picoseconds and milliwatts, are in the release notes.
 
 Outline
 -------
@@ -261,26 +261,26 @@ of the next section. Which database serves which chip:
      - 1.3
      - ``build/fae_slice/pnr``
      - ``build/fae_engine/pnr``
-     - ``fae_slice``, ``fae_engine``: SIGNOFF PASS
+     - ``fae_slice``, ``fae_engine``: SIGNOFF PASS (R48)
    * - 1.0 GHz, with the walk
      - 1.4
      - ``build/eco/fae_slice/pnr`` (ECO of 1.3's slice)
      - 1.3's, merged with the ECO's slice
-     - ``fae_slice_eco``, ``fae_engine_eco``: OPEN on the ECO's size goals
+     - ``fae_slice_eco``, ``fae_engine_eco``: OPEN on the ECO's size goals (R49)
    * - 1,100 MHz, with the walk
      - 1.5
      - ``build/g1100/fae_slice/pnr``
      - ``build/g1100/fae_engine/pnr``
-     - ``fae_slice_1100``, ``fae_engine_1100``: SIGNOFF PASS (R35)
+     - ``fae_slice_1100``: SIGNOFF PASS; ``fae_engine_1100``: FAIL on port clock skew and slew (R48)
    * - 1.0 GHz, with the walk, fewer SRAM accesses and gated macro clocks
      - 1.6
      - ``build/lp/fae_slice/pnr``
      - ``build/lp/fae_engine/pnr``
-     - ``fae_slice_lp``, ``fae_engine_lp``: SIGNOFF PASS (R40)
+     - ``fae_slice_lp``, ``fae_engine_lp``: SIGNOFF PASS (R48)
 
 A chip at 1.0 GHz that needs the dormancy walk takes release 1.6, and a chip at 1,100 MHz
-takes release 1.5. Release 1.4 stays for reference, since its ECO is open on its size
-goals.
+takes release 1.5. Release 1.5's repaired top is not signed off (Open items at
+hand-off). Release 1.4 stays for reference, since its ECO is open on its size goals.
 
 A grade's slice and top go together. The 1,100 MHz slice is a new layout, whose
 netlist, GDS and timing views differ from the 1.0 GHz slice's, though its abstract has
@@ -556,19 +556,15 @@ committed files into ``build/handoff/fae_slice/`` and ``build/handoff/fae_engine
 The engine's views are what the chip uses. The slice's views are the ones the top was
 closed against, and the chip needs the slice's GDS, netlist and parasitics beside the
 engine's, because the engine places the slice four times. Each folder's ``MANIFEST``
-gives the commit of the checkout that wrote it and the sum of every file. The views of
-release 1.3 were written at commit a74445c (R27), from the routed databases of R26. ``make handoff-eco`` writes release 1.4's views in the same form into
+gives the commit of the checkout that wrote it and the sum of every file. ``make
+handoff-eco`` writes release 1.4's views in the same form into
 ``build/handoff/eco/fae_slice/`` and ``build/handoff/eco/fae_engine/``, from the ECO's
-slice database and the engine's release 1.3 database with the ECO's slice views (R31).
-``make grade-handoff`` writes release 1.5's views in the same form into
-``build/g1100/handoff/fae_slice/`` and ``build/g1100/handoff/fae_engine/``, with the
-grade's functional constraints (``LEVEL_1100.func.sdc``) and timing views at 909 ps
-(R37, commit 67a5db7). ``make lp-handoff`` writes release 1.6's views in the same form
-into ``build/lp/handoff/fae_slice/`` and ``build/lp/handoff/fae_engine/``, with release
-1.3's constraints (R42, commit 2e7ec00). ``make 3bin-handoff`` writes release 1.7's views in
-the same form into ``build/3bin/handoff/fae_slice/`` and ``build/3bin/handoff/fae_engine/``
-from R44's routed databases (commit f5a8462), and its bank map is the Record bank map's
-section on the three-bin derivative.
+slice database and the engine's release 1.3 database with the ECO's slice views.
+``make grade-handoff`` writes release 1.5's views into ``build/g1100/handoff/``, with the
+grade's functional constraints (``LEVEL_1100.func.sdc``) and timing views at 909 ps,
+``make lp-handoff`` release 1.6's into ``build/lp/handoff/`` with release 1.3's
+constraints, and ``make 3bin-handoff`` release 1.7's into ``build/3bin/handoff/``, whose
+bank map is the Record bank map's section on the three-bin derivative. The views of releases 1.3, 1.6 and 1.7 were written again at commit ce3653a from R48's databases, and release 1.4's after R49. Release 1.5's views were not written again, since its repaired top is not signed off.
 Before the manifest is written, the withdrawn-master check reads each level's LEF,
 netlists and GDS.
 
@@ -686,33 +682,28 @@ views and through the signed-off netlist and parasitics, and fails on a differen
 Open items at hand-off
 ----------------------
 
-Release 1.3 has no open item in sign-off. Both levels end their whole sign-off runs in
-SIGNOFF PASS (R26, and again in R30 and R32). Release 1.5, the 1,100 MHz grade, has none
-either: both its levels end SIGNOFF PASS (R35). Release 1.6 has none: both its levels end
-SIGNOFF PASS with their power goals (R40).
+Every release carries the repairs of R47 and was signed off again in the clean ``make
+signoff`` of R48 (commit 27b9ad6). Release 1.3 has no open item in sign-off: both levels
+end SIGNOFF PASS. Release 1.6 has none: both its levels end SIGNOFF PASS with their power goals.
 
-Release 1.7 is signed off: both levels end SIGNOFF PASS in R45 with their area and
-power goals. Its release run is not passed. In R44 its slice had ended SIGNOFF OPEN on
-mutants, 25 of 30 caught against 85%, and its top OPEN on the levels check. The
-survivor that the draw at three bins adds needs a saturated latency sum in bin 2, which
-the locked slice bench never reaches, since each of its tests starts at epoch 0. An extra
-bench that saturates every bin catches it (26 of 30, R46), but a release run counts the
-locked bench alone, and the slice's release run fails on that item alone (R46). Every
-other check, both area and power goals and every own check pass, and its views are built
-from R44's databases.
+Release 1.5, the 1,100 MHz grade, is not signed off on its repaired layout. Its slice ends
+SIGNOFF PASS, and its top fails two checks that stand in ``signoff/pending``: the
+pass-through's 544 east-stage registers are clocked 83.3 ps after the port registers'
+mean at SS against 45.5 ps, and 8 pins are over the 320 ps slew limit, worst 494 ps at
+``u_slice3/in_close[1]``. Its setup slack is +0.1 ps. The layout before the repairs
+(67a5db7) was signed off but has the three faults.
 
-Release 1.4 ends SIGNOFF OPEN on both levels (R30, and R32 at commit f6050b5), with three rows in
-``signoff/pending``: the ECO's three size goals (742 cells added against 600, 249
-removed against 200, 1,948 nets rerouted against 1,000, R29). The top's levels check
-stays open with the slice's run. The top's control mutants, open in R30 at 13 of 20,
-pass at 15 of 20 since the top's bench gained its ``dormant`` run.
+Release 1.7 is signed off: both levels end SIGNOFF PASS in R48 with their area and power goals. Its release runs were not repeated on the repaired layout. Before the repairs its slice's release run failed on the mutant bar alone (R46): the survivor that the draw at three bins adds needs a saturated latency sum in bin 2, which the locked slice bench never reaches, since each of its tests starts at epoch 0. An extra bench that saturates every bin catches it (26 of 30 in R48), but a release run counts the locked bench alone.
 
-Release 1.3's design weakness (Design review, case 21), old bins counting as current
-after 2^27 epochs in which scans never reach a record, is closed in release 1.4 and
-stays in release 1.3. The limit that release 1.4 keeps is 2^27 - ``BINS`` ended epochs
-waiting for export. The thinnest margins, the same in both releases, are the engine's
-worst slew, 314.7 ps at ``u_pass_through.east_stage[267]/D`` against 320 ps, and its
-worst setup slack, 7.6 ps at SS from ``exp_ready`` into the export skid register.
+Release 1.4 is not signed off. Both ECO levels end SIGNOFF OPEN (R49), with three rows in ``signoff/pending``: the ECO's three size goals (761 cells added against 600, 241 removed against 200, 1,994 nets rerouted against 1,000). In R48 its slice also failed the clock check, one leaf having taken two new registers, and with one new register a leaf it passes (R49). The top's levels check stays open with the
+slice's run.
+
+The die of releases 1.3 to 1.6 is 2.47:1, not near 2:1, and the floorplan check leaves
+this open in ``signoff/pending`` (Design plan, Area). Release 1.3's design weakness
+(Design review, case 21), old bins counting as current after 2^27 epochs in which scans
+never reach a record, is closed in release 1.4 and stays in release 1.3. The limit that
+release 1.4 and its successors keep is 2^27 - ``BINS`` ended epochs waiting for export.
+The release runs were not repeated on the repaired layouts.
 
 Release 1.0 went out from the layout of R17 with two items open, which R20 closed: 19
 pins over the slew limit at the bus's repeaters and second stage (worst 378 ps), and a

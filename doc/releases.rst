@@ -16,6 +16,29 @@ are estimates, because the kit's views of these macros have a typical corner onl
 used at every corner with a 10% derate. Power figures rest on the same views, which book
 the same energy on every clock-pin edge whether the macro is enabled or not.
 
+Repairs in every release
+------------------------
+
+Releases 1.3 to 1.7 share three repairs of the RTL (commit eab9032), and each was laid out
+or ECOed again with them in the clean ``make signoff`` of R48 (commit 27b9ad6), which
+signed off releases 1.3, 1.6 and 1.7 again:
+
+- A record read response takes no output credit, and the top returns none for it. Before,
+  ``RECORD_READ`` stayed busy for as long as ``exp_ready`` was held low once the export
+  queue and the slices' record buffers had filled, and every other command was refused.
+- An epoch end in the cycle of an ``EPOCH_NOW`` load counts from the loaded value in the
+  top, as it already did in the slices. Before, the top dropped that end while the slices
+  counted it, so every record was labelled one epoch later than ``EPOCH_NOW`` showed.
+- ``REG_WRITE`` and ``KEY_WRITE`` load zeros into ``RESP0`` to ``RESP4``. Before, the
+  words kept the previous read's response.
+
+The layouts are new, so each release's figures below are R48's. The 1,100 MHz grade's top
+needed three detailed routing calls to close (R47), and its sign-off run fails port clock
+skew and slew, so release 1.5 is not signed off on the repaired layout. Release 1.4
+remains an ECO of release 1.3's routed slice, now the repaired one, and its ECO ran
+again in R49 after a fix to the new registers' clock leaves. The release runs were not
+repeated on the repaired layouts.
+
 Release 1.7
 -----------
 
@@ -63,14 +86,17 @@ limits and the goals below.
      - The extra saturation bench brings the slice's draw to 26 of 30. The slice's release
        run fails on the mutant bar alone, the top's release run passes, and the hand-off
        views are built.
+   * - R48
+     - 27b9ad6
+     - Laid out again with the repairs in a ``make signoff`` from a clean checkout, both levels end SIGNOFF PASS with their area and power goals, every own check, the enable check at three bins and the bench patch check.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Goal
-     - Release 1.7 (R44)
-     - Release 1.6 (R40)
+     - Release 1.7 (R48)
+     - Release 1.6 (R48)
    * - Slice outline
      - at most 12,500 um2
      - 12,083 um2
@@ -81,24 +107,21 @@ limits and the goals below.
      - 78,320 um2
    * - Slice power on ``scan_full``
      - at most 37.5 mW
-     - 35.01 mW (gating alone, the plan's estimate: about 41.5 mW)
-     - 42.81 mW
+     - 35.08 mW (gating alone, the plan's estimate: about 41.5 mW)
+     - 42.88 mW
    * - Engine power on ``workload``
      - at most 212.0 mW
-     - 197.84 mW (gating alone: about 226 mW)
-     - 231.54 mW
+     - 197.63 mW (gating alone: about 226 mW)
+     - 232.04 mW
 
-Release 1.7 is signed off: the clean ``make signoff`` of R45 ends SIGNOFF PASS on both
-levels with their area and power goals, every own check, the enable check at three bins
-and the bench patch check, and its routed DEFs are R44's byte for byte. Its release run
-is not passed. The slice's mutant draw at ``BINS`` = 3 left one survivor
-that the locked slice bench cannot catch: bit 38 of bin 2's latency sum held low, which
-only a saturated sum in bin 2 shows, while every test of the bench starts at epoch 0 and
-saturates bin 0 alone. An extra bench of the slice, ``tests/fae_slice_saturate_tb.sv``,
-saturates the latency sum in each ring position in turn and catches it, so the draw
-reaches 26 of 30 in a sign-off run (R46, commit 3738298). A release run counts the locked
-bench alone, 25 of 30, and the slice's release run fails on that bar (R46). The hand-off
-views are built from R44's routed databases.
+Release 1.7 is signed off with the repairs: the clean ``make signoff`` of R48 ends SIGNOFF PASS on both levels with their area and power goals (slice 12,083 um2 and 35.08 mW, engine 65,080 um2 and 197.63 mW), every own check, the enable check at three bins and the bench patch check. Its release run is not repeated on the repaired layout. Before the
+repairs, the slice's release run failed on the mutant bar alone (R46): one survivor of the
+draw at ``BINS`` = 3, bit 38 of bin 2's latency sum held low, shows only with a saturated
+sum in bin 2, while every test of the locked slice bench starts at epoch 0 and saturates
+bin 0 alone. An extra bench of the slice, ``tests/fae_slice_saturate_tb.sv``, saturates
+the latency sum in each ring position in turn and catches it, so the draw reaches 26 of
+30 in a sign-off run, again in R48, while a release run counts the locked bench alone,
+25 of 30.
 
 Release 1.6
 -----------
@@ -143,6 +166,11 @@ and pin places, channels and grid, with their own configurations
    * - R42
      - 2e7ec00
      - The release runs pass and ``make lp-handoff`` builds the hand-off views.
+   * - R48
+     - 27b9ad6
+     - Laid out again with the repairs in a ``make signoff`` from a clean checkout, both
+       levels end SIGNOFF PASS with their power goals, every own check and the enable
+       check.
 
 The top's first sign-off in R40 failed only the slew limit, at 7 pins of the scan enable
 tree (up to 407 ps against 320 ps) behind two ``HB1xp67`` delay cells that the routing
@@ -196,8 +224,7 @@ each port is enabled in 46% of the workload's cycles. With a compiled SRAM whose
 power follows its enable, the gates would save less and the narrower reads about the
 same.
 
-Figures of release 1.6 (R40, and again in R41 at 2e7ec00, whose routed DEFs are R40's
-byte for byte):
+Figures of release 1.6 (R48, commit 27b9ad6):
 
 .. list-table::
    :header-rows: 1
@@ -207,30 +234,29 @@ byte for byte):
    * - Updates per cycle, pass-through, port to record write
      - 2.000, 2 cycles, 6 cycles
    * - Setup at SS with OCV
-     - slice +23.9 ps (from ``rst_core_n``), top +63.5 ps, flat +63.5 ps
+     - slice +32.6 ps, top +35.2 ps, flat +55.1 ps
    * - Hold at SS and FF
-     - slice +12.8 ps, top +9.8 ps, flat +11.6 ps
+     - slice +11.9 ps, top +7.7 ps, flat +7.7 ps
    * - Static IR drop, slice + top
-     - VDD 0.10% + 1.13%, VSS 0.10% + 1.33%
+     - VDD 0.10% + 1.13%, VSS 0.10% + 1.34%
    * - Slew at SS
-     - slice 243.6 ps, top 275.9 ps
+     - slice 203.2 ps, top 301.9 ps
    * - Clock arrival at port registers
-     - slice 9.8 ps, top 22.5 ps, both at SS
+     - slice 12.5 ps, top 25.3 ps (FF)
    * - SLVT share of cells
-     - slice 8.5%, top 2.2%
+     - slice 7.8%, top 0.7%
    * - Starting utilization of a slice
-     - 53.7% (R39)
+     - 53.7% (R47)
    * - Cells at synthesis
-     - 10,474 per slice, 20,891 at the top
+     - 10,483 per slice, 20,894 at the top
    * - Macros
      - 44 in release 1.3's places, each clock pin behind its own gate
    * - Withdrawn master
-     - in none of 36 inputs (R40)
+     - in none of 36 inputs
    * - Mutants caught, all and control
-     - slice 26 and 20, top 27 and 16
+     - slice 26 and 20, top 27 and 15
    * - Power
-     - slice 42.81 mW on ``scan_full`` (cells 3.48), engine 231.54 mW on ``workload``
-       (cells 24.02)
+     - slice 42.88 mW on ``scan_full``, engine 232.04 mW on ``workload``
    * - Dormant records cleared
      - within 1,058,931 epoch ends (``bench_clear_bound_ends``)
 
@@ -274,6 +300,15 @@ grade has no RTL change of its own.
    * - R37
      - 67a5db7
      - The grade's release runs pass and ``make grade-handoff`` builds its hand-off views.
+   * - R47
+     - eab9032 to 27b9ad6
+     - With the repairs the top's first detailed routing call leaves 67 violations at the
+       key macros' corners. Further calls from the same wires close it, and the routing
+       stage now makes them.
+   * - R48
+     - 27b9ad6
+     - The slice ends SIGNOFF PASS. The top ends SIGNOFF FAIL on port clock skew and
+       slew, both now open in ``signoff/pending``.
 
 The top's first sign-off in R35 failed on slew (5 pins of the scan enable tree at up to
 461 ps, behind repair buffers that had become delay cells) and on clock slew (67.6 ps at
@@ -283,12 +318,15 @@ left 975 violations. Both edits were moved after the routing stage's repair
 (``ENABLE_TREE_BUFFERS``, ``LEAF_SPAN``), where they leave everything before them as
 release 1.3 makes it, and the fourth attempt passed. Release 1.3 leaves both off.
 
-``runs/engine_1100_layout.png`` shows the grade's engine. Its margins are thin at the
-top: setup +12.0 ps into the export macro's write data, hold +5.0 ps, and the port clock
-arrival 39.9 ps of the 45.5 ps allowed at 909 ps (R35, R36).
+``runs/engine_1100_layout.png`` shows the grade's engine. Release 1.5 is not signed off
+on its repaired layout. The top's sign-off run of R48 fails two checks that stand open:
+the pass-through's 544 east-stage registers are clocked 83.3 ps after the port registers'
+mean at SS, against 45.5 ps, through the tree's long trunk to the east edge, and 8 pins
+are over the 320 ps slew limit, worst 494 ps at ``u_slice3/in_close[1]`` behind an INVx1.
+Its setup slack is +0.1 ps. The layout before the repairs (67a5db7, R35 to R37) was signed
+off, with the three faults.
 
-Figures of release 1.5 (R35, and again in R36 and R41 from clean checkouts, whose routed
-DEFs are R35's byte for byte):
+Figures of release 1.5 (R48, commit 27b9ad6):
 
 .. list-table::
    :header-rows: 1
@@ -298,30 +336,29 @@ DEFs are R35's byte for byte):
    * - Updates per cycle, pass-through, port to record write
      - 2.000 (bench at 909 ps), 2 cycles, 6 cycles
    * - Setup at SS with OCV
-     - slice +26.6 ps, top +12.0 ps, flat +12.0 ps
+     - slice +7.0 ps, top +0.1 ps, flat +7.0 ps
    * - Hold at SS and FF
-     - slice +12.4 ps, top +5.0 ps, flat +5.0 ps
+     - slice +12.9 ps, top +10.7 ps, flat +11.5 ps
    * - Static IR drop, slice + top
-     - VDD 0.16% + 1.71%, VSS 0.18% + 2.01%, with the macros' power scaled by 1.1
+     - VDD 0.16% + 1.71%, VSS 0.16% + 2.01%, with the macros' power scaled by 1.1
    * - Slew at SS
-     - slice 223.8 ps, top 292.2 ps
+     - slice 217.6 ps, top 494.3 ps (8 pins over, open)
    * - Clock arrival at port registers
-     - slice 12.8 ps, top 39.9 ps, both at SS, against 45.5 ps
+     - slice 12.0 ps, top 83.3 ps (open), both at SS, against 45.5 ps
    * - SLVT share of cells
-     - slice 5.2%, top 5.2%
+     - slice 9.7%, top 11.1%
    * - Starting utilization of a slice
-     - 53.7% (R34)
-   * - Cells
-     - 10,450 per slice and 20,740 at the top at synthesis, 13,488 and 32,895 placed
+     - 53.7% (R47)
+   * - Cells at synthesis
+     - 10,421 per slice and 20,671 at the top
    * - Macros
      - 44, in release 1.3's places
    * - Withdrawn master
-     - in none of 36 inputs (R35), nor in the hand-off views (R37)
+     - in none of 36 inputs
    * - Mutants caught, all and control
      - slice 26 and 20, top 27 and 15
    * - Power, slice on ``latency,back_to_back``, top on ``workload``
-     - slice 64.9 mW (cells 3.9), top 348.7 mW (cells 26.0), with the macros' figures
-       scaled by 1.1
+     - slice 64.89 mW, top 349.73 mW, with the macros' figures scaled by 1.1
    * - Dormant records cleared
      - within 1,058,931 epoch ends (``bench_clear_bound_ends``)
 
@@ -368,30 +405,42 @@ merged again with the changed slice. **Release 1.4 is not signed off.**
      - f6050b5
      - The release runs fail on the size goals and the top's levels check alone, and the
        hand-off views are built again.
+   * - R47
+     - ca60fa7
+     - The ECO on release 1.3's repaired slice removes gates of other names, so the frozen
+       exception list is written again.
+   * - R48
+     - 27b9ad6
+     - The ECO's slice fails the clock check besides its open goals: one leaf took two new
+       registers and reached 63.5 ps of clock slew at TT against 60 ps.
+   * - R49
+     - ce3653a
+     - With one new register a leaf, the ECO runs again in R48's clone. The slice ends SIGNOFF OPEN on the size goals alone and the top OPEN on its levels check, and every own check passes.
 
 What keeps release 1.4 open are the ECO's own size goals, which stand in
 ``signoff/pending``, and the top's levels check, which stays open while the slice's run
 is open. The goals were set before the ECO's first sign-off run, and four attempts
-missed them (R29).
+missed them (R29). On the repaired slice the ECO's figures moved a little, and they still
+miss.
 
 .. list-table::
    :header-rows: 1
 
    * - ECO goal
      - Target
-     - Release 1.4 (R32)
+     - Release 1.4 (R49)
    * - Start cells moved
      - 0
      - 0
    * - Cells added
      - at most 600
-     - 742, open (R29)
+     - 761, open
    * - Start cells removed
      - at most 200
-     - 249, open (R29)
+     - 241, open
    * - Nets rerouted
      - at most 1,000
-     - 1,948, open (R29)
+     - 1,994, open
    * - Dormant record clear bound (slice bench)
      - at most 2,097,152 epoch ends
      - 1,058,931
@@ -409,9 +458,7 @@ the ECO added to the routed slice. One limit remains and is stated in the Interf
 specification: while 2^27 - ``BINS`` or more ended epochs wait for export, their records
 are undefined.
 
-Release 1.4 is measured in R32 from commit f6050b5 with the same figures as in R30
-(commit 01f9ebf), since its databases are the same byte for byte, as they are in R36 and
-R41.
+Figures of release 1.4 (R49, on R48's release 1.3 databases):
 
 .. list-table::
    :header-rows: 1
@@ -425,34 +472,31 @@ R41.
    * - Slice port to record write
      - 6 cycles (``fae_slice_tb``, ``bench_port_to_write_cycles``)
    * - Setup at SS with OCV
-     - slice +25.0 ps, top +7.6 ps, flat +25.0 ps
+     - slice +16.6 ps, top +45.9 ps, flat +16.6 ps
    * - Hold at SS and FF
-     - slice +9.1 ps, top +9.3 ps, flat +9.1 ps
+     - slice +8.6 ps, top +9.9 ps, flat +9.9 ps
    * - Static IR drop, slice + top
      - VDD 0.14% + 1.56%, VSS 0.14% + 1.84%
    * - Slew at SS
-     - slice 211.7 ps, top 314.7 ps
+     - slice 233.3 ps, top 277.3 ps
    * - Clock arrival at port registers
-     - slice 14.6 ps (SS), top 29.1 ps (TT)
+     - slice 21.3 ps, top 23.3 ps (FF)
    * - SLVT share of cells
-     - slice 6.7%, top 2.6%
+     - slice 9.4%, top 2.3%
    * - Starting utilization of a slice
      - unchanged, the ECO starts from the routed slice
    * - Outline
      - unchanged (frozen outline and pins)
    * - Cells
-     - 10,565 per slice at synthesis, 13,625 placed in a slice after the ECO, the top
-       unchanged
+     - 10,461 per slice at synthesis, 13,748 placed in a slice after the ECO, the top unchanged
    * - Macros
      - 44, none moved
    * - Withdrawn master
-     - in none of 36 inputs, nor in the hand-off views (R33)
+     - in none of 36 inputs
    * - Mutants caught, all and control
      - slice 26 and 20, top 27 and 15
    * - Power, slice on ``latency,back_to_back``, top on ``workload``
-     - slice 59.2 mW (cells 3.5), top 318.8 mW (cells 24.8)
-   * - Power on ``scan_full`` and ``workload`` (R38, at 67a5db7 on R36's databases)
-     - slice 59.89 mW, engine 321.70 mW (top alone 82.15 mW)
+     - slice 59.18 mW, top 318.07 mW
    * - Dormant records cleared
      - within 1,058,931 epoch ends in the starvation run (``bench_clear_bound_ends``).
        Long runs pass (R28)
@@ -460,59 +504,56 @@ R41.
 Release 1.3
 -----------
 
-Release 1.3 is signed off at commit a74445c on both levels. ``make signoff`` from a clean
-checkout took 40 minutes on 15 cores and ended SIGNOFF PASS on both levels with every own
-check passing (R26). The release runs passed and ``make handoff`` built the views in the
-same clone (R27). Its layouts are those of releases 1.1 and 1.2, byte for byte. The
-slice's layout has not changed since commit 302fbbf and the engine's since 2f7161b.
-Against release 1.2 it adds the slice's written coverage exclusion of the byte sum's
-saturation, the one point that no bench run reaches, so the coverage runs of both levels
-count every line and branch that is not excluded with its reason. R30, R32, R36 and R41
-rebuild it byte for byte.
+Release 1.3 is signed off with the repairs of every release: the clean ``make signoff``
+of R48 (commit 27b9ad6) ends SIGNOFF PASS on both levels with every own check passing,
+on layouts that R47's working build gave byte for byte. It was first signed off at commit
+a74445c (R26), whose release runs passed and whose views ``make handoff`` built (R27).
+The coverage runs of both levels count every line and branch that is not excluded with
+its reason, the byte sum's saturation being the one exclusion.
 
 Release 1.3 keeps the design weakness of Design review, case 21. Old bins count as
 current after 2^27 epochs in which scans never reach a record, and the long runs of R28
 show an old bin returned after exactly 2^27 epoch ends. Release 1.4 and its successors
-close it. ``runs/engine_layout.png`` shows release 1.3's engine. The thinnest margins of
-release 1.3, the same in release 1.4, are the engine's worst slew, 314.7 ps at
-``u_pass_through.east_stage[267]/D`` against 320 ps, and its worst setup slack, 7.6 ps at
-SS from ``exp_ready`` into the export skid register.
+close it. ``runs/engine_layout.png`` shows release 1.3's engine. Its thinnest margins are
+the engine's worst slew, 277.3 ps at ``u_slice0/in_bytes[2]`` against 320 ps, and the
+slice's worst setup slack, 21.0 ps at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Result (R26)
+     - Result (R48)
    * - Updates per cycle, pass-through, port to record write
      - 2.000, 2 cycles, 6 cycles
    * - Setup at SS with OCV
-     - slice +20.8 ps, top +7.6 ps, flat between registers +20.8 ps
+     - slice +21.0 ps, top +45.9 ps (``exp_ready`` to the export port's clock gate),
+       flat between registers +57.2 ps
    * - Hold at SS and FF
-     - slice +9.1 ps, top +9.3 ps, flat +9.1 ps
+     - slice +12.1 ps, top +9.9 ps, flat +9.9 ps
    * - Static IR drop, slice + top
      - VDD 0.14% + 1.50%, VSS 0.14% + 1.77%
    * - Slew at SS
-     - slice 213.2 ps, top 314.7 ps
+     - slice 232.0 ps, top 277.3 ps
    * - Clock arrival at port registers
-     - slice 13.7 ps (SS), top 29.1 ps (TT)
+     - slice 13.7 ps, top 23.3 ps (FF)
    * - SLVT share of cells
-     - slice 5.4%, top 2.6%
+     - slice 7.3%, top 2.3%
    * - Starting utilization of a slice
-     - 53.3% (R13, commit e8ec721)
+     - 53.5% (R47)
    * - Outline
-     - slice 187 x 81 um (15,147 um2), die 440 x 178 um (78,320 um2, aspect 2.47),
-       channels 11.976 um
+     - slice 187 x 81 um (15,147 um2), die 440 x 178 um (78,320 um2, aspect 2.47:1, not
+       near 2:1), channels 11.976 um
    * - Cells
-     - 10,240 per slice and 20,866 at the top at synthesis, 13,887 and 35,432 after layout
-       (R15, R20)
+     - 10,434 per slice and 20,819 at the top at synthesis, 13,228 and 31,916 after
+       layout
    * - Macros
      - 44 (8 + 1 in each slice, 8 at the top)
    * - Withdrawn master
-     - in none of 36 inputs, nor in the hand-off views (R27)
+     - in none of 36 inputs
    * - Mutants caught, all and control
-     - slice 27 and 18, top 28 and 16 (R32)
+     - slice 27 and 19, top 28 and 16
    * - Power, slice on ``latency,back_to_back``, top on ``workload``
-     - slice 56.8 mW, top 309.4 mW (R32)
+     - slice 56.80 mW, top 308.53 mW
    * - Dormant records cleared within 2^21 epoch ends
      - not met, an old bin returns after 2^27 ends (R28)
 

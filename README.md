@@ -7,11 +7,14 @@ each in SRAM. When an epoch ends, the slices scan their completed bins and the t
 merges them in epoch order, appends each flow's key and queues 256-bit export records.
 A 544-bit parser bus passes through in exactly two cycles. The four slices and the top
 are specified at about 101,000 cells with 44 SRAM macros. The engine is closed in ASAP7
-at 1.0 GHz (release 1.6, with fewer SRAM accesses and gated macro clocks) and as a faster
-grade at 1,100 MHz (release 1.5), on a memory release without `fakeram_256x128`, which
-the design replaces by two `fakeram_256x64` macros for each bin. Release 1.7 is a
-derivative with three bins a record in a smaller outline, signed off at 1.0 GHz with its
-release run open on one bar.
+at 1.0 GHz (release 1.6, with fewer SRAM accesses and gated macro clocks) on a memory
+release without `fakeram_256x128`, which the design replaces by two `fakeram_256x64`
+macros for each bin. Release 1.7 is a derivative with three bins a record in a smaller
+outline. Every release carries the repairs of R47 (record reads during export stalls,
+the epoch load race and the response words after write commands). Releases 1.3, 1.6 and
+1.7 were signed off again with them in R48. The 1,100 MHz grade's repaired top (release
+1.5) is open on port clock skew and slew, and release 1.4 stays open on its ECO's size
+goals.
 
 ![Engine of release 1.6: four slices, the spine and the channels](runs/engine_lp_layout.png)
 
@@ -22,78 +25,97 @@ figures.
 
 | Release | What it is | Serves | State | Commit | Run |
 |---|---|---|---|---|---|
-| 1.7 | Release 1.6's function at `BINS` = 3 in a smaller outline (slice 143.848 x 84 um, die 353.696 x 184 um) | 1.0 GHz chips whose collector drains the export stream every epoch | Signed off (R45); the top's release run passes, the slice's fails on the mutant bar, which counts the locked bench alone (25 of 30) | 3738298 | R43, R44, R45, R46 |
-| 1.6 | Release 1.4's function with fewer SRAM accesses and gated macro clocks | 1.0 GHz chips that need the dormancy walk | Signed off | 2e7ec00 | R40, R41, R42 |
-| 1.5 | Release 1.4's function at 909 ps | 1,100 MHz chips | Signed off | 67a5db7 | R35, R36, R37 |
-| 1.4 | Dormancy walk by an ECO of release 1.3's slice | Reference only | Not signed off, open on the ECO's size goals | f6050b5 | R32, R33 |
-| 1.3 | The 1.0 GHz engine without the dormancy walk | 1.0 GHz chips without the walk | Signed off | a74445c | R26, R27 |
+| 1.7 | Release 1.6's function at `BINS` = 3 in a smaller outline (slice 143.848 x 84 um, die 353.696 x 184 um) | 1.0 GHz chips whose collector drains the export stream every epoch | Signed off (R48); release runs not repeated (before the repairs the slice's failed on the mutant bar, which counts the locked bench alone) | 27b9ad6 | R47, R48 |
+| 1.6 | Release 1.4's function with fewer SRAM accesses and gated macro clocks | 1.0 GHz chips that need the dormancy walk | Signed off | 27b9ad6 | R47, R48 |
+| 1.5 | Release 1.4's function at 909 ps | 1,100 MHz chips | Not signed off: the repaired top fails port clock skew and slew (open in `signoff/pending`); the slice is signed off | 27b9ad6 | R47, R48 |
+| 1.4 | Dormancy walk by an ECO of release 1.3's slice | Reference only | Not signed off, open on the ECO's size goals (R49) | ce3653a | R47, R48, R49 |
+| 1.3 | The 1.0 GHz engine without the dormancy walk | 1.0 GHz chips without the walk | Signed off | 27b9ad6 | R47, R48 |
 | 1.0 to 1.2 | Earlier releases of the 1.0 GHz engine | None | Replaced by 1.3 | abb4c5f, 8d817b7, 30fb2f9 | R19, R22, R25 |
+
+Releases 1.3, 1.5, 1.6 and 1.7 were signed off before the repairs at a74445c, 67a5db7,
+2e7ec00 and 3738298 (R26, R36, R41, R45), and those layouts keep the three faults. The release runs
+(`signoff run --release`) were not repeated on the repaired layouts.
 
 ## Targets and results
 
-Clean runs rebuild the layouts byte for byte, release 1.3's in R30, R32, R36, R41 and
-R45, release 1.5's in R36, R41 and R45, release 1.6's in R41 and R45, and release 1.7's
-in R45.
+The clean run R48 (commit 27b9ad6) built every release from an empty build folder, and
+its routed DEFs are those of R47's working build byte for byte.
 
-| Target | Specification | 1.3 (R26 at a74445c) | 1.5 at 1,100 MHz (R35 on 1068c73, R36 at 67a5db7) | 1.6 (R40 on d06fee3 and 545acbf, R41 at 2e7ec00) | 1.7 three bins (R44 on a0aed6a, R45 at 3738298) |
+| Target | Specification | 1.3 (R48) | 1.5 at 1,100 MHz (R48) | 1.6 (R48) | 1.7 three bins (R48) |
 |---|---|---|---|---|---|
 | Updates per cycle, pass-through and port-to-write cycles | 2.0 at least, 2, 6 at most | 2.000, 2, 6 | 2.000, 2, 6 | 2.000, 2, 6 | 2.000, 2, 6 |
-| Setup at SS with OCV (slice, top, flat) | 0 ps at least | +20.8, +7.6, +20.8 ps | +26.6, +12.0, +12.0 ps | +23.9, +63.5, +63.5 ps | +28.7, +88.8, +56.9 ps |
-| Hold at SS and FF (slice, top, flat) | 0 ps at least | +9.1, +9.3, +9.1 ps | +12.4, +5.0, +5.0 ps | +12.8, +9.8, +11.6 ps | +11.5, +11.5, +11.5 ps |
-| IR drop (slice + top) | 2.5% per rail (0.3% + 2.2%) | VDD 0.14 + 1.50%, VSS 0.14 + 1.77% | VDD 0.16 + 1.71%, VSS 0.18 + 2.01% | VDD 0.10 + 1.13%, VSS 0.10 + 1.33% | VDD 0.11 + 1.60%, VSS 0.10 + 1.17% |
-| Slew at SS (slice, top) | at most 320 ps | 213.2, 314.7 ps | 223.8, 292.2 ps | 243.6, 275.9 ps | 266.5, 187.5 ps |
-| Port clock arrival (slice, top) | within 50 ps of the mean | 13.7 ps (SS), 29.1 ps (TT) | 12.8, 39.9 ps (SS), limit 45.5 ps | 9.8, 22.5 ps (SS) | 7.4, 19.2 ps (SS) |
-| SLVT share (slice, top) | at most 28% | 5.4%, 2.6% | 5.2%, 5.2% | 8.5%, 2.2% | 6.7%, 0.6% |
-| Starting utilization of a slice | 53% | 53.3% (R13, e8ec721) | 53.7% (R34) | 53.7% (R39) | 53.6% (R43) |
+| Setup at SS with OCV (slice, top, flat) | 0 ps at least | +21.0, +45.9, +57.2 ps | +7.0, +0.1, +7.0 ps | +32.6, +35.2, +55.1 ps | +39.6, +95.7, +56.1 ps |
+| Hold at SS and FF (slice, top, flat) | 0 ps at least | +12.1, +9.9, +9.9 ps | +12.9, +10.7, +11.5 ps | +11.9, +7.7, +7.7 ps | +12.0, +6.7, +10.3 ps |
+| IR drop (slice + top) | 2.5% per rail (0.3% + 2.2%) | VDD 0.14 + 1.50%, VSS 0.14 + 1.77% | VDD 0.16 + 1.71%, VSS 0.16 + 2.01% | VDD 0.10 + 1.13%, VSS 0.10 + 1.34% | VDD 0.11 + 1.60%, VSS 0.10 + 1.15% |
+| Slew at SS (slice, top) | at most 320 ps | 232.0, 277.3 ps | 217.6 ps, top 494.3 ps (8 pins over, open) | 203.2, 301.9 ps | 199.2, 183.8 ps |
+| Port clock arrival (slice, top) | within 50 ps of the mean (45.5 ps at 909 ps) | 13.7, 23.3 ps | 12.0 ps, top 83.3 ps (open) | 12.5, 25.3 ps | 12.5, 24.7 ps |
+| SLVT share (slice, top) | at most 28% | 7.3%, 2.3% | 9.7%, 11.1% | 7.8%, 0.7% | 4.5%, 0.8% |
+| Starting utilization of a slice | 53% | 53.5% | 53.7% | 53.7% | 53.7% |
 | Outline (slice, die, channels) | 15,500 um2, 80,000 um2, 12 um | 187 x 81, 440 x 178, 11.976 um | same | same | 143.848 x 84, 353.696 x 184, 11.928 um (goals 12,500 and 67,500 um2) |
-| Cells at synthesis (slice, top) | 22,000 and 13,000 (estimates) | 10,240, 20,866 | 10,450, 20,740 | 10,474, 20,891 | 9,136, 20,864 |
+| Die aspect | a rectangle near 2:1 (taken as 1.8:1 to 2.2:1), long axis west to east | 2.47:1, missed (open) | 2.47:1, missed (open) | 2.47:1, missed (open) | 1.92:1 |
+| Cells at synthesis (slice, top) | 22,000 and 13,000 (estimates) | 10,434, 20,819 | 10,421, 20,671 | 10,483, 20,894 | 9,254, 20,837 |
 | Macros | 44 | 44 | 44 | 44, each clock pin gated | 36 (three bins), each clock pin gated |
-| Withdrawn master | in no sign-off database | none (R27) | none (R35, R37) | none (R40) | none (R44) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | slice 27, 18; top 28, 16 (R32) | slice 26, 20; top 27, 15 | slice 26, 20; top 27, 16 | slice 26 with the extra bench (25 by the locked bench), 20; top 27, 16 |
-| Power (slice, engine) | 1.6: 47.0, 255.0 mW | 56.8, 309.4 mW (R32) | 64.9, 348.7 mW | 42.81, 231.54 mW | 35.01, 197.84 mW (goals 37.5, 212.0) |
+| Withdrawn master | in no sign-off database | none | none | none | none |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | slice 27, 19; top 28, 16 | slice 26, 20; top 27, 15 | slice 26, 20; top 27, 15 | slice 26 with the extra bench (25 by the locked bench), 20; top 26, 15 |
+| Power (slice, engine) | 1.6: 47.0, 255.0 mW | 56.80, 308.53 mW | 64.89, 349.73 mW | 42.88, 232.04 mW | 35.08, 197.63 mW (goals 37.5, 212.0) |
 | Dormant records cleared | within 2^21 epoch ends | not met (R28) | 1,058,931 ends | 1,058,931 ends | 1,058,932 ends |
 
 Flat timing is the project's own check across the hierarchy. Power is at TT, with the
 slice on `latency,back_to_back` before release 1.6 and on `scan_full` in it, and the
 engine on `workload`. Figures through an SRAM, power included, use the kit's typical-only
 views (with a 10% derate for timing), so they are estimates. RTL freeze is at commit
-125a50f, and each RTL change since (the staged resets and the export skid register) names
-the report line that asked for it.
+125a50f, and each RTL change since (the staged resets, the export skid register and the
+three repairs of R47) names the report or the test that asked for it.
 
 ## Open items
 
-- Release 1.7 is signed off (R45), but its slice's release run fails on the mutant bar.
-  One survivor of the draw at three bins needs a saturated latency sum in bin 2, which the
-  locked slice bench never reaches, since each of its tests starts at epoch 0. An extra
-  bench, `tests/fae_slice_saturate_tb.sv`, saturates every bin and brings the draw to 26
-  of 30 in sign-off runs (R46), but a release run counts the locked bench alone, 25 of 30,
-  so the release bar stays open until the locked bench saturates another bin.
-- Release 1.4 is not signed off. Both ECO levels end SIGNOFF OPEN (R32) on the ECO's size
-  goals in `signoff/pending`: 742 cells added (goal 600), 249 removed (goal 200) and
-  1,948 nets rerouted (goal 1,000) after four attempts (R29). The top's levels check stays
-  open with the slice's run. Every other check passes, the top's control mutants included.
+- Release 1.5 is not signed off on its repaired layout (R48). The 1,100 MHz top's routing
+  needed three detailed routing calls to close (R47), and its sign-off run fails two
+  checks, which stand in `signoff/pending` without an attempt yet: the pass-through's
+  544 east-stage registers are clocked 83.3 ps after the port registers' mean at SS
+  (45.5 ps allowed), and 8 pins are over the slew limit, worst 494 ps at
+  `u_slice3/in_close[1]`. Its setup slack is +0.1 ps. Every other check of both levels
+  passes. The layout before the repairs (67a5db7) was signed off but has the three faults.
+- Release 1.7's release runs were not repeated on the repaired layout. Before the
+  repairs its slice's release run failed on the mutant bar (R46): one survivor of the draw
+  at three bins needs a saturated latency sum in bin 2, which the locked slice bench never
+  reaches. The extra bench `tests/fae_slice_saturate_tb.sv` brings the draw to 26 of 30 in
+  sign-off runs (R48), but a release run counts the locked bench alone, 25 of 30.
+- Release 1.4 is not signed off. Both ECO levels end SIGNOFF OPEN (R49) on the ECO's size
+  goals in `signoff/pending`: 761 cells added (goal 600), 241 removed (goal 200) and 1,994 nets
+  rerouted (goal 1,000), after four attempts before the repairs (R29). The top's levels
+  check stays open with the slice's run. Every other check passes. In R48 the ECO's slice
+  also failed the clock check, which the ECO's fix to the new registers' clock leaves
+  cleared in R49.
+- The die of releases 1.3 to 1.6 is 2.47:1, not near 2:1 (floorplan check, open in
+  `signoff/pending`). The slice's single macro row fixes the die's width, and 2.2:1 would
+  need 88,000 um2 against the 80,000 um2 goal (Design plan, Area).
 - Release 1.3 misses the dormant-record bound (Design review, case 21). An old bin
   returns after exactly 2^27 epoch ends (R28).
 - With the walk, records are undefined while 2^27 - `BINS` or more ended epochs wait for
   export (Interface specification).
-- Margins are thin at release 1.5's top (setup +12.0 ps, hold +5.0 ps, port clock 39.9 of
-  45.5 ps).
+- The release runs were not repeated on the repaired layouts, and every power figure is
+  an estimate on typical-only SRAM views.
+- No ECO or metal change of an earlier layout is left that the repaired layouts do not
+  use: release 1.4's ECO runs on release 1.3's repaired slice, and the grade top's route
+  closure is part of its routing stage.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout with an empty
 HOME after installing the build's Debian packages. It runs the sign-off command's
 function checks of releases 1.3 to 1.7 and its early checks of 1.3, 1.5, 1.6 and 1.7, the
-placed slice's equivalence and floorplan checks, the macro enable check at four and three
-bins and every own check on its bad input. A sign-off step passes on PARTIAL, OPEN or
-PASS, where OPEN means that every miss stands in `signoff/pending`. On a clean clone of
-commit 7c5a517, `.ci/run` passed 35 of 35 steps in about 21 minutes, beside a
-`make signoff` and two sign-off runs on the same 15 cores.
+macro enable check at four and three bins and every own check on its bad input. The
+placed slices of releases 1.3, 1.5, 1.6
+and 1.7 are each proved equal to their RTL and held to the floorplan and scan targets. A
+sign-off step passes on PARTIAL, OPEN or PASS, where OPEN means that every miss stands
+in `signoff/pending`. On a clean clone of commit 27b9ad6, `.ci/run` passed 41 of 41
+steps in 712 s, beside the layouts of a `make signoff` on the same 15 cores.
 
 | Command | What it does |
 |---|---|
 | `make` | Synthesizes both levels and proves them equal to the RTL |
-| `make signoff` | Builds releases 1.3 to 1.7 and runs the sign-off command and own checks on each level (216 minutes on 15 cores in R45) |
+| `make signoff` | Builds releases 1.3 to 1.7 and runs the sign-off command and own checks on each level (136 minutes on 15 cores in R48) |
 | `make handoff`, `handoff-eco`, `grade-handoff`, `lp-handoff`, `3bin-handoff` | Hand-off views of releases 1.3, 1.4, 1.5, 1.6 and 1.7 |
 | `make grade-TARGET`, `lp-TARGET`, `3bin-TARGET` | A release 1.3 target for 1.5 (`build/g1100`), 1.6 (`build/lp`) or 1.7 (`build/3bin`) |
 | `make check-enables`, `3bin-check-enables`, `check-bench-patch` | The macro enable check at four and three bins, and the bench patch's stimulus and figures at four bins |
