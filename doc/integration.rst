@@ -271,7 +271,8 @@ of the next section. Which database serves which chip:
      - 1.5
      - ``build/g1100/fae_slice/pnr``
      - ``build/g1100/fae_engine/pnr``
-     - ``fae_slice_1100``: SIGNOFF PASS; ``fae_engine_1100``: FAIL on port clock skew and slew (R48)
+     - ``fae_slice_1100``: SIGNOFF PASS; ``fae_engine_1100``: FAIL on port clock skew and
+       slew (R48)
    * - 1.0 GHz, with the walk, fewer SRAM accesses and gated macro clocks
      - 1.6
      - ``build/lp/fae_slice/pnr``
@@ -564,7 +565,10 @@ slice database and the engine's release 1.3 database with the ECO's slice views.
 grade's functional constraints (``LEVEL_1100.func.sdc``) and timing views at 909 ps,
 ``make lp-handoff`` release 1.6's into ``build/lp/handoff/`` with release 1.3's
 constraints, and ``make 3bin-handoff`` release 1.7's into ``build/3bin/handoff/``, whose
-bank map is the Record bank map's section on the three-bin derivative. The views of releases 1.3, 1.6 and 1.7 were written again at commit ce3653a from R48's databases, and release 1.4's after R49. Release 1.5's views were not written again, since its repaired top is not signed off.
+bank map is the Record bank map's section on the three-bin derivative. The views of
+releases 1.3, 1.6 and 1.7 were written again at commit ce3653a from R48's databases, and
+release 1.4's after R49. Release 1.5's views were not written again, since its repaired
+top is not signed off.
 Before the manifest is written, the withdrawn-master check reads each level's LEF,
 netlists and GDS.
 
@@ -684,7 +688,8 @@ Open items at hand-off
 
 Every release carries the repairs of R47 and was signed off again in the clean ``make
 signoff`` of R48 (commit 27b9ad6). Release 1.3 has no open item in sign-off: both levels
-end SIGNOFF PASS. Release 1.6 has none: both its levels end SIGNOFF PASS with their power goals.
+end SIGNOFF PASS. Release 1.6 has none: both its levels end SIGNOFF PASS with their power
+goals.
 
 Release 1.5, the 1,100 MHz grade, is not signed off on its repaired layout. Its slice ends
 SIGNOFF PASS, and its top fails two checks that stand in ``signoff/pending``: the
@@ -693,9 +698,18 @@ mean at SS against 45.5 ps, and 8 pins are over the 320 ps slew limit, worst 494
 ``u_slice3/in_close[1]``. Its setup slack is +0.1 ps. The layout before the repairs
 (67a5db7) was signed off but has the three faults.
 
-Release 1.7 is signed off: both levels end SIGNOFF PASS in R48 with their area and power goals. Its release runs were not repeated on the repaired layout. Before the repairs its slice's release run failed on the mutant bar alone (R46): the survivor that the draw at three bins adds needs a saturated latency sum in bin 2, which the locked slice bench never reaches, since each of its tests starts at epoch 0. An extra bench that saturates every bin catches it (26 of 30 in R48), but a release run counts the locked bench alone.
+Release 1.7 is signed off: both levels end SIGNOFF PASS in R48 with their area and power
+goals. Its release runs were not repeated on the repaired layout. Before the repairs its
+slice's release run failed on the mutant bar alone (R46): the survivor that the draw at
+three bins adds needs a saturated latency sum in bin 2, which the locked slice bench never
+reaches, since each of its tests starts at epoch 0. An extra bench that saturates every
+bin catches it (26 of 30 in R48), but a release run counts the locked bench alone.
 
-Release 1.4 is not signed off. Both ECO levels end SIGNOFF OPEN (R49), with three rows in ``signoff/pending``: the ECO's three size goals (761 cells added against 600, 241 removed against 200, 1,994 nets rerouted against 1,000). In R48 its slice also failed the clock check, one leaf having taken two new registers, and with one new register a leaf it passes (R49). The top's levels check stays open with the
+Release 1.4 is not signed off. Both ECO levels end SIGNOFF OPEN (R49), with three rows in
+``signoff/pending``: the ECO's three size goals (761 cells added against 600, 241 removed
+against 200, 1,994 nets rerouted against 1,000). In R48 its slice also failed the clock
+check, one leaf having taken two new registers, and with one new register a leaf it passes
+(R49). The top's levels check stays open with the
 slice's run.
 
 The die of releases 1.3 to 1.6 is 2.47:1, not near 2:1, and the floorplan check leaves

@@ -88,7 +88,9 @@ limits and the goals below.
        views are built.
    * - R48
      - 27b9ad6
-     - Laid out again with the repairs in a ``make signoff`` from a clean checkout, both levels end SIGNOFF PASS with their area and power goals, every own check, the enable check at three bins and the bench patch check.
+     - Laid out again with the repairs in a ``make signoff`` from a clean checkout, both
+       levels end SIGNOFF PASS with their area and power goals, every own check, the
+       enable check at three bins and the bench patch check.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +116,10 @@ limits and the goals below.
      - 197.63 mW (gating alone: about 226 mW)
      - 232.04 mW
 
-Release 1.7 is signed off with the repairs: the clean ``make signoff`` of R48 ends SIGNOFF PASS on both levels with their area and power goals (slice 12,083 um2 and 35.08 mW, engine 65,080 um2 and 197.63 mW), every own check, the enable check at three bins and the bench patch check. Its release run is not repeated on the repaired layout. Before the
+Release 1.7 is signed off with the repairs: the clean ``make signoff`` of R48 ends SIGNOFF
+PASS on both levels with their area and power goals (slice 12,083 um2 and 35.08 mW, engine
+65,080 um2 and 197.63 mW), every own check, the enable check at three bins and the bench
+patch check. Its release run is not repeated on the repaired layout. Before the
 repairs, the slice's release run failed on the mutant bar alone (R46): one survivor of the
 draw at ``BINS`` = 3, bit 38 of bin 2's latency sum held low, shows only with a saturated
 sum in bin 2, while every test of the locked slice bench starts at epoch 0 and saturates
@@ -415,7 +420,9 @@ merged again with the changed slice. **Release 1.4 is not signed off.**
        registers and reached 63.5 ps of clock slew at TT against 60 ps.
    * - R49
      - ce3653a
-     - With one new register a leaf, the ECO runs again in R48's clone. The slice ends SIGNOFF OPEN on the size goals alone and the top OPEN on its levels check, and every own check passes.
+     - With one new register a leaf, the ECO runs again in R48's clone. The slice ends
+       SIGNOFF OPEN on the size goals alone and the top OPEN on its levels check, and
+       every own check passes.
 
 What keeps release 1.4 open are the ECO's own size goals, which stand in
 ``signoff/pending``, and the top's levels check, which stays open while the slice's run
@@ -488,7 +495,8 @@ Figures of release 1.4 (R49, on R48's release 1.3 databases):
    * - Outline
      - unchanged (frozen outline and pins)
    * - Cells
-     - 10,461 per slice at synthesis, 13,748 placed in a slice after the ECO, the top unchanged
+     - 10,461 per slice at synthesis, 13,748 placed in a slice after the ECO, the top
+       unchanged
    * - Macros
      - 44, none moved
    * - Withdrawn master

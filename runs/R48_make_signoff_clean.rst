@@ -1,5 +1,5 @@
 R48 make signoff from a clean checkout: every release with the repairs
-=====================================================================
+======================================================================
 
 ``make signoff`` ran on a fresh clone of commit 27b9ad6 in ``/var/cache``, with ``build/``
 a link to an empty folder and the locked limits copied in. It took 8,158 s (136
@@ -50,10 +50,12 @@ locked files until the first two sign-off runs had ended, so ``fae_slice`` and
      - every own check and the enable check pass
    * - ``three_bin_slice_signoff``, ``three_bin_engine_signoff``
      - 343 s, 895 s
-     - SIGNOFF PASS on ``fae_slice_3bin`` (12,083 um2, 35.08 mW) and ``fae_engine_3bin`` (65,080 um2, 197.63 mW); the slice's mutants 26 of 30 with the saturation bench
+     - SIGNOFF PASS on ``fae_slice_3bin`` (12,083 um2, 35.08 mW) and ``fae_engine_3bin``
+       (65,080 um2, 197.63 mW); the slice's mutants 26 of 30 with the saturation bench
    * - ``three_bin_own_checks``
      - 496 s
-     - every own check, the enable check at three bins and the bench patch check (24 runs, 4,938,211 clock edges) pass
+     - every own check, the enable check at three bins and the bench patch check (24 runs,
+       4,938,211 clock edges) pass
 
 ::
 

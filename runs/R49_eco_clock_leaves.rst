@@ -39,6 +39,8 @@ no other stage's inputs changed.
     SIGNOFF OPEN fae_slice_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF OPEN fae_engine_eco (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, faults
 
-Every own check passes on the ECO's databases (withdrawn master in none of 36 inputs, SLVT 9.4% and 2.3%, IR sum VDD 1.70% and VSS 1.98%, flat timing +16.6 ps setup and +9.9 ps hold, view comparison and scan shift). The frozen exception list is unchanged. The hand-off views of releases 1.3,
-1.6 and 1.7 and the layout pictures were written in the same clone at ce3653a, and those
-of release 1.4 after this run.
+Every own check passes on the ECO's databases (withdrawn master in none of 36 inputs, SLVT
+9.4% and 2.3%, IR sum VDD 1.70% and VSS 1.98%, flat timing +16.6 ps setup and +9.9 ps
+hold, view comparison and scan shift). The frozen exception list is unchanged. The
+hand-off views of releases 1.3, 1.6 and 1.7 and the layout pictures were written in the
+same clone at ce3653a, and those of release 1.4 after this run.

@@ -332,7 +332,8 @@ deck's where the row says so.
    * - R32 ``make signoff`` from a clean checkout, the top's bench with its ``dormant`` run
      - f6050b5
      - both
-     - sign-off, release 1.3 SIGNOFF PASS on both levels, release 1.4 SIGNOFF OPEN on its size goals alone
+     - sign-off, release 1.3 SIGNOFF PASS on both levels, release 1.4 SIGNOFF OPEN on its
+       size goals alone
      - 1.3: +20.8, +7.6; 1.4: +25.0, +7.6
      - 0
      - 1.3: +9.1, +9.3; 1.4: +9.1, +9.3
@@ -342,7 +343,8 @@ deck's where the row says so.
    * - R33 release 1.4 again, ``--release`` and ``make handoff-eco``
      - f6050b5
      - both
-     - release bars fail on the size goals and the top's levels check alone, hand-off views rebuilt, not signed off
+     - release bars fail on the size goals and the top's levels check alone, hand-off
+       views rebuilt, not signed off
      - +25.0, +7.6
      - 0
      - +9.1, +9.3
@@ -431,9 +433,9 @@ deck's where the row says so.
    * - R41 ``make signoff`` from a clean checkout: releases 1.3, 1.4, 1.5 and 1.6
      - 2e7ec00
      - both
-     - 18 of 18 steps in 10,319 s; SIGNOFF PASS on 1.3, 1.5 and 1.6 at both levels, 1.4 as in
-       R32, every own check and the enable check pass; every routed DEF byte for byte R36's
-       and R40's
+     - 18 of 18 steps in 10,319 s; SIGNOFF PASS on 1.3, 1.5 and 1.6 at both levels, 1.4 as
+       in R32, every own check and the enable check pass; every routed DEF byte for byte
+       R36's and R40's
      - 1.6: +23.9, +63.5
      - 0
      - 1.6: +12.8, +9.8
@@ -524,7 +526,8 @@ deck's where the row says so.
    * - R49 release 1.4's ECO with one new register a clock leaf
      - ce3653a
      - ``fae_slice_eco``, ``fae_engine_eco``
-     - ECO again in R48's clone; SIGNOFF OPEN on both levels (size goals, levels); every own check passes
+     - ECO again in R48's clone; SIGNOFF OPEN on both levels (size goals, levels); every
+       own check passes
      - slice +16.6, top +45.9
      - 0
      - slice +8.6, top +9.9
