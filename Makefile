@@ -726,16 +726,18 @@ handoff-eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE_LIBS)
 # Release 1.4's function (the sources with the ECO's patches, as make eco-tree builds
 # them) laid out afresh with clk_core at 909 ps. Every target of release 1.3 above runs
 # for the grade as grade-TARGET, in build/g1100, with the grade's functional constraints,
-# the slice boundary split at 360 ps outside, SLVT offered to synthesis, and two edits in
+# the slice boundary split at 360 ps outside, SLVT offered to synthesis, and four edits in
 # the top's routing stage after its repair: delay cells in the scan enable's tree made
-# buffers again (ENABLE_TREE_BUFFERS), and registers over 50 um from their clock leaf given
-# a leaf of their own (LEAF_SPAN). Scripts and
-# settings are otherwise release 1.3's.
+# buffers again (ENABLE_TREE_BUFFERS), registers over 50 um from their clock leaf given a
+# leaf of their own (LEAF_SPAN), tree buffers above late pass-through bank registers
+# upsized until the banks are within 35 ps of the mean clock arrival (PORT_SKEW), and a
+# repair on the detailed routes (ROUTED_REPAIR). Scripts and settings are otherwise
+# release 1.3's.
 GRADE_BUILD := $(BUILD)/g1100
 GRADE_SETTINGS = BUILD=$(GRADE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) RTL_DIR=$(ECO_TREE)/rtl SDC_TAG=_1100 \
     SLICE_PERIOD_PS=909 SLICE_BUDGET_PS=360 SYNTH_VT="L R SL" \
     OWN_SLICE_RUN=$(SIGNOFF_DIR)/fae_slice_1100 OWN_ENGINE_RUN=$(SIGNOFF_DIR)/fae_engine_1100 \
-    ENGINE_ROUTE_SETTINGS="ENABLE_TREE_BUFFERS=BUFx12f_ASAP7_75t_R LEAF_SPAN=50"
+    ENGINE_ROUTE_SETTINGS="ENABLE_TREE_BUFFERS=BUFx12f_ASAP7_75t_R LEAF_SPAN=50 PORT_SKEW=35 ROUTED_REPAIR=1"
 grade-%: $(ECO_TREE)/applied $(PLATFORM_DIR).done
 	+$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
 
