@@ -16,19 +16,19 @@ fae_engine,timed_endpoints,35328
 fae_engine,wire_length_um,724139
 fae_engine_1100,bench_pass_cycles,2
 fae_engine_1100,bench_updates_per_cycle,2
-fae_engine_1100,cell_area_um2,5715.1
+fae_engine_1100,cell_area_um2,5621.93
 fae_engine_1100,core_area_um2,75947.5
 fae_engine_1100,die_area_um2,78320
 fae_engine_1100,excepted_endpoints,2412
 fae_engine_1100,exceptions,16
-fae_engine_1100,hold_slack_ns,0.01066
+fae_engine_1100,hold_slack_ns,0.008751
 fae_engine_1100,max_delays_ns,13.409
 fae_engine_1100,period_ns,0.909
 fae_engine_1100,power_mw,348.717
-fae_engine_1100,setup_slack_ns,9.6e-05
+fae_engine_1100,setup_slack_ns,0.008909
 fae_engine_1100,synth_cells,20740
 fae_engine_1100,timed_endpoints,35328
-fae_engine_1100,wire_length_um,733067
+fae_engine_1100,wire_length_um,711248
 fae_engine_3bin,bench_pass_cycles,2
 fae_engine_3bin,bench_updates_per_cycle,2
 fae_engine_3bin,cell_area_um2,5609.42
