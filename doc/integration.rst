@@ -28,12 +28,13 @@ release 1.5, never a mix of their slices and tops.
 
 Figures that pass through an SRAM or a register file are estimates, because the kit's
 views of these macros have a typical corner only and are used at every corner with a
-10% derate. Every release was laid out again with the repairs of R47 and signed off in
-R48 (commit 27b9ad6). The repairs change no port, budget, outline, macro or pin place,
+10% derate. Every release was laid out again with the repairs of R47 (R48, commit 27b9ad6),
+and releases 1.3, 1.5, 1.6 and 1.7 are signed off in the clean run R51 (commit e85683c). The repairs change no port, budget, outline, macro or pin place,
 channel or grid, so the floorplan, pins, supply and constraints below hold as written.
 Figures of timing, latency and power below that name no other run come from release
-1.3's layouts before the repairs (R15, R20 and R26). R48's sign-off figures of each release,
-which differ from them by a few picoseconds and milliwatts, are in the release notes.
+1.3's layouts before the repairs (R15, R20 and R26). The sign-off figures of each release
+after the repairs, which differ from them by a few picoseconds and milliwatts, are in the
+release notes.
 
 Outline
 -------
@@ -261,27 +262,26 @@ of the next section. Which database serves which chip:
      - 1.3
      - ``build/fae_slice/pnr``
      - ``build/fae_engine/pnr``
-     - ``fae_slice``, ``fae_engine``: SIGNOFF PASS (R48)
+     - ``fae_slice``, ``fae_engine``: SIGNOFF PASS (R51)
    * - 1.0 GHz, with the walk
      - 1.4
      - ``build/eco/fae_slice/pnr`` (ECO of 1.3's slice)
      - 1.3's, merged with the ECO's slice
-     - ``fae_slice_eco``, ``fae_engine_eco``: OPEN on the ECO's size goals (R49)
+     - ``fae_slice_eco``, ``fae_engine_eco``: OPEN on the ECO's size goals (R51)
    * - 1,100 MHz, with the walk
      - 1.5
      - ``build/g1100/fae_slice/pnr``
      - ``build/g1100/fae_engine/pnr``
-     - ``fae_slice_1100``: SIGNOFF PASS; ``fae_engine_1100``: FAIL on port clock skew and
-       slew (R48)
+     - ``fae_slice_1100``, ``fae_engine_1100``: SIGNOFF PASS (R51)
    * - 1.0 GHz, with the walk, fewer SRAM accesses and gated macro clocks
      - 1.6
      - ``build/lp/fae_slice/pnr``
      - ``build/lp/fae_engine/pnr``
-     - ``fae_slice_lp``, ``fae_engine_lp``: SIGNOFF PASS (R48)
+     - ``fae_slice_lp``, ``fae_engine_lp``: SIGNOFF PASS (R51)
 
 A chip at 1.0 GHz that needs the dormancy walk takes release 1.6, and a chip at 1,100 MHz
-takes release 1.5. Release 1.5's repaired top is not signed off (Open items at
-hand-off). Release 1.4 stays for reference, since its ECO is open on its size goals.
+takes release 1.5. Release 1.4 stays for reference, since its ECO is open on its size
+goals.
 
 A grade's slice and top go together. The 1,100 MHz slice is a new layout, whose
 netlist, GDS and timing views differ from the 1.0 GHz slice's, though its abstract has
@@ -567,8 +567,8 @@ grade's functional constraints (``LEVEL_1100.func.sdc``) and timing views at 909
 constraints, and ``make 3bin-handoff`` release 1.7's into ``build/3bin/handoff/``, whose
 bank map is the Record bank map's section on the three-bin derivative. The views of
 releases 1.3, 1.6 and 1.7 were written again at commit ce3653a from R48's databases, and
-release 1.4's after R49. Release 1.5's views were not written again, since its repaired
-top is not signed off.
+release 1.4's after R49. Release 1.5's were written again in R51's clone at commit
+e85683c, after its sign-off.
 Before the manifest is written, the withdrawn-master check reads each level's LEF,
 netlists and GDS.
 
@@ -687,25 +687,25 @@ Open items at hand-off
 ----------------------
 
 Every release carries the repairs of R47 and was signed off again in the clean ``make
-signoff`` of R48 (commit 27b9ad6). Release 1.3 has no open item in sign-off: both levels
+signoff`` of R51 (commit e85683c). Release 1.3 has no open item in sign-off: both levels
 end SIGNOFF PASS. Release 1.6 has none: both its levels end SIGNOFF PASS with their power
 goals.
 
-Release 1.5, the 1,100 MHz grade, is not signed off on its repaired layout. Its slice ends
-SIGNOFF PASS, and its top fails two checks that stand in ``signoff/pending``: the
-pass-through's 544 east-stage registers are clocked 83.3 ps after the port registers'
-mean at SS against 45.5 ps, and 8 pins are over the 320 ps slew limit, worst 494 ps at
-``u_slice3/in_close[1]``. Its setup slack is +0.1 ps. The layout before the repairs
-(67a5db7) was signed off but has the three faults.
+Release 1.5, the 1,100 MHz grade, has none: both levels end SIGNOFF PASS. Its top's
+routing stage makes two edits that no other release makes (R50): clock buffers above the
+late pass-through banks become BUFx12f ahead of the timing repair, which holds the banks'
+registers within 37.1 ps of the mean clock arrival against 45.5 ps, and slew and
+capacitance are repaired on the extracted detailed routes, where nothing was left to
+repair in R50 and R51.
 
-Release 1.7 is signed off: both levels end SIGNOFF PASS in R48 with their area and power
-goals. Its release runs were not repeated on the repaired layout. Before the repairs its
+Release 1.7 is signed off: both levels end SIGNOFF PASS in R48 and R51 with their area and
+power goals. Its release runs were not repeated on the repaired layout. Before the repairs its
 slice's release run failed on the mutant bar alone (R46): the survivor that the draw at
 three bins adds needs a saturated latency sum in bin 2, which the locked slice bench never
 reaches, since each of its tests starts at epoch 0. An extra bench that saturates every
 bin catches it (26 of 30 in R48), but a release run counts the locked bench alone.
 
-Release 1.4 is not signed off. Both ECO levels end SIGNOFF OPEN (R49), with three rows in
+Release 1.4 is not signed off. Both ECO levels end SIGNOFF OPEN (R49, R51), with three rows in
 ``signoff/pending``: the ECO's three size goals (761 cells added against 600, 241 removed
 against 200, 1,994 nets rerouted against 1,000). In R48 its slice also failed the clock
 check, one leaf having taken two new registers, and with one new register a leaf it passes

@@ -20,8 +20,9 @@ Repairs in every release
 ------------------------
 
 Releases 1.3 to 1.7 share three repairs of the RTL (commit eab9032), and each was laid out
-or ECOed again with them in the clean ``make signoff`` of R48 (commit 27b9ad6), which
-signed off releases 1.3, 1.6 and 1.7 again:
+or ECOed again with them in the clean ``make signoff`` of R48 (commit 27b9ad6). The clean
+``make signoff`` of R51 (commit e85683c), in which the 1,100 MHz top's routing stage makes
+two more edits of its own (R50), signs off releases 1.3, 1.5, 1.6 and 1.7:
 
 - A record read response takes no output credit, and the top returns none for it. Before,
   ``RECORD_READ`` stayed busy for as long as ``exp_ready`` was held low once the export
@@ -32,12 +33,11 @@ signed off releases 1.3, 1.6 and 1.7 again:
 - ``REG_WRITE`` and ``KEY_WRITE`` load zeros into ``RESP0`` to ``RESP4``. Before, the
   words kept the previous read's response.
 
-The layouts are new, so each release's figures below are R48's. The 1,100 MHz grade's top
-needed three detailed routing calls to close (R47), and its sign-off run fails port clock
-skew and slew, so release 1.5 is not signed off on the repaired layout. Release 1.4
-remains an ECO of release 1.3's routed slice, now the repaired one, and its ECO ran
-again in R49 after a fix to the new registers' clock leaves. The release runs were not
-repeated on the repaired layouts.
+The layouts are new. R51 routed releases 1.3, 1.6 and 1.7 to R48's DEFs byte for byte,
+with the same sign-off figures, so their figures below are R48's; release 1.5's are R51's.
+Release 1.4 remains an ECO of release 1.3's routed slice, now the repaired one, and its
+ECO ran again in R49 after a fix to the new registers' clock leaves, and again in R51 with
+the same figures. The release runs were not repeated on the repaired layouts.
 
 Release 1.7
 -----------
@@ -91,6 +91,9 @@ limits and the goals below.
      - Laid out again with the repairs in a ``make signoff`` from a clean checkout, both
        levels end SIGNOFF PASS with their area and power goals, every own check, the
        enable check at three bins and the bench patch check.
+   * - R51
+     - e85683c
+     - The same in a second clean ``make signoff``, on R48's routed DEFs.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +119,8 @@ limits and the goals below.
      - 197.63 mW (gating alone: about 226 mW)
      - 232.04 mW
 
-Release 1.7 is signed off with the repairs: the clean ``make signoff`` of R48 ends SIGNOFF
-PASS on both levels with their area and power goals (slice 12,083 um2 and 35.08 mW, engine
+Release 1.7 is signed off with the repairs: the clean ``make signoff`` of R48, and again
+that of R51, ends SIGNOFF PASS on both levels with their area and power goals (slice 12,083 um2 and 35.08 mW, engine
 65,080 um2 and 197.63 mW), every own check, the enable check at three bins and the bench
 patch check. Its release run is not repeated on the repaired layout. Before the
 repairs, the slice's release run failed on the mutant bar alone (R46): one survivor of the
@@ -176,6 +179,9 @@ and pin places, channels and grid, with their own configurations
      - Laid out again with the repairs in a ``make signoff`` from a clean checkout, both
        levels end SIGNOFF PASS with their power goals, every own check and the enable
        check.
+   * - R51
+     - e85683c
+     - The same in a second clean ``make signoff``, on R48's routed DEFs.
 
 The top's first sign-off in R40 failed only the slew limit, at 7 pins of the scan enable
 tree (up to 407 ps against 320 ps) behind two ``HB1xp67`` delay cells that the routing
@@ -313,7 +319,17 @@ grade has no RTL change of its own.
    * - R48
      - 27b9ad6
      - The slice ends SIGNOFF PASS. The top ends SIGNOFF FAIL on port clock skew and
-       slew, both now open in ``signoff/pending``.
+       slew.
+   * - R50
+     - cbcb448, e85683c
+     - The top's routing stage upsizes six clock buffers above the late pass-through
+       banks ahead of its timing repair, and repairs slew and capacitance on the
+       extracted detailed routes, where nothing was left to repair. The top passes both
+       checks in the working build.
+   * - R51
+     - e85683c
+     - Both levels end SIGNOFF PASS in a ``make signoff`` from a clean checkout, with
+       every own check passing; the top's routed DEF is R50's.
 
 The top's first sign-off in R35 failed on slew (5 pins of the scan enable tree at up to
 461 ps, behind repair buffers that had become delay cells) and on clock slew (67.6 ps at
@@ -323,15 +339,21 @@ left 975 violations. Both edits were moved after the routing stage's repair
 (``ENABLE_TREE_BUFFERS``, ``LEAF_SPAN``), where they leave everything before them as
 release 1.3 makes it, and the fourth attempt passed. Release 1.3 leaves both off.
 
-``runs/engine_1100_layout.png`` shows the grade's engine. Release 1.5 is not signed off
-on its repaired layout. The top's sign-off run of R48 fails two checks that stand open:
-the pass-through's 544 east-stage registers are clocked 83.3 ps after the port registers'
-mean at SS, against 45.5 ps, through the tree's long trunk to the east edge, and 8 pins
-are over the 320 ps slew limit, worst 494 ps at ``u_slice3/in_close[1]`` behind an INVx1.
-Its setup slack is +0.1 ps. The layout before the repairs (67a5db7, R35 to R37) was signed
-off, with the three faults.
+With the repairs the top's sign-off run of R48 failed two checks. The pass-through's 544
+east-stage registers were clocked 83.3 ps after the mean at SS, against 45.5 ps: the
+level-1 clock net runs from the spine round the upper key macros to the east side, and a
+BUFx4 behind that wire's slew took 138 ps. And 8 pins were over the 320 ps slew limit,
+worst 494 ps at ``u_slice3/in_close[1]`` behind an INVx1, on nets that the extra detailed
+routing calls had lengthened. The routing stage now makes two more edits that only the
+grade sets (R50, Design plan, Faster speed grade): ``PORT_SKEW`` makes clock buffers above
+late bank registers BUFx12f on the global routes, ahead of the timing repair, and
+``ROUTED_REPAIR`` resizes the drivers of pins over their limits on the extracted detailed
+routes. Six buffers were upsized, the first detailed routing call left no violation, and
+the extracted routes had no pin over a limit. Made after the timing repair, the clock edit
+had left setup 48.5 ps short on the global routes. Releases 1.3, 1.6 and 1.7 leave both
+off. ``runs/engine_1100_layout.png`` shows the grade's engine.
 
-Figures of release 1.5 (R48, commit 27b9ad6):
+Figures of release 1.5 (R51, commit e85683c):
 
 .. list-table::
    :header-rows: 1
@@ -341,17 +363,17 @@ Figures of release 1.5 (R48, commit 27b9ad6):
    * - Updates per cycle, pass-through, port to record write
      - 2.000 (bench at 909 ps), 2 cycles, 6 cycles
    * - Setup at SS with OCV
-     - slice +7.0 ps, top +0.1 ps, flat +7.0 ps
+     - slice +7.0 ps, top +8.9 ps, flat +7.0 ps
    * - Hold at SS and FF
-     - slice +12.9 ps, top +10.7 ps, flat +11.5 ps
+     - slice +12.9 ps, top +8.8 ps, flat +8.8 ps
    * - Static IR drop, slice + top
      - VDD 0.16% + 1.71%, VSS 0.16% + 2.01%, with the macros' power scaled by 1.1
    * - Slew at SS
-     - slice 217.6 ps, top 494.3 ps (8 pins over, open)
+     - slice 217.6 ps, top 264.8 ps
    * - Clock arrival at port registers
-     - slice 12.0 ps, top 83.3 ps (open), both at SS, against 45.5 ps
+     - slice 12.0 ps at SS, top 37.1 ps at FF (23.6 ps at SS), against 45.5 ps
    * - SLVT share of cells
-     - slice 9.7%, top 11.1%
+     - slice 9.7%, top 4.8%
    * - Starting utilization of a slice
      - 53.7% (R47)
    * - Cells at synthesis
@@ -363,7 +385,7 @@ Figures of release 1.5 (R48, commit 27b9ad6):
    * - Mutants caught, all and control
      - slice 26 and 20, top 27 and 15
    * - Power, slice on ``latency,back_to_back``, top on ``workload``
-     - slice 64.89 mW, top 349.73 mW, with the macros' figures scaled by 1.1
+     - slice 64.89 mW, top 348.42 mW, with the macros' figures scaled by 1.1
    * - Dormant records cleared
      - within 1,058,931 epoch ends (``bench_clear_bound_ends``)
 
@@ -423,6 +445,9 @@ merged again with the changed slice. **Release 1.4 is not signed off.**
      - With one new register a leaf, the ECO runs again in R48's clone. The slice ends
        SIGNOFF OPEN on the size goals alone and the top OPEN on its levels check, and
        every own check passes.
+   * - R51
+     - e85683c
+     - The same verdicts and goal figures in a clean ``make signoff``.
 
 What keeps release 1.4 open are the ECO's own size goals, which stand in
 ``signoff/pending``, and the top's levels check, which stays open while the slice's run
@@ -513,8 +538,9 @@ Release 1.3
 -----------
 
 Release 1.3 is signed off with the repairs of every release: the clean ``make signoff``
-of R48 (commit 27b9ad6) ends SIGNOFF PASS on both levels with every own check passing,
-on layouts that R47's working build gave byte for byte. It was first signed off at commit
+of R48 (commit 27b9ad6), and again that of R51 (commit e85683c), ends SIGNOFF PASS on both
+levels with every own check passing, on layouts that R47's working build gave byte for
+byte. It was first signed off at commit
 a74445c (R26), whose release runs passed and whose views ``make handoff`` built (R27).
 The coverage runs of both levels count every line and branch that is not excluded with
 its reason, the byte sum's saturation being the one exclusion.

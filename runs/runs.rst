@@ -534,6 +534,30 @@ deck's where the row says so.
      - 0
      - 0 (deck)
      - 13,748 cells placed in the slice
+   * - R50 the 1,100 MHz top: clock arrival at the pass-through banks, repair on the
+       detailed routes
+     - cbcb448, e85683c
+     - ``fae_engine_1100``
+     - three trials of the grade's routing stage in the working build; the third signs
+       off but for the two pending rows it clears and the record's wire length
+     - top +8.9 (-3.6 on the global routes)
+     - 0
+     - top +8.8
+     - 0
+     - 0 after the first call; 0 (deck)
+     - port clock arrival 23.6, 29.4, 37.1 ps (SS, TT, FF)
+   * - R51 make signoff from a clean checkout: release 1.5 signed off with the repairs
+     - e85683c
+     - both
+     - 22 of 22 steps in 9,982 s; SIGNOFF PASS on 1.3, 1.5, 1.6 and 1.7 at both levels, OPEN
+       on 1.4 (size goals, levels); every own check passes; routed DEFs as in R48 and,
+       for the 1,100 MHz top, R50
+     - 1.5: slice +7.0, top +8.9
+     - 0
+     - 1.5: slice +12.9, top +8.8
+     - 0
+     - 0 (deck)
+     - 1.5 top: SLVT 4.8%, port clock arrival 37.1 ps
 
 The layout pictures (``slice_layout.png``, ``engine_layout.png``) are generated from the
 routed DEFs by ``make pictures``, and ``slice_eco_layout.png`` from the ECO's DEF by
